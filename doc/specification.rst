@@ -1,0 +1,505 @@
+.. ============================================================================
+.. specification.rst : Capers-CDR block specification
+.. ============================================================================
+
+==========================
+Capers-CDR specification
+==========================
+
+1 Design
+========
+
+Capers-CDR is the clock recovery block of a two-carrier coherent receiver
+DSP. The frequency-domain dispersion equalizer delivers one band-edge bin pair
+per core cycle. The block averages Godard timing products per bin over a window
+of 8 to 256 FFT blocks, searches eight differential group delay (DGD)
+hypotheses on the averaged cross-polarization product, and drives two 16-bit
+interpolator phase words with a valid strobe. A first-order polarization loop
+steers a real 2x2 rotation ahead of the detectors. An AHB-Lite slave on hclk
+holds the coefficients, the window length, the hypothesis phasors and the
+status.
+
+The block is one flat level, capers_cdr, with seven SRAM macros. It is closed
+at 1.125 GHz (888.889 ps) at the slow corner and placed once per carrier.
+
+1.1 Data flow
+-------------
+
+The core pipeline runs from west to east.
+
+======================  ==========================================================  ======
+unit (instance)         function                                                    stages
+======================  ==========================================================  ======
+cdr_bin_input           port register, bin and block counters, framing check        1
+(u_input)
+cdr_rotator             X' = cX - sY and Y' = sX + cY on both bins                  3
+(u_rotator)
+cdr_godard              Px, Py and Pc products                                      3
+(u_godard)
+cdr_accum               read, add and write back per bin, two cdr_bank each         4
+(u_accum_x, _y, _c)
+cdr_search              pass sequencer, phasor memory, Sx and Sy, LANES lanes       7.2
+(u_search)
+cdr_lane                Ac(k) times phasor, summed over 64 bins into T(h)           5
+(u_lane_0 and up)
+cdr_tone                powers of T(0..7), Sx, Sy; selects h*                       7.3
+(u_tone)
+cdr_timing_loop         PI loop, common phase theta, phase words                    5
+(u_timing_loop)
+cdr_pol_loop            first-order angle loop and rotation table                   4
+(u_pol_loop)
+cdr_ahb_regs (u_regs)   AHB-Lite slave, register file, staging and commit           hclk
+cdr_cdc (u_cdc)         configuration set, phasor commit and snapshot crossings     both
+======================  ==========================================================  ======
+
+Clock gates, synchronizers and macros stand behind the wrappers
+cdr_clock_gate, cdr_sync, cdr_reset_sync, cdr_bank and cdr_phasor_ram.
+
+1.2 Parameters
+--------------
+
+The number of search lanes is the parameter LANES, 2 to 6. The search takes
+P = ceil(8 / LANES) passes. The ID register reports both. The hardened block
+uses the value chosen at trial synthesis, recorded in the run records.
+
+2 Arithmetic
+============
+
+Every number is two's complement. The following operators are used in the
+rest of this specification.
+
+=================  =============================================================
+operator           meaning
+=================  =============================================================
+rnd(x, s)          floor((x + 2^(s-1)) / 2^s), rounding half up, for s >= 1
+sat(x, n)          x clamped to [-2^(n-1), 2^(n-1) - 1]
+x >>> s            floor(x / 2^s), an arithmetic shift
+wrap(x)            x modulo 2^16, in [0, 65535]
+=================  =============================================================
+
+Products are formed exactly, then rounded and saturated once, where a step
+says so. A saturating accumulator applies sat() after each addition, in the
+order given. An event flag records that a sat() changed its argument.
+
+2.1 Input word
+--------------
+
+A complex sample is 20 bits with the real part in bits 9:0 and the imaginary
+part in bits 19:10. The bin word holds four samples.
+
+==========  ========  =====================================
+bits        sample    meaning
+==========  ========  =====================================
+19:0        X(k)      polarization X, bin k
+39:20       X(k2)     polarization X, bin k + N/2
+59:40       Y(k)      polarization Y, bin k
+79:60       Y(k2)     polarization Y, bin k + N/2
+==========  ========  =====================================
+
+Coefficients and phasors are signed 10-bit values with 9 fraction bits.
+
+2.2 Rotator
+-----------
+
+With the rotation coefficients c and s of the current window, each of the
+four components of the two output samples is
+
+    X'(b).re = sat(rnd(c * X(b).re - s * Y(b).re, 9), 10)
+    X'(b).im = sat(rnd(c * X(b).im - s * Y(b).im, 9), 10)
+    Y'(b).re = sat(rnd(s * X(b).re + c * Y(b).re, 9), 10)
+    Y'(b).im = sat(rnd(s * X(b).im + c * Y(b).im, 9), 10)
+
+for b = k and b = k2. These are the 16 real 10 x 10 products.
+
+2.3 Godard products
+-------------------
+
+For samples a and b, the product a * conj(b) has
+
+    re = a.re * b.re + a.im * b.im
+    im = a.im * b.re - a.re * b.im
+
+Each part fits 21 bits exactly and is not rounded. The three products of a
+pair are Px = X'(k) * conj(X'(k2)), Py = Y'(k) * conj(Y'(k2)) and
+Pc = X'(k) * conj(Y'(k2)).
+
+2.4 Bin averages
+----------------
+
+Each product has a bin accumulator A(k), 32 bits for each part. For the
+first block of a window, A(k) = P(k). For every later block,
+A(k) = sat(A(k) + P(k), 32) for each part. The memory word holds the real
+part in bits 31:0 and the imaginary part in bits 63:32. A clamp sets the
+ACC_SAT event.
+
+2.5 Search
+----------
+
+After a window completes, the search reads the finished banks. In bin order
+k = 0 to 63, starting from zero,
+
+    Sx = sat(Sx + Ax(k), 32)      Sy = sat(Sy + Ay(k), 32)     (each part)
+
+and for each hypothesis h = 0 to 7, with phasor q = phasor(h, k),
+
+    m.re = sat(rnd(Ac(k).re * q.re - Ac(k).im * q.im, 9), 32)
+    m.im = sat(rnd(Ac(k).re * q.im + Ac(k).im * q.re, 9), 32)
+    T(h) = sat(T(h) + m, 32)      (each part)
+
+Any clamp in these steps sets the SEARCH_SAT event.
+
+2.6 Tone powers and selection
+-----------------------------
+
+The power of a complex value v is W(v) = v.re^2 + v.im^2, exact, as a
+64-bit unsigned number (the largest is 2^63). The block forms W(T(h)) for
+h = 0 to 7, Wx = W(Sx) and Wy = W(Sy). The selected hypothesis h* is the
+lowest h whose W(T(h)) is the largest. Its power W* = W(T(h*)) is reported.
+
+2.7 Timing loop
+---------------
+
+The loop holds the integrator I (32 bits, saturating), the common phase
+theta (16 bits, wrapping), the differential phase D (16 bits, wrapping) and
+a one-bit hold flag G. All are zero after a core reset. For each searched
+window, with KP, KI, DELTA and the CONTROL bits of that window's set:
+
+    e = sat(Sx.im + Sy.im + T(h*).im, 32)
+
+If TIMING_EN is set:
+
+    I     = sat(I + (e >>> KI), 32)
+    u     = sat((e >>> KP) + I, 32)          (with the new I)
+    theta = wrap(theta + (u >>> 16))
+
+If DGD_EN is set and G is clear, D = wrap(D + DELTA[h*]) and G is set when
+DELTA[h*] is not zero. If DGD_EN is set and G is set, D holds and G is
+cleared. If DGD_EN is clear, D holds and G is cleared. The hold flag skips
+the D update for the window after a change of D, because that window still
+holds bins taken before the new phase words reached the interpolators.
+
+The phase words are then
+
+    phase_x = wrap(theta + D)        phase_y = wrap(theta - D)
+
+and phase_valid is high for one core cycle. A clamp of I or u sets the
+LOOP_SAT event.
+
+D integrates DELTA[h*] rather than adding it as an offset, because the
+interpolators remove the measured DGD. The search then sees only the residual
+DGD, and an offset would switch the correction off in the following window.
+
+2.8 Polarization loop
+---------------------
+
+The loop holds the angle A (16 bits, wrapping), zero after a core reset. For
+each searched window whose set has POL_EN:
+
+    step = sat((Wx - Wy) >>> POL_SHIFT, 16)
+    A    = wrap(A + step)
+
+Wx - Wy is formed exactly (65 bits). A clamp of step sets LOOP_SAT. The
+update is discarded if an angle load (5.3) took place after that window
+completed.
+
+The rotation coefficients of an angle a are taken from a quarter-wave table
+of 65 entries,
+
+    S(i) = min(511, floor(512 * sin(2 * pi * i / 256) + 0.5)),  i = 0 to 64
+
+with q = a[15:8], quadrant = q[7:6] and j = q[5:0]:
+
+==========  =============  =============
+quadrant    s              c
+==========  =============  =============
+0           S(j)           S(64 - j)
+1           S(64 - j)      -S(j)
+2           -S(j)          -S(64 - j)
+3           -S(64 - j)     S(j)
+==========  =============  =============
+
+The angle 0 gives c = 511 and s = 0.
+
+3 Windows
+=========
+
+3.1 Blocks and framing
+----------------------
+
+A block is 64 valid pairs, bins 0 to 63, counted from a pair with bin_start.
+Gaps in bin_valid are allowed anywhere. A window is WINDOW consecutive good
+blocks. A block is complete at its 64th pair, and a window completes at the
+64th pair of its last block.
+
+A framing error is one of two cases.
+
+* A pair with bin_start while a block is open (fewer than 64 pairs). The open
+  window is discarded, and this pair opens a new window as bin 0 of its
+  first block.
+* A pair without bin_start while no block is open. The open window, if any,
+  is discarded, and the pairs up to the next bin_start are dropped. That
+  bin_start opens a new window.
+
+A pair without bin_start after reset, or after a completed window, is
+therefore also a framing error. It counts against the following window, and
+a long last block is found only at its 65th pair, after its window has been
+searched. Each framing error sets the FRAMING event. A discarded window is not
+searched, does not count as a completed window, and does not swap banks. The
+next window writes its first block over the same bank.
+
+3.2 Window start
+----------------
+
+A window start is the pair that opens a window, whether after a completed
+window, after a framing error or after reset. At a window start, in this
+order:
+
+1. A pending configuration set (6.2) that has been held for at least two core
+   cycles becomes the active set, and APPLIED takes the value of WINDOWS.
+2. If that set was just applied and has ANGLE_LOAD set or POL_EN clear, the
+   polarization angle is loaded (5.3).
+3. The rotator takes its coefficients for the whole window (5.2).
+4. The window takes its length from the active set's WINDOW.
+
+3.3 Window completion
+---------------------
+
+When a window completes, in its last pair's cycle:
+
+1. The banks of each product change roles. The next window writes the other
+   bank, and the search reads the finished one.
+2. The active set is copied for the window's search and loops. A set applied
+   at a later window start does not change this window's results.
+3. WINDOWS is incremented.
+4. The armed angle takes the value of A (5.3).
+
+If the window's set has ENABLE, the search, the tone selection and both loops
+run, and phase_valid rises once. If not, nothing is searched and the loops
+hold, but a status snapshot (6.4) is still sent.
+
+3.4 Loop latency
+----------------
+
+The loop latency is counted from the core cycle of the last bin pair of a
+window at the port to the cycle in which phase_valid is high. The design
+gives 64 P + 28 cycles (156 at four lanes). The specification's bound is
+170 cycles at four lanes plus 64 for each further pass, which leaves
+42 - 28 = 14 cycles.
+
+=====================================================  ============
+step                                                   core cycles
+=====================================================  ============
+port register (u_input)                                1
+rotator                                                3
+Godard products                                        3
+last accumulator read of the finished bank             1
+search reads, P passes of 64                           64 P
+memory read and read register                          2
+lane pipeline after the last read                      5
+squarings of the last pass, compare                    8
+timing loop and phase word adders                      4
+output register                                        1
+total                                                  64 P + 28
+=====================================================  ============
+
+The shortest window is 8 blocks, at least 512 cycles. A search at two lanes
+(four passes, 284 cycles) and its loops therefore end before the next window
+completes, whatever the gaps.
+
+4 Memories
+==========
+
+Each macro has one owner at a time.
+
+===================  =================  =====================  ======================  ==========================
+instance             macro              holds                  writer                  reader
+===================  =================  =====================  ======================  ==========================
+u_accum_x.u_bank0,1  fakeregfile_64x64  Ax(k)                  accumulator, active     accumulator (active),
+                                                                                       search (finished)
+u_accum_y.u_bank0,1  fakeregfile_64x64  Ay(k)                  as above                as above
+u_accum_c.u_bank0,1  fakeregfile_64x64  Ac(k)                  as above                as above
+u_search.u_phasor    fakeram7_64x256    phasor(h, k), word k   phasor commit           search
+===================  =================  =====================  ======================  ==========================
+
+The register file macros have one read and one write port, with separate
+clock pins, both on core_clk. Reads are synchronous, with data after the
+edge that samples the address. The first block of a window does not read.
+Because each bin is read and written once per block, a read never meets a
+write of the same bin within 64 cycles. The accumulator owns the read port of
+the active bank, and the search owns the read port of the finished bank from
+the cycle after the last accumulator read of that bank.
+
+The phasor memory is single-port. Slot h of word k holds phasor(h, k) in
+bits 32h+9:32h (real) and 32h+25:32h+16 (imaginary). Only these 160 bits are
+stored, and the other 96 write-data pins are tied low. A search read has
+priority over a phasor commit, so a commit waits until the search ends (at
+most 8 + 64 P cycles after the window completes). The memories are not reset.
+Software loads all 64 phasor words before it sets ENABLE.
+
+Every macro's enables are low while test_mode is high.
+
+5 Core control
+==============
+
+5.1 Active and pending sets
+---------------------------
+
+The core holds three copies of the configuration set: the pending set taken
+from the crossing, the active set, and the set of the last completed window.
+Their fields are those of CONTROL, WINDOW, TIMING_GAIN, POL_GAIN, ANGLE and
+DELTA0 to DELTA7. After a core reset all three hold the register reset values
+and no set is pending. A new set that arrives while one is pending replaces
+it.
+
+5.2 Rotation coefficients
+-------------------------
+
+The rotator uses one pair (c, s) for every pair of a window. At each window
+start it takes the table values (2.8) of the angle loaded at that start, if
+there is one, and else of the armed angle. After a core reset the armed angle
+is 0.
+
+5.3 Angle arming and loading
+----------------------------
+
+The armed angle takes the value of A when a window completes. An angle load
+sets A and the armed angle to the set's ANGLE, and discards the updates of
+windows that completed before it. As a result, the update of completed
+window n is used from the first window start after completed window n + 1,
+and discarded windows do not count. The update of window n is ready at most
+8 + 64 P + 24 cycles after its completion, and window n + 1 lasts at least
+512 cycles, so this holds whatever the gaps and the pipeline depth.
+
+6 Control interface
+===================
+
+6.1 AHB-Lite slave
+------------------
+
+The register map and every field are given in the interface description.
+Accesses are 32-bit words. A transfer of another size, or to an address not
+aligned to a word, gets an ERROR response. ahb_hreadyout, ahb_hresp and
+ahb_hrdata come from registers, so no path runs from an input port to an
+output port. Reads and most writes take no wait state. The exceptions are
+listed in the interface description.
+
+6.2 Configuration set
+---------------------
+
+A write to APPLY copies CONTROL, WINDOW, TIMING_GAIN, POL_GAIN, ANGLE and
+DELTA0 to DELTA7 into the set register and posts it to the core. The set
+register is written only by APPLY and is cleared only by a core reset, so a
+later register write or an hclk reset does not change a set in flight. The
+core copies the set into its pending copy as soon as the request arrives and
+acknowledges it. A second APPLY waits until the first is acknowledged.
+
+6.3 Phasor commit
+-----------------
+
+Writes to hypotheses 0 to 6 of the phasor window go into the staging buffer,
+slot h. A write to hypothesis 7 of bin k copies the seven staged slots, the
+written word and k into the commit register and posts the commit. The commit
+register is written only there and is cleared only by a core reset. The core
+writes word k of the phasor memory when no search runs, then acknowledges.
+A further write to hypothesis 7 waits until that acknowledge. A read of the
+phasor window returns the staged slot h.
+
+6.4 Status snapshot
+-------------------
+
+When the loops of a completed window finish (or at its completion, if its set
+has no ENABLE), the core sends a snapshot: h*, W*, theta, D, A, WINDOWS,
+APPLIED and the events. It also sends one when its event copy holds an event
+and no snapshot is in flight. The snapshot register is held from the request
+until the acknowledge. The events move from the core's event copy into the
+snapshot register in the cycle that the request is sent, and the copy is
+cleared in that cycle, except for an event that arrives in it. Nothing is
+cleared on the acknowledge. On hclk the snapshot fields are copied into their
+registers together, and the events are ORed into ERRORS.
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+core_clk clocks the data path and the seven macros. hclk clocks the AHB
+slave, the register file, the staging buffer and the set and commit
+registers. The clocks are asynchronous. Each must run while its domain's
+reset is asserted.
+
+7.2 Resets
+----------
+
+Each reset port is active low and passes through a two-stage synchronizer of
+its own clock (core_rst_n is also synchronized into hclk). The synchronized
+reset is applied synchronously. In test_mode the synchronizers are bypassed
+to the ports.
+
+Edges are counted at the clock of the port concerned. E0 is the first edge
+that samples the reset low, and R0 the first edge that samples it high again.
+A reset that changes within an edge's setup window may be sampled either way.
+
+================  ==================================================================
+reset             outcome, in cycles of that clock
+================  ==================================================================
+core_rst_n        The core registers take their reset values at E0 + 2. phase_valid
+                  is low from the cycle after E0 + 2. No pair sampled at or after
+                  E0 is used. The first pair taken is the one sampled at R0 + 2.
+core_rst_n, seen  The crossing registers on hclk are cleared at E0 + 2 of hclk. An
+on hclk           APPLY or hypothesis 7 write whose address phase is sampled from
+                  E0 + 2 up to R0 + 1 gets ERROR, and STATUS.CORE_RESET is set over
+                  the same span. An APPLY or commit accepted before E0 + 2 is
+                  dropped by the core.
+hresetn           The slave, the register file, the staging buffer, the snapshot
+                  copies and ERRORS take their reset values at E0 + 2.
+                  ahb_hreadyout is high from the cycle after E0 + 2. Set, commit
+                  and snapshot transfers in flight complete. An address phase
+                  sampled at R0 + 1 or earlier is held in wait states and served
+                  from R0 + 2. The first address phase served without a wait
+                  state is the one sampled at R0 + 2.
+================  ==================================================================
+
+The core keeps running with its last applied set while hresetn is asserted.
+A core reset clears both sides of every crossing.
+
+The minimum lengths are set by the slowest synchronizer that a reset must
+pass, and by the need for both sides of a crossing to be in reset together.
+
+================  ====================================================================
+reset             minimum length
+================  ====================================================================
+core_rst_n        12 core_clk cycles and 4 hclk cycles (10 ns at 400 MHz)
+hresetn           3 hclk cycles
+================  ====================================================================
+
+7.3 Crossings
+-------------
+
+Every crossing uses a request toggle and an acknowledge toggle through
+two-stage cdr_sync chains, with its data held from the request until the
+acknowledge. The handshake registers of every crossing, on both sides, are
+reset by core_rst_n (synchronized into each domain) and never by hresetn. A
+reset of hclk alone therefore lets a transfer in flight complete and cannot
+make a toggle differ from its partner.
+
+====================  ===========  ============================================
+crossing              direction    data
+====================  ===========  ============================================
+configuration set     hclk to core set register (6.2)
+phasor commit         hclk to core commit register, 160 bits and the bin (6.3)
+status snapshot       core to hclk snapshot register (6.4)
+====================  ===========  ============================================
+
+8 Test and clock gating
+=======================
+
+Every functional flop is a scan flop. The chains are stitched by location,
+at most about 600 flops each and each in one clock domain, with the
+synchronizer flops off the chains. There are 16 chains, on scan_in[15:0] and
+scan_out[15:0]. In shift mode scan_en and test_mode are 1, both clocks run at
+100 MHz and the reset synchronizers are bypassed.
+
+Clock gates (cdr_clock_gate, test enable from scan_en) sit on each pipeline
+stage's data registers, enabled by that stage's valid, on the search lanes,
+on the loops' update registers and on the register file's write decode.
