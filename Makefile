@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile : capers_cdr from RTL through detailed placement
+# ============================================================================
+# A stage runs only when the content of its inputs has changed: each output
+# has a stamp (OUTPUT.sha256) of its input files and settings.
+
+DESIGN_TOP   := capers_cdr
+LANES        ?= 5
+THREADS      ?= 4
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+
+BUILD_DIR    := build/$(DESIGN_TOP)
+RESULTS_DIR  := $(BUILD_DIR)
+REPORTS_DIR  := $(BUILD_DIR)/reports
+LOGS_DIR     := $(BUILD_DIR)/logs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The RTL list is the one that sign-off reads, in its order.
+RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC     ?= constraints/capers_cdr_func.sdc
+SDC_SHIFT    ?= constraints/capers_cdr_shift.sdc
+SDC_FILES    := $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
+
+# ----------------------------------------------------------------------------
+# Kit views at the slow corner
+# ----------------------------------------------------------------------------
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+cell_libs     = $(foreach vt,$(1),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
+                  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
+
+MACROS       := fakeregfile_64x64 fakeram7_64x256
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Synthesis maps to LVT and RVT. Flops without a scan twin stay out, so that
+# every register becomes DFFHQN, which the layout swaps for SDFH.
+SYNTH_CELL_LIBS := $(call cell_libs,L R)
+LAYOUT_LIBS     := $(call cell_libs,L R SL) $(MACRO_LIBS)
+LAYOUT_LEFS     := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CONGESTED_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
+UNSCANNED_FLOPS := DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL*
+SYNTH_DONT_USE  := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDF*
+LAYOUT_DONT_USE := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDFL* ICG*
+
+export DESIGN_TOP LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC
+export PYTHONDONTWRITEBYTECODE = 1
+export LAYOUT_LEFS LAYOUT_LIBS LAYOUT_DONT_USE
+export SYNTH_RTL = $(RTL_FILES)
+export SYNTH_SDC = $(SDC_FUNC)
+export SYNTH_SDC_DIR SYNTH_EFFORT SYNTH_CELL_LIBS SYNTH_DONT_USE
+export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+export SYNTH_THREADS = $(THREADS)
+export SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
+export SYNTH_REPORTS = $(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+STAMP        := $(PYTHON) flow/stamp.py
+SETTINGS     := flow/settings.tcl flow/common.tcl flow/checks.tcl
+PLAN         := $(RESULTS_DIR)/2_floorplan_plan.tcl
+
+SYNTH_IN     := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/sync_list.py
+SYNTH_VARS   := LANES=$(LANES) EFFORT=$(SYNTH_EFFORT) "LIBS=$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+                "DONT_USE=$(SYNTH_DONT_USE)"
+FLOOR_IN     := $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) \
+                flow/floorplan.py flow/pins.py flow/flowlib.py flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
+PDN_IN       := $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) $(SETTINGS) flow/pdn.tcl
+GPL_IN       := $(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(SETTINGS) flow/gpl.tcl
+SCAN_IN      := $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) flow/scan.tcl
+DPL_IN       := $(RESULTS_DIR)/5_scan.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/dpl.tcl flow/reports.tcl
+LAYOUT_VARS  := THREADS=$(THREADS) "LIBS=$(LAYOUT_LIBS)" "DONT_USE=$(LAYOUT_DONT_USE)"
+
+# Runs a stage unless its stamp matches: $(1) output, $(2) stamp words,
+# $(3) log name, $(4) command
+define run_stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR)
+	@if $(STAMP) check $(1) $(2); then \
+	    echo "$(3): up to date"; \
+	else \
+	    echo "$(3): running, log in $(LOGS_DIR)/$(3).log"; \
+	    start=$$(date +%s); \
+	    if ! ( $(4) ) > $(LOGS_DIR)/$(3).log 2>&1; then \
+	        tail -n 25 $(LOGS_DIR)/$(3).log; echo "$(3): failed"; exit 1; \
+	    fi; \
+	    $(STAMP) write $(1) $(2); \
+	    echo "$(3): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan pins pdn gpl scan place dpl check check_bad_input versions clean_layout
+
+synth:
+	$(call run_stage,$(RESULTS_DIR)/1_synth.v,$(SYNTH_VARS) -- $(SYNTH_IN),1_synth,\
+	    $(SYNTH_RUN) && $(call SYNTH_HIER_RUN,$(RESULTS_DIR)/1_synth_hier.v) && \
+	    $(PYTHON) flow/sync_list.py $(RESULTS_DIR)/1_synth_hier.v $(DESIGN_TOP) $(RESULTS_DIR)/1_synth.sync cdr_sync cdr_reset_sync)
+
+floorplan pins: synth
+	$(call run_stage,$(RESULTS_DIR)/2_floorplan.odb,$(LAYOUT_VARS) -- $(FLOOR_IN),2_floorplan,\
+	    $(PYTHON) flow/floorplan.py flow/settings.tcl $(RESULTS_DIR)/1_synth.v $(PLAN) \
+	        $(REPORTS_DIR)/2_floorplan.rpt $(CELL_LEFS) $(MACRO_LEFS) && \
+	    $(PYTHON) flow/pins.py flow/settings.tcl $(RESULTS_DIR)/1_synth.v $(PLAN) \
+	        $(RESULTS_DIR)/2_floorplan_pins.tcl && \
+	    $(LAYOUT_RUN) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,$(RESULTS_DIR)/3_pdn.odb,$(LAYOUT_VARS) -- $(PDN_IN),3_pdn,$(LAYOUT_RUN) flow/pdn.tcl)
+
+gpl: pdn
+	$(call run_stage,$(RESULTS_DIR)/4_gpl.odb,$(LAYOUT_VARS) -- $(GPL_IN),4_gpl,$(LAYOUT_RUN) flow/gpl.tcl)
+
+scan: gpl
+	$(call run_stage,$(RESULTS_DIR)/5_scan.odb,$(LAYOUT_VARS) -- $(SCAN_IN),5_scan,$(LAYOUT_RUN) flow/scan.tcl)
+
+place dpl: scan
+	$(call run_stage,$(RESULTS_DIR)/6_dpl.odb,$(LAYOUT_VARS) -- $(DPL_IN),6_dpl,$(LAYOUT_RUN) flow/dpl.tcl)
+	@cat $(REPORTS_DIR)/6_dpl_clocks.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check of the placed design
+# ----------------------------------------------------------------------------
+CHECK_RUN = $(OPENROAD) -python -exit scripts/check_layout.py
+
+check: place
+	$(CHECK_RUN) --def $(RESULTS_DIR)/6_dpl.def --plan $(PLAN) --sync $(RESULTS_DIR)/1_synth.sync \
+	    --lefs "$(LAYOUT_LEFS)" --report $(REPORTS_DIR)/check_layout.rpt
+
+# The check must refuse a placed design with a cell moved into the keep-out.
+check_bad_input: place
+	$(PYTHON) scripts/make_bad_def.py $(RESULTS_DIR)/6_dpl.def $(PLAN) $(BUILD_DIR)/bad/keepout_cell.def
+	@if $(CHECK_RUN) --def $(BUILD_DIR)/bad/keepout_cell.def --plan $(PLAN) \
+	        --sync $(RESULTS_DIR)/1_synth.sync --lefs "$(LAYOUT_LEFS)" \
+	        --report $(BUILD_DIR)/bad/check_layout.rpt; then \
+	    echo "check_bad_input: the check passed a cell in the keep-out"; exit 1; \
+	else \
+	    echo "check_bad_input: the check refused the bad layout, as it must"; \
+	fi
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean_layout:
+	rm -rf $(BUILD_DIR)

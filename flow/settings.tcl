@@ -1,0 +1,120 @@
+# ============================================================================
+# settings.tcl : layout settings of capers_cdr, by stage
+# ============================================================================
+# Lengths in um, shares of the die width W or height H where named so.
+# flow/floorplan.py and flow/pins.py read the plain "set" lines of this file.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set fp_site               asap7sc7p5t
+set fp_row_height         0.270
+set fp_site_width         0.054
+set fp_utilization        0.54
+set fp_aspect             1.6
+set fp_keepout_width      0.20
+set fp_keepout_height     0.25
+set fp_band_west          0.15
+set fp_band_east          0.78
+set fp_channel_min        14.0
+set fp_macro_halo         1.0
+set fp_macro_grid_y       0.048
+set fp_regfile_master     fakeregfile_64x64
+set fp_phasor_master      fakeram7_64x256
+set fp_bank_pairs         {u_accum_x u_accum_y u_accum_c}
+set fp_phasor_instance    u_search.u_phasor
+
+# Floorplan regions for the density report: x0 y0 x1 y1 as shares of W and H
+set fp_regions {
+    front_end   {0.00 0.15 0.30 0.70}
+    lanes       {0.30 0.15 0.78 0.72}
+    tone_loops  {0.78 0.00 1.00 0.27}
+    control     {0.25 0.00 0.60 0.15}
+    macro_band  {0.15 0.72 0.78 1.00}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_west_layers       {M4 M6}
+set pin_east_layers       {M4 M6}
+set pin_south_layers      {M5 M7}
+set pin_west_span         {0.20 0.66}
+set pin_east_span         {0.03 0.24}
+set pin_ahb_in_span       {0.25 0.43}
+set pin_clock_span        {0.44 0.52}
+set pin_ahb_out_span      {0.53 0.60}
+set pin_test_span         {0.61 0.63}
+set pin_scan_west_span    {0.02 0.23}
+set pin_scan_east_span    {0.65 0.97}
+set pin_depth             0.300
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn_pin_layers        {M8 M9}
+set pdn_rail_width        0.018
+set pdn_m5_width          0.120
+set pdn_m5_spacing        0.072
+set pdn_m5_pitch          5.400
+set pdn_m5_offset         0.300
+set pdn_m6_width          0.288
+set pdn_m6_spacing        0.096
+set pdn_m6_pitch          5.400
+set pdn_m6_offset         0.513
+set pdn_m8_width          1.600
+set pdn_m8_spacing        1.000
+set pdn_m8_pitch          10.800
+set pdn_m8_offset         2.000
+set pdn_m9_width          1.600
+set pdn_m9_spacing        1.000
+set pdn_m9_pitch          10.800
+set pdn_m9_offset         2.000
+set pdn_macro_m5_width    0.120
+set pdn_macro_m5_spacing  0.072
+set pdn_macro_m5_pitch    2.700
+set pdn_macro_m5_offset   0.800
+set pdn_macro_halo        1.0
+set pdn_cut_pitch_m5_m8   0.080
+set pdn_cut_pitch_m8_m9   0.114
+set rc_m8_resistance      8.4e-3
+set rc_m9_resistance      8.9e-3
+
+# ----------------------------------------------------------------------------
+# Taps and global placement
+# ----------------------------------------------------------------------------
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set gpl_density           0.66
+set gpl_seed              1
+set route_signal_layers   M2-M7
+set route_clock_layers    M4-M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains           16
+set scan_max_length       600
+set scan_sync_modules     {cdr_sync cdr_reset_sync}
+set scan_domains          {core_clk hclk}
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R  SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_flop_pattern     SDFH*
+set scan_enable_buffer    BUFx4_ASAP7_75t_R
+set scan_enable_fanout    24
+
+# ----------------------------------------------------------------------------
+# Repair, detailed placement and timing
+# ----------------------------------------------------------------------------
+set repair_slew_margin    10
+set repair_cap_margin     10
+set timing_path_count     20
