@@ -22,29 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "hclk",     "period_ns": 2.5,      "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "capers_cdr_tb",
-    "files": ["tb/cdr_ahb_master.sv", "tb/capers_cdr_tb.sv"],
+    "files": [
+      "tb/cdr_ahb_master.sv",
+      "tb/capers_cdr_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps_pol",
+      "+test=phasors",
+      "+test=apply",
+      "+test=framing",
+      "+test=wrap_sat",
+      "+test=window_limits",
+      "+test=resets",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_ahb +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdr_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/capers_cdr_func.sdc"]
+    "sdc": [
+      "constraints/capers_cdr_func.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": 0.888889},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 0.888889
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -141,8 +141,9 @@ below. An ERROR takes two cycles, as AHB-Lite requires.
 transfer                                        response
 ==============================================  ==================================================
 size other than word, or address not aligned    ERROR, nothing written
-write to WINDOW                                 one wait state; a value outside 8 to 256 gets
-                                                ERROR and is not written
+write to WINDOW                                 one wait state, in which the whole word is
+                                                checked; a value outside 8 to 256 gets ERROR
+                                                and is not written
 write to APPLY while a set is in flight         wait states until the acknowledge, then as below
 write to APPLY                                  ERROR while the core is in reset (7.2 of the
                                                 specification), else OKAY
@@ -182,6 +183,8 @@ hresetn and a set, commit or snapshot in flight     The transfer completes. A sn
                                                     is in reset is acknowledged and its fields and events are
                                                     lost.
 core_rst_n and a set or commit in flight            The transfer is dropped and both handshakes are cleared.
+core_rst_n and a snapshot in flight                 The order is free. The snapshot, with its events, may
+                                                    arrive on hclk or be lost.
 core_rst_n and an AHB transfer                      See the reset table of the specification, section 7.2.
 hresetn and an AHB transfer                         A transfer in its data phase at E0 + 2 is cut off. See 7.2.
 bin pair and core reset                             Pairs sampled at or after E0 are not used.

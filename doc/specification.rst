@@ -130,7 +130,9 @@ Each product has a bin accumulator A(k), 32 bits for each part. For the
 first block of a window, A(k) = P(k). For every later block,
 A(k) = sat(A(k) + P(k), 32) for each part. The memory word holds the real
 part in bits 31:0 and the imaginary part in bits 63:32. A clamp sets the
-ACC_SAT event.
+ACC_SAT event. With 256 blocks of products whose parts stay within 2^19,
+the averages stay within 2^27, so no input can set ACC_SAT. The clamp is
+kept because the accumulators are specified as saturating.
 
 2.5 Search
 ----------
@@ -183,7 +185,7 @@ The phase words are then
     phase_x = wrap(theta + D)        phase_y = wrap(theta - D)
 
 and phase_valid is high for one core cycle. A clamp of I or u sets the
-LOOP_SAT event.
+LOOP_SAT event. A clamp of e sets no event.
 
 D integrates DELTA[h*] rather than adding it as an offset, because the
 interpolators remove the measured DGD. The search then sees only the residual
@@ -198,9 +200,9 @@ each searched window whose set has POL_EN:
     step = sat((Wx - Wy) >>> POL_SHIFT, 16)
     A    = wrap(A + step)
 
-Wx - Wy is formed exactly (65 bits). A clamp of step sets LOOP_SAT. The
-update is discarded if an angle load (5.3) took place after that window
-completed.
+Wx - Wy is formed exactly (65 bits). A clamp of step sets LOOP_SAT, even
+when the update is later discarded. The update is discarded if an angle load
+(5.3) took place after that window completed.
 
 The rotation coefficients of an angle a are taken from a quarter-wave table
 of 65 entries,
@@ -282,7 +284,8 @@ hold, but a status snapshot (6.4) is still sent.
 
 The loop latency is counted from the core cycle of the last bin pair of a
 window at the port to the cycle in which phase_valid is high. The design
-gives 64 P + 28 cycles (156 at four lanes). The specification's bound is
+gives at most 64 P + 28 cycles (156 at four and five lanes). The last pass
+saves a cycle or two where it has fewer live lanes than LANES. The specification's bound is
 170 cycles at four lanes plus 64 for each further pass, which leaves
 42 - 28 = 14 cycles.
 
@@ -409,9 +412,13 @@ phasor window returns the staged slot h.
 
 When the loops of a completed window finish (or at its completion, if its set
 has no ENABLE), the core sends a snapshot: h*, W*, theta, D, A, WINDOWS,
-APPLIED and the events. It also sends one when its event copy holds an event
-and no snapshot is in flight. The snapshot register is held from the request
-until the acknowledge. The events move from the core's event copy into the
+APPLIED and the events. WINDOWS and APPLIED are the values taken at the last
+window completion, so a set applied at the following window start does not
+show in this window's snapshot. The other fields are those current when the
+snapshot is sent. It also sends one when its event copy holds an event
+and no snapshot is in flight. A snapshot that falls due while another is in
+flight is sent after the acknowledge, with the values current then. The
+snapshot register is held from the request until the acknowledge. The events move from the core's event copy into the
 snapshot register in the cycle that the request is sent, and the copy is
 cleared in that cycle, except for an event that arrives in it. Nothing is
 cleared on the acknowledge. On hclk the snapshot fields are copied into their
@@ -446,6 +453,8 @@ reset             outcome, in cycles of that clock
 core_rst_n        The core registers take their reset values at E0 + 2. phase_valid
                   is low from the cycle after E0 + 2. No pair sampled at or after
                   E0 is used. The first pair taken is the one sampled at R0 + 2.
+                  A status snapshot in flight at E0 + 2 may arrive on hclk or be
+                  lost.
 core_rst_n, seen  The crossing registers on hclk are cleared at E0 + 2 of hclk. An
 on hclk           APPLY or hypothesis 7 write whose address phase is sampled from
                   E0 + 2 up to R0 + 1 gets ERROR, and STATUS.CORE_RESET is set over

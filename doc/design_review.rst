@@ -1,0 +1,87 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ============================================================================
+
+========================
+Capers-CDR design review
+========================
+
+1 Method
+========
+
+The plan was reviewed before design work by reviewers with no part in it,
+who had only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second review of the
+plan worked six further cases by reading only. Each finding below gives the
+failing case, its severity, the fix now in the specification and the test or
+run that covers it. Test names are the testbench runs (+test=NAME) and the
+model's cases in tests/cases.
+
+2 First review
+==============
+
+The first review's findings are listed below.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+R1     Bins loaded back to back. The next write    high      A hypothesis 7 write copies the slots and bin      phasors: every bin loaded back to back,
+       changes the staged slots while the commit             into a commit register that alone feeds the       during a search and while idle, searches
+       of the previous bin is in flight.                     crossing. A further h = 7 write waits.            checked against the model.
+R2     APPLY held for up to a window while its     high      The core acknowledges at once into a pending      apply: two APPLYs in one window, a
+       registers and a second APPLY change it.               copy. APPLY copies the registers into a set       register write right after APPLY; the
+                                                             register written only by APPLY, so later          bench's directed APPLY at a window end.
+                                                             register writes need not wait.
+R3     A reset of one domain alone leaves a        high      Handshake registers on both sides are reset by    resets: each reset alone, both, at the
+       toggle differing from its partner; the                core_rst_n only. Every lag is stated in exact     minimum length, across each cycle of a
+       reset lags were unstated.                             cycles (specification 7.2).                       transfer, first access after each.
+R4     ANGLE and the polarization loop both own    medium    ANGLE loads only with ANGLE_LOAD or with the      apply: gains re-applied with the loop
+       the angle.                                            loop disabled. The snapshot carries A.            running; the angle holds.
+R5     The block at which the rotation changes     medium    Coefficients change only at a window start,       gaps_pol: random gaps with the loop
+       depends on pipeline latency.                          from the armed angle (specification 5.3).         running, bit for bit against the model.
+R6     ERRORS could never be cleared.              medium    Events per window, sticky copy on hclk only,      framing: clear after a framing error,
+                                                             clear and event in one cycle: the event wins.     clear meeting an event.
+R7     theta and the angle saturated.              medium    Both wrap modulo 2^16.                            wrap_sat: theta through several wraps.
+R8     A long last block is searched before its    medium    A block completes at its 64th pair; a stray       framing: short, long, long last block
+       error is seen.                                        pair counts against the following window.         with a long gap, bin_start mid-block.
+R9     Clock tree sized for slew at the typical    medium    SDC clock-path limit of 80 ps, tree built to it   clock-slew script in make signoff (not
+       corner.                                               at the slow corner, slew read at every clock      yet written).
+                                                             pin at each corner and mode.
+R10    A WINDOW range check made a path from       medium    One wait state, check on registered data;         window_limits: WINDOW 7, 8, 256, 257;
+       HWDATA to HRESP.                                      outputs from registers.                           functional timing shows no port-to-port
+                                                                                                               path.
+R11    The lanes region was denser than stated.    medium    Lanes region from 0.30 W, 160-bit phasor          floorplan check reports each region's
+                                                             registers, outline frozen under about 65% per     density at placement.
+                                                             region.
+R12    The RVT floor had no margin behind it.      medium    500 ps of LVT logic per stage outside the         Vt-mix report at each placement; trial
+                                                             lanes; hclk, crossings and hold buffers RVT.      RVT swap at placement (not yet run).
+=====  ==========================================  ========  ================================================  ==========================================
+
+3 Second review
+===============
+
+Each of the six cases below held for the plan, and the specification was
+changed as the fix column says.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+S1     Adding delta(h*) as an offset: once the     high      D integrates DELTA[h*] and the words are          wrap_sat: D integration with the hold
+       interpolators remove the DGD, the next                theta + D and theta - D. A hold flag skips the    flag, against the model.
+       window selects zero delay and the                     D update for the window after a change.
+       correction switches off.
+S2     A pending set changed the previous          high      Each window's set is copied at its completion     apply: APPLY pending at a window end;
+       window's result, depending on input gaps.             for its search and loops. An angle load           workload with back-to-back windows.
+                                                             discards updates of earlier windows.
+S3     hresetn cleared the configuration while     high      The set register is written only by APPLY and     resets: hclk reset with an APPLY in
+       the core was capturing it.                            reset only by the core reset.                     flight; the set still applies.
+S4     An AHB write in the first cycles after      medium    The address-phase capture and hreadyout stay      resets: address phase at R0 + 1 held
+       hresetn was accepted and lost.                        out of the delayed reset; an early transfer is    in wait states and served.
+                                                             held in wait states until R0 + 2.
+S5     Events during a snapshot in flight were     medium    Events move into the snapshot register when the   framing: event during a snapshot in
+       erased on the acknowledge.                            request is sent; nothing is cleared on the        flight.
+                                                             acknowledge.
+S6     The n + 2 rule for the rotation failed      medium    Only completed windows are numbered. Update n     gaps_pol: framing error after a
+       after a discarded window.                             is used from the first start after completed      completed window, rotation against the
+                                                             window n + 1.                                     model.
+=====  ==========================================  ========  ================================================  ==========================================
