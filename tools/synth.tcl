@@ -54,7 +54,9 @@ if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results                     > $report_dir/synth_results.rpt
 report_cell_usage                  > $report_dir/synth_cells.rpt
