@@ -210,7 +210,10 @@ def main():
     checks.add("aspect ratio", abs(width / height - ASPECT) < 0.01, f"{width:.3f} x {height:.3f} um, {width / height:.4f}")
 
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    # Fillers and decaps of a finished layout only fill the rows, so they
+    # count neither for utilization nor for density.
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
     macro_area = sum(overlap(box_um(inst.getBBox(), dbu), die) for inst in macros)
     free = width * height - overlap(keepout, die) - macro_area
     logic = [inst for inst in cells if not inst.getMaster().getName().startswith(TAP_MASTER_PREFIX)]

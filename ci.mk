@@ -1,0 +1,119 @@
+# ============================================================================
+# ci.mk : checks that every landing must pass
+# ============================================================================
+
+CI_DIR         := build/ci
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+SCAN_OUTPUTS   := scan_out
+
+# CI_MUTANTS=1 adds the mutant run after the bench.
+CI_MUTANTS     ?= 0
+
+CI_STEPS       := function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check
+
+.PHONY: ci ci_function ci_mutants ci_scan ci_place ci_equivalence ci_early ci_check \
+        equivalence equivalence_bad_input
+
+# ----------------------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------------------
+# The steps run in order and the first failure ends the run.
+ci:
+	+@passed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci_$$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; \
+	        echo "ci: $$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	if [ "$(CI_MUTANTS)" = 1 ]; then \
+	    echo "ci: $$passed passed, 0 failed"; \
+	else \
+	    echo "ci: mutants not run (CI_MUTANTS=1 adds them)"; \
+	    echo "ci: $$passed passed, 0 failed, 1 skipped"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# A partial run passes on PARTIAL or OPEN with exit 0. OPEN means that every
+# failure stands on a pending list.
+define signoff_step
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) $(1) --out $(2) > $(2).log 2>&1 || status=$$?; \
+	cat $(2).log; \
+	verdict=$$(grep '^SIGNOFF ' $(2).log | tail -n 1 | cut -d ' ' -f 1-2); \
+	case "$$status $$verdict" in \
+	    "0 SIGNOFF PARTIAL" | "0 SIGNOFF OPEN") ;; \
+	    *) echo "$(notdir $(2)): sign-off gave exit $$status and '$$verdict'"; exit 1 ;; \
+	esac
+endef
+
+CI_FUNCTION    := lock,design,bench
+
+ci_function:
+	$(call signoff_step,--only $(CI_FUNCTION),$(CI_DIR)/function)
+
+ci_mutants:
+	$(call signoff_step,--only mutants,$(CI_DIR)/mutants)
+
+ci_early: place
+	$(call signoff_step,--early $(RESULTS_DIR)/6_dpl.def,$(CI_DIR)/early)
+
+# ----------------------------------------------------------------------------
+# Flow and layout check
+# ----------------------------------------------------------------------------
+ci_scan: scan
+
+ci_place: place
+
+ci_check: check
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# Only the stitched netlist has scan outputs, so a copy without them is
+# compared with a reference that also lacks them.
+EQUIV_DIR      := $(CI_DIR)/equivalence
+EQUIV_NETLIST  ?= $(RESULTS_DIR)/6_dpl.v
+
+ci_equivalence: equivalence
+
+equivalence: place
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@test -d $(SYNTH_STAGES) || { echo "equivalence: no synthesis stages in $(SYNTH_STAGES)"; exit 1; }
+	$(PYTHON) scripts/remove_ports.py --top $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
+	@$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1 || \
+	    { cat $(EQUIV_DIR)/reference.log; echo "equivalence: no reference"; exit 1; }
+	@cp -R $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+	@$(call EQUIV_JOB,$(EQUIV_DIR)/job.yaml)
+	@start=$$(date +%s); \
+	if ( $(call EQUIV_PROVE,$(EQUIV_DIR)) ) > $(EQUIV_DIR)/run.log 2>&1; then \
+	    tail -n 1 $(EQUIV_DIR)/run.log; \
+	    echo "equivalence: $(notdir $(EQUIV_NETLIST)) proved equal to the RTL in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    status=$$?; tail -n 20 $(EQUIV_DIR)/run.log; \
+	    echo "equivalence: $(notdir $(EQUIV_NETLIST)) not proved (exit $$status)"; exit 1; \
+	fi
+
+# The proof must fail on a netlist with one gate changed.
+equivalence_bad_input: equivalence
+	@rm -rf $(CI_DIR)/bad_equivalence
+	@cp -R $(EQUIV_DIR) $(CI_DIR)/bad_equivalence
+	@sed -i -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(CI_DIR)/bad_equivalence/in/netlist.v
+	@if ( $(call EQUIV_PROVE,$(CI_DIR)/bad_equivalence) ) > $(CI_DIR)/bad_equivalence/run.log 2>&1; then \
+	    echo "equivalence_bad_input: a netlist with an AND2 turned into an OR2 was proved equal"; exit 1; \
+	else \
+	    status=$$?; tail -n 1 $(CI_DIR)/bad_equivalence/run.log; \
+	    if [ $$status -ne 1 ]; then echo "equivalence_bad_input: exit $$status, not a difference"; exit 1; fi; \
+	    echo "equivalence_bad_input: the changed netlist was refused, as it must be"; \
+	fi

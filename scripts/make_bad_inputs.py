@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_bad_inputs.py : faulty netlists and layouts for the own checks
+# ============================================================================
+"""usage: make_bad_inputs.py KIND SOURCE OUT [--lefs "A.lef ..."]
+
+KIND is one of:
+  scan-enable   netlist whose first flop of chain 0 has SE tied low
+  reset-loop    netlist whose phase_valid register holds its own value
+  weak-clock    DEF whose clock buffer with the most loads is a BUFx2
+  slvt          DEF with cells moved to SLVT until 40% are SLVT
+
+Each copy holds one fault that one of the own checks must refuse.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+from gate_netlist import Netlist
+from scan_chains import lef_outputs, successors
+
+WEAK_BUFFER  = "BUFx2_ASAP7_75t_R"
+SLVT_SHARE   = 0.40
+PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
+
+
+def write(out, text, note):
+    os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
+    with open(out, "w") as copy:
+        copy.write(text)
+    print(f"make_bad_inputs: {note}, written to {out}")
+
+
+def replace_pin(netlist, inst, pin, net):
+    statement = netlist.text[inst.start:inst.end]
+    changed, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({net})", statement)
+    if count != 1:
+        sys.exit(f"make_bad_inputs: {inst.name} has no single .{pin} connection")
+    return netlist.text[:inst.start] + changed + netlist.text[inst.end:]
+
+
+def escaped(net):
+    return net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?", net) else f"\\{net} "
+
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+def scan_enable(source, out, lefs):
+    outputs = lef_outputs(lefs.split())
+    netlist = Netlist(source, "capers_cdr")
+    netlist.connect(lambda master, pin: pin in outputs.get(master, ()))
+    first, _ = successors(netlist, netlist.net("scan_in[0]"), 0)
+    if len(first) != 1:
+        sys.exit("make_bad_inputs: scan_in[0] reaches no single scan flop")
+    flop = first[0][0]
+    text = replace_pin(netlist, flop, "SE", "1'b0")
+    write(out, text, f"SE of {flop.name} tied low")
+
+
+def reset_loop(source, out, lefs):
+    outputs = lef_outputs(lefs.split())
+    netlist = Netlist(source, "capers_cdr")
+    netlist.connect(lambda master, pin: pin in outputs.get(master, ()))
+    net = netlist.net("phase_valid")
+    for _ in range(16):
+        if net not in netlist.drivers:
+            sys.exit("make_bad_inputs: phase_valid has no driver")
+        inst, pin = netlist.drivers[net]
+        if inst.master.startswith(("SDF", "DFF")):
+            text = replace_pin(netlist, inst, "D", escaped(inst.pins["QN"]))
+            write(out, text, f"D of {inst.name} tied to its own QN")
+            return
+        inputs = [name for name in inst.pins if name not in outputs.get(inst.master, ())]
+        if len(inputs) != 1:
+            sys.exit(f"make_bad_inputs: phase_valid is driven through {inst.master}")
+        net = inst.pins[inputs[0]]
+    sys.exit("make_bad_inputs: no register behind phase_valid")
+
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+def def_components(text):
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        sys.exit("make_bad_inputs: no COMPONENTS section")
+    return section, list(re.finditer(r"\n\s*- (\S+) (\S+)", section.group(1)))
+
+
+def weak_clock(source, out, lefs):
+    text = open(source).read()
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not nets:
+        sys.exit("make_bad_inputs: no NETS section")
+    masters = {match.group(1): match.group(2) for match in def_components(text)[1]}
+    best, best_loads = None, 0
+    for net in re.split(r"\n\s*- ", nets.group(1)):
+        head = net.split(";")[0]
+        if "+ USE CLOCK" not in head:
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for inst, pin in pins:
+            if pin == "Y" and masters.get(inst, "").startswith("BUF") and len(pins) - 1 > best_loads:
+                best, best_loads = inst, len(pins) - 1
+    if best is None:
+        sys.exit("make_bad_inputs: no clock buffer in the layout")
+    pattern = re.compile(r"(\n\s*- " + re.escape(best) + r" )(\S+)")
+    text, count = pattern.subn(lambda m: m.group(1) + WEAK_BUFFER, text, count=1)
+    if count != 1:
+        sys.exit(f"make_bad_inputs: cannot find component {best}")
+    write(out, text, f"{best} ({masters[best]}, {best_loads} loads) made a {WEAK_BUFFER}")
+
+
+def slvt(source, out, lefs):
+    text = open(source).read()
+    section, components = def_components(text)
+    cells = [match for match in components
+             if re.search(r"_ASAP7_75t_(L|R|SL)$", match.group(2)) and not match.group(2).startswith(PHYSICAL)]
+    already = sum(1 for match in cells if match.group(2).endswith("_SL"))
+    wanted = int(SLVT_SHARE * len(cells)) + 1 - already
+    body = section.group(1)
+    pieces, last, moved = [], 0, 0
+    for match in cells:
+        if moved >= wanted:
+            break
+        if match.group(2).endswith("_SL"):
+            continue
+        pieces.append(body[last:match.start(2)])
+        pieces.append(re.sub(r"_ASAP7_75t_(L|R)$", "_ASAP7_75t_SL", match.group(2)))
+        last = match.end(2)
+        moved += 1
+    pieces.append(body[last:])
+    text = text[:section.start(1)] + "".join(pieces) + text[section.end(1):]
+    write(out, text, f"{moved} of {len(cells)} cells moved to SLVT")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt"))
+    parser.add_argument("source")
+    parser.add_argument("out")
+    parser.add_argument("--lefs", default="")
+    args = parser.parse_args()
+    {"scan-enable": scan_enable, "reset-loop": reset_loop,
+     "weak-clock": weak_clock, "slvt": slvt}[args.kind](args.source, args.out, args.lefs)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,201 @@
+# ============================================================================
+# own_checks.mk : the project's checks beyond the sign-off command
+# ============================================================================
+# Included by the Makefile after tools/tools.mk. Every target reads the
+# layout stages' outputs and never rebuilds them.
+
+.PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_vt_mix own_layout own_checks_bad
+
+# ----------------------------------------------------------------------------
+# Design under check
+# ----------------------------------------------------------------------------
+# OWN_STAGE final reads the routed layout. OWN_STAGE place reads the stitched
+# and placed design, which has no clock tree, so its slews show only that the
+# script runs.
+OWN_DIR           := build/owncheck
+OWN_STAGE         ?= final
+
+ifeq ($(OWN_STAGE),final)
+OWN_NETLIST       ?= $(RESULTS_DIR)/final.v
+OWN_DEF           ?= $(RESULTS_DIR)/final.def
+OWN_SPEF          ?= $(OWN_DIR)/final/final.spef
+else
+OWN_NETLIST       ?= $(RESULTS_DIR)/5_scan.v
+OWN_DEF           ?= $(RESULTS_DIR)/6_dpl.def
+OWN_SPEF          ?=
+endif
+
+OWN_OUT           := $(OWN_DIR)/$(OWN_STAGE)
+OWN_PLAN          ?= $(RESULTS_DIR)/2_floorplan_plan.tcl
+OWN_SYNC          ?= $(RESULTS_DIR)/1_synth.sync
+SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/5_scan_chains.rpt
+
+own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_clock_slew
+	@echo "own checks: all passed on $(OWN_STAGE)"
+
+# Runs a check with its log in $(1), shows the lines that match $(3), and
+# shows the log's end when the command $(2) fails.
+define run_logged
+	@mkdir -p $(dir $(1))
+	@if ( $(2) ) > $(1) 2>&1; then \
+	    grep -E '$(3)' $(1) || true; \
+	else \
+	    tail -n 30 $(1); echo "failed, log in $(1)"; exit 1; \
+	fi
+endef
+
+# Runs a check on a bad input: $(1) log, $(2) command, $(3) name, $(4) the
+# message by which the check must refuse it. A refusal for another reason
+# fails too.
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@if ( $(2) ) > $(1) 2>&1; then \
+	    tail -n 30 $(1); echo "$(3): the check passed a bad input"; exit 1; \
+	elif grep -E '$(4)' $(1); then \
+	    echo "$(3): the check refused the bad input, as it must"; \
+	else \
+	    tail -n 30 $(1); echo "$(3): the check failed without finding the fault"; exit 1; \
+	fi
+endef
+
+define need_file
+	@test -f $(1) || { echo "own checks: $(1) is missing"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Gate-level cell models
+# ----------------------------------------------------------------------------
+# The kit has Verilog models for its RVT cells only. The LVT and SLVT cells
+# have the same functions, so their models are copies with the names changed,
+# made in the build folder.
+KIT_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
+KIT_RVT_MODELS    := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+KIT_MODELS        := $(KIT_RVT_MODELS) $(KIT_MODEL_DIR)/empty.v
+CELL_MODEL_DIR    := $(OWN_DIR)/cells
+MACRO_MODELS      := macros/fakeregfile_64x64.v macros/fakeram7_64x256.v
+
+$(CELL_MODEL_DIR)/cells.f: $(KIT_MODELS) scripts/own_checks.mk
+	@test -n "$(KIT_RVT_MODELS)" || { echo "own checks: no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@rm -rf $(CELL_MODEL_DIR) && mkdir -p $(CELL_MODEL_DIR)
+	@for model in $(KIT_MODELS); do \
+	    base=$$(basename $$model .v); \
+	    cp $$model $(CELL_MODEL_DIR)/$$base.v || exit 1; \
+	    for vt in L SL; do \
+	        sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CELL_MODEL_DIR)/$${base}_$$vt.v || exit 1; \
+	    done; \
+	done
+	@ls $(CELL_MODEL_DIR)/*.v > $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# $(1) netlist, $(2) output folder
+scan_shift_run = $(PYTHON) scripts/scan_chains.py --netlist $(1) --lefs "$(LAYOUT_LEFS)" \
+                     --out $(2)/scan_chains.svh $(if $(SCAN_CHAIN_REPORT),--report $(SCAN_CHAIN_REPORT)) && \
+                 { cat $(CELL_MODEL_DIR)/cells.f; echo $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv | tr ' ' '\n'; } \
+                     > $(2)/sources.f && \
+                 $(call GATE_SIM_RUN,scan_shift_tb,$(2),$(2)/sources.f)
+
+own_scan_shift: $(CELL_MODEL_DIR)/cells.f
+	$(call need_file,$(OWN_NETLIST))
+	$(call run_logged,$(OWN_OUT)/scan/scan_shift.log,$(call scan_shift_run,$(OWN_NETLIST),$(OWN_OUT)/scan),^chain +[0-9]|^scan)
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset from X
+# ----------------------------------------------------------------------------
+# Each bus wiring is run: ready from an interconnect, and ready from this
+# slave alone.
+RESET_X_BUSES     ?= interconnect direct
+
+# $(1) netlist, $(2) output folder, $(3) bus wiring
+reset_x_run = { cat $(CELL_MODEL_DIR)/cells.f; echo $(MACRO_MODELS) $(1) scripts/reset_x_tb.sv | tr ' ' '\n'; } \
+                  > $(2)/sources.f && \
+              $(call GATE_SIM_RUN,reset_x_tb,$(2),$(2)/sources.f) +bus=$(3)
+
+own_reset_x: $(CELL_MODEL_DIR)/cells.f
+	$(call need_file,$(OWN_NETLIST))
+	@mkdir -p $(OWN_OUT)/reset_x
+	@failed=0; for bus in $(RESET_X_BUSES); do \
+	    if ( $(call reset_x_run,$(OWN_NETLIST),$(OWN_OUT)/reset_x,$$bus) ) > $(OWN_OUT)/reset_x/$$bus.log 2>&1; then \
+	        grep -E '^reset x' $(OWN_OUT)/reset_x/$$bus.log; \
+	    else \
+	        tail -n 14 $(OWN_OUT)/reset_x/$$bus.log; echo "failed, log in $(OWN_OUT)/reset_x/$$bus.log"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew at each corner and mode
+# ----------------------------------------------------------------------------
+# Each corner takes the slow corner's library list with its own corner name.
+# The macros have one typical view for every corner.
+SLEW_CORNERS      ?= SS TT FF
+SLEW_MODES        ?= func shift
+RC_RULES          ?= $(PLATFORM_DIR)/rcx_patterns.rules
+corner_libs        = $(subst _SS_,_$(1)_,$(LAYOUT_LIBS))
+
+# $(1) DEF, $(2) SPEF or nothing, $(3) mode, $(4) corner, $(5) report
+slew_run = SLEW_DEF=$(1) SLEW_SPEF="$(2)" SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_REPORT=$(5) \
+           SLEW_SDC=constraints/capers_cdr_$(3).sdc SLEW_LIBS="$(call corner_libs,$(4))" \
+           $(OPENROAD) -exit scripts/clock_slew.tcl
+
+$(OWN_DIR)/final/final.spef: $(OWN_DEF) scripts/extract_rc.tcl
+	$(call run_logged,$(OWN_DIR)/final/extract_rc.log,\
+	    RC_DEF=$(OWN_DEF) RC_RULES=$(RC_RULES) RC_SPEF=$@ $(OPENROAD) -exit scripts/extract_rc.tcl,^extraction)
+
+own_clock_slew: $(OWN_SPEF)
+	$(call need_file,$(OWN_DEF))
+	@mkdir -p $(OWN_OUT)/slew
+	@failed=0; \
+	$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+	    log=$(OWN_OUT)/slew/$(mode)_$(corner).log; \
+	    if ( $(call slew_run,$(OWN_DEF),$(OWN_SPEF),$(mode),$(corner),$(OWN_OUT)/slew/$(mode)_$(corner).rpt) ) > $$log 2>&1; then \
+	        grep -E '^clock slew' $$log; \
+	    else \
+	        grep -E '^clock slew|Error' $$log || tail -n 20 $$log; echo "failed, log in $$log"; failed=1; \
+	    fi; )) \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Vt mix, utilization and keep-out
+# ----------------------------------------------------------------------------
+# The RVT floor binds only after the leakage ECO, whose check sets RVT_MIN.
+SLVT_MAX          ?= 0.35
+RVT_MIN           ?=
+
+# $(1) DEF, $(2) report
+vt_mix_run = $(OPENROAD) -python -exit scripts/vt_mix.py --def $(1) --lefs "$(LAYOUT_LEFS)" \
+                 --slvt-max $(SLVT_MAX) $(if $(RVT_MIN),--rvt-min $(RVT_MIN)) --report $(2)
+
+own_vt_mix:
+	$(call need_file,$(OWN_DEF))
+	$(call run_logged,$(OWN_OUT)/vt_mix.log,$(call vt_mix_run,$(OWN_DEF),$(OWN_OUT)/vt_mix.rpt),^(Vt|SLVT|LVT|RVT|total|vt_mix))
+
+# The floorplan check of the placed design, on the layout under check
+own_layout:
+	$(call need_file,$(OWN_DEF))
+	$(call run_logged,$(OWN_OUT)/check_layout.log,\
+	    $(CHECK_RUN) --def $(OWN_DEF) --plan $(OWN_PLAN) --sync $(OWN_SYNC) \
+	        --lefs "$(LAYOUT_LEFS)" --report $(OWN_OUT)/check_layout.rpt,^(utilization|keep-out|check_layout))
+
+# ----------------------------------------------------------------------------
+# Each check refuses a bad input
+# ----------------------------------------------------------------------------
+BAD_DIR           := $(OWN_OUT)/bad
+BAD_SLEW_MODE     ?= func
+BAD_SLEW_CORNER   ?= SS
+
+own_checks_bad: $(CELL_MODEL_DIR)/cells.f $(OWN_SPEF)
+	$(call need_file,$(OWN_NETLIST))
+	$(call need_file,$(OWN_DEF))
+	@mkdir -p $(BAD_DIR)/scan $(BAD_DIR)/reset_x $(BAD_DIR)/slew
+	@$(PYTHON) scripts/make_bad_inputs.py scan-enable $(OWN_NETLIST) $(BAD_DIR)/scan_enable.v --lefs "$(LAYOUT_LEFS)"
+	$(call expect_failure,$(BAD_DIR)/scan/scan_shift.log,\
+	    $(call scan_shift_run,$(BAD_DIR)/scan_enable.v,$(BAD_DIR)/scan),scan shift,chains failed)
+	@$(PYTHON) scripts/make_bad_inputs.py reset-loop $(OWN_NETLIST) $(BAD_DIR)/reset_loop.v --lefs "$(LAYOUT_LEFS)"
+	$(call expect_failure,$(BAD_DIR)/reset_x/interconnect.log,\
+	    $(call reset_x_run,$(BAD_DIR)/reset_loop.v,$(BAD_DIR)/reset_x,interconnect),reset x,phase_valid is)
+	@$(PYTHON) scripts/make_bad_inputs.py weak-clock $(OWN_DEF) $(BAD_DIR)/weak_clock.def
+	$(call expect_failure,$(BAD_DIR)/slew/weak_clock.log,\
+	    $(call slew_run,$(BAD_DIR)/weak_clock.def,$(OWN_SPEF),$(BAD_SLEW_MODE),$(BAD_SLEW_CORNER),$(BAD_DIR)/slew/weak_clock.rpt),clock slew,clock pins over)
+	@$(PYTHON) scripts/make_bad_inputs.py slvt $(OWN_DEF) $(BAD_DIR)/slvt.def
+	$(call expect_failure,$(BAD_DIR)/vt_mix.log,$(call vt_mix_run,$(BAD_DIR)/slvt.def,$(BAD_DIR)/vt_mix.rpt),Vt mix,SLVT .* is over)
