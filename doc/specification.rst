@@ -512,3 +512,103 @@ scan_out[15:0]. In shift mode scan_en and test_mode are 1, both clocks run at
 Clock gates (cdr_clock_gate, test enable from scan_en) sit on each pipeline
 stage's data registers, enabled by that stage's valid, on the search lanes,
 on the loops' update registers and on the register file's write decode.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of width W = 1.6 H. Its northeast corner, 0.2 W
+wide and 0.25 H tall, is kept free of cells, pins, wires and straps on every
+layer. Utilization counts standard cells over the area left for them, the
+core less the keep-out and the macros. The starting utilization is 54%.
+
+The outline follows from the synthesized netlist after the scan swap. The
+figures below are from the trial netlist at LANES = 5 (run record
+trial_lanes).
+
+=====================================  ===============  =====================================
+quantity                               value            derivation
+=====================================  ===============  =====================================
+standard-cell area A_cell              7,624 um2        49,144 cells after the scan swap
+macro area A_macro                     2,961 um2        6 x 8.36 x 28.0 + 33.25 x 46.8
+free area A_free                       14,119 um2       A_cell / 0.54
+die area A_die                         17,979 um2       (A_free + A_macro) / (1 - 0.05)
+height H                               106.0 um         sqrt(A_die / 1.6)
+width W                                169.6 um         1.6 H
+outline on the placement grid          169.83 x 106.11  rows of 0.27 um, sites of 0.054 um
+keep-out                               33.97 x 26.53    0.2 W by 0.25 H
+=====================================  ===============  =====================================
+
+The outline is frozen with the RTL. Until then the flow sizes it from each
+new netlist.
+
+9.2 Regions
+-----------
+
+The regions follow the data flow from west to east. x and y are fractions of
+W and H from the southwest corner.
+
+==================  =========================================  =======================================
+region              place                                      contents
+==================  =========================================  =======================================
+macro band          north edge, x 0.15 to 0.78                 bank pairs X, Y and C, west bank MY and
+                                                               east bank R0, the accumulators in each
+                                                               pair's channel
+phasor macro        east edge under the keep-out, R0           u_search.u_phasor, pins facing west
+front end           x 0 to 0.30, y 0.15 to 0.70                input register, rotator, products
+lanes               x 0.30 to 0.78, y 0.15 to 0.72             lanes and the phasor read registers
+tone and loops      southeast, below the phasor macro          cdr_tone, both loops, output registers
+control             south, x 0.25 to 0.60                      AHB slave, register file, crossings
+==================  =========================================  =======================================
+
+Macro pins are on M4 on one vertical edge, so only R0, MY, MX and R180 are
+used. The macros sit flush with the core edge, and the channels between the
+banks of a pair are 18.9 um wide at the trial outline. Pins sit on M4 and M6
+on the west and east edges and on M5 and M7 on the south edge. Signals use M1
+to M7. M8 and M9 carry the power straps that are the block's supply pins.
+
+Each region must stay under about 65% after the growth from the clock tree
+and repair. At detailed placement of the trial netlist the densities were as
+below (report 6_dpl_regions.rpt).
+
+==================  ============  ============  ========
+region              free um2      cells um2     density
+==================  ============  ============  ========
+front end           2,988.6       1,704.4       57.0%
+lanes               4,955.6       2,989.8       60.3%
+tone and loops      1,075.9       550.6         51.2%
+control             950.9         532.5         56.0%
+macro band          1,790.0       859.5         48.0%
+==================  ============  ============  ========
+
+10 Budgets
+==========
+
+The timing budgets at the slow corner are given below. The period is 888.9
+ps, less 27 ps of setup uncertainty and a 5% derate on data and clock paths,
+and 10% on the macros, whose views are typical only.
+
+=====================================  =============================================
+budget                                 figure
+=====================================  =============================================
+logic in one stage, lanes              650 ps or less at the slow corner
+logic in one stage, elsewhere          500 ps of LVT logic, scan flop setup included
+macro read                             218 ps clock to output, 240 ps with the 10%
+                                       derate; a register follows with at most a
+                                       2:1 multiplexer
+bin input                              400 ps input delay to the input register
+phase output                           445 ps output delay from the output register
+AHB                                    1.0 ns input and output delay at 2.5 ns
+loop latency                           64 P + 28 cycles, against 64 P + 42
+=====================================  =============================================
+
+The stages that hold a 10 x 10 multiply in the rotator and the Godard unit
+need 540 to 556 ps of LVT logic, and the squarer stages of cdr_tone up to
+628 ps, against the 500 ps budget. They meet the period as synthesized, with
+a mix of LVT and RVT cells. Placed, and swapped wholly to RVT, these stages
+miss the period by about 300 ps, because the slower cells add up along the
+multiply and adder paths (run record vt_pool). The RVT floor does not rest on
+them. Synthesis already maps 68.5% of the placed cells to RVT, and a retimed
+trial swap at placement raises that to 87.2% with no new setup miss.
