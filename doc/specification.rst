@@ -466,7 +466,11 @@ hresetn           The slave, the register file, the staging buffer, the snapshot
                   and snapshot transfers in flight complete. An address phase
                   sampled at R0 + 1 or earlier is held in wait states and served
                   from R0 + 2. The first address phase served without a wait
-                  state is the one sampled at R0 + 2.
+                  state is the one sampled at R0 + 2. While the slave is in
+                  reset, a transfer is held only over the edge after the one
+                  that sampled its address phase, so a held state cannot keep
+                  itself, whatever the power-up state and however ahb_hready
+                  is wired.
 ================  ==================================================================
 
 The core keeps running with its last applied set while hresetn is asserted.

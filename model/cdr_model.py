@@ -422,6 +422,7 @@ class Simulator:
         self.bank = None
         self.windows = 0
         self.applied = 0
+        self.closed_applied = 0
         self.armed = 0
         self.angle = 0
         self.integrator = 0
@@ -528,6 +529,7 @@ class Simulator:
         window_set = self.active
         self.last_set = window_set
         self.windows = (self.windows + 1) & 0xFFFFFFFF
+        self.closed_applied = self.applied
         self.armed = self.angle
         port_time = self.pairs[index].time
         self.out.windows.append(('complete', port_time, self.windows, index))
@@ -614,7 +616,7 @@ class Simulator:
             ADDR_TONE_POWER_LO: self.wstar & 0xFFFFFFFF,
             ADDR_TONE_POWER_HI: self.wstar >> 32,
             ADDR_POL_ANGLE:     self.angle,
-            ADDR_APPLIED:       self.applied,
+            ADDR_APPLIED:       self.closed_applied,
         }
         events = self.events
         self.events = 0

@@ -453,17 +453,20 @@ module cdr_ahb_regs
   logic [15:0]       snap_angle_q;
   logic [31:0]       snap_applied_q;
 
+  // A core reset clears the core's request toggle about two hclk cycles
+  // before this side, and the change looks like a new request. Arrivals are
+  // dropped while the core reset is seen here, which covers that window.
   assign write_errors   = write_register & (addr_q == ADDR_ERRORS);
   assign errors_written = write_errors ? (errors_q & ~ahb_hwdata[EVENTS-1:0]) : errors_q;
-  assign snap_take      = snap_arrive & rst_n;
+  assign snap_take      = snap_arrive & rst_n & core_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors_q        <= '0;
       snapshot_seen_q <= 1'b0;
     end else begin
-      errors_q        <= errors_written | (snap_arrive ? snap_data.events : '0);
-      snapshot_seen_q <= snapshot_seen_q | snap_arrive;
+      errors_q        <= errors_written | (snap_take ? snap_data.events : '0);
+      snapshot_seen_q <= snapshot_seen_q | snap_take;
     end
   end
 

@@ -37,8 +37,9 @@ module cdr_bin_input (
   );
 
   // The valid takes the synchronized reset directly. A pair sampled at the
-  // reset's first edge or later is then cleared with the rest of the core,
-  // and the first pair taken is the one sampled two edges after release.
+  // reset's first edge still reaches the framing check, but all that it
+  // changes is cleared with the rest of the core one edge later. The first
+  // pair taken is the one sampled two edges after release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_s1 <= 1'b0;

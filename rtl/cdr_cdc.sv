@@ -243,6 +243,7 @@ module cdr_cdc
   logic        clk_applied;
   logic [31:0] windows_q;
   logic [31:0] applied_q;
+  logic [31:0] closed_applied_q;
 
   cdr_clock_gate u_gate_windows (
     .clk         (clk),
@@ -271,6 +272,17 @@ module cdr_cdc
       applied_q <= 32'd0;
     end else begin
       applied_q <= windows_q;
+    end
+  end
+
+  // Snapshots report APPLIED as it was at the last completion, so a set
+  // applied at the next start does not show in the completed window's
+  // snapshot. windows_q changes only at a completion, so it needs no copy.
+  always_ff @(posedge clk_windows) begin
+    if (!rst_n) begin
+      closed_applied_q <= 32'd0;
+    end else begin
+      closed_applied_q <= applied_q;
     end
   end
 
@@ -311,8 +323,10 @@ module cdr_cdc
     event_pulse[EV_LOOP_SAT]   = loop_sat | pol_sat;
   end
 
+  // Nothing is sent in reset, so the snapshot register never takes the event
+  // of a pair sampled at the reset's first edge.
   assign snap_in_flight = snap_request_q ^ snap_ack_sync;
-  assign snap_send      = ~snap_in_flight & (snap_due_q | (|events_q));
+  assign snap_send      = rst_n & ~snap_in_flight & (snap_due_q | (|events_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,7 +355,7 @@ module cdr_cdc
 
   always_ff @(posedge clk_snap) begin
     snap_q.events  <= events_q;
-    snap_q.applied <= applied_q;
+    snap_q.applied <= closed_applied_q;
     snap_q.windows <= windows_q;
     snap_q.angle   <= angle;
     snap_q.d       <= d;

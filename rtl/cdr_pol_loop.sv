@@ -340,9 +340,20 @@ module cdr_pol_loop (
   // Assertions
   // ==========================================================================
 
+  // Checks start at the first edge that samples the reset, because the state
+  // is random before it. The flag is a 2-state variable, which starts at 0 in
+  // simulation, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // The update of a window lands long before the next one completes, so the
   // armed coefficients never miss it.
-  assert property (@(posedge clk) disable iff (!rst_n) window_done |-> !(valid_s1 | valid_s2 | valid_s3 | angle_written_q))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) window_done |-> !(valid_s1 | valid_s2 | valid_s3 | angle_written_q))
     else $error("window completed while an angle update was in flight");
 
 endmodule

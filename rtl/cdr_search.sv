@@ -430,12 +430,19 @@ module cdr_search #(
   // Assertions
   // ==========================================================================
 
-  // A window lasts at least 512 cycles, longer than any search.
+  // Checks start at the first edge that samples the reset, because the state
+  // is random before it. The flag is a 2-state variable, which starts at 0 in
+  // simulation, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(close_start && busy))
-        else $error("close_start during a search");
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
     end
   end
+
+  // A window lasts at least 512 cycles, longer than any search.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(close_start && busy))
+    else $error("close_start during a search");
 
 endmodule

@@ -424,15 +424,23 @@ module cdr_tone #(
   // Assertions
   // ==========================================================================
 
-  // The search spaces sum_valid and the tone passes so that the squarer
-  // never has two items in one cycle.
+  // Checks start at the first edge that samples the reset, because the state
+  // is random before it. The flag is a 2-state variable, which starts at 0 in
+  // simulation, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(tone_valid && (sum_valid || sum_second || lane_pending)))
-        else $error("tone_valid meets another squarer item");
-      assert (!(sum_valid && (sum_second || lane_pending)))
-        else $error("sum_valid meets another squarer item");
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
     end
   end
+
+  // The search spaces sum_valid and the tone passes so that the squarer
+  // never has two items in one cycle.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(tone_valid && (sum_valid || sum_second || lane_pending)))
+    else $error("tone_valid meets another squarer item");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(sum_valid && (sum_second || lane_pending)))
+    else $error("sum_valid meets another squarer item");
 
 endmodule
