@@ -85,3 +85,22 @@ S6     The n + 2 rule for the rotation failed      medium    Only completed wind
        after a discarded window.                             is used from the first start after completed      completed window, rotation against the
                                                              window n + 1.                                     model.
 =====  ==========================================  ========  ================================================  ==========================================
+
+4 Found in verification
+=======================
+
+The testbench and the own checks found the faults below in the RTL. They
+were fixed at the cause, and the specification states the rule.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+V1     A core reset cleared the snapshot request   high      hclk drops snapshot arrivals while it sees the    reset_core: a minimum-length core reset
+       toggle while its partner held 1, and hclk             core reset, and the core sends no snapshot in     with E0 in each sixth of the hclk period.
+       took the change for a new snapshot. A                 reset.
+       stale FRAMING reached ERRORS.
+V2     The AHB slave could power up in its held    high      In reset a transfer is held only over the edge    reset_ahb and reset_both from random
+       state with hreadyout low. With hready tied            after the one that sampled its address phase.     start states; the four-state reset check
+       to hreadyout the state held itself, and a                                                               with hready tied to hreadyout.
+       random transfer was served after reset.
+=====  ==========================================  ========  ================================================  ==========================================
