@@ -467,10 +467,12 @@ hresetn           The slave, the register file, the staging buffer, the snapshot
                   sampled at R0 + 1 or earlier is held in wait states and served
                   from R0 + 2. The first address phase served without a wait
                   state is the one sampled at R0 + 2. While the slave is in
-                  reset, a transfer is held only over the edge after the one
-                  that sampled its address phase, so a held state cannot keep
-                  itself, whatever the power-up state and however ahb_hready
-                  is wired.
+                  reset, it holds a transfer only if the address phase was
+                  sampled at that edge or at the edge before. A held transfer
+                  with its address phase at R0 or R0 + 1 is served, and a held
+                  state cannot keep itself, whatever the power-up state and
+                  however ahb_hready is wired. A held transfer's data phase
+                  ends at R0 + 3.
 ================  ==================================================================
 
 The core keeps running with its last applied set while hresetn is asserted.

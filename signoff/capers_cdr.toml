@@ -139,3 +139,12 @@ reason = "phasor commit register, held on hclk from the request toggle until the
 scheme = "qualified"
 from   = ["u_cdc.snap_q*"]
 reason = "status snapshot, held on core_clk from the request toggle until the acknowledge and copied on hclk once the request has passed its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run streams windows back to back between these two figures,
+# so power is that of sustained operation, without the phasor load before it.
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"

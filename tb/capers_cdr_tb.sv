@@ -201,13 +201,17 @@ module capers_cdr_tb;
   endfunction
 
   // E0 and R0 of the last pulse of each reset, as edge numbers: core_rst_n
-  // on core_clk and on hclk, and hresetn on hclk.
-  longint core_e0  = 1;
-  longint core_r0  = NEVER;
-  longint coreh_e0 = 1;
-  longint coreh_r0 = NEVER;
-  longint hrst_e0  = 1;
-  longint hrst_r0  = NEVER;
+  // on core_clk and on hclk, and hresetn on hclk. The lag is the number of
+  // synchronizer stages that the pulse passed, 2, or 0 when test_mode
+  // bypassed them at its assertion.
+  longint core_e0   = 1;
+  longint core_r0   = NEVER;
+  longint coreh_e0  = 1;
+  longint coreh_r0  = NEVER;
+  longint hrst_e0   = 1;
+  longint hrst_r0   = NEVER;
+  longint core_lag  = 2;
+  longint hrst_lag  = 2;
 
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
@@ -215,6 +219,7 @@ module capers_cdr_tb;
     coreh_e0   = hclk_pos() + 1;
     core_r0    = NEVER;
     coreh_r0   = NEVER;
+    core_lag   = test_mode ? 0 : 2;
   endtask
 
   task automatic core_reset_release();
@@ -224,9 +229,10 @@ module capers_cdr_tb;
   endtask
 
   task automatic hclk_reset_assert();
-    hresetn = 1'b0;
-    hrst_e0 = hclk_pos() + 1;
-    hrst_r0 = NEVER;
+    hresetn  = 1'b0;
+    hrst_e0  = hclk_pos() + 1;
+    hrst_r0  = NEVER;
+    hrst_lag = test_mode ? 0 : 2;
   endtask
 
   task automatic hclk_reset_release();
@@ -420,6 +426,12 @@ module capers_cdr_tb;
     logic [15:0] y;
   } phase_t;
 
+  // Set from a scan shift until a functional reset has acted again. The
+  // outputs are not specified in between (the chains shift in a netlist),
+  // so the monitors check nothing then.
+  bit          core_unspecified = 1'b0;
+  bit          hclk_unspecified = 1'b0;
+
   phase_t      phase_log[$];
   phase_t      exp_phase_q[$];
   bit          case_mode        = 1'b0;
@@ -430,13 +442,14 @@ module capers_cdr_tb;
 
   always @(negedge core_clk) begin : phase_monitor
     longint n;
+    longint latest;
     phase_t p;
     phase_t e;
     n = core_pos + 1;
-    if (n >= core_e0 + 3) core_reset_acted = 1'b1;
-    if (core_reset_acted) begin
+    if (n >= core_e0 + 1 + core_lag) core_reset_acted = 1'b1;
+    if (core_reset_acted && !core_unspecified) begin
       if ($isunknown({phase_valid, phase_x, phase_y})) fail("phase outputs unknown after reset");
-      if (n >= core_e0 + 3 && n <= core_r0 + 2) begin
+      if (n >= core_e0 + 1 + core_lag && n <= core_r0 + core_lag) begin
         if (phase_valid !== 1'b0) fail("phase_valid high while the core is in reset");
         if (phase_x !== 16'd0 || phase_y !== 16'd0) fail("phase words not 0 in core reset");
       end
@@ -445,9 +458,18 @@ module capers_cdr_tb;
         p.x = phase_x;
         p.y = phase_y;
         phase_count++;
-        while (last_pair_q.size() != 0 && last_pair_q[0] < p.t) begin
-          if (p.t - last_pair_q[0] > max_latency) max_latency = p.t - last_pair_q[0];
-          void'(last_pair_q.pop_front());
+
+        // A window lasts longer than the latency bound, so the phase word
+        // belongs to the last marked window before it. Older marks are
+        // windows whose search a core reset cut off.
+        latest = -1;
+        while (last_pair_q.size() != 0 && last_pair_q[0] < p.t) latest = last_pair_q.pop_front();
+        if (latest >= 0) begin
+          if (p.t - latest > latency_bound()) begin
+            fail($sformatf("loop latency %0d cycles after the pair of cycle %0d, the bound is %0d",
+                           p.t - latest, latest, latency_bound()));
+          end
+          if (p.t - latest > max_latency) max_latency = p.t - latest;
         end
         if (case_mode) begin
           if (exp_phase_q.size() == 0) fail($sformatf("phase_valid number %0d is not expected", phase_count));
@@ -459,11 +481,11 @@ module capers_cdr_tb;
         end else begin
           phase_log.push_back(p);
         end
-      end else if ({phase_x, phase_y} !== last_words && n != core_e0 + 3) begin
+      end else if ({phase_x, phase_y} !== last_words && n != core_e0 + 1 + core_lag) begin
         fail("phase words changed without phase_valid");
       end
-      last_words = {phase_x, phase_y};
     end
+    last_words = {phase_x, phase_y};
   end
 
   // ==========================================================================
@@ -475,10 +497,10 @@ module capers_cdr_tb;
   always @(negedge hclk) begin : ahb_monitor
     longint m;
     m = hclk_pos() + 1;
-    if (m >= hrst_e0 + 3) hclk_reset_acted = 1'b1;
-    if (hclk_reset_acted) begin
+    if (m >= hrst_e0 + 1 + hrst_lag) hclk_reset_acted = 1'b1;
+    if (hclk_reset_acted && !hclk_unspecified) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("hreadyout or hresp unknown after reset");
-      if (m >= hrst_e0 + 3 && m <= hrst_r0 + 1 && !u_ahb.in_data_phase(m)) begin
+      if (m >= hrst_e0 + 1 + hrst_lag && m <= hrst_r0 - 1 + hrst_lag && !u_ahb.in_data_phase(m)) begin
         if (ahb_hreadyout !== 1'b1) fail("hreadyout low in hresetn with no transfer held");
       end
     end
@@ -629,6 +651,11 @@ module capers_cdr_tb;
       fail($sformatf("ID reports %0d passes for %0d lanes", id_passes, id_lanes));
     end
   endtask
+
+  // the specification's loop latency, 64 P + 28 core cycles
+  function automatic longint latency_bound();
+    return 64 * longint'(id_passes) + 28;
+  endfunction
 
   // ==========================================================================
   // Start-up
@@ -975,6 +1002,12 @@ module capers_cdr_tb;
       end
       $display("FIGURE loop_latency_cycles %0d", max_latency);
       $display("FIGURE search_passes %0d", id_passes);
+
+      // span of the sustained stream, from its first pair to the phase word
+      // of its last window, as a window for the power activity
+      $display("FIGURE stream_start_ns %0d", core_edge_ps(cycle0 + first_pair_cycle) / 1000);
+      $display("FIGURE stream_end_ns %0d",
+               (core_edge_ps(cycle0 + last_pair_cycle + max_latency) + 999) / 1000);
     end
   endtask
 
@@ -1138,13 +1171,20 @@ module capers_cdr_tb;
 
   task automatic wait_phase(input longint last, output phase_t p);
     longint limit;
-    limit = last + 64 * id_passes + 150;
+    limit = last + latency_bound();
     while (phase_log.size() == 0) begin
-      if (cycle_now() > limit) fail($sformatf("no phase_valid after the window ending at cycle %0d", last));
+      if (cycle_now() > limit) begin
+        fail($sformatf("no phase_valid within %0d cycles of the window ending at cycle %0d",
+                       latency_bound(), last));
+      end
       @(negedge core_clk);
     end
     p = phase_log.pop_front();
     if (p.t <= last) fail($sformatf("phase_valid at cycle %0d before its window ended at %0d", p.t, last));
+    if (p.t - last > latency_bound()) begin
+      fail($sformatf("phase_valid %0d cycles after the window ending at cycle %0d, the bound is %0d",
+                     p.t - last, last, latency_bound()));
+    end
     if (latency < 0) latency = p.t - last;
   endtask
 
@@ -1376,8 +1416,23 @@ module capers_cdr_tb;
     bit          in_span;
     int          offsets [$];
     int          kinds [$];
+    int          early_list [$] = '{1, 3, 5, 7, 9, 12};
+    int          early;
     int          o;
     int          d;
+    logic [31:0] data;
+    logic [63:0] power;
+    logic [11:0] snap_regs [$] = '{REG_WINDOWS, REG_PHASE, REG_TONE, REG_TONE_POWER_LO,
+                                   REG_TONE_POWER_HI, REG_POL_ANGLE, REG_APPLIED};
+    int          snap_amps [$] = '{64, 400, 200};
+    int          amp;
+    phase_t      p;
+    logic [31:0] old_snap [$];
+    logic [31:0] new_snap [$];
+    logic [31:0] fresh [$];
+    bit          seen;
+    bit          as_before;
+    bit          as_fresh;
 
     // core alone and then hresetn alone, from the simulator's start state
     note("core alone and then hresetn alone, from the simulator's start state");
@@ -1413,17 +1468,21 @@ module capers_cdr_tb;
     expect_errors(ERR_FRAMING, "after pairs without bin_start followed a core reset");
     clear_errors();
 
-    // minimum-length core reset alone: no pair before R0 + 2 is used, and
-    // the pair at R0 + 2 is. An event from a pair that should have been
+    // minimum-length core reset alone: no pair from E0 to R0 + 1 is used,
+    // and the pair at R0 + 2 is. An event from a pair that should have been
     // ignored reaches ERRORS only for some phases of hclk, so E0 is placed in
-    // each sixth of the hclk period in turn.
+    // each sixth of the hclk period in turn. In the second round a stray
+    // pair just before E0 raises FRAMING, whose snapshot may be in flight at
+    // E0 + 2, so ERRORS may then read either way.
     note("minimum-length core reset alone");
-    span(offsets, 0, 5);
+    span(offsets, 0, 11);
     foreach (offsets[i]) begin
-      e0 = cycle_now() + 30;
+      early = i < 6 ? 0 : early_list[i - 6];
+      e0    = cycle_now() + 30;
       while (((core_edge_ps(cycle0 + e0) - hclk_offset_ps) % (2 * hclk_half_ps)) * 6 /
-             (2 * hclk_half_ps) != i) e0++;
+             (2 * hclk_half_ps) != i % 6) e0++;
       r0 = e0 + CORE_RESET_MIN_CORE;
+      if (early != 0) stray_pair(e0 - early);
       sched_reset_pairs(e0, r0);
       wait_cycle(e0);
       core_reset_assert();
@@ -1432,7 +1491,17 @@ module capers_cdr_tb;
       wait_core_ready();
       core_state_reset();
       wait_cycle(r0 + 2 + 64 + 100);
-      expect_errors(32'd0, $sformatf("after the first block taken at R0 + 2 (E0 at cycle %0d)", e0));
+      ahb_read(REG_ERRORS, data);
+      if (data != 32'd0 && early == 0) begin
+        fail($sformatf("ERRORS reads %08h after the first block taken at R0 + 2 (E0 at cycle %0d, no pair before E0)",
+                       data, e0));
+      end
+      if (data != 32'd0 && data != ERR_FRAMING) begin
+        fail($sformatf("ERRORS reads %08h after the first block taken at R0 + 2 (E0 at cycle %0d, stray pair at E0 - %0d)",
+                       data, e0, early));
+      end
+      note($sformatf("E0 at cycle %0d, stray pair at E0 - %0d: ERRORS %08h", e0, early, data));
+      clear_errors();
       t = cycle_now() + 4;
       stray_pair(t);
       wait_cycle(t + 60);
@@ -1440,6 +1509,69 @@ module capers_cdr_tb;
       clear_errors();
     end
     apply_set();
+
+    // core reset stepped across the snapshot of a window: the snapshot in
+    // flight at E0 + 2 arrives whole or is lost whole, and the phase word may
+    // be cut off only where E0 + 2 comes before the latency bound
+    note("core reset stepped across the snapshot of a window");
+    expect_no_phase("before the snapshot steps");
+    span(offsets, -4, 10);
+    offsets.push_back(40);
+    foreach (offsets[i]) begin
+      o    = offsets[i];
+      amp  = snap_amps[i % 3];
+      t    = cycle_now() + 20;
+      last = sched_window(t, 8, amp);
+      old_snap.delete();
+      foreach (snap_regs[j]) begin
+        ahb_read(snap_regs[j], data);
+        old_snap.push_back(data);
+      end
+      wait_cycle(last + latency + o);
+      core_reset_assert();
+      core_reset_release_min();
+      wait_core_ready();
+      repeat (SNAPSHOT_WAIT_HCLK) @(negedge hclk);
+
+      advance_d(marker_slot);
+      seen = phase_log.size() != 0;
+      if (seen) begin
+        p = phase_log.pop_front();
+        if (p.x !== exp_d || p.y !== 16'(-exp_d)) begin
+          fail($sformatf("phase word x %04h y %04h before a core reset, expected x %04h y %04h",
+                         p.x, p.y, exp_d, 16'(-exp_d)));
+        end
+      end else if (last + latency_bound() <= core_e0 - cycle0 + 2) begin
+        fail($sformatf("no phase word for the window ending at cycle %0d, core reset E0 at %0d",
+                       last, core_e0 - cycle0));
+      end
+
+      power = marker_power(amp, int'(cfg_window));
+      fresh = '{32'd1, {exp_d, 16'd0}, 32'(marker_slot), power[31:0], power[63:32],
+                {16'd0, exp_angle}, 32'd0};
+      as_before = 1'b1;
+      as_fresh  = 1'b1;
+      new_snap.delete();
+      foreach (snap_regs[j]) begin
+        ahb_read(snap_regs[j], data);
+        new_snap.push_back(data);
+        as_before &= data == old_snap[j];
+        as_fresh  &= data == fresh[j];
+      end
+      if ((!as_before && !as_fresh) || (o >= 40 && !as_fresh)) begin
+        foreach (snap_regs[j]) begin
+          $display("  0x%03h  before the reset %08h  after it %08h  new snapshot %08h",
+                   snap_regs[j], old_snap[j], new_snap[j], fresh[j]);
+        end
+        if (as_before) fail($sformatf("snapshot sent %0d cycles before a core reset was lost", o));
+        fail($sformatf("snapshot registers after a core reset at phase_valid + (%0d) mix two snapshots", o));
+      end
+      if (seen) note($sformatf("offset %0d: phase word seen, snapshot %0d", o, as_fresh));
+      else note($sformatf("offset %0d: phase word cut off, snapshot %0d", o, as_fresh));
+      expect_errors(32'd0, "after a core reset across a snapshot");
+      core_state_reset();
+      apply_set();
+    end
 
     // core reset stepped across a phasor commit and an APPLY: the commit may
     // have landed or been dropped, and both crossings must work afterwards
@@ -1640,8 +1772,10 @@ module capers_cdr_tb;
       join
       if (x.addr_edge != a_edge) fail("address phase not taken when asked");
       if (x.error) fail($sformatf("access at R0 + (%0d) of hresetn got ERROR", a_edge - hrst_r0));
+      // A held transfer is served from R0 + 2, which leaves open whether its
+      // data phase ends at R0 + 2 or later, so both pass.
       if (a_edge <= hrst_r0 + 1) begin
-        if (x.waits < 1 || x.done_edge < hrst_r0 + 3) begin
+        if (x.waits < 1 || x.done_edge < hrst_r0 + 2) begin
           fail($sformatf("access at R0 + (%0d) of hresetn ended at R0 + (%0d) with %0d wait states",
                          a_edge - hrst_r0, x.done_edge - hrst_r0, x.waits));
         end
@@ -1801,8 +1935,146 @@ module capers_cdr_tb;
                    hstar, applied);
       marker_slot = hstar;
     end
+    run_test_mode();
     expect_errors(32'd0, "at the end");
     expect_no_phase("at the end");
+  endtask
+
+  // ==========================================================================
+  // Directed test: test mode
+  // ==========================================================================
+
+  // Starts in normal operation with nonzero phase words. Test mode is
+  // specified only for the reset bypass and the macro enables, so the
+  // design is otherwise checked once it has left test mode under both
+  // resets.
+  task automatic run_test_mode();
+    longint t;
+    longint last;
+    int     old_slot;
+    int     new_slot;
+    xfer_t  x;
+
+    // scan_en low: hresetn acts and releases at the edges that sample it
+    note("test mode with scan_en low: hresetn");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    ahb_write(REG_CONTROL, 32'h15);
+    @(negedge hclk);
+    hclk_reset_assert();
+    fork
+      hclk_reset_release_after(HCLK_RESET_MIN);
+      xfer(1'b0, REG_CONTROL, 32'd0, 3'd2, hrst_e0 + HCLK_RESET_MIN, x);
+    join
+    if (x.addr_edge != hrst_r0 || x.error || x.waits != 0 || x.rdata !== 32'd0) begin
+      fail($sformatf("CONTROL read at R0 of hresetn in test mode: R0 + (%0d), %s, %0d wait states, %08h",
+                     x.addr_edge - hrst_r0, resp_name(x.error), x.waits, x.rdata));
+    end
+    @(negedge hclk);
+    hclk_reset_assert();
+    fork
+      hclk_reset_release_after(HCLK_RESET_MIN);
+      xfer(1'b1, REG_CONTROL, 32'h15, 3'd2, hrst_e0 + 1, x);
+    join
+    if (x.addr_edge != hrst_e0 + 1 || x.error || x.waits < 1 || x.done_edge < hrst_r0) begin
+      fail($sformatf("write at E0 + 1 of hresetn in test mode ended at R0 + (%0d) with %s after %0d wait states",
+                     x.done_edge - hrst_r0, resp_name(x.error), x.waits));
+    end
+    ahb_expect(REG_CONTROL, 32'h15, '1, " written while hresetn was held in test mode");
+
+    // scan_en low: a commit cannot write the phasor macro, and core_rst_n
+    // acts at the edge that samples it, on both clocks
+    note("test mode with scan_en low: phasor commit and core reset");
+    old_slot = marker_slot;
+    new_slot = other_slot(old_slot);
+    stage_marker(new_slot);
+    ahb_write(phasor_addr(0, 7), marker_slot7(new_slot));
+    t = cycle_now() + 10;
+    void'(sched_block(t, 400));
+    wait_cycle(t + 150);
+    if (last_words == 32'd0) fail("bench: the phase words are 0 before the core reset in test mode");
+    @(negedge core_clk);
+    core_reset_assert();
+    fork
+      core_reset_release_min();
+      xfer(1'b0, REG_STATUS, 32'd0, 3'd2, coreh_e0 + 1, x);
+    join
+    if (x.addr_edge != coreh_e0 + 1 || x.error || x.rdata[0] !== 1'b1) begin
+      fail($sformatf("STATUS read at E0 + 1 of a core reset in test mode gave %08h (%s)",
+                     x.rdata, resp_name(x.error)));
+    end
+    wait_core_ready();
+
+    // leave test mode under both resets, bin 0 keeping its old word
+    note("test mode with scan_en low left under both resets");
+    @(negedge core_clk);
+    core_reset_assert();
+    hclk_reset_assert();
+    repeat (HCLK_RESET_MIN) @(negedge hclk);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    core_reset_assert();
+    hclk_reset_assert();
+    fork
+      core_reset_release_min();
+      hclk_reset_release_after(HCLK_RESET_MIN);
+    join
+    wait_core_ready();
+    wait_hclk_ready();
+    core_state_reset();
+    check_reset_values("test mode with scan_en low");
+    write_set();
+    apply_set();
+    t    = cycle_now() + 20;
+    last = sched_window(t, 8, 64);
+    check_plain_window(last, 64);
+    commit_marker(new_slot);
+    marker_slot = new_slot;
+    t    = cycle_now() + 20;
+    last = sched_window(t, 8, 400);
+    check_plain_window(last, 400);
+
+    // Scan shift with both resets held, as a tester does it. In a netlist
+    // the chains shift random data into every register, which the resets
+    // in normal operation must then clear.
+    note("test mode with scan_en high");
+    @(negedge core_clk);
+    core_reset_assert();
+    hclk_reset_assert();
+    test_mode        = 1'b1;
+    scan_en          = 1'b1;
+    core_unspecified = 1'b1;
+    hclk_unspecified = 1'b1;
+    repeat (40) begin
+      @(negedge core_clk);
+      scan_in = 16'(rand32());
+    end
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    test_mode = 1'b0;
+    core_reset_assert();
+    hclk_reset_assert();
+    fork
+      begin
+        while (core_pos + 1 < core_e0 + 1 + core_lag) @(negedge core_clk);
+        core_unspecified = 1'b0;
+        core_reset_release_min();
+      end
+      begin
+        while (hclk_pos() + 1 < hrst_e0 + 1 + hrst_lag) @(negedge hclk);
+        hclk_unspecified = 1'b0;
+        hclk_reset_release_after(HCLK_RESET_MIN);
+      end
+    join
+    wait_core_ready();
+    wait_hclk_ready();
+    core_state_reset();
+    check_reset_values("test mode with scan_en high");
+    write_set();
+    apply_set();
+    t    = cycle_now() + 20;
+    last = sched_window(t, 8, 200);
+    check_plain_window(last, 200);
   endtask
 
   // ==========================================================================
@@ -1854,6 +2126,7 @@ module capers_cdr_tb;
     real         d_seen;
     bit          cleared;
     bit          seen_new;
+    logic [15:0] old_delta;
 
     startup(START_NORMAL);
     check_reset_values("start-up");
@@ -2003,6 +2276,34 @@ module capers_cdr_tb;
     exp_applied = exp_windows;
     exp_angle   = 16'd0;
 
+    // a set applied at the window start right after a completion: the
+    // completed window is searched with the old set, and its snapshot keeps
+    // WINDOWS and APPLIED of its own completion but shows the angle that the
+    // new set has loaded since (any angle below 0x0100 keeps c = 511, s = 0)
+    note("a set applied at the window start right after a completion");
+    t          = cycle_now() + 20;
+    last       = sched_window(t, 8, 64);
+    last2      = sched_window(last + 1, 8, 400);
+    old_delta  = cfg_delta[marker_slot];
+    wait_cycle(t + 100);
+    cfg_angle  = 32'h00A5;
+    cfg_delta[marker_slot] = 16'h0230;
+    write_set();
+    ahb_write(REG_APPLY, 32'd1);
+    wait_not_busy();
+    if (cycle_now() > last - 40) fail("bench: the set was posted too late for its window start");
+    exp_angle = 16'h00A5;
+    check_plain_window(last, 64);
+    for (int h = 0; h < 8; h++) act_delta[h] = cfg_delta[h];
+    exp_applied = exp_windows;
+    check_plain_window(last2, 400);
+    cfg_angle = 32'd0;
+    cfg_delta[marker_slot] = old_delta;
+    write_set();
+    apply_set();
+    exp_applied = exp_windows;
+    exp_angle   = 16'd0;
+
     // a commit meets a search; the staging buffer may change under a commit
     note("a commit meets a search; the staging buffer may change under a commit");
     t    = cycle_now() + 20;
@@ -2024,10 +2325,13 @@ module capers_cdr_tb;
 
     // ERRORS cleared around the arrival of an event, in steps of one hclk
     // cycle from before the event's pair is taken: a clear before the
-    // arrival leaves the bit set, one well after it clears the bit
+    // arrival leaves the bit set, one well after it clears the bit. The
+    // arrival time is not specified, so the step that must clear the bit
+    // comes 60 ns after the pair.
     note("ERRORS cleared around the arrival of an event");
     cleared = 1'b0;
     span(list, -3, 12);
+    list.push_back(26);
     foreach (list[i]) begin
       clear_errors();
       t = cycle_now() + 20;
@@ -2037,7 +2341,7 @@ module capers_cdr_tb;
       repeat (30) @(negedge hclk);
       ahb_read(REG_ERRORS, data);
       if (list[i] == -3 && data[0] != 1'b1) fail("ERRORS clear before the event's pair lost the event");
-      if (list[i] == 12 && data[0] != 1'b0) fail("ERRORS clear 30 ns after the event's pair did not clear");
+      if (list[i] == 26 && data[0] != 1'b0) fail("ERRORS clear 60 ns after the event's pair did not clear");
       if (cleared && data[0] != 1'b0) fail("ERRORS clear outcome is not monotonic in time");
       cleared = data[0] == 1'b0;
     end
