@@ -149,7 +149,8 @@ write to APPLY                                  ERROR while the core is in reset
                                                 specification), else OKAY
 write to h = 7 while a commit is in flight      wait states until the acknowledge, then as below
 write to h = 7                                  ERROR while the core is in reset, else OKAY
-address phase during or just after hresetn      wait states until the slave leaves reset
+address phase at R0 or R0 + 1 of hresetn        wait states until the slave leaves reset
+                                                (specification 7.2)
 ==============================================  ==================================================
 
 4 Requests that meet

@@ -464,9 +464,11 @@ hresetn           The slave, the register file, the staging buffer, the snapshot
                   copies and ERRORS take their reset values at E0 + 2.
                   ahb_hreadyout is high from the cycle after E0 + 2. Set, commit
                   and snapshot transfers in flight complete. An address phase
-                  sampled at R0 + 1 or earlier is held in wait states and served
-                  from R0 + 2. The first address phase served without a wait
-                  state is the one sampled at R0 + 2. While the slave is in
+                  sampled at R0 or R0 + 1 is held in wait states and served
+                  from R0 + 2. One sampled while the port is low, which
+                  AHB-Lite does not allow, ends with OKAY after at most two
+                  wait states and has no effect. The first address phase
+                  served without a wait state is the one sampled at R0 + 2. While the slave is in
                   reset, it holds a transfer only if the address phase was
                   sampled at that edge or at the edge before. A held transfer
                   with its address phase at R0 or R0 + 1 is served, and a held

@@ -71,7 +71,7 @@ module cdr_ahb_regs
   assign unused_htrans = ahb_htrans[0];
 
   // A transfer decoded now: a new address phase, or one held through the
-  // slave's reset
+  // end of the slave's reset
   logic        held;
   logic        decode;
   logic [11:0] decode_addr;
@@ -172,17 +172,25 @@ module cdr_ahb_regs
     endcase
   end
 
-  // In reset an address phase is held in wait states until the slave is out
-  // of reset, and a held one stays while the bus waits on it. Written as a
-  // chain of conditions so that an unknown state after power-up resolves to
-  // idle.
+  // Address phase at the last edge
+  logic address_sampled_q;
+
+  always_ff @(posedge clk) begin
+    address_sampled_q <= address_phase;
+  end
+
+  // In reset a transfer is held over the edge that samples its address phase
+  // and the next one, so one sampled at R0 or R0 + 1 is served from R0 + 2.
+  // The hold is renewed only by an address phase on the bus, never by the
+  // held state alone, because with ahb_hready wired to this slave's own ready
+  // a held state from power-up would keep itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_hresp <= 1'b0;
       if (address_phase) begin
         phase_q       <= PHASE_HELD;
         ahb_hreadyout <= 1'b0;
-      end else if (held && !ahb_hready) begin
+      end else if (held && address_sampled_q) begin
         phase_q       <= PHASE_HELD;
         ahb_hreadyout <= 1'b0;
       end else begin

@@ -31,6 +31,8 @@ module capers_cdr_tb;
   localparam logic [11:0] PHASOR_BASE       = 12'h800;
 
   localparam logic [31:0] CTRL_ENABLE        = 32'h01;
+  localparam logic [31:0] CTRL_POL_EN        = 32'h04;
+  localparam logic [31:0] CTRL_ANGLE_LOAD    = 32'h08;
   localparam logic [31:0] CTRL_DGD_EN        = 32'h10;
 
   localparam logic [31:0] STATUS_CORE_RESET  = 32'h1;
@@ -40,6 +42,7 @@ module capers_cdr_tb;
   localparam logic [31:0] STATUS_BUSY        = STATUS_APPLY_BUSY | STATUS_COMMIT_BUSY;
 
   localparam logic [31:0] ERR_FRAMING        = 32'h1;
+  localparam logic [31:0] ERR_SEARCH_SAT     = 32'h4;
   localparam logic [31:0] PHASOR_MASK        = 32'h03FF_03FF;
   localparam logic [15:0] ID_CODE            = 16'hCD01;
 
@@ -390,11 +393,17 @@ module capers_cdr_tb;
     sched_run(t, 1, start, 1'b0, data, last);
   endfunction
 
-  // all four samples of the pair are amp + 0j
+  // All four samples of the pair are amp + 0j. With negative_high set the
+  // samples of bin k + N/2 are -amp + 0j, so every Godard product is
+  // negative.
+  bit negative_high = 1'b0;
+
   function automatic logic [79:0] pair_word(input int amp);
     logic [19:0] sample;
+    logic [19:0] upper;
     sample = {10'd0, 10'(amp)};
-    return {sample, sample, sample, sample};
+    upper  = negative_high ? {10'd0, 10'(-amp)} : sample;
+    return {upper, sample, upper, sample};
   endfunction
 
   // blocks of amp from cycle t, the last pair ending a window; returns the
@@ -507,6 +516,44 @@ module capers_cdr_tb;
   end
 
   // ==========================================================================
+  // hresetn release beside other activity
+  // ==========================================================================
+
+  // A test that releases both resets, each at its own minimum, or runs an
+  // access while hresetn is held, posts the release of hresetn here. With
+  // mark set the release first waits until the reset has acted and ends the
+  // unspecified span of a scan shift.
+  int     hrelease_posted = 0;
+  int     hrelease_done   = 0;
+  longint hrelease_length = 0;
+  bit     hrelease_mark   = 1'b0;
+  event   hrelease_finished;
+
+  initial begin : hclk_release_server
+    forever begin
+      wait (hrelease_posted != hrelease_done);
+      if (hrelease_mark) begin
+        while (hclk_pos() + 1 < hrst_e0 + 1 + hrst_lag) @(negedge hclk);
+        hclk_unspecified = 1'b0;
+      end
+      hclk_reset_release_after(hrelease_length);
+      hrelease_done = hrelease_posted;
+      -> hrelease_finished;
+    end
+  end
+
+  function automatic void post_hclk_release(input longint n, input bit mark = 1'b0);
+    if (hrelease_posted != hrelease_done) fail("two hresetn releases asked for at once");
+    hrelease_length = n;
+    hrelease_mark   = mark;
+    hrelease_posted++;
+  endfunction
+
+  task automatic wait_hclk_release();
+    while (hrelease_posted != hrelease_done) @(hrelease_finished);
+  endtask
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
 
@@ -520,25 +567,30 @@ module capers_cdr_tb;
 
   // Every access goes through one process, which also checks it, so that
   // the transfer and its checks are built once and not copied into each of
-  // the many places that ask for one.
+  // the many places that ask for one. A test that needs an access beside
+  // other activity posts it, goes on, and collects the result by its ticket.
   typedef enum int {
     ACCESS_PLAIN,
     ACCESS_WRITE,
     ACCESS_READ
   } access_t;
 
-  access_t     access_kind    = ACCESS_PLAIN;
-  bit          access_write   = 1'b0;
-  logic [11:0] access_addr    = '0;
-  logic [31:0] access_data    = '0;
-  logic [31:0] access_mask    = '0;
-  logic [2:0]  access_size    = 3'd2;
-  longint      access_start   = 0;
-  bit          access_error   = 1'b0;
-  string       access_what    = "";
-  xfer_t       access_result;
-  int          access_request = 0;
-  int          access_done    = 0;
+  typedef struct {
+    access_t     kind;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [2:0]  size;
+    longint      start;
+    bit          error;
+    string       what;
+  } request_t;
+
+  request_t    access_q[$];
+  xfer_t       access_result [int];
+  int          access_posted = 0;
+  int          access_served = 0;
   event        access_finished;
 
   function automatic string resp_name(input bit error);
@@ -548,49 +600,74 @@ module capers_cdr_tb;
   // ACCESS_WRITE checks the response. ACCESS_READ checks for OKAY with no
   // wait state and compares the data under the mask.
   initial begin : ahb_server
-    xfer_t x;
+    xfer_t    x;
+    request_t r;
     forever begin
-      wait (access_request != access_done);
-      u_ahb.transfer(access_write, access_addr, access_data, access_size, access_start,
+      wait (access_q.size() != 0);
+      r = access_q[0];
+      u_ahb.transfer(r.write, r.addr, r.data, r.size, r.start,
                      x.addr_edge, x.done_edge, x.waits, x.error, x.rdata);
-      if (access_kind == ACCESS_WRITE && x.error != access_error) begin
-        fail($sformatf("write of %08h to 0x%03h%s got %s, expected %s", access_data, access_addr,
-                       access_what, resp_name(x.error), resp_name(access_error)));
+      if (r.kind == ACCESS_WRITE && x.error != r.error) begin
+        fail($sformatf("write of %08h to 0x%03h%s got %s, expected %s", r.data, r.addr,
+                       r.what, resp_name(x.error), resp_name(r.error)));
       end
-      if (access_kind == ACCESS_READ) begin
-        if (x.error) fail($sformatf("read of 0x%03h%s got ERROR", access_addr, access_what));
+      if (r.kind == ACCESS_READ) begin
+        if (x.error) fail($sformatf("read of 0x%03h%s got ERROR", r.addr, r.what));
         if (x.waits != 0) begin
-          fail($sformatf("read of 0x%03h%s took %0d wait states", access_addr, access_what, x.waits));
+          fail($sformatf("read of 0x%03h%s took %0d wait states", r.addr, r.what, x.waits));
         end
-        if ((x.rdata & access_mask) !== (access_data & access_mask)) begin
+        if ((x.rdata & r.mask) !== (r.data & r.mask)) begin
           fail($sformatf("read of 0x%03h%s gave %08h, expected %08h under mask %08h",
-                         access_addr, access_what, x.rdata, access_data, access_mask));
+                         r.addr, r.what, x.rdata, r.data, r.mask));
         end
       end
-      access_result = x;
-      access_done   = access_request;
+      access_result[access_served] = x;
+      void'(access_q.pop_front());
+      access_served++;
       -> access_finished;
     end
   end
+
+  function automatic int post_access(input access_t kind, input bit write, input logic [11:0] addr,
+                                     input logic [31:0] data, input logic [31:0] mask,
+                                     input logic [2:0] size, input longint start_edge,
+                                     input bit expect_error, input string what);
+    request_t r;
+    r.kind  = kind;
+    r.write = write;
+    r.addr  = addr;
+    r.data  = data;
+    r.mask  = mask;
+    r.size  = size;
+    r.start = start_edge;
+    r.error = expect_error;
+    r.what  = what;
+    access_q.push_back(r);
+    access_posted++;
+    return access_posted - 1;
+  endfunction
+
+  task automatic collect(input int ticket, output xfer_t x);
+    while (access_served <= ticket) @(access_finished);
+    if (!access_result.exists(ticket)) fail($sformatf("access %0d collected twice", ticket));
+    x = access_result[ticket];
+    access_result.delete(ticket);
+  endtask
 
   task automatic access(input access_t kind, input bit write, input logic [11:0] addr,
                         input logic [31:0] data, input logic [31:0] mask, input logic [2:0] size,
                         input longint start_edge, input bit expect_error, input string what,
                         output xfer_t x);
-    if (access_request != access_done) fail("two accesses asked for at once");
-    access_kind  = kind;
-    access_write = write;
-    access_addr  = addr;
-    access_data  = data;
-    access_mask  = mask;
-    access_size  = size;
-    access_start = start_edge;
-    access_error = expect_error;
-    access_what  = what;
-    access_request++;
-    @(access_finished);
-    x = access_result;
+    if (access_posted != access_served) fail("two accesses asked for at once");
+    collect(post_access(kind, write, addr, data, mask, size, start_edge, expect_error, what), x);
   endtask
+
+  // a plain transfer beside other activity, checked by the caller
+  function automatic int post_xfer(input bit write, input logic [11:0] addr,
+                                   input logic [31:0] wdata, input logic [2:0] size,
+                                   input longint start_edge);
+    return post_access(ACCESS_PLAIN, write, addr, wdata, '0, size, start_edge, 1'b0, "");
+  endfunction
 
   task automatic xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                       input logic [2:0] size, input longint start_edge, output xfer_t x);
@@ -699,10 +776,9 @@ module capers_cdr_tb;
       START_BOTH_MIN: begin
         core_rst_n = 1'b0;
         hresetn    = 1'b0;
-        fork
-          core_reset_release_min();
-          hclk_reset_release_after(HCLK_RESET_MIN);
-        join
+        post_hclk_release(HCLK_RESET_MIN);
+        core_reset_release_min();
+        wait_hclk_release();
         wait_hclk_ready();
         read_id();
       end
@@ -1067,19 +1143,47 @@ module capers_cdr_tb;
     return x;
   endfunction
 
-  // W* of a window of the directed stimulus at angle 0 (c = 511, s = 0)
+  // Rotation of the directed windows, 0 unless a test loads an angle
+  int rot_c = 511;
+  int rot_s = 0;
+
+  function automatic int quarter_sine(input int i);
+    real v;
+    v = $floor(512.0 * $sin(2.0 * 3.14159265358979 * real'(i) / 256.0) + 0.5);
+    return v > 511.0 ? 511 : int'(v);
+  endfunction
+
+  function automatic void set_rotation(input logic [15:0] angle);
+    int near;
+    int far;
+    near = quarter_sine(int'(angle[13:8]));
+    far  = quarter_sine(64 - int'(angle[13:8]));
+    case (angle[15:14])
+      2'd0: begin rot_c = far;   rot_s = near;  end
+      2'd1: begin rot_c = -near; rot_s = far;   end
+      2'd2: begin rot_c = -far;  rot_s = -near; end
+      default: begin rot_c = near; rot_s = -far; end
+    endcase
+  endfunction
+
+  // W* of a window of the directed stimulus, at the rotation above. Only
+  // X'(k) and Y'(k2) reach the cross product.
   function automatic logic [63:0] marker_power(input int amp, input int blocks);
-    longint sample;
+    longint x_low;
+    longint y_high;
+    longint amp_high;
     longint product;
     longint acc;
     longint tone_re;
     longint tone_im;
-    sample  = sat(rnd(511 * amp, 9), 10);
-    product = sample * sample;
-    acc     = 0;
+    amp_high = negative_high ? -amp : amp;
+    x_low    = sat(rnd(rot_c * amp - rot_s * amp, 9), 10);
+    y_high   = sat(rnd(rot_s * amp_high + rot_c * amp_high, 9), 10);
+    product  = x_low * y_high;
+    acc      = 0;
     for (int b = 0; b < blocks; b++) acc = sat(acc + product, 32);
-    tone_re = sat(rnd(acc * MARK_RE, 9), 32);
-    tone_im = sat(rnd(acc * MARK_IM, 9), 32);
+    tone_re  = sat(rnd(acc * MARK_RE, 9), 32);
+    tone_im  = sat(rnd(acc * MARK_IM, 9), 32);
     return 64'(tone_re * tone_re) + 64'(tone_im * tone_im);
   endfunction
 
@@ -1413,6 +1517,8 @@ module capers_cdr_tb;
     xfer_t       x;
     xfer_t       x_commit;
     xfer_t       x_apply;
+    int          ticket;
+    int          ticket2;
     bit          in_span;
     int          offsets [$];
     int          kinds [$];
@@ -1584,18 +1690,14 @@ module capers_cdr_tb;
       stage_marker(new_slot);
       x_edge = hclk_pos() + 4;
       t_ref  = hclk_edge_ps(x_edge + 1);
-      fork
-        begin
-          xfer(1'b1, phasor_addr(0, 7), marker_slot7(new_slot), 3'd2, x_edge, x_commit);
-          xfer(1'b1, REG_APPLY, 32'd1, 3'd2, 0, x_apply);
-        end
-        begin
-          wait_until_ps(t_ref + o * core_period_ps);
-          @(negedge core_clk);
-          core_reset_assert();
-          core_reset_release_min();
-        end
-      join
+      ticket  = post_xfer(1'b1, phasor_addr(0, 7), marker_slot7(new_slot), 3'd2, x_edge);
+      ticket2 = post_xfer(1'b1, REG_APPLY, 32'd1, 3'd2, 0);
+      wait_until_ps(t_ref + o * core_period_ps);
+      @(negedge core_clk);
+      core_reset_assert();
+      core_reset_release_min();
+      collect(ticket, x_commit);
+      collect(ticket2, x_apply);
       if (x_commit.addr_edge != x_edge) fail("commit address phase not taken when asked");
       if (x_commit.error) fail($sformatf("commit before a core reset (offset %0d) got ERROR", o));
       in_span = x_apply.addr_edge >= coreh_e0 + 2 && x_apply.addr_edge <= coreh_r0 + 1;
@@ -1626,20 +1728,15 @@ module capers_cdr_tb;
         d      = offsets[j];
         x_edge = hclk_pos() + 4;
         t_ref  = hclk_edge_ps(x_edge);
-        fork
-          begin
-            case (kind)
-              0: xfer(1'b1, REG_APPLY, 32'd1, 3'd2, x_edge + d, x);
-              1: xfer(1'b1, phasor_addr(63, 7), 32'd0, 3'd2, x_edge + d, x);
-              default: xfer(1'b0, REG_STATUS, 32'd0, 3'd2, x_edge + d, x);
-            endcase
-          end
-          begin
-            wait_until_ps((t_ref / core_period_ps) * core_period_ps);
-            core_reset_assert();
-            core_reset_release_min();
-          end
-        join
+        case (kind)
+          0: ticket = post_xfer(1'b1, REG_APPLY, 32'd1, 3'd2, x_edge + d);
+          1: ticket = post_xfer(1'b1, phasor_addr(63, 7), 32'd0, 3'd2, x_edge + d);
+          default: ticket = post_xfer(1'b0, REG_STATUS, 32'd0, 3'd2, x_edge + d);
+        endcase
+        wait_until_ps((t_ref / core_period_ps) * core_period_ps);
+        core_reset_assert();
+        core_reset_release_min();
+        collect(ticket, x);
         if (coreh_e0 != x_edge) begin
           fail($sformatf("core reset seen on hclk at edge %0d, planned %0d (kind %0d, offset %0d)",
                          coreh_e0, x_edge, kind, d));
@@ -1686,6 +1783,7 @@ module capers_cdr_tb;
     xfer_t       x;
     xfer_t       x_commit;
     xfer_t       x_apply;
+    int          ticket;
     logic [31:0] data;
     int          offsets [$];
     int          trials [$];
@@ -1765,16 +1863,22 @@ module capers_cdr_tb;
         4: a_edge = hrst_e0 + 3;
         default: a_edge = hrst_e0 + 7;
       endcase
-      fork
-        hclk_reset_release_after(trial < 4 ? HCLK_RESET_MIN : 6);
-        if (trial == 1) xfer(1'b0, REG_ID, 32'd0, 3'd2, a_edge, x);
-        else xfer(1'b1, REG_CONTROL, 32'h15, 3'd2, a_edge, x);
-      join
+      if (trial == 1) ticket = post_xfer(1'b0, REG_ID, 32'd0, 3'd2, a_edge);
+      else ticket = post_xfer(1'b1, REG_CONTROL, 32'h15, 3'd2, a_edge);
+      hclk_reset_release_after(trial < 4 ? HCLK_RESET_MIN : 6);
+      collect(ticket, x);
       if (x.addr_edge != a_edge) fail("address phase not taken when asked");
       if (x.error) fail($sformatf("access at R0 + (%0d) of hresetn got ERROR", a_edge - hrst_r0));
-      // A held transfer is served from R0 + 2, which leaves open whether its
-      // data phase ends at R0 + 2 or later, so both pass.
-      if (a_edge <= hrst_r0 + 1) begin
+      // An address phase sampled while the port is low is one that AHB-Lite
+      // forbids: it ends with OKAY after at most two wait states and has no
+      // effect. One at R0 or R0 + 1 is held and served from R0 + 2, and its
+      // data phase ends at R0 + 3.
+      if (a_edge < hrst_r0) begin
+        if (x.waits > 2) begin
+          fail($sformatf("access at R0 + (%0d) of hresetn took %0d wait states",
+                         a_edge - hrst_r0, x.waits));
+        end
+      end else if (a_edge <= hrst_r0 + 1) begin
         if (x.waits < 1 || x.done_edge < hrst_r0 + 2) begin
           fail($sformatf("access at R0 + (%0d) of hresetn ended at R0 + (%0d) with %0d wait states",
                          a_edge - hrst_r0, x.done_edge - hrst_r0, x.waits));
@@ -1784,6 +1888,9 @@ module capers_cdr_tb;
       end
       if (trial == 1) begin
         if (x.rdata[31:16] !== ID_CODE) fail($sformatf("ID read at R0 + 1 gave %08h", x.rdata));
+      end else if (a_edge < hrst_r0) begin
+        wait_hclk_ready();
+        ahb_expect(REG_CONTROL, 32'h0, '1, " after a write sampled while hresetn was low");
       end else begin
         ahb_expect(REG_CONTROL, 32'h15, '1, " written in the first cycle after hresetn");
         ahb_write(REG_CONTROL, 32'd0);
@@ -1809,14 +1916,11 @@ module capers_cdr_tb;
     ahb_expect(REG_STATUS, STATUS_COMMIT_BUSY, STATUS_COMMIT_BUSY, " while a commit waits on a search");
     stage_marker(old_slot);
     a_edge = hclk_pos() + 3;
-    fork
-      xfer(1'b1, phasor_addr(0, 7), marker_slot7(old_slot), 3'd2, a_edge, x);
-      begin
-        while (hclk_pos() + 1 < a_edge + 2) @(negedge hclk);
-        hclk_reset_assert();
-        hclk_reset_release_after(HCLK_RESET_MIN);
-      end
-    join
+    ticket = post_xfer(1'b1, phasor_addr(0, 7), marker_slot7(old_slot), 3'd2, a_edge);
+    while (hclk_pos() + 1 < a_edge + 2) @(negedge hclk);
+    hclk_reset_assert();
+    hclk_reset_release_after(HCLK_RESET_MIN);
+    collect(ticket, x);
     if (x.error || x.done_edge != hrst_e0 + 3) begin
       fail($sformatf("waiting write cut off by hresetn ended at E0 + (%0d) with %s",
                      x.done_edge - hrst_e0, resp_name(x.error)));
@@ -1846,6 +1950,7 @@ module capers_cdr_tb;
     xfer_t  x;
     xfer_t  x_commit;
     xfer_t  x_apply;
+    int     ticket;
     int     offsets [$];
     int     o;
 
@@ -1877,11 +1982,11 @@ module capers_cdr_tb;
     wait_cycle(e0);
     core_reset_assert();
     hclk_reset_assert();
-    fork
-      core_reset_release_min();
-      hclk_reset_release_after(HCLK_RESET_MIN);
-      xfer(1'b0, REG_ID, 32'd0, 3'd2, hrst_e0 + HCLK_RESET_MIN + 1, x);
-    join
+    ticket = post_xfer(1'b0, REG_ID, 32'd0, 3'd2, hrst_e0 + HCLK_RESET_MIN + 1);
+    post_hclk_release(HCLK_RESET_MIN);
+    core_reset_release_min();
+    wait_hclk_release();
+    collect(ticket, x);
     if (core_r0 - cycle0 != r0) fail("core reset took longer than 12 core cycles for 4 hclk cycles");
     if (x.error || x.waits < 1 || x.rdata[31:16] !== ID_CODE) begin
       fail($sformatf("ID read at R0 + 1 of hresetn gave %08h with %0d wait states", x.rdata, x.waits));
@@ -1919,10 +2024,9 @@ module capers_cdr_tb;
       @(negedge core_clk);
       core_reset_assert();
       hclk_reset_assert();
-      fork
-        core_reset_release_min();
-        hclk_reset_release_after(HCLK_RESET_MIN);
-      join
+      post_hclk_release(HCLK_RESET_MIN);
+      core_reset_release_min();
+      wait_hclk_release();
       wait_core_ready();
       wait_hclk_ready();
       core_state_reset();
@@ -1954,6 +2058,7 @@ module capers_cdr_tb;
     int     old_slot;
     int     new_slot;
     xfer_t  x;
+    int     ticket;
 
     // scan_en low: hresetn acts and releases at the edges that sample it
     note("test mode with scan_en low: hresetn");
@@ -1962,20 +2067,18 @@ module capers_cdr_tb;
     ahb_write(REG_CONTROL, 32'h15);
     @(negedge hclk);
     hclk_reset_assert();
-    fork
-      hclk_reset_release_after(HCLK_RESET_MIN);
-      xfer(1'b0, REG_CONTROL, 32'd0, 3'd2, hrst_e0 + HCLK_RESET_MIN, x);
-    join
+    ticket = post_xfer(1'b0, REG_CONTROL, 32'd0, 3'd2, hrst_e0 + HCLK_RESET_MIN);
+    hclk_reset_release_after(HCLK_RESET_MIN);
+    collect(ticket, x);
     if (x.addr_edge != hrst_r0 || x.error || x.waits != 0 || x.rdata !== 32'd0) begin
       fail($sformatf("CONTROL read at R0 of hresetn in test mode: R0 + (%0d), %s, %0d wait states, %08h",
                      x.addr_edge - hrst_r0, resp_name(x.error), x.waits, x.rdata));
     end
     @(negedge hclk);
     hclk_reset_assert();
-    fork
-      hclk_reset_release_after(HCLK_RESET_MIN);
-      xfer(1'b1, REG_CONTROL, 32'h15, 3'd2, hrst_e0 + 1, x);
-    join
+    ticket = post_xfer(1'b1, REG_CONTROL, 32'h15, 3'd2, hrst_e0 + 1);
+    hclk_reset_release_after(HCLK_RESET_MIN);
+    collect(ticket, x);
     if (x.addr_edge != hrst_e0 + 1 || x.error || x.waits < 1 || x.done_edge < hrst_r0) begin
       fail($sformatf("write at E0 + 1 of hresetn in test mode ended at R0 + (%0d) with %s after %0d wait states",
                      x.done_edge - hrst_r0, resp_name(x.error), x.waits));
@@ -1995,10 +2098,9 @@ module capers_cdr_tb;
     if (last_words == 32'd0) fail("bench: the phase words are 0 before the core reset in test mode");
     @(negedge core_clk);
     core_reset_assert();
-    fork
-      core_reset_release_min();
-      xfer(1'b0, REG_STATUS, 32'd0, 3'd2, coreh_e0 + 1, x);
-    join
+    ticket = post_xfer(1'b0, REG_STATUS, 32'd0, 3'd2, coreh_e0 + 1);
+    core_reset_release_min();
+    collect(ticket, x);
     if (x.addr_edge != coreh_e0 + 1 || x.error || x.rdata[0] !== 1'b1) begin
       fail($sformatf("STATUS read at E0 + 1 of a core reset in test mode gave %08h (%s)",
                      x.rdata, resp_name(x.error)));
@@ -2015,10 +2117,9 @@ module capers_cdr_tb;
     test_mode = 1'b0;
     core_reset_assert();
     hclk_reset_assert();
-    fork
-      core_reset_release_min();
-      hclk_reset_release_after(HCLK_RESET_MIN);
-    join
+    post_hclk_release(HCLK_RESET_MIN);
+    core_reset_release_min();
+    wait_hclk_release();
     wait_core_ready();
     wait_hclk_ready();
     core_state_reset();
@@ -2054,18 +2155,11 @@ module capers_cdr_tb;
     test_mode = 1'b0;
     core_reset_assert();
     hclk_reset_assert();
-    fork
-      begin
-        while (core_pos + 1 < core_e0 + 1 + core_lag) @(negedge core_clk);
-        core_unspecified = 1'b0;
-        core_reset_release_min();
-      end
-      begin
-        while (hclk_pos() + 1 < hrst_e0 + 1 + hrst_lag) @(negedge hclk);
-        hclk_unspecified = 1'b0;
-        hclk_reset_release_after(HCLK_RESET_MIN);
-      end
-    join
+    post_hclk_release(HCLK_RESET_MIN, 1'b1);
+    while (core_pos + 1 < core_e0 + 1 + core_lag) @(negedge core_clk);
+    core_unspecified = 1'b0;
+    core_reset_release_min();
+    wait_hclk_release();
     wait_core_ready();
     wait_hclk_ready();
     core_state_reset();
@@ -2075,6 +2169,129 @@ module capers_cdr_tb;
     t    = cycle_now() + 20;
     last = sched_window(t, 8, 200);
     check_plain_window(last, 200);
+  endtask
+
+  // ==========================================================================
+  // Directed test: rotation table, hypotheses and clamps
+  // ==========================================================================
+
+  // Loads word in slot h of every bin, and 0 in the other slots
+  task automatic load_slot(input int h, input logic [31:0] word);
+    foreach (staged_slots[s]) ahb_write(phasor_addr(0, s), s == h ? word : 32'd0);
+    foreach (all_bins[k]) ahb_write(phasor_addr(k, 7), h == 7 ? word : 32'd0);
+    wait_not_busy();
+  endtask
+
+  // Starts and ends at angle 0, with the marker in slot 3 and windows of 8
+  // blocks.
+  task automatic run_search_sweeps();
+    // Each angle reads the table at j and 64 - j. These seven reach the
+    // entries that the cases leave out, in all four quadrants, and three of
+    // them saturate the rotator. The first window after a load takes the
+    // coefficients of the loaded angle and the second those of A.
+    logic [15:0] angles [$] = '{16'h8D5A, 16'hD3A5, 16'h1412, 16'h56C3, 16'h993C, 16'hDD00, 16'h9EFF};
+    int          amps [$]   = '{500, 300, 64, 400, 200, 511, 100};
+    int          slots [$];
+    int          amp;
+    longint      t;
+    longint      last;
+    longint      last2;
+    int          hstar;
+    longint      applied;
+    logic [63:0] full_power;
+
+    // rotation table
+    note("rotation table");
+    cfg_control = CTRL_ENABLE | CTRL_DGD_EN;
+    cfg_window  = 32'd8;
+    write_set();
+    foreach (angles[i]) begin
+      cfg_angle = {16'd0, angles[i]};
+      ahb_write(REG_ANGLE, cfg_angle);
+      apply_set();
+      exp_applied = exp_windows;
+      exp_angle   = angles[i];
+      set_rotation(angles[i]);
+      negative_high = i % 2 == 1;
+      t     = cycle_now() + 20;
+      last  = sched_window(t, 8, amps[i]);
+      last2 = sched_window(last + 1, 8, amps[i]);
+      check_plain_window(last, amps[i]);
+      check_plain_window(last2, amps[i]);
+    end
+
+    // Every hypothesis in turn, with negative products and the polarization
+    // loop running at no shift. X and Y carry equal powers, so A must hold
+    // at the angle 0 that the set loads, and ERRORS must stay clear.
+    note("every hypothesis");
+    cfg_control  = CTRL_ENABLE | CTRL_DGD_EN | CTRL_POL_EN | CTRL_ANGLE_LOAD;
+    cfg_window   = 32'd9;
+    cfg_pol_gain = 32'd0;
+    cfg_angle    = 32'd0;
+    write_set();
+    apply_set();
+    exp_applied = exp_windows;
+    exp_angle   = 16'd0;
+    set_rotation(16'd0);
+    negative_high = 1'b1;
+    span(slots, 0, 7);
+    foreach (slots[h]) begin
+      commit_marker(h);
+      marker_slot = h;
+      amp  = 400 - 37 * h;
+      t    = cycle_now() + 20;
+      last = sched_window(t, 9, amp);
+      check_plain_window(last, amp);
+      ahb_expect(REG_ERRORS, 32'd0, '1, $sformatf(" after a window of negative products (slot %0d)", h));
+    end
+    negative_high = 1'b0;
+
+    // Full scale: slot 6 holds 511 + 0j in every bin, and 72 blocks with
+    // 511 + 511j in every sample clamp Sx, Sy and T(6) at 2^31 - 1. The bin
+    // averages stay clear of their clamp, and Wx = Wy keeps A.
+    note("full scale");
+    load_slot(6, 32'h0000_01FF);
+    marker_slot = 6;
+    cfg_window  = 32'd72;
+    write_set();
+    apply_set();
+    exp_applied = exp_windows;
+    full_power  = 64'(64'sd2147483647 * 64'sd2147483647);
+    t    = cycle_now() + 20;
+    last = t + 64 * 72 - 1;
+    sched_run(t, 64 * 72, 1'b1, 1'b1, {4{10'd511, 10'd511}}, 1'b1);
+    check_window(last, 0, slot_mask(6), 1'b0, 1'b0, -1, hstar, applied);
+    ahb_expect(REG_TONE_POWER_LO, full_power[31:0], '1, " at full scale");
+    ahb_expect(REG_TONE_POWER_HI, full_power[63:32], '1, " at full scale");
+    ahb_expect(REG_ERRORS, ERR_SEARCH_SAT, '1, " after a window at full scale");
+    clear_errors();
+
+    // Each lane clamps its tone sum alone. X(k) and Y(k2) are -512 - 512j
+    // and the other two samples 1, so the cross product is large and Px and
+    // Py are small: Sx and Sy stay far from their clamp, and SEARCH_SAT can
+    // come from the lane alone. Even lanes clamp the real part and odd
+    // lanes the imaginary part.
+    note("each lane clamps its tone sum alone");
+    span(slots, 0, id_lanes - 1);
+    foreach (slots[h]) begin
+      load_slot(h, h % 2 == 0 ? 32'h0000_01FF : 32'h01FF_0000);
+      marker_slot = h;
+      t    = cycle_now() + 20;
+      last = t + 64 * 72 - 1;
+      sched_run(t, 64 * 72, 1'b1, 1'b1, {10'h200, 10'h200, 20'd1, 20'd1, 10'h200, 10'h200}, 1'b1);
+      check_window(last, 0, slot_mask(h), 1'b0, 1'b0, -1, hstar, applied);
+      ahb_expect(REG_TONE_POWER_LO, full_power[31:0], '1, $sformatf(" with lane %0d clamped", h));
+      ahb_expect(REG_TONE_POWER_HI, full_power[63:32], '1, $sformatf(" with lane %0d clamped", h));
+      ahb_expect(REG_ERRORS, ERR_SEARCH_SAT, '1, $sformatf(" after lane %0d clamped", h));
+      clear_errors();
+    end
+
+    cfg_control = CTRL_ENABLE | CTRL_DGD_EN;
+    cfg_window  = 32'd8;
+    write_set();
+    apply_set();
+    exp_applied = exp_windows;
+    load_marker();
   endtask
 
   // ==========================================================================
@@ -2408,6 +2625,7 @@ module capers_cdr_tb;
     end
     if (!seen_new) fail("no snapshot arrived while WINDOWS was polled");
     check_plain_window(last, 200);
+    run_search_sweeps();
     expect_errors(32'd0, "at the end");
     expect_no_phase("at the end");
   endtask
