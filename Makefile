@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : capers_cdr from RTL through detailed placement
+# Makefile : capers_cdr from RTL to GDS and sign-off
 # ============================================================================
 # A stage runs only when the content of its inputs has changed: each output
 # has a stamp (OUTPUT.sha256) of its input files and settings.
@@ -154,3 +154,95 @@ versions:
 
 clean_layout:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Back end: clock tree to GDS
+# ----------------------------------------------------------------------------
+# From the clock tree on, setup is repaired and reported at the slow corner
+# and hold at the fast one, so these stages read both.
+fast_libs        = $(foreach vt,$(1),$(foreach group,AO_$(vt)VT_FF_nldm_211120.lib.gz INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                     OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib \
+                     SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
+LAYOUT_FAST_LIBS := $(call fast_libs,L R SL) $(MACRO_LIBS)
+CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
+
+# The kit ships no layout for the register files or the phasor memory, so
+# they stay empty cells in the GDS.
+GDS_ALLOW_EMPTY  := fake.*
+
+export LAYOUT_FAST_LIBS
+
+BACK_SETTINGS := $(SETTINGS) flow/corners.tcl flow/clocks.tcl flow/reports.tcl
+BACK_VARS     := $(LAYOUT_VARS) "FAST_LIBS=$(LAYOUT_FAST_LIBS)"
+CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) flow/cts.tcl
+REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) flow/repair.tcl
+GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) flow/grt.tcl
+ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) flow/route.tcl
+FILL_IN       := $(RESULTS_DIR)/10_route.odb $(SDC_FILES) $(BACK_SETTINGS) flow/fill.tcl
+FINAL_IN      := $(RESULTS_DIR)/11_fill.odb $(SDC_FILES) $(BACK_SETTINGS) flow/final.tcl
+GDS_IN        := $(RESULTS_DIR)/final.def flow/gds.py
+IMAGE_IN      := $(RESULTS_DIR)/final.gds flow/image.py
+
+.PHONY: cts repair grt route fill final gds image signoff
+
+cts: place
+	$(call run_stage,$(RESULTS_DIR)/7_cts.odb,$(BACK_VARS) -- $(CTS_IN),7_cts,$(LAYOUT_RUN) flow/cts.tcl)
+	@cat $(REPORTS_DIR)/7_cts_arrivals.rpt
+
+repair: cts
+	$(call run_stage,$(RESULTS_DIR)/8_repair.odb,$(BACK_VARS) -- $(REPAIR_IN),8_repair,$(LAYOUT_RUN) flow/repair.tcl)
+	@cat $(REPORTS_DIR)/8_repair_corners.rpt
+
+grt: repair
+	$(call run_stage,$(RESULTS_DIR)/9_grt.odb,$(BACK_VARS) -- $(GRT_IN),9_grt,$(LAYOUT_RUN) flow/grt.tcl)
+	@cat $(REPORTS_DIR)/9_grt_corners.rpt
+
+route: grt
+	$(call run_stage,$(RESULTS_DIR)/10_route.odb,$(BACK_VARS) -- $(ROUTE_IN),10_route,$(LAYOUT_RUN) flow/route.tcl)
+
+fill: route
+	$(call run_stage,$(RESULTS_DIR)/11_fill.odb,$(BACK_VARS) -- $(FILL_IN),11_fill,$(LAYOUT_RUN) flow/fill.tcl)
+
+final: fill
+	$(call run_stage,$(RESULTS_DIR)/final.odb,$(BACK_VARS) -- $(FINAL_IN),final,$(LAYOUT_RUN) flow/final.tcl)
+	@cat $(REPORTS_DIR)/final_corners.rpt $(REPORTS_DIR)/final_clock_slew.rpt
+
+gds: final
+	$(call run_stage,$(RESULTS_DIR)/final.gds,"CELL_GDS=$(CELL_GDS)" "LEFS=$(LAYOUT_LEFS)" LYT=$(KLAYOUT_TECH) -- $(GDS_IN),gds,\
+	    $(KLAYOUT_PYTHON) flow/gds.py --def $(RESULTS_DIR)/final.def --lyt $(KLAYOUT_TECH) \
+	        --lefs "$(LAYOUT_LEFS)" --gds "$(CELL_GDS)" --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	        --out $(RESULTS_DIR)/final.gds)
+
+image: gds
+	$(call run_stage,$(RESULTS_DIR)/layout.png,-- $(IMAGE_IN),image,\
+	    $(KLAYOUT_PYTHON) flow/image.py --gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/layout.png)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout is rebuilt from nothing, the sign-off command judges it whole,
+# and the project's own sign-off scripts run behind it under own_checks.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_JOBS   ?= 8
+
+# Both run even when the first fails, and either failure fails the target.
+# The sign-off run keeps to a line of its own, so that make -n never starts it.
+SIGNOFF_FAILED ?= build/$(DESIGN_TOP)_signoff.failed
+
+signoff:
+	$(MAKE) clean_layout
+	$(MAKE) image
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own_checks
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off run failed, see $(SIGNOFF_OUT)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks, Vt pool and CI
+# ----------------------------------------------------------------------------
+include scripts/own_checks.mk
+include scripts/vt.mk
+include ci.mk

@@ -118,3 +118,62 @@ set scan_enable_fanout    24
 set repair_slew_margin    10
 set repair_cap_margin     10
 set timing_path_count     20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers keep the insertion delay, and so its share of the derate, low.
+# The registers on port paths must lie within 30 ps of the mean arrival, so
+# the tree is held to 25 ps of skew.
+set cts_wire_layer         M5
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer        BUFx16f_ASAP7_75t_L
+set cts_max_skew           25
+set cts_slew_limit         80
+
+# Macro clock pins: rclk and wclk of six register files, clk of the phasor
+# memory. Their buffers aim at four fifths of the slew limit, as the tree's
+# own leaves do, to leave room for what routing adds.
+set cts_macro_clock_pins   13
+set cts_macro_leaf_choices 8
+set cts_macro_tap_levels   3
+set cts_macro_slew_aim     64
+
+# A net of the scan_en tree that drives more loads than this has lost its
+# buffers.
+set enable_fanout_max      64
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set repair_port_buffer     BUFx2_ASAP7_75t_R
+set repair_setup_margin    10
+set repair_hold_margin     10
+set vt_slvt_max            35.0
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The bank channels bind the horizontal layers, where every macro pin leaves
+# on M4, so only the vertical layers keep tracks back for the router's pin
+# access and via stacks.
+set grt_layer_adjustments  {M3 0.20 M5 0.20 M7 0.20}
+set grt_congestion_iterations 100
+set grt_setup_margin       5
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set route_threads          8
+set route_bottom_layer     M2
+set route_top_layer        M7
+set route_end_iterations   64
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+# The filler placer matches each gap to the Vt of its neighbours, so it needs
+# fillers of all three flavours.
+set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set final_rc_rules         rcx_patterns.rules

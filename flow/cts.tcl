@@ -1,0 +1,105 @@
+# ============================================================================
+# cts.tcl : clock trees of core_clk and hclk
+# ============================================================================
+
+source flow/common.tcl
+source flow/reports.tcl
+source flow/clocks.tcl
+
+read_stage $results_dir/6_dpl.odb
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+set block [ord::get_db_block]
+
+# Clock nets are routed on the upper layers, so the estimate takes M5 in
+# place of the platform's average clock wire.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers, which costs hold buffers on every macro path. Their
+# clock pins are taken off before the tree and hung on the register tree
+# after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend macro_clocks [list $inst $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+if {[llength $macro_clocks] != $cts_macro_clock_pins} {
+    error "cts: [llength $macro_clocks] macro clock pins, expected $cts_macro_clock_pins"
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -no_inverters
+
+# ----------------------------------------------------------------------------
+# Constraints for the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the registers once the tree
+# is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer beside its pins. It is driven from the input net
+# of one of the leaves near them, or from a net a level or two above, and
+# sized, whichever brings the pins nearest the mean arrival of the registers.
+foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
+    set pins {}
+    foreach entry $macro_clocks {
+        lassign $entry owner iterm net_name
+        if {$owner eq $inst} {
+            lappend pins $iterm
+            set clock_net $net_name
+        }
+    }
+    set mean [register_mean_arrival $clock_net]
+    lassign [iterm_centre [lindex $pins 0]] x y
+    set taps [macro_taps [$block findNet $clock_net] $x $y $cts_macro_leaf_choices $cts_macro_tap_levels]
+    if {[llength $taps] == 0} {
+        error "cts: no ungated leaf on $clock_net for [$inst getName]"
+    }
+    set buffer [macro_buffer $inst $pins $x $y [lindex $cts_buffers 0]]
+    set pin    "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
+    lassign [tap_macro_buffer $buffer $pin $taps $cts_buffers $mean $cts_macro_slew_aim] tap master offset arrival
+    puts [format "cts: %s on %s by %s, %s, %.1f ps against a mean of %.1f" \
+        [$inst getName] [$tap getName] [$buffer getName] $master $arrival $mean]
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $reports_dir/7_cts_tree.rpt
+report_clock_skew -digits 1                > $reports_dir/7_cts_skew.rpt
+report_clock_latency -digits 1             >> $reports_dir/7_cts_skew.rpt
+report_clock_arrivals $reports_dir/7_cts_arrivals.rpt
+report_clock_slack    $reports_dir/7_cts_clocks.rpt
+
+write_stage 7_cts
+write_def $results_dir/7_cts.def
+
+report_enable_tree $reports_dir/7_cts_scan_enable.rpt scan_en $enable_fanout_max
