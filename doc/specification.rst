@@ -549,8 +549,11 @@ outline on the placement grid          169.83 x 106.11  rows of 0.27 um, sites o
 keep-out                               33.97 x 26.53    0.2 W by 0.25 H
 =====================================  ===============  =====================================
 
-The outline is frozen with the RTL. Until then the flow sizes it from each
-new netlist.
+The outline is frozen with the RTL (section 11). The frozen netlist has
+48,940 cells and 7,612 um2 of cells after the scan swap, which gives the same
+outline, 169.830 x 106.110 um (393 rows of 3,145 sites), at 53.8% of the
+free area. The flow now takes the outline from its settings instead of
+sizing it from the netlist.
 
 9.2 Regions
 -----------
@@ -620,3 +623,11 @@ miss the period by about 300 ps, because the slower cells add up along the
 multiply and adder paths (run record vt_pool). The RVT floor does not rest on
 them. Synthesis already maps 68.5% of the placed cells to RVT, and a retimed
 trial swap at placement raises that to 87.2% with no new setup miss.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the commit that last changed rtl/ before the freeze was
+declared, de5ea5e, with LANES = 5. The outline of section 9.1 is frozen with
+it. From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and the run record that gives it.

@@ -82,6 +82,14 @@ def main():
     sites = math.ceil(aspect * height / site)
     width = sites * site
 
+    # Outline frozen with the RTL
+    if "fp_frozen_rows" in settings:
+        rows = int(settings["fp_frozen_rows"])
+        sites = int(settings["fp_frozen_sites"])
+        height = rows * row
+        width = sites * site
+        sized_by = "frozen outline"
+
     # Keep-out in the northeast corner, grown to whole sites and rows
     keep_x0 = width - math.ceil(keep_w * width / site - 1e-9) * site
     keep_y0 = height - math.ceil(keep_h * height / row - 1e-9) * row

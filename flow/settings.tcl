@@ -11,6 +11,9 @@ set fp_site               asap7sc7p5t
 set fp_row_height         0.270
 set fp_site_width         0.054
 set fp_utilization        0.54
+# Outline frozen with the RTL: 393 rows by 3145 sites, 169.830 x 106.110 um
+set fp_frozen_rows        393
+set fp_frozen_sites       3145
 set fp_aspect             1.6
 set fp_keepout_width      0.20
 set fp_keepout_height     0.25
@@ -52,6 +55,9 @@ set pin_depth             0.300
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# Every strap pair has its VDD strap at the offset and its VSS strap one width
+# and spacing above or to the right. M6 joins M7 and M7 joins M8 directly, so
+# no via stack lands a pad on M6 taller than its 0.64 um width limit.
 set pdn_pin_layers        {M8 M9}
 set pdn_rail_width        0.018
 set pdn_m5_width          0.120
@@ -62,20 +68,38 @@ set pdn_m6_width          0.288
 set pdn_m6_spacing        0.096
 set pdn_m6_pitch          5.400
 set pdn_m6_offset         0.513
+set pdn_m7_width          0.544
+set pdn_m7_spacing        0.128
+set pdn_m7_pitch          10.800
+set pdn_m7_offset         2.700
 set pdn_m8_width          1.600
 set pdn_m8_spacing        1.000
-set pdn_m8_pitch          10.800
+set pdn_m8_pitch          5.400
 set pdn_m8_offset         2.000
 set pdn_m9_width          1.600
 set pdn_m9_spacing        1.000
-set pdn_m9_pitch          10.800
+set pdn_m9_pitch          5.400
 set pdn_m9_offset         2.000
+
+# Macro grids: offsets count from each macro's lower left corner
 set pdn_macro_m5_width    0.120
 set pdn_macro_m5_spacing  0.072
-set pdn_macro_m5_pitch    2.700
+set pdn_macro_m5_pitch    1.620
 set pdn_macro_m5_offset   0.800
+set pdn_macro_m6_width    0.288
+set pdn_macro_m6_spacing  0.096
+set pdn_macro_m6_pitch    2.700
+set pdn_macro_m6_offset   0.500
+set pdn_macro_m7_width    0.544
+set pdn_macro_m7_spacing  0.128
+set pdn_macro_m7_pitch    2.700
+set pdn_macro_m7_offset   1.600
 set pdn_macro_halo        1.0
-set pdn_cut_pitch_m5_m8   0.080
+
+# Cut pitches of the via arrays, wider than the kit's generated ones, which
+# break the cut spacing rules from V6 up
+set pdn_cut_pitch_m6_m7   0.080
+set pdn_cut_pitch_m7_m8   0.080
 set pdn_cut_pitch_m8_m9   0.114
 set rc_m8_resistance      8.4e-3
 set rc_m9_resistance      8.9e-3
