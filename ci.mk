@@ -8,7 +8,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 SCAN_OUTPUTS   := scan_out
 
 # CI_MUTANTS=1 adds the mutant run after the bench.
-CI_MUTANTS     ?= 0
+CI_MUTANTS     ?= 1
 
 CI_STEPS       := function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check
 
@@ -57,7 +57,7 @@ define signoff_step
 	esac
 endef
 
-CI_FUNCTION    := lock,design,bench
+CI_FUNCTION    := lock,design,bench,coverage
 
 ci_function:
 	$(call signoff_step,--only $(CI_FUNCTION),$(CI_DIR)/function)

@@ -90,6 +90,15 @@ names  = ["ahb_htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ transfers alike, so only bit 1 of htrans is read"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cdr_accum"
+text   = ["result_re = clamp_re ?", "result_im = clamp_im ?"]
+reason = "each part of a Godard product stays within 2^19, so 256 blocks keep a bin average within 2^27 and no input reaches the 32-bit clamp, which stays because the averages are specified as saturating"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
