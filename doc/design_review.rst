@@ -44,8 +44,8 @@ R6     ERRORS could never be cleared.              medium    Events per window, 
 R7     theta and the angle saturated.              medium    Both wrap modulo 2^16.                            wrap_sat: theta through several wraps.
 R8     A long last block is searched before its    medium    A block completes at its 64th pair; a stray       framing: short, long, long last block
        error is seen.                                        pair counts against the following window.         with a long gap, bin_start mid-block.
-R9     Clock tree sized for slew at the typical    medium    SDC clock-path limit of 80 ps, tree built to it   clock-slew script in make signoff (not
-       corner.                                               at the slow corner, slew read at every clock      yet written).
+R9     Clock tree sized for slew at the typical    medium    SDC clock-path limit of 80 ps, tree built to it   own_clock_slew in make signoff, seen to
+       corner.                                               at the slow corner, slew read at every clock      fail with a weak clock buffer (BUFx2).
                                                              pin at each corner and mode.
 R10    A WINDOW range check made a path from       medium    One wait state, check on registered data;         window_limits: WINDOW 7, 8, 256, 257;
        HWDATA to HRESP.                                      outputs from registers.                           functional timing shows no port-to-port
@@ -54,7 +54,8 @@ R11    The lanes region was denser than stated.    medium    Lanes region from 0
                                                              registers, outline frozen under about 65% per     density at placement.
                                                              region.
 R12    The RVT floor had no margin behind it.      medium    500 ps of LVT logic per stage outside the         Vt-mix report at each placement; trial
-                                                             lanes; hclk, crossings and hold buffers RVT.      RVT swap at placement (not yet run).
+                                                             lanes; hclk, crossings and hold buffers RVT.      RVT swap at placement (run record
+                                                                                                               vt_pool).
 =====  ==========================================  ========  ================================================  ==========================================
 
 3 Second review
