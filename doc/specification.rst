@@ -578,7 +578,11 @@ Macro pins are on M4 on one vertical edge, so only R0, MY, MX and R180 are
 used. The macros sit flush with the core edge, and the channels between the
 banks of a pair are 18.9 um wide at the trial outline. Pins sit on M4 and M6
 on the west and east edges and on M5 and M7 on the south edge. Signals use M1
-to M7. M8 and M9 carry the power straps that are the block's supply pins.
+to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7 (M7 also
+carries signals), a denser mesh on M5 to M7 over each macro, and M8 and M9
+straps, which carry power only and are the block's supply pins. Each layer
+joins only the next, so no via stack lands a wide pad on M6 (run record
+power_grid).
 
 Each region must stay under about 65% after the growth from the clock tree
 and repair. At detailed placement of the trial netlist the densities were as

@@ -9,7 +9,7 @@ import argparse
 import klayout.lay as lay
 
 # Routing layers of the kit's GDS map and their colours. The cell layers,
-# the M1 and M2 rails and the supply layers M8 and M9 cover the die, so they
+# the M1 and M2 rails, the M7 straps and the supply layers M8 and M9 cover the die, so they
 # are not drawn.
 LAYERS = [
     ("M3", "30/0", 0xd04040),

@@ -20,41 +20,44 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
-    -pitch $pdn_m5_pitch -offset $pdn_m5_offset
-add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
-    -pitch $pdn_m6_pitch -offset $pdn_m6_offset
-add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing $pdn_m8_spacing \
-    -pitch $pdn_m8_pitch -offset $pdn_m8_offset
-add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $pdn_m9_spacing \
-    -pitch $pdn_m9_pitch -offset $pdn_m9_offset
+foreach layer {M5 M6 M7 M8 M9} {
+    set key [string tolower $layer]
+    add_pdn_stripe -grid core -layer $layer -width [set pdn_${key}_width] \
+        -spacing [set pdn_${key}_spacing] -pitch [set pdn_${key}_pitch] -offset [set pdn_${key}_offset]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-
-# M6 and M8 both run across, so the M8 straps are joined to the M5 straps by
-# stacked vias. The default via arrays there and between M8 and M9 break the
-# cut spacing of the kit, so their pitch is set.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $pdn_cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# M5 straps cross the M4 supply pins of each macro and meet the core M6.
+# The macros draw most of the supply current. Dense M5 straps cross their M4
+# supply pins, and their own M6 and M7 meshes carry the current up to the M8
+# straps right above them, not sideways to the core grid.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells [list $fp_regfile_master $fp_phasor_master] -halo $pdn_macro_halo
-add_pdn_stripe -grid macros -layer M5 -width $pdn_macro_m5_width -spacing $pdn_macro_m5_spacing \
-    -pitch $pdn_macro_m5_pitch -offset $pdn_macro_m5_offset
+foreach layer {M5 M6 M7} {
+    set key [string tolower $layer]
+    add_pdn_stripe -grid macros -layer $layer -width [set pdn_macro_${key}_width] \
+        -spacing [set pdn_macro_${key}_spacing] -pitch [set pdn_macro_${key}_pitch] \
+        -offset [set pdn_macro_${key}_offset]
+}
+
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch $pdn_cut_pitch_m7_m8
 
 pdngen
 
 # The core fills the die, so pdngen also puts pin shapes where the rails and
-# M6 straps meet the die edge. The pin is made anew from its M8 and M9 shapes
-# alone, so that only the top straps are supply pins.
+# the M5 to M7 straps meet the die edge. The pin is made anew from its M8 and
+# M9 shapes alone, so that only the top straps are supply pins.
 foreach net_name {VDD VSS} {
     set bterm [[ord::get_db_block] findBTerm $net_name]
     set kept {}

@@ -55,9 +55,9 @@ set pin_depth             0.300
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Every strap pair has its VDD strap at the offset and its VSS strap one width
-# and spacing above or to the right. M6 joins M7 and M7 joins M8 directly, so
-# no via stack lands a pad on M6 taller than its 0.64 um width limit.
+# M7 carries straps so that each layer is joined only to its neighbour. A via
+# stack from M5 to M8 would land M6 pads as tall as an M8 strap, over the
+# 0.64 um width limit of M6.
 set pdn_pin_layers        {M8 M9}
 set pdn_rail_width        0.018
 set pdn_m5_width          0.120
@@ -81,7 +81,7 @@ set pdn_m9_spacing        1.000
 set pdn_m9_pitch          5.400
 set pdn_m9_offset         2.000
 
-# Macro grids: offsets count from each macro's lower left corner
+# Macro grids
 set pdn_macro_m5_width    0.120
 set pdn_macro_m5_spacing  0.072
 set pdn_macro_m5_pitch    1.620
