@@ -233,6 +233,8 @@ picture:
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_JOBS   ?= 8
+# --record, given by hand after a run that moves the main figures
+SIGNOFF_FLAGS  ?=
 
 # Both run even when the first fails, and either failure fails the target.
 # The sign-off run keeps to a line of its own, so that make -n never starts it.
@@ -242,7 +244,7 @@ signoff:
 	$(MAKE) clean_layout
 	$(MAKE) image
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
 	$(MAKE) own_checks
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off run failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
