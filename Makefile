@@ -219,11 +219,10 @@ image: gds
 	$(call run_stage,$(RESULTS_DIR)/layout.png,-- $(IMAGE_IN),image,\
 	    $(KLAYOUT_PYTHON) flow/image.py --gds $(RESULTS_DIR)/final.gds --out $(RESULTS_DIR)/layout.png)
 
-# The README's picture is committed, so it is made by hand from the final DEF.
+# The README's picture is committed, so it is made by hand from the final GDS.
 .PHONY: picture
 picture:
-	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/img/capers_cdr_layout.png \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/image.py --gds $(RESULTS_DIR)/final.gds --out doc/img/capers_cdr_layout.png --width 800
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -31,11 +31,12 @@ taps widened, aim 64 ps  signoff_first_layout   sign-off        +72.9  0       +
 port buffers, scan_en    signoff_first_layout   sign-off, part  +28.9  0       +10.0   0         n/r      n/r
 same flow, current RTL   signoff_first_layout   sign-off        +24.0  0       +7.0    0         143 (S)  11,127
 grid with M7 straps      power_grid             sign-off, part  +30.0  0       +8.7    0         0 (S)    11,116
+clean checkout f0a9d63   signoff_clean_checkout  sign-off PASS   +30.0  0       +8.7    0         0 (S)    11,051
 =======================  =====================  ==============  =====  ======  ======  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
 again for the built tree, so its port paths still counted from an ideal clock.
 Neither run at the clock tree had been repaired, and both were timed at the
 slow corner alone. The runs marked n/r kept no area report. The sign-off
-figures of the last four rows are the sign-off command's own; the others are
+figures of the last five rows are the sign-off command's own; the others are
 the flow's, on estimated or extracted wires.
