@@ -186,6 +186,9 @@ hresetn and a set, commit or snapshot in flight     The transfer completes. A sn
 core_rst_n and a set or commit in flight            The transfer is dropped and both handshakes are cleared.
 core_rst_n and a snapshot in flight                 The order is free. The snapshot, with its events, may
                                                     arrive on hclk or be lost.
+core_rst_n and a STATUS read                        The core clears its acknowledges about two hclk cycles before
+                                                    the hclk side resets, so a read at E0 + 2 of hclk can show
+                                                    APPLY_BUSY or COMMIT_BUSY together with CORE_RESET.
 core_rst_n and an AHB transfer                      See the reset table of the specification, section 7.2.
 hresetn and an AHB transfer                         A transfer in its data phase at E0 + 2 is cut off. See 7.2.
 bin pair and core reset                             Pairs sampled at or after E0 are not used.
