@@ -73,3 +73,9 @@ max = 64
 figure = "loop_latency_over_passes"
 value = "bench_loop_latency_cycles - 64 * bench_search_passes"
 max = 42
+
+# outline frozen with the RTL: 169.830 x 106.110 um, 1.6:1, from 54% of the free area
+[[goal]]
+figure = "die_area_um2"
+min = 18020
+max = 18021
