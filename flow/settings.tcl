@@ -110,6 +110,7 @@ set rc_m9_resistance      8.9e-3
 set tap_master            TAPCELL_ASAP7_75t_R
 set tap_distance          25
 set gpl_density           0.66
+set gpl_control_density   0.58
 set gpl_seed              1
 set route_signal_layers   M2-M7
 set route_clock_layers    M4-M7
