@@ -153,7 +153,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean_layout:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(LEAK_DIR)
 
 # ----------------------------------------------------------------------------
 # Back end: clock tree to GDS
@@ -229,27 +229,35 @@ picture:
 # ----------------------------------------------------------------------------
 # The layout is rebuilt from nothing, the sign-off command judges it whole,
 # and the project's own sign-off scripts run behind it under own_checks.
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN_TOP)
-SIGNOFF_JOBS   ?= 8
+SIGNOFF_CONFIG      ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT         ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_LEAK_CONFIG ?= signoff/$(DESIGN_TOP)_leak.toml
+SIGNOFF_LEAK_OUT    ?= build/signoff/$(DESIGN_TOP)_leak
+SIGNOFF_JOBS        ?= 8
 # --record, given by hand after a run that moves the main figures
-SIGNOFF_FLAGS  ?=
+SIGNOFF_FLAGS       ?=
 
-# Both run even when the first fails, and either failure fails the target.
-# The sign-off run keeps to a line of its own, so that make -n never starts it.
+# Every run goes on when one before it fails, and any failure fails the
+# target. The sign-off runs keep to lines of their own, so that make -n never
+# starts them.
 SIGNOFF_FAILED ?= build/$(DESIGN_TOP)_signoff.failed
 
 signoff:
 	$(MAKE) clean_layout
-	$(MAKE) image
+	$(MAKE) image leak_gds
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
-	$(MAKE) own_checks
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: the sign-off run failed, see $(SIGNOFF_OUT)"; exit 1; fi
+	signoff run $(SIGNOFF_LEAK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LEAK_OUT) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own_checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Own checks, Vt pool and CI
 # ----------------------------------------------------------------------------
 include scripts/own_checks.mk
+include scripts/worst_paths.mk
 include scripts/vt.mk
+include eco/leak.mk
+include flow/views.mk
 include ci.mk

@@ -9,9 +9,10 @@
 # ----------------------------------------------------------------------------
 # Design under check
 # ----------------------------------------------------------------------------
-# OWN_STAGE final reads the routed layout. OWN_STAGE place reads the stitched
-# and placed design, which has no clock tree, so its slews show only that the
-# script runs.
+# OWN_STAGE final reads the routed layout, and OWN_STAGE leak the layout of
+# the leakage ECO, which must also hold the RVT floor. OWN_STAGE place reads
+# the stitched and placed design, which has no clock tree, so its slews show
+# only that the script runs.
 OWN_DIR           := build/owncheck
 OWN_STAGE         ?= final
 
@@ -19,6 +20,11 @@ ifeq ($(OWN_STAGE),final)
 OWN_NETLIST       ?= $(RESULTS_DIR)/final.v
 OWN_DEF           ?= $(RESULTS_DIR)/final.def
 OWN_SPEF          ?= $(OWN_DIR)/final/final.spef
+else ifeq ($(OWN_STAGE),leak)
+OWN_NETLIST       ?= build/$(DESIGN_TOP)_leak/final.v
+OWN_DEF           ?= build/$(DESIGN_TOP)_leak/final.def
+OWN_SPEF          ?= $(OWN_DIR)/leak/final.spef
+RVT_MIN           ?= 0.30
 else
 OWN_NETLIST       ?= $(RESULTS_DIR)/5_scan.v
 OWN_DEF           ?= $(RESULTS_DIR)/6_dpl.def
@@ -138,8 +144,8 @@ slew_run = SLEW_DEF=$(1) SLEW_SPEF="$(2)" SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_R
            SLEW_SDC=constraints/capers_cdr_$(3).sdc SLEW_LIBS="$(call corner_libs,$(4))" \
            $(OPENROAD) -exit scripts/clock_slew.tcl
 
-$(OWN_DIR)/final/final.spef: $(OWN_DEF) scripts/extract_rc.tcl
-	$(call run_logged,$(OWN_DIR)/final/extract_rc.log,\
+$(OWN_DIR)/final/final.spef $(OWN_DIR)/leak/final.spef: $(OWN_DEF) scripts/extract_rc.tcl
+	$(call run_logged,$(dir $@)extract_rc.log,\
 	    RC_DEF=$(OWN_DEF) RC_RULES=$(RC_RULES) RC_SPEF=$@ $(OPENROAD) -exit scripts/extract_rc.tcl,^extraction)
 
 own_clock_slew: $(OWN_SPEF)

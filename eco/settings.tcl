@@ -1,0 +1,11 @@
+# ============================================================================
+# settings.tcl : settings of the leakage ECO
+# ============================================================================
+# Margins and thresholds in ps. A swap one Vt step up is taken to slow a cell by the share
+# of its own delay given here until the round's timing measures it.
+set eco_setup_margin       10
+set eco_hold_margin        5
+set eco_tolerance          0.5
+set eco_slowdown           {SLVT 0.20 LVT 0.30}
+set eco_thresholds         {200 120 80 50 35 25 18 12}
+set eco_max_checks         12
