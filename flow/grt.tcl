@@ -19,6 +19,7 @@ foreach {layer share} $grt_layer_adjustments {
 }
 global_route -congestion_iterations $grt_congestion_iterations \
     -congestion_report_file $reports_dir/9_grt_congestion.rpt -verbose
+write_guides $results_dir/9_grt.guide
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
