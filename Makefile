@@ -237,14 +237,16 @@ SIGNOFF_JOBS        ?= 8
 # --record, given by hand after a run that moves the main figures
 SIGNOFF_FLAGS       ?=
 
-# Every run goes on when one before it fails, and any failure fails the
-# target. The sign-off runs keep to lines of their own, so that make -n never
+# The hand-off views are built first, since both runs hold the committed
+# ones equal to them. Every run goes on when one before it fails, and any
+# failure fails the target. The sign-off runs keep to lines of their own, so that make -n never
 # starts them.
 SIGNOFF_FAILED ?= build/$(DESIGN_TOP)_signoff.failed
 
 signoff:
 	$(MAKE) clean_layout
 	$(MAKE) image leak_gds
+	$(MAKE) handoff
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_LEAK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LEAK_OUT) || touch $(SIGNOFF_FAILED)
@@ -260,4 +262,5 @@ include scripts/worst_paths.mk
 include scripts/vt.mk
 include eco/leak.mk
 include flow/views.mk
+include flow/handoff.mk
 include ci.mk
