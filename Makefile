@@ -263,4 +263,5 @@ include scripts/vt.mk
 include eco/leak.mk
 include flow/views.mk
 include flow/handoff.mk
+include tools/mutant_proofs.mk
 include ci.mk
