@@ -171,8 +171,11 @@ set enable_fanout_max      64
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
+# Setup is repaired to 35 ps at the tree and 25 ps at global routing, so that
+# the worst paths, which stood above a 10 ps target as placed, are worked on.
+# The leakage ECO takes back the Vt that this costs where slack allows.
 set repair_port_buffer     BUFx2_ASAP7_75t_R
-set repair_setup_margin    10
+set repair_setup_margin    35
 set repair_hold_margin     10
 set vt_slvt_max            35.0
 
@@ -184,7 +187,7 @@ set vt_slvt_max            35.0
 # access and via stacks.
 set grt_layer_adjustments  {M3 0.20 M5 0.20 M7 0.20}
 set grt_congestion_iterations 100
-set grt_setup_margin       5
+set grt_setup_margin       25
 
 # ----------------------------------------------------------------------------
 # Detailed routing
