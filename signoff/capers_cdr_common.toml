@@ -151,3 +151,16 @@ reason = "status snapshot, held on core_clk from the request toggle until the ac
 [power]
 from_ns = "stream_start_ns"
 to_ns   = "stream_end_ns"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The committed LEF and timing models are those of the leakage ECO, the
+# block as handed off; make signoff builds them before either run.
+[[rebuilt]]
+committed = "handoff/capers_cdr.lef"
+built     = "build/handoff/capers_cdr.lef"
+
+[[rebuilt]]
+committed = "handoff/capers_cdr_*.lib"
+built     = "build/handoff/capers_cdr_*.lib"
