@@ -25,7 +25,7 @@ The first review's findings are listed below.
 =====  ==========================================  ========  ================================================  ==========================================
 id     failing case                                severity  fix                                               cover
 =====  ==========================================  ========  ================================================  ==========================================
-R1     Bins loaded back to back. The next write    high      A hypothesis 7 write copies the slots and bin      phasors: every bin loaded back to back,
+R1     Bins loaded back to back. The next write    high      A hypothesis 7 write copies the slots and bin     phasors: every bin loaded back to back,
        changes the staged slots while the commit             into a commit register that alone feeds the       during a search and while idle, searches
        of the previous bin is in flight.                     crossing. A further h = 7 write waits.            checked against the model.
 R2     APPLY held for up to a window while its     high      The core acknowledges at once into a pending      apply: two APPLYs in one window, a
@@ -51,11 +51,16 @@ R10    A WINDOW range check made a path from       medium    One wait state, che
        HWDATA to HRESP.                                      outputs from registers.                           functional timing shows no port-to-port
                                                                                                                path.
 R11    The lanes region was denser than stated.    medium    Lanes region from 0.30 W, 160-bit phasor          floorplan check reports each region's
-                                                             registers, outline frozen under about 65% per     density at placement.
-                                                             region.
+                                                             registers, outline frozen under about 65% per     density at placement and on the final
+                                                             region. The control region is capped at 58%       layout in make signoff (run record
+                                                             during global placement.                          "Control region over its density
+                                                                                                               ceiling").
 R12    The RVT floor had no margin behind it.      medium    500 ps of LVT logic per stage outside the         Vt-mix report at each placement; trial
                                                              lanes; hclk, crossings and hold buffers RVT.      RVT swap at placement (run record
-                                                                                                               vt_pool).
+                                                             The leakage ECO swaps by slack on the routed      vt_pool); own Vt check with the 30%
+                                                             base.                                             floor on the ECO's layout in make
+                                                                                                               signoff (run record "Leakage ECO on
+                                                                                                               the routed base").
 =====  ==========================================  ========  ================================================  ==========================================
 
 3 Second review

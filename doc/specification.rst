@@ -500,13 +500,13 @@ reset by core_rst_n (synchronized into each domain) and never by hresetn. A
 reset of hclk alone therefore lets a transfer in flight complete and cannot
 make a toggle differ from its partner.
 
-====================  ===========  ============================================
-crossing              direction    data
-====================  ===========  ============================================
-configuration set     hclk to core set register (6.2)
-phasor commit         hclk to core commit register, 160 bits and the bin (6.3)
-status snapshot       core to hclk snapshot register (6.4)
-====================  ===========  ============================================
+====================  ============  ============================================
+crossing              direction     data
+====================  ============  ============================================
+configuration set     hclk to core  set register (6.2)
+phasor commit         hclk to core  commit register, 160 bits and the bin (6.3)
+status snapshot       core to hclk  snapshot register (6.4)
+====================  ============  ============================================
 
 8 Test and clock gating
 =======================
@@ -582,7 +582,10 @@ to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7 (M7 also
 carries signals), a denser mesh on M5 to M7 over each macro, and M8 and M9
 straps, which carry power only and are the block's supply pins. Each layer
 joins only the next, so no via stack lands a wide pad on M6 (run record
-power_grid).
+power_grid). The M7 to M8 cuts stand in two columns on short M8 tabs off
+the free edge of each M8 strap, because the kit's deck passes a V7 cut only
+where its vertical edge lies on one of M8 (run record "Stock DRC markers of
+rule V7.M8.AUX.2").
 
 Each region must stay under about 65% after the growth from the clock tree
 and repair. At detailed placement of the trial netlist the densities were as
@@ -597,6 +600,28 @@ tone and loops      1,075.9       550.6         51.2%
 control             950.9         532.5         56.0%
 macro band          1,790.0       859.5         48.0%
 ==================  ============  ============  ========
+
+The control region grows the most after placement, because the AHB pins lie
+along its south edge. Their port buffers (87 cells), the hold buffers of the
+AHB inputs and of the crossings (259 cells, 19.4 um2) and repair buffers all
+land in it. With the placer's uniform target of 66%, the region stood at
+63.9% at detailed placement and 68.2% on the final layout of the frozen
+netlist, 4.3 points of growth. Global placement therefore caps the region at
+58% by a partial placement blockage (maximum density 58/66 of the target),
+which is removed before detailed placement. The cap leaves the growth
+measured above, plus 2.7 points, under the 65% ceiling. The densities of the
+final layout are given below (region reports of the flow and the own layout
+check, in the release run on a clean checkout of 25e1c89).
+
+==================  ============  ====================  ==============
+region              free um2      detailed placement    final layout
+==================  ============  ====================  ==============
+front end           2,973.4       58.5%                 61.3%
+lanes               4,930.4       61.3%                 63.2%
+tone and loops      1,070.4       53.2%                 54.8%
+control             946.1         55.5%                 59.5%
+macro band          1,774.2       46.7%                 53.1%
+==================  ============  ====================  ==============
 
 10 Budgets
 ==========
