@@ -2,9 +2,9 @@
 .. vt_pool.rst : RVT-capable pool per unit and a trial swap at placement
 .. ============================================================================
 
-==============================================
+================================================
 Run record: RVT pool and trial swap at placement
-==============================================
+================================================
 
 The leakage ECO must bring RVT to at least 30% of cells, and finding R12 of
 the design review asked whether the stages outside the lanes could take it.
