@@ -1,0 +1,407 @@
+.. ============================================================================
+.. handoff.rst : Capers-CDR views for the top level
+.. ============================================================================
+
+==========================
+Capers-CDR hand-off views
+==========================
+
+1 Design
+========
+
+Capers-CDR is the clock recovery block of the two-carrier coherent receiver
+DSP. The top level places it once per carrier as a hard macro of
+169.830 x 106.110 um, with the northeast corner left free for the die's
+process and thermal monitor. The block is flat, holds seven SRAM macros and
+is timed at 1.125 GHz on core_clk and 400 MHz on hclk.
+
+The block as handed off is the leakage ECO's routed database
+(build/capers_cdr_leak). The views and the figures of this datasheet come
+from the release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 25e1c89, which builds them with::
+
+    make handoff
+
+2 Views
+=======
+
+2.1 Contents
+------------
+
+``make handoff`` writes the views below into HANDOFF_DIR (build/handoff by
+default), all named after the block.
+
+==========================  ======================================================  ==================
+file                        content                                                 committed
+==========================  ======================================================  ==================
+capers_cdr.gds              layout, a copy of the routed database's final.gds       no
+capers_cdr.lef              abstract: pins as placed, supply pins, obstructions     handoff/
+capers_cdr_phys.v           final netlist with fillers, taps and decaps             no
+capers_cdr.v                final netlist without physical cells                    no
+capers_cdr_func.sdc         constraints of the functional mode, one file            no
+capers_cdr_shift.sdc        constraints of scan shift, one file                     no
+capers_cdr_ss.spef          parasitics, for the slow corner                         no
+capers_cdr_tt.spef          parasitics, for the typical corner                      no
+capers_cdr_ff.spef          parasitics, for the fast corner                         no
+capers_cdr_ss.lib           timing model at the slow corner                         handoff/
+capers_cdr_tt.lib           timing model at the typical corner                      handoff/
+capers_cdr_ff.lib           timing model at the fast corner                         handoff/
+capers_cdr_scan_chains.rpt  scan chains with their lengths and inversions           no
+==========================  ======================================================  ==================
+
+The LEF and the three timing models are committed in handoff/ by
+``make handoff-commit``, and the sign-off's rebuilt check holds them to the
+ones in build/handoff. The GDS, the netlists, the constraints and the
+parasitics are always built, never committed. The tools' logs and the files
+between the views lie in HANDOFF_DIR/work. The kit ships no layout for the
+SRAM macros, so they are empty cells in the GDS, and the top's merge must
+supply their layout where one exists.
+
+2.2 Building and checks
+-----------------------
+
+The routed database is read from HANDOFF_SRC (build/capers_cdr_leak by
+default), which must hold final.def, final.gds and final.v. The keep-out is
+read from the floorplan plan of the base layout (plan_keepout), which the
+ECO keeps. Every view is
+read back before ``make handoff`` ends, and the target fails at the first
+check below that does not hold.
+
+==========================  ==========================================================================
+view                        check
+==========================  ==========================================================================
+LEF                         read back by OpenROAD's database reader together with the routed DEF.
+                            Every pin of the DEF is in the LEF with the same direction, use, layers
+                            and shapes, and the same holds the other way. No pin shape lies outside
+                            the die or in the keep-out. VDD and VSS have shapes on M8 and M9 and
+                            nowhere else. No obstruction reaches into the keep-out, and the
+                            obstructions on M1 to M9 and V1 to V8 cover the rest of the die.
+netlists                    The same ports. The netlist without physical cells holds every other
+                            instance of the final netlist under the same master, and no filler, tap
+                            or decap.
+SDC                         Each timer reads the mode's own files and the written file in runs of
+                            their own, on the netlist and the SPEF at the slow corner. OpenSTA
+                            must give the same clocks and the slack of every port to 0.01 ps. The
+                            layout tool must give the same clocks and the same constrained ports.
+timing models               Read back by OpenSTA. Each has the LEF's signal pins with their
+                            directions and the supply pins VDD and VSS. Every output has a clock
+                            arc, and its clock-to-output falls from the slow model to the typical
+                            one and from there to the fast one.
+==========================  ==========================================================================
+
+``make handoff-bad`` gives the extraction the placed DEF and the LEF writer a
+plan without a keep-out, and damages a copy of each view (an obstruction in
+the keep-out, a pin moved off the die, an output delay left out, a model pin
+left out, the slow model given as the fast one, a model cut off, a filler in
+the netlist). It fails unless each script and check refuses its input.
+
+2.3 Corners and parasitics
+--------------------------
+
+The three corners are those of the kit's cell libraries. The SRAM macros
+have one typical view, which serves every corner under its own derate.
+
+========  ==================  =============  ==========================  ====================
+corner    cell libraries      conditions     macro views                 model library
+========  ==================  =============  ==========================  ====================
+SS        ASAP7 SS, L R SL    0.63 V, 100 C  typical, 10% derate         capers_cdr_ss
+TT        ASAP7 TT, L R SL    0.70 V, 25 C   typical, 10% derate         capers_cdr_tt
+FF        ASAP7 FF, L R SL    0.77 V, 0 C    typical, 10% derate         capers_cdr_ff
+========  ==================  =============  ==========================  ====================
+
+ASAP7 has one set of extraction rules and no corner models for the wires, so
+the three SPEF files are one extraction under three names. The corners differ
+only in their cell libraries, and the constraints' 5% derate applies to the
+nets as to the cells. The extraction is made as in the flow's final stage,
+with the kit's rules file, the platform's layer and via resistances and the
+libraries loaded, and gives the final stage's own parasitics (47.854 pF of
+net capacitance in both, compared once on the base layout of commit
+00e4d10). The sign-off command extracts
+the layout afresh with its own tool, so its figures may differ from those of
+these files, and its figures are the ones that sign off.
+
+2.4 Constraints
+---------------
+
+Each mode's constraints are read in OpenSTA at the slow corner, with the
+clocks propagated and the SPEF read, as the sign-off reads them, and written
+out as one file with nothing sourced. Times are in ps and loads in fF, the
+units of the kit's libraries, and the files set no units. The port budgets
+count from the mean clock arrival at the block's registers (section 3), which
+the written file fixes as a register clock pin given with -reference_pin on
+each port delay.
+
+The files are written by OpenSTA, not by the layout tool. In shift mode the
+layout tool took a register behind a clock gate as the reference, and
+OpenSTA, where a clock gate's test enable held at 1 passes no rising edge,
+then left every port unconstrained. The layout tool reads the OpenSTA files
+with the same ports constrained, and its own slacks differ by up to 11.2 ps
+(func) and 33.6 ps (shift) from those it gives on the mode's files, since it
+takes the mean over the gated registers too.
+
+2.5 Timing models
+-----------------
+
+Each model is written by the layout tool (write_timing_model) in a run of its
+own with only that corner's libraries loaded, the SPEF read and the clocks
+propagated. With several corners loaded, the fast model takes the slow
+clock-to-output. The constraints are the functional mode's without
+set_driving_cell, from a copy of the constraints folder that the make rule
+writes, because a driving cell on the clock ports would count into every arc
+and the top gives its own drivers. Derates and clock uncertainty are those of
+the constraints.
+
+The models describe the functional mode. scan_en and test_mode have pin
+loads and no arcs, and scan shift at the top is timed with the netlist, the
+SPEF and the shift constraints. Each clock-to-output arc has a second timing
+group, marked sdf_cond "1'b1", which holds its early times. The tool leaves
+out path exceptions with -through or -to, which in these constraints all end
+at registers inside the block, so no port arc loses one.
+
+The figures of the models are given below. Clock-to-output is read at an
+ideal clock edge into the 5 fF port load of the specification, over each
+group of outputs. The clock tree delays are those from the clock port to the
+registers, early and late, at an ideal clock edge.
+
+=========================  ==============  ==============  ==============
+figure                     SS              TT              FF
+=========================  ==============  ==============  ==============
+ahb_* clock-to-output      355.8-472.7 ps  244.2-320.7 ps  180.5-234.3 ps
+phase_* clock-to-output    398.4-548.7 ps  276.8-376.3 ps  208.7-278.3 ps
+scan_out clock-to-output   337.3-426.1 ps  232.0-296.9 ps  173.3-224.0 ps
+core_clk tree, early/late  188.4/236.6 ps  140.6/176.4 ps  113.1/142.5 ps
+hclk tree, early/late      139.4/170.5 ps  102.1/121.6 ps  81.2/95.4 ps
+core_clk minimum period    879.4 ps        625.8 ps        491.5 ps
+hclk minimum period        1255.1 ps       858.2 ps        637.9 ps
+=========================  ==============  ==============  ==============
+
+The figures come from build/handoff/work/liberty.rpt of the release run
+(run record "Release 1.0") and the minimum_period groups of the three
+models. Clock-to-output counts from the clock port, so it holds the clock
+tree's delay. The port budgets of section 3 count from the mean register
+arrival instead.
+
+3 Pins and budgets
+==================
+
+The ports and their functions are given in the Capers-CDR interface, section
+1, and the budgets are the Capers-CDR sign-off limits and the port entries of
+the sign-off configuration. The abstract has 239 signal pins, all on the
+block's edge with a depth of 0.3 um, and the supply pins of section 5. The
+pins of each group are placed as below. Positions along the edge are in um,
+from the south edge for the west and east pins and from the west edge for
+the south pins.
+
+===================================  =====  =====  ======  ============  =======================================
+group                                bits   edge   layers  along edge    budget (func)
+===================================  =====  =====  ======  ============  =======================================
+bin_valid, bin_start, bin_data       82     west   M4, M6  21.8-70.0     400 ps input delay on core_clk
+core_rst_n                           1      west   M4      21.2          asynchronous, one core_clk period
+phase_valid, phase_x, phase_y        33     east   M4, M6  3.2-25.5      445 ps output delay on core_clk, 10 fF
+ahb_hsel, haddr, htrans, hsize,      52     south  M5, M7  42.4-73.0     1.0 ns input delay on hclk
+hwrite, hwdata, hready
+ahb_hreadyout, hresp, hrdata         34     south  M5, M7  90.0-101.9    1.0 ns output delay on hclk
+hresetn                              1      south  M5      74.7          asynchronous, one hclk period
+hclk, core_clk                       2      south  M7, M5  81.5, 88.3    clocks
+test_mode, scan_en                   2      south  M5, M7  103.6, 107.0  static in each mode
+scan_in, scan_out                    32     south  M5, M7  3.4-164.8     a fifth of the chain's clock period
+===================================  =====  =====  ======  ============  =======================================
+
+The constraints take every input as driven by BUFx4_ASAP7_75t_R and every
+output as loaded with 5 fF, unless the table says otherwise. The scan budget
+in func is 177.8 ps on the core_clk chains and 500 ps on the two hclk chains.
+In shift mode the functional ports keep their functional budgets, and the
+scan ports get 2.0 ns. The resets are bounded to one period of their clock
+with the clock latency ignored, and have no hold check, because they are
+synchronized inside the block.
+
+Port delays count from the mean arrival of the clock at the block's
+registers, not from the clock port. The sign-off holds the registers on port
+paths within 30 ps of that mean. At the top, a port delay of the block's
+budget therefore starts at the clock port plus the block's mean insertion
+delay, which lies between the early and late clock tree delays of section
+2.5.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Both are propagated
+through the block's own trees, whose slew is held to 80 ps at the slow
+corner.
+
+==========  ==================  ================  ===============  ==============
+clock       func period         shift period      uncertainty      crossings
+==========  ==================  ================  ===============  ==============
+core_clk    888.889 ps          10 ns             27 ps setup,     synchronizers
+            (1.125 GHz)                           8 ps hold        and handshakes
+hclk        2.5 ns (400 MHz)    10 ns             75 ps setup,     inside
+                                                  8 ps hold
+==========  ==================  ================  ===============  ==============
+
+The crossings between them lie inside the block and are described in the
+Capers-CDR specification, section 7.3.
+
+4.2 Resets
+----------
+
+core_rst_n and hresetn are active low and asynchronous, and each passes a
+two-stage synchronizer of its own clock. Their minimum lengths and the cycle
+at which each takes effect are given in the Capers-CDR specification, section
+7.2, and the integration notes, section 2. Both clocks must run while either
+reset is asserted.
+
+4.3 Modes
+---------
+
+The block has two modes, set at the test ports as below.
+
+=====  =======  =========  =========================================  ==========================
+mode   scan_en  test_mode  clocks                                     constraints
+=====  =======  =========  =========================================  ==========================
+func   0        0          core_clk 1.125 GHz, hclk 400 MHz           capers_cdr_func.sdc
+shift  1        1          both at 100 MHz, reset synchronizers       capers_cdr_shift.sdc
+                           bypassed, macro enables low
+=====  =======  =========  =========================================  ==========================
+
+4.4 Scan chains
+---------------
+
+Every functional flop is a scan flop, stitched by location into 16 chains of
+at most 600 flops (flow settings scan_chains and scan_max_length), each in one
+clock domain, with the synchronizer flops left off. Chain i runs from
+scan_in[i] to scan_out[i]. The scan flops (SDFH) drive only QN, so a chain
+with an odd count of inversions delivers at scan_out the complement of the
+bit shifted in at scan_in. The chains of the handed-off layout are listed below,
+from scripts/scan_chains.py on the hand-off netlist
+(capers_cdr_scan_chains.rpt), which agrees with the stitching report of the
+layout.
+
+=====  ========  =====  =======
+chain  clock     flops  inverts
+=====  ========  =====  =======
+0      core_clk  532    no
+1      core_clk  533    yes
+2      core_clk  533    yes
+3      core_clk  532    no
+4      core_clk  533    yes
+5      core_clk  533    yes
+6      hclk      458    no
+7      core_clk  533    yes
+8      core_clk  532    no
+9      core_clk  533    yes
+10     core_clk  533    yes
+11     core_clk  532    no
+12     hclk      459    yes
+13     core_clk  533    yes
+14     core_clk  533    yes
+15     core_clk  533    yes
+=====  ========  =====  =======
+
+The 16 chains hold 8,375 flops.
+
+5 Supply pins and IR drop
+=========================
+
+The block has one supply, VDD and VSS. M8 and M9 carry power only, and their
+straps are the block's supply pins, to which the top connects its grid.
+
+======  =====  ==========  ======  ======  ======
+net     layer  direction   width   pitch   shapes
+======  =====  ==========  ======  ======  ======
+VDD     M9     vertical    1.6 um  5.4 um  31
+VDD     M8     horizontal  1.6 um  5.4 um  52
+VSS     M9     vertical    1.6 um  5.4 um  31
+VSS     M8     horizontal  1.6 um  5.4 um  54
+======  =====  ==========  ======  ======  ======
+
+The M9 straps run 9 nm past the north and south die edges, as the rails
+along those edges do. Their pin shapes are clipped to the die, and the
+obstructions on M9 cover the overhang. The straps stop 1 um short of the
+keep-out.
+
+The static drop of the block is judged against the specification's 3% per
+rail, fed over the block's M9 pins. The drops of the top's grid and of the
+block add, and the top's share of the die's limit is set with this figure.
+
+The release run (run record "Release 1.0") gave the figures below for the
+block as handed off, at the workload power of section 8.
+
+======  ==========  ===========  ==========================================
+net     drop        of 0.7 V     worst point
+======  ==========  ===========  ==========================================
+VDD     6.3 mV      0.90%        u_accum_x.u_bank1.u_macro
+VSS     8.42 mV     1.20%        clock buffer of u_accum_y.u_bank0, at
+                                 (71.1, 103.7) um
+======  ==========  ===========  ==========================================
+
+6 Keep-out
+==========
+
+The northeast corner, derived in the Capers-CDR specification, section 9.1,
+is kept free of cells, pins, wires and straps on every layer. In the abstract
+it is the rectangle below, in um.
+
+==========  =========  =========  ==========
+x from      x to       y from     y to
+==========  =========  =========  ==========
+135.864     169.830    79.380     106.110
+==========  =========  =========  ==========
+
+The abstract has no obstruction and no pin shape in it on any layer. The
+obstructions, as the layout tool writes them, reach 23 nm past the north and
+south die edges. The keep-out is cut out of them past the north and east
+edges too, so that the top can bring the monitor's analog wires in across
+either edge.
+
+7 Vt mix
+========
+
+The Vt mix is counted over the standard cells with a logic function by the
+project's own check (``make own_vt_mix``). The specification allows at most
+35% SLVT throughout and asks for at least 30% RVT after the leakage ECO.
+
+The release run counted the mixes below over 54,255 cells.
+
+==========  ==========  ==========  ==========
+layout      SLVT        LVT         RVT
+==========  ==========  ==========  ==========
+ECO         4.0%        16.9%       79.1%
+base        6.6%        30.0%       63.4%
+==========  ==========  ==========  ==========
+
+The ECO swapped 9,369 cells one or two Vt steps up by slack, with the clock
+tree's cells left as they were (run record "Leakage ECO on the routed
+base").
+
+8 Power
+=======
+
+The IR analysis adds an SRAM power to each macro's own workload power, as
+below (macro_mw of the Capers-CDR sign-off limits).
+
+==================  =====  ==========  ======
+macro               count  each        total
+==================  =====  ==========  ======
+fakeregfile_64x64   6      3 mW        18 mW
+fakeram7_64x256     1      5 mW        5 mW
+==================  =====  ==========  ======
+
+These figures, and the workload power that rests on them, are estimates,
+because the macros are abstract views of the kit with typical timing only
+and no layout.
+
+The workload power of the ECO's layout in the release run is 77.30 mW at
+the typical corner, of which 63.15 mW is the macros' own views. The block's
+leakage is 0.950 mW at TT.
+
+9 Open items
+============
+
+The following items are open.
+
+* The hand-off SPEF is the flow's extraction, not the sign-off command's
+  (section 2.3).
+* There is no timing model of scan shift.
