@@ -8,7 +8,7 @@ Run record: leakage ECO on the routed base
 
 The leakage ECO (``make leak``, eco/leak.tcl with eco/settings.tcl) ran on
 the routed base database of the release run, ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of ed5aabb with THREADS=4. It
+SIGNOFF_FLAGS=--record`` on a clean checkout of 25e1c89 with THREADS=4. It
 reads the base's final database and the base's extraction into the slow,
 fast and typical corners, and writes build/capers_cdr_leak (database, DEF,
 netlist, GDS). A Vt swap changes no wire, so the base's parasitics hold for
