@@ -74,17 +74,25 @@ def need(path, what):
 # ----------------------------------------------------------------------------
 
 def read_config(path):
-    """The configuration with its included files, included ones first."""
+    """The configuration with its included files, included ones first.
+
+    Modes and port budgets add up over the files, and the files' other
+    tables are taken from the configuration itself.
+    """
     with open(need(path, "sign-off configuration"), "rb") as source:
         config = tomllib.load(source)
     includes = config.get("include", [])
     if isinstance(includes, str):
         includes = [includes]
     ports = []
+    modes = []
     for include in includes:
-        with open(need(include, "included limits"), "rb") as source:
-            ports += tomllib.load(source).get("timing", {}).get("port", [])
+        with open(need(include, "included file"), "rb") as source:
+            included = tomllib.load(source)
+        ports += included.get("timing", {}).get("port", [])
+        modes += included.get("mode", [])
     ports += config.get("timing", {}).get("port", [])
+    config["mode"] = modes + config.get("mode", [])
     return config, ports
 
 
