@@ -10,6 +10,11 @@ THREADS      ?= 4
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
+# The router's own extraction guesses the layer resistances from their sizes,
+# and gave nets up to 10% more capacitance than the sign-off's extraction, so
+# OpenROAD extracts, on one thread.
+EXTRACT_RUN  ?= $(OPENROAD) -no_splash -threads 1 -exit
+
 BUILD_DIR    := build/$(DESIGN_TOP)
 RESULTS_DIR  := $(BUILD_DIR)
 REPORTS_DIR  := $(BUILD_DIR)/reports
@@ -52,7 +57,7 @@ UNSCANNED_FLOPS := DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL*
 SYNTH_DONT_USE  := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDF*
 LAYOUT_DONT_USE := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDFL* ICG*
 
-export DESIGN_TOP LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC
+export DESIGN_TOP LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC EXTRACT_RUN
 export PYTHONDONTWRITEBYTECODE = 1
 export LAYOUT_LEFS LAYOUT_LIBS LAYOUT_DONT_USE
 export SYNTH_RTL = $(RTL_FILES)
@@ -181,7 +186,7 @@ REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) 
 GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) flow/grt.tcl
 ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) flow/route.tcl
 FILL_IN       := $(RESULTS_DIR)/10_route.odb $(SDC_FILES) $(BACK_SETTINGS) flow/fill.tcl
-FINAL_IN      := $(RESULTS_DIR)/11_fill.odb $(SDC_FILES) $(BACK_SETTINGS) flow/final.tcl
+FINAL_IN      := $(RESULTS_DIR)/11_fill.odb $(SDC_FILES) $(BACK_SETTINGS) flow/final.tcl flow/extract.tcl
 GDS_IN        := $(RESULTS_DIR)/final.def flow/gds.py
 IMAGE_IN      := $(RESULTS_DIR)/final.gds flow/image.py
 

@@ -120,12 +120,13 @@ $(HANDOFF_WORK)/lef.rpt: $(HANDOFF_TOP).lef $(HANDOFF_SRC)/final.def $(HANDOFF_P
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+# The final stage's extraction, which gives the same SPEF as the sign-off's.
 # ASAP7 has one set of extraction rules, so one extraction serves all three
 # corners.
-$(HANDOFF_SPEF): $(HANDOFF_SRC)/final.def flow/handoff_extract.tcl flow/settings.tcl
+$(HANDOFF_SPEF): $(HANDOFF_SRC)/final.def flow/extract.tcl flow/settings.tcl
 	$(call run_logged,$(HANDOFF_WORK)/logs/extract.log,\
-	    HANDOFF_DEF=$(HANDOFF_SRC)/final.def HANDOFF_SPEF=$@ $(LAYOUT_RUN) flow/handoff_extract.tcl \
-	        $(call handoff_or_remove,$@),^handoff)
+	    EXTRACT_DEF=$(HANDOFF_SRC)/final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl \
+	        $(call handoff_or_remove,$@),^extraction)
 
 $(HANDOFF_TOP)_%.spef: $(HANDOFF_SPEF)
 	cp $< $@
@@ -215,8 +216,8 @@ HANDOFF_PLACED_DEF ?= $(RESULTS_DIR)/6_dpl.def
 handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/sdc_func.reference
 	@mkdir -p $(HANDOFF_BAD)
 	$(call expect_failure,$(HANDOFF_BAD)/unrouted.log,\
-	    HANDOFF_DEF=$(HANDOFF_PLACED_DEF) HANDOFF_SPEF=$(HANDOFF_BAD)/unrouted.spef \
-	    $(LAYOUT_RUN) flow/handoff_extract.tcl,extraction,has no routed nets)
+	    EXTRACT_DEF=$(HANDOFF_PLACED_DEF) EXTRACT_SPEF=$(HANDOFF_BAD)/unrouted.spef \
+	    $(EXTRACT_RUN) flow/extract.tcl,extraction,has no routed nets)
 	$(call expect_failure,$(HANDOFF_BAD)/no_keepout.log,\
 	    $(PYTHON) flow/handoff_lef.py --raw $(HANDOFF_WORK)/abstract.lef --tech $(TECH_LEF) --plan flow/settings.tcl \
 	        --source $(HANDOFF_SRC) --out $(HANDOFF_BAD)/no_keepout.lef,LEF keep-out cut,no plan_keepout)

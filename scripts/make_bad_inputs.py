@@ -9,6 +9,7 @@ KIND is one of:
   reset-loop    netlist whose phase_valid register holds its own value
   weak-clock    DEF whose clock buffer with the most loads is a BUFx2
   slvt          DEF with cells moved to SLVT until 40% are SLVT
+  spef-net      SPEF whose first net has 10% more total capacitance
 
 Each copy holds one fault that one of the own checks must refuse.
 """
@@ -137,15 +138,27 @@ def slvt(source, out, lefs):
     write(out, text, f"{moved} of {len(cells)} cells moved to SLVT")
 
 
+def spef_net(source, out, lefs):
+    lines = open(source).read().split("\n")
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if line.startswith("*D_NET") and len(fields) >= 3:
+            fields[2] = f"{float(fields[2]) * 1.1:.6g}"
+            lines[number] = " ".join(fields)
+            write(out, "\n".join(lines), f"net {fields[1]} given {fields[2]} pF")
+            return
+    sys.exit(f"make_bad_inputs: no net in {source}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt"))
+    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net"))
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--lefs", default="")
     args = parser.parse_args()
     {"scan-enable": scan_enable, "reset-loop": reset_loop,
-     "weak-clock": weak_clock, "slvt": slvt}[args.kind](args.source, args.out, args.lefs)
+     "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net}[args.kind](args.source, args.out, args.lefs)
 
 
 if __name__ == "__main__":

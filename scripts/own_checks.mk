@@ -4,39 +4,47 @@
 # Included by the Makefile after tools/tools.mk. Every target reads the
 # layout stages' outputs and never rebuilds them.
 
-.PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_vt_mix own_layout own_checks_bad
+.PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_parasitics own_vt_mix own_layout own_checks_bad
 
 # ----------------------------------------------------------------------------
 # Design under check
 # ----------------------------------------------------------------------------
 # OWN_STAGE final reads the routed layout, and OWN_STAGE leak the layout of
-# the leakage ECO, which must also hold the RVT floor. OWN_STAGE place reads
-# the stitched and placed design, which has no clock tree, so its slews show
-# only that the script runs.
+# the leakage ECO, which must also hold the RVT floor. Both take the
+# parasitics that the sign-off run of the same layout timed with, and show
+# the flow's own extraction equal to them. OWN_STAGE place reads the stitched
+# and placed design, which has no clock tree, so its slews show only that the
+# script runs.
 OWN_DIR           := build/owncheck
 OWN_STAGE         ?= final
 
 ifeq ($(OWN_STAGE),final)
 OWN_NETLIST       ?= $(RESULTS_DIR)/final.v
 OWN_DEF           ?= $(RESULTS_DIR)/final.def
-OWN_SPEF          ?= $(OWN_DIR)/final/final.spef
+OWN_SIGNOFF       ?= $(SIGNOFF_OUT)
+OWN_RC_SPEFS      ?= $(RESULTS_DIR)/final.spef
 else ifeq ($(OWN_STAGE),leak)
 OWN_NETLIST       ?= build/$(DESIGN_TOP)_leak/final.v
 OWN_DEF           ?= build/$(DESIGN_TOP)_leak/final.def
-OWN_SPEF          ?= $(OWN_DIR)/leak/final.spef
+OWN_SIGNOFF       ?= $(SIGNOFF_LEAK_OUT)
+OWN_RC_SPEFS      ?= build/$(DESIGN_TOP)_leak/final.spef $(HANDOFF_SPEF)
 RVT_MIN           ?= 0.30
 else
 OWN_NETLIST       ?= $(RESULTS_DIR)/5_scan.v
 OWN_DEF           ?= $(RESULTS_DIR)/6_dpl.def
-OWN_SPEF          ?=
+OWN_SIGNOFF       ?=
+OWN_RC_SPEFS      ?=
 endif
+
+# The sign-off's SPEF of a corner, or nothing for a placed design
+own_spef           = $(if $(OWN_SIGNOFF),$(OWN_SIGNOFF)/parasitics/$(1).spef)
 
 OWN_OUT           := $(OWN_DIR)/$(OWN_STAGE)
 OWN_PLAN          ?= $(RESULTS_DIR)/2_floorplan_plan.tcl
 OWN_SYNC          ?= $(RESULTS_DIR)/1_synth.sync
 SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/5_scan_chains.rpt
 
-own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_clock_slew
+own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_parasitics own_clock_slew
 	@echo "own checks: all passed on $(OWN_STAGE)"
 
 # Runs a check with its log in $(1), shows the lines that match $(3), and
@@ -136,7 +144,6 @@ own_reset_x: $(CELL_MODEL_DIR)/cells.f
 # The macros have one typical view for every corner.
 SLEW_CORNERS      ?= SS TT FF
 SLEW_MODES        ?= func shift
-RC_RULES          ?= $(PLATFORM_DIR)/rcx_patterns.rules
 corner_libs        = $(subst _SS_,_$(1)_,$(LAYOUT_LIBS))
 
 # $(1) DEF, $(2) SPEF or nothing, $(3) mode, $(4) corner, $(5) report
@@ -144,22 +151,35 @@ slew_run = SLEW_DEF=$(1) SLEW_SPEF="$(2)" SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_R
            SLEW_SDC=constraints/capers_cdr_$(3).sdc SLEW_LIBS="$(call corner_libs,$(4))" \
            $(OPENROAD) -exit scripts/clock_slew.tcl
 
-$(OWN_DIR)/final/final.spef $(OWN_DIR)/leak/final.spef: $(OWN_DEF) scripts/extract_rc.tcl
-	$(call run_logged,$(dir $@)extract_rc.log,\
-	    RC_DEF=$(OWN_DEF) RC_RULES=$(RC_RULES) RC_SPEF=$@ $(OPENROAD) -exit scripts/extract_rc.tcl,^extraction)
-
-own_clock_slew: $(OWN_SPEF)
+own_clock_slew:
 	$(call need_file,$(OWN_DEF))
+	@for spef in $(foreach corner,$(SLEW_CORNERS),$(call own_spef,$(corner))); do \
+	    test -f $$spef || { echo "own checks: $$spef is missing"; exit 1; }; \
+	done
 	@mkdir -p $(OWN_OUT)/slew
 	@failed=0; \
 	$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
 	    log=$(OWN_OUT)/slew/$(mode)_$(corner).log; \
-	    if ( $(call slew_run,$(OWN_DEF),$(OWN_SPEF),$(mode),$(corner),$(OWN_OUT)/slew/$(mode)_$(corner).rpt) ) > $$log 2>&1; then \
+	    if ( $(call slew_run,$(OWN_DEF),$(call own_spef,$(corner)),$(mode),$(corner),$(OWN_OUT)/slew/$(mode)_$(corner).rpt) ) > $$log 2>&1; then \
 	        grep -E '^clock slew' $$log; \
 	    else \
 	        grep -E '^clock slew|Error' $$log || tail -n 20 $$log; echo "failed, log in $$log"; failed=1; \
 	    fi; )) \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# The flow's extraction against the sign-off's
+# ----------------------------------------------------------------------------
+# $(1) SPEF, $(2) report
+parasitics_run     = $(PYTHON) scripts/spef_compare.py --spef $(1) \
+                         --reference $(foreach corner,$(SLEW_CORNERS),$(call own_spef,$(corner))) --report $(2)
+
+own_parasitics:
+	@test -n "$(OWN_RC_SPEFS)" || { echo "own checks: no extraction to compare on $(OWN_STAGE)"; exit 1; }
+	@failed=0; for spef in $(OWN_RC_SPEFS); do \
+	    name=$$(echo $$spef | tr '/' '_'); \
+	    if ! $(call parasitics_run,$$spef,$(OWN_OUT)/parasitics_$$name.rpt); then failed=1; fi; \
+	done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Vt mix, utilization and keep-out
@@ -190,7 +210,7 @@ BAD_DIR           := $(OWN_OUT)/bad
 BAD_SLEW_MODE     ?= func
 BAD_SLEW_CORNER   ?= SS
 
-own_checks_bad: $(CELL_MODEL_DIR)/cells.f $(OWN_SPEF)
+own_checks_bad: $(CELL_MODEL_DIR)/cells.f
 	$(call need_file,$(OWN_NETLIST))
 	$(call need_file,$(OWN_DEF))
 	@mkdir -p $(BAD_DIR)/scan $(BAD_DIR)/reset_x $(BAD_DIR)/slew
@@ -202,6 +222,9 @@ own_checks_bad: $(CELL_MODEL_DIR)/cells.f $(OWN_SPEF)
 	    $(call reset_x_run,$(BAD_DIR)/reset_loop.v,$(BAD_DIR)/reset_x,interconnect),reset x,phase_valid is)
 	@$(PYTHON) scripts/make_bad_inputs.py weak-clock $(OWN_DEF) $(BAD_DIR)/weak_clock.def
 	$(call expect_failure,$(BAD_DIR)/slew/weak_clock.log,\
-	    $(call slew_run,$(BAD_DIR)/weak_clock.def,$(OWN_SPEF),$(BAD_SLEW_MODE),$(BAD_SLEW_CORNER),$(BAD_DIR)/slew/weak_clock.rpt),clock slew,clock pins over)
+	    $(call slew_run,$(BAD_DIR)/weak_clock.def,$(call own_spef,$(BAD_SLEW_CORNER)),$(BAD_SLEW_MODE),$(BAD_SLEW_CORNER),$(BAD_DIR)/slew/weak_clock.rpt),clock slew,clock pins over)
+	@$(PYTHON) scripts/make_bad_inputs.py spef-net $(firstword $(OWN_RC_SPEFS)) $(BAD_DIR)/changed_net.spef
+	$(call expect_failure,$(BAD_DIR)/parasitics.log,\
+	    $(call parasitics_run,$(BAD_DIR)/changed_net.spef,$(BAD_DIR)/parasitics.rpt),parasitics,1 nets differ)
 	@$(PYTHON) scripts/make_bad_inputs.py slvt $(OWN_DEF) $(BAD_DIR)/slvt.def
 	$(call expect_failure,$(BAD_DIR)/vt_mix.log,$(call vt_mix_run,$(BAD_DIR)/slvt.def,$(BAD_DIR)/vt_mix.rpt),Vt mix,SLVT .* is over)
