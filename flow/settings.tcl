@@ -102,16 +102,6 @@ set pdn_cut_pitch_m6_m7   0.080
 set pdn_cut_pitch_m7_m8   0.080
 set pdn_cut_pitch_m8_m9   0.114
 set rc_m8_resistance      8.4e-3
-
-# M8 tabs that carry the M7 to M8 cuts. The tab is 109 nm wide for a cut
-# column on each side 45 nm apart, and 200 nm long, which leaves 1.0 um to
-# the next strap pair. Tabs 200 nm long need 120 nm between them.
-set pdn_m8_tab_width      0.109
-set pdn_m8_tab_height     0.200
-set pdn_m8_tab_space      0.120
-set pdn_m8_tab_margin     0.011
-set pdn_m8_tab_overlap    0.040
-set pdn_m8_wide_space     1.000
 set rc_m9_resistance      8.9e-3
 
 # ----------------------------------------------------------------------------
