@@ -142,9 +142,40 @@ proc tap_nets {leaf depth} {
     return $taps
 }
 
+# Slowest edge at the loads of a net
+proc net_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Latest arrival at the loads of a net, by pin name
+proc net_load_arrivals {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
 # The buffer's input goes to the tap and its size to the one from the list
-# that bring the macro's pins nearest to the mean arrival within the slew
-# limit; each choice is timed.
+# that bring the macro's pins nearest to the mean arrival. Each choice is
+# timed. Both the macro's pins and every load of the tapped net must stay
+# within the slew aim, since a tap high in the tree reaches the macro over a
+# long wire, which slows the tapped net itself. The delay that the new load
+# adds to the tapped net's own loads counts against the choice, as it moves
+# every register below them.
 proc tap_macro_buffer {buffer pin taps masters mean slew_limit} {
     set input [$buffer findITerm A]
     set best  ""
@@ -152,15 +183,22 @@ proc tap_macro_buffer {buffer pin taps masters mean slew_limit} {
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
+        estimate_parasitics -placement
+        set before [net_load_arrivals $tap]
         $input connect $tap
         estimate_parasitics -placement
         foreach master $masters {
             replace_cell [$buffer getName] $master
-            set arrival [get_property [get_pins $pin] arrival_max_rise]
-            set slew    [get_property [get_pins $pin] slew_max]
-            set offset  [expr {abs($arrival - $mean)}]
-            if {$slew <= $slew_limit && ($best eq "" || $offset < [lindex $best 2])} {
-                set best [list $tap $master $offset $arrival]
+            set arrival  [get_property [get_pins $pin] arrival_max_rise]
+            set slew     [get_property [get_pins $pin] slew_max]
+            set tap_slew [net_load_slew $tap]
+            set shift    0.0
+            dict for {load time} $before {
+                set shift [expr {max($shift, [get_property [get_pins $load] arrival_max_rise] - $time)}]
+            }
+            set cost [expr {abs($arrival - $mean) + $shift}]
+            if {$slew <= $slew_limit && $tap_slew <= $slew_limit && ($best eq "" || $cost < [lindex $best 2])} {
+                set best [list $tap $master $cost $arrival $tap_slew $shift]
             }
         }
     }
@@ -173,6 +211,46 @@ proc tap_macro_buffer {buffer pin taps masters mean slew_limit} {
     replace_cell [$buffer getName] $master
     estimate_parasitics -placement
     return $best
+}
+
+# Repair of the clock nets' slew, which repair_design leaves alone: the
+# driver of each clock net with a load over the limit moves one size up the
+# tree's buffer list a round. Returns the pins still over the limit.
+proc repair_clock_slew {limit masters rounds estimate} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set slow {}
+        foreach clock [all_clocks] {
+            foreach net [clock_network_nets [[$block findBTerm [get_name $clock]] getNet]] {
+                if {[net_load_slew $net] > $limit} {
+                    lappend slow $net
+                }
+            }
+        }
+        if {[llength $slow] == 0 || $round == $rounds} {
+            break
+        }
+        set resized 0
+        foreach net $slow {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst  [$driver getInst]
+            set index [lsearch -exact $masters [[$inst getMaster] getName]]
+            if {$index >= 0 && $index < [llength $masters] - 1} {
+                replace_cell [$inst getName] [lindex $masters [expr {$index + 1}]]
+                incr resized
+            }
+        }
+        puts "repair_clock_slew: round [expr {$round + 1}], [llength $slow] clock nets over $limit ps, $resized drivers resized"
+        if {$resized == 0} {
+            break
+        }
+        estimate_parasitics {*}$estimate
+    }
+    puts "repair_clock_slew: [llength $slow] clock nets left over $limit ps"
+    return [llength $slow]
 }
 
 # Every net of the clock network below a root net: through buffers,

@@ -79,9 +79,10 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
     }
     set buffer [macro_buffer $inst $pins $x $y [lindex $cts_buffers 0]]
     set pin    "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
-    lassign [tap_macro_buffer $buffer $pin $taps $cts_buffers $mean $cts_macro_slew_aim] tap master offset arrival
-    puts [format "cts: %s on %s by %s, %s, %.1f ps against a mean of %.1f" \
-        [$inst getName] [$tap getName] [$buffer getName] $master $arrival $mean]
+    lassign [tap_macro_buffer $buffer $pin $taps $cts_buffers $mean $cts_macro_slew_aim] \
+        tap master cost arrival tap_slew shift
+    puts [format "cts: %s on %s by %s, %s, %.1f ps against a mean of %.1f, tapped net %.1f ps slew and %.1f ps later" \
+        [$inst getName] [$tap getName] [$buffer getName] $master $arrival $mean $tap_slew $shift]
 }
 
 detailed_placement

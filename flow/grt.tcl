@@ -33,6 +33,8 @@ repair_timing -setup -setup_margin $grt_setup_margin
 repair_enable_tree scan_en
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $repair_hold_margin
+repair_clock_slew $repair_clock_slew_aim [concat $cts_buffers $cts_root_buffer] \
+    $repair_clock_slew_rounds -global_routing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/9_grt_congestion_after.rpt
@@ -48,6 +50,7 @@ report_corner_slack   $reports_dir/9_grt_corners.rpt
 report_clock_slack    $reports_dir/9_grt_clocks.rpt
 report_worst_paths    $reports_dir/9_grt_paths.rpt $timing_path_count
 report_clock_arrivals $reports_dir/9_grt_arrivals.rpt
+report_clock_slew     $reports_dir/9_grt_clock_slew.rpt $cts_slew_limit
 report_vt_mix         $reports_dir/9_grt_vt.rpt
 report_design_area    > $reports_dir/9_grt_area.rpt
 check_vt_share        $reports_dir/9_grt_vt.rpt $vt_slvt_max

@@ -24,6 +24,8 @@ repair_timing -setup -setup_margin $repair_setup_margin
 repair_enable_tree scan_en
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $repair_hold_margin
+repair_clock_slew $repair_clock_slew_aim [concat $cts_buffers $cts_root_buffer] \
+    $repair_clock_slew_rounds -placement
 
 detailed_placement
 optimize_mirroring
@@ -40,6 +42,7 @@ report_corner_slack   $reports_dir/8_repair_corners.rpt
 report_clock_slack    $reports_dir/8_repair_clocks.rpt
 report_worst_paths    $reports_dir/8_repair_paths.rpt $timing_path_count
 report_clock_arrivals $reports_dir/8_repair_arrivals.rpt
+report_clock_slew     $reports_dir/8_repair_clock_slew.rpt $cts_slew_limit
 report_vt_mix         $reports_dir/8_repair_vt.rpt
 report_region_density $reports_dir/8_repair_regions.rpt $plan_regions
 report_design_area    > $reports_dir/8_repair_area.rpt

@@ -164,6 +164,11 @@ set cts_macro_leaf_choices 8
 set cts_macro_tap_levels   3
 set cts_macro_slew_aim     64
 
+# The repair stages hold every clock pin 10 ps inside the limit on their
+# estimates, and size up the drivers of the nets that are not.
+set repair_clock_slew_aim    70
+set repair_clock_slew_rounds 3
+
 # A net of the scan_en tree that drives more loads than this has lost its
 # buffers.
 set enable_fanout_max      64
