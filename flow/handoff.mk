@@ -25,6 +25,9 @@ HANDOFF_LOAD_FF  := 5
 # Slack of the constraints read back in OpenSTA against the mode's files
 HANDOFF_SDC_TOLERANCE_PS := 0.01
 
+# Inputs that the shift models must time against a clock
+HANDOFF_SHIFT_CHECKED := scan_in*
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -33,17 +36,22 @@ HANDOFF_SDC_TOLERANCE_PS := 0.01
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs  = $(subst _SS_,_$(call handoff_upper,$(1))_,$(call cell_libs,L R SL)) $(MACRO_LIBS)
 
+# The functional models keep the block's name and corner, and the shift models
+# add the mode: capers_cdr_ss.lib and capers_cdr_shift_ss.lib.
+HANDOFF_MODELS       := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_shift_$(corner).lib)
+
 HANDOFF_VIEWS    := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HANDOFF_TOP)_phys.v \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef $(HANDOFF_TOP)_$(corner).lib) \
-                    $(HANDOFF_TOP)_scan_chains.rpt
-HANDOFF_MODELS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib)
-HANDOFF_REPORTS  := $(HANDOFF_WORK)/lef.rpt $(HANDOFF_WORK)/netlist.rpt $(HANDOFF_WORK)/liberty.rpt \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
+                    $(HANDOFF_MODELS) $(HANDOFF_SHIFT_MODELS) $(HANDOFF_TOP)_scan_chains.rpt
+HANDOFF_REPORTS  := $(HANDOFF_WORK)/lef.rpt $(HANDOFF_WORK)/netlist.rpt \
+                    $(HANDOFF_WORK)/liberty.rpt $(HANDOFF_WORK)/liberty_shift.rpt \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).rpt)
 
 # The tool runs' outputs between the views are kept for the reports and the
 # bad copies.
-.SECONDARY: $(HANDOFF_SPEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN_TOP)_$(corner).lib) \
+.SECONDARY: $(HANDOFF_SPEF) $(addprefix $(HANDOFF_WORK)/,$(notdir $(HANDOFF_MODELS) $(HANDOFF_SHIFT_MODELS))) \
             $(foreach mode,$(HANDOFF_MODES),$(foreach kind,reference readback layout_reference layout_readback,$(HANDOFF_WORK)/sdc_$(mode).$(kind)))
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
@@ -72,10 +80,11 @@ handoff_sdc_figures   = HANDOFF_LIBS="$(call handoff_libs,ss)" HANDOFF_NETLIST=$
 handoff_sdc_check     = $(PYTHON) flow/handoff_check.py sdc --reference $(1) --readback $(2) \
                             $(if $(3),--tolerance $(3)) $(if $(4),--report $(4))
 
-# $(1) models from slow to fast, $(2) pin listing, $(3) report or nothing
+# $(1) models from slow to fast, $(2) pin listing, $(3) report or nothing,
+# $(4) inputs that need setup and hold arcs or nothing
 handoff_liberty_check = HANDOFF_MODELS="$(1)" HANDOFF_PINS=$(2) $(STA) -no_init -exit flow/handoff_liberty.tcl && \
                         $(PYTHON) flow/handoff_check.py liberty --pins $(2) --lef $(HANDOFF_TOP).lef --models $(1) \
-                            --load $(HANDOFF_LOAD_FF) $(if $(3),--report $(3))
+                            --load $(HANDOFF_LOAD_FF) $(if $(3),--report $(3)) $(if $(4),--checked '$(4)')
 
 # $(1) netlist without physical cells, $(2) report or nothing
 handoff_netlist_check = $(PYTHON) flow/handoff_check.py netlist --full $(HANDOFF_TOP)_phys.v --logic $(1) \
@@ -170,20 +179,32 @@ $(HANDOFF_WORK)/sdc_%.rpt: $(HANDOFF_WORK)/sdc_%.reference $(HANDOFF_WORK)/sdc_%
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
-# The models take the functional constraints without set_driving_cell, from a
-# copy of the constraints folder that keeps the files' own sourcing.
-HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/model_sdc/$(DESIGN_TOP)_func.sdc
+# The models of each mode take its constraints without set_driving_cell, from
+# a copy of the constraints folder that keeps the files' own sourcing.
+HANDOFF_MODEL_SDC_DIR := $(HANDOFF_WORK)/model_sdc
+HANDOFF_MODEL_SDC     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODEL_SDC_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
-$(HANDOFF_MODEL_SDC): $(SDC_FILES)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file) || exit 1; done
-	@if grep -l set_driving_cell $(@D)/*.sdc; then echo "handoff: a driving cell is left in $(@D)"; exit 1; fi
+$(HANDOFF_MODEL_SDC) &: $(SDC_FILES)
+	@rm -rf $(HANDOFF_MODEL_SDC_DIR) && mkdir -p $(HANDOFF_MODEL_SDC_DIR)
+	@for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(HANDOFF_MODEL_SDC_DIR)/$$(basename $$file) || exit 1; done
+	@if grep -l set_driving_cell $(HANDOFF_MODEL_SDC_DIR)/*.sdc; then \
+	    echo "handoff: a driving cell is left in $(HANDOFF_MODEL_SDC_DIR)"; exit 1; fi
 
-$(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib: $(HANDOFF_SRC)/final.def $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl
-	$(call run_logged,$(HANDOFF_WORK)/logs/model_$*.log,\
-	    HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DEF=$(HANDOFF_SRC)/final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBRARY=$(DESIGN_TOP)_$* HANDOFF_MODEL=$@ \
-	    $(LAYOUT_RUN) flow/handoff_model.tcl $(call handoff_or_remove,$@),^handoff)
+# $(1) mode, $(2) corner, $(3) model
+handoff_model_run = HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_DEF=$(HANDOFF_SRC)/final.def \
+                    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC_DIR)/$(DESIGN_TOP)_$(1).sdc \
+                    HANDOFF_LIBRARY=$(basename $(notdir $(3))) HANDOFF_MODEL=$(3) \
+                    $(LAYOUT_RUN) flow/handoff_model.tcl $(call handoff_or_remove,$(3))
+
+# Make takes the rule with the shorter stem, so the shift models never match
+# the functional rule.
+HANDOFF_MODEL_IN := $(HANDOFF_SRC)/final.def $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl
+
+$(HANDOFF_WORK)/$(DESIGN_TOP)_shift_%.lib: $(HANDOFF_MODEL_IN)
+	$(call run_logged,$(HANDOFF_WORK)/logs/model_shift_$*.log,$(call handoff_model_run,shift,$*,$@),^handoff)
+
+$(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib: $(HANDOFF_MODEL_IN)
+	$(call run_logged,$(HANDOFF_WORK)/logs/model_$*.log,$(call handoff_model_run,func,$*,$@),^handoff)
 
 # The tool's own header line gives way to one that names the source.
 $(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib
@@ -194,6 +215,13 @@ $(HANDOFF_WORK)/liberty.rpt: $(HANDOFF_MODELS) $(HANDOFF_TOP).lef flow/handoff_l
 	$(call run_logged,$(HANDOFF_WORK)/logs/liberty.log,\
 	    $(call handoff_liberty_check,$(HANDOFF_MODELS),$(HANDOFF_WORK)/liberty.pins,$@),^liberty|^$(HANDOFF_DIR))
 
+# The shift models must also give every scan input a setup and a hold arc,
+# which the top times against its shift clock.
+$(HANDOFF_WORK)/liberty_shift.rpt: $(HANDOFF_SHIFT_MODELS) $(HANDOFF_TOP).lef flow/handoff_liberty.tcl flow/handoff_check.py
+	$(call run_logged,$(HANDOFF_WORK)/logs/liberty_shift.log,\
+	    $(call handoff_liberty_check,$(HANDOFF_SHIFT_MODELS),$(HANDOFF_WORK)/liberty_shift.pins,$@,$(HANDOFF_SHIFT_CHECKED)),\
+	    ^liberty|^$(HANDOFF_DIR))
+
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
@@ -202,7 +230,7 @@ $(HANDOFF_WORK)/liberty.rpt: $(HANDOFF_MODELS) $(HANDOFF_TOP).lef flow/handoff_l
 # parasitics are built only.
 handoff-commit: handoff
 	@mkdir -p $(HANDOFF_COMMIT)
-	cp $(HANDOFF_TOP).lef $(HANDOFF_MODELS) $(HANDOFF_COMMIT)/
+	cp $(HANDOFF_TOP).lef $(HANDOFF_MODELS) $(HANDOFF_SHIFT_MODELS) $(HANDOFF_COMMIT)/
 	@echo "handoff-commit: LEF and timing models of $(HANDOFF_SRC) copied to $(HANDOFF_COMMIT)/"
 
 # ----------------------------------------------------------------------------
@@ -244,6 +272,10 @@ handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/sdc_func.reference
 	$(call expect_failure,$(HANDOFF_BAD)/liberty_cut.log,\
 	    $(call handoff_liberty_check,$(HANDOFF_TOP)_ss.lib $(HANDOFF_TOP)_tt.lib $(HANDOFF_BAD)/cut_ff.lib,$(HANDOFF_BAD)/cut.pins),Liberty readback,\
 	    syntax error)
+	@$(PYTHON) flow/handoff_bad.py liberty-scan $(HANDOFF_TOP)_shift_ff.lib $(HANDOFF_BAD)/scan_shift_ff.lib
+	$(call expect_failure,$(HANDOFF_BAD)/liberty_scan.log,\
+	    $(call handoff_liberty_check,$(HANDOFF_TOP)_shift_ss.lib $(HANDOFF_TOP)_shift_tt.lib $(HANDOFF_BAD)/scan_shift_ff.lib,$(HANDOFF_BAD)/scan.pins,,$(HANDOFF_SHIFT_CHECKED)),Liberty shift arcs,\
+	    input scan_in\[0\] has no setup arc)
 	@$(PYTHON) flow/handoff_bad.py netlist-filler $(HANDOFF_TOP).v $(HANDOFF_BAD)/filler.v
 	$(call expect_failure,$(HANDOFF_BAD)/filler.log,\
 	    $(call handoff_netlist_check,$(HANDOFF_BAD)/filler.v),netlist,is a physical cell)

@@ -9,7 +9,8 @@ FAULT is one of:
   lef-pin         the first signal pin moved 1 um south and west, off the die
   liberty-pin     phase_valid left out of the model
   liberty-slow    the model under another library name, to stand in as faster
-  liberty-cut     the model cut off halfway
+  liberty-cut     the model cut off at the line nearest halfway
+  liberty-scan    the setup and hold arcs of scan_in[0] left out of the model
   sdc-output      the output delays of phase_x[3] left out
   netlist-filler  a filler cell added to the netlist without physical cells
 
@@ -38,15 +39,30 @@ def pin_off_die(text):
     return text[:match.start(3)] + moved + text[match.end():]
 
 
-def drop_liberty_pin(text, pin):
-    start = text.index(f'pin("{pin}")')
+def group_end(text, start):
     depth, index = 0, text.index("{", start)
     while True:
         depth += {"{": 1, "}": -1}.get(text[index], 0)
         index += 1
         if depth == 0:
-            break
+            return index
+
+
+def drop_liberty_pin(text, pin):
+    start = text.index(f'pin("{pin}")')
+    index = group_end(text, start)
     return text[:text.rindex("\n", 0, start) + 1] + text[index:].lstrip(" ").lstrip("\n")
+
+
+def drop_constraint_arcs(text, pin):
+    start = text.index(f'pin("{pin}")')
+    end = group_end(text, start)
+    body = text[start:end]
+    for match in reversed(list(re.finditer(r"\n\s*timing\(\)", body))):
+        stop = group_end(body, match.start())
+        if re.search(r"timing_type : (setup|hold)_", body[match.start():stop]):
+            body = body[:match.start()] + body[stop:]
+    return text[:start] + body + text[end:]
 
 
 def rename_library(text):
@@ -54,7 +70,7 @@ def rename_library(text):
 
 
 def cut_half(text):
-    return text[:len(text) // 2]
+    return text[:text.rindex("\n", 0, len(text) // 2) + 1]
 
 
 def drop_output_delay(text, port):
@@ -72,7 +88,7 @@ def add_filler(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["lef-keepout", "lef-pin", "liberty-pin", "liberty-slow", "liberty-cut",
-                                          "sdc-output", "netlist-filler"])
+                                          "liberty-scan", "sdc-output", "netlist-filler"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--plan")
@@ -85,6 +101,7 @@ def main():
         "liberty-pin":    lambda: drop_liberty_pin(text, "phase_valid"),
         "liberty-slow":   lambda: rename_library(text),
         "liberty-cut":    lambda: cut_half(text),
+        "liberty-scan":   lambda: drop_constraint_arcs(text, "scan_in[0]"),
         "sdc-output":     lambda: drop_output_delay(text, "phase_x[3]"),
         "netlist-filler": lambda: add_filler(text),
     }[args.fault]()

@@ -7,7 +7,7 @@
         --def FINAL.def --plan PLAN.tcl [--top capers_cdr]
     handoff_check.py sdc --reference FIGURES --readback FIGURES [--tolerance PS]
     handoff_check.py liberty --pins LISTING --lef BLOCK.lef --models SLOW.lib TYPICAL.lib FAST.lib
-        [--load FF] [--slew PS] [--top capers_cdr]
+        [--load FF] [--slew PS] [--checked "PATTERN ..."] [--top capers_cdr]
     handoff_check.py netlist --full FULL.v --logic LOGIC.v --lefs "TECH.lef CELLS.lef ..."
         [--top capers_cdr]
 
@@ -17,6 +17,7 @@ Only the lef check needs OpenROAD's Python (odb).
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -315,28 +316,46 @@ def table_value(table, templates, point):
     return rows[0][0]
 
 
-def clock_to_output(library, top, point):
-    """Latest clock-to-output of each output pin, and the clock tree delays."""
+def model_arcs(library, top, point):
+    """Latest clock-to-output of each output pin, the clock tree delays, and
+    the largest setup and hold of each input pin."""
     templates = {group.names[0]: group for group in library.find("lu_table_template")}
     cells = [cell for cell in library.find("cell") if cell.names == [top]]
     if not cells:
         raise ValueError(f"no cell {top}")
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
-    outputs, trees = {}, {}
+    outputs, trees, checks = {}, {}, {}
     for pin in pins:
+        name = pin.names[0]
         for timing in pin.find("timing"):
             kind = timing.value("timing_type")
+            if kind in ("setup_rising", "setup_falling", "hold_rising", "hold_falling"):
+                tables = [table for table in timing.groups if table.kind in ("rise_constraint", "fall_constraint")]
+                check = kind.split("_")[0]
+                values = [table_value(table, templates, point) for table in tables]
+                if values:
+                    found = checks.setdefault(name, {})
+                    found[check] = max(values + [found.get(check, max(values))])
+                continue
             tables = [table for table in timing.groups if table.kind in ("cell_rise", "cell_fall")]
             if not tables:
                 continue
             delays = [table_value(table, templates, point) for table in tables]
             if kind in ("rising_edge", "falling_edge"):
-                outputs[pin.names[0]] = max(delays + [outputs.get(pin.names[0], max(delays))])
+                outputs[name] = max(delays + [outputs.get(name, max(delays))])
             elif kind == "max_clock_tree_path":
-                trees[(pin.names[0], "max")] = max(delays)
+                trees[(name, "max")] = max(delays)
             elif kind == "min_clock_tree_path":
-                trees[(pin.names[0], "min")] = min(delays)
-    return outputs, trees
+                trees[(name, "min")] = min(delays)
+    return outputs, trees, checks
+
+
+def group_of(name):
+    return name.split("_")[0]
+
+
+def span(values):
+    return f"{min(values):.1f} to {max(values):.1f}" if values else "none"
 
 
 def lef_pins(path):
@@ -367,7 +386,13 @@ def check_liberty(args):
             listed[model][words[1]] = words[2]
 
     faults, figures = [], []
-    point = {"input_net_transition": args.slew, "total_output_net_capacitance": args.load}
+    point = {"input_net_transition": args.slew, "total_output_net_capacitance": args.load,
+             "related_pin_transition": args.slew, "constrained_pin_transition": args.slew}
+    patterns = args.checked.split() if args.checked else []
+    checked = sorted(name for name, direction in signals.items()
+                     if direction == "input" and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+    if patterns and not checked:
+        faults.append(f"no input of {args.lef} matches {args.checked}")
     for model in args.models:
         if model not in listed:
             faults.append(f"{model} was not read back")
@@ -381,7 +406,7 @@ def check_liberty(args):
                 faults.append(f"{model}: pin {name} is an {listed[model][name]}, in the LEF an {signals[name]}")
         try:
             library = parse_liberty(model)
-            figures.append((model,) + clock_to_output(library, args.top, point))
+            figures.append((model,) + model_arcs(library, args.top, point))
         except (ValueError, KeyError, IndexError) as error:
             faults.append(f"{model}: {error}")
             continue
@@ -392,10 +417,14 @@ def check_liberty(args):
 
     if not faults:
         outputs = {name for name, direction in signals.items() if direction == "output"}
-        for model, arcs, _ in figures:
+        for model, arcs, _, checks in figures:
             for name in sorted(outputs - set(arcs)):
                 faults.append(f"{model}: output {name} has no clock arc")
-        for (slow, slow_arcs, _), (fast, fast_arcs, _) in zip(figures, figures[1:]):
+            for name in checked:
+                for check in ("setup", "hold"):
+                    if check not in checks.get(name, {}):
+                        faults.append(f"{model}: input {name} has no {check} arc")
+        for (slow, slow_arcs, _, _), (fast, fast_arcs, _, _) in zip(figures, figures[1:]):
             for name in sorted(set(slow_arcs) & set(fast_arcs)):
                 if fast_arcs[name] >= slow_arcs[name]:
                     faults.append(f"{name}: clock to output {fast_arcs[name]:.1f} ps in {fast}, "
@@ -406,16 +435,24 @@ def check_liberty(args):
     say(f"liberty: {len(signals)} signal pins and {len(supplies)} supply pins as in {args.lef}")
     say(f"liberty: clock to output at {args.slew:g} ps clock slew and {args.load:g} fF, "
         f"clock tree delay at {args.slew:g} ps")
-    groups = sorted({name.split("_")[0] for name in figures[0][1]})
-    say(f"{'model':<40} " + " ".join(f"{group + ' ps':>14}" for group in groups) + "  clock tree, min and max ps")
-    for model, arcs, trees in figures:
-        ranges = []
-        for group in groups:
-            delays = [delay for name, delay in arcs.items() if name.split("_")[0] == group]
-            ranges.append(f"{min(delays):.1f}-{max(delays):.1f}")
+    groups = sorted({group_of(name) for name in figures[0][1]})
+    say(f"{'model':<40} " + " ".join(f"{group + ' ps':>18}" for group in groups) + "  clock tree, min and max ps")
+    for model, arcs, trees, _ in figures:
+        ranges = [span([delay for name, delay in arcs.items() if group_of(name) == group]) for group in groups]
         clocks = sorted({pin for pin, _ in trees})
         tree_text = "  ".join(f"{clock} {trees[(clock, 'min')]:.1f} {trees[(clock, 'max')]:.1f}" for clock in clocks)
-        say(f"{model:<40} " + " ".join(f"{text:>14}" for text in ranges) + f"  {tree_text}")
+        say(f"{model:<40} " + " ".join(f"{text:>18}" for text in ranges) + f"  {tree_text}")
+
+    inputs = sorted({group_of(name) for _, _, _, checks in figures for name in checks})
+    say(f"liberty: setup and hold of the inputs at {args.slew:g} ps clock and input slew, in ps")
+    say(f"{'inputs':<10} {'check':<6} " + " ".join(f"{model.split('/')[-1]:>24}" for model, _, _, _ in figures))
+    for group in inputs:
+        for check in ("setup", "hold"):
+            ranges = [span([values[check] for name, values in checks.items() if group_of(name) == group and check in values])
+                      for _, _, _, checks in figures]
+            say(f"{group:<10} {check:<6} " + " ".join(f"{text:>24}" for text in ranges))
+    if checked:
+        say(f"liberty: {len(checked)} inputs ({args.checked}) have setup and hold arcs in every model")
     say("liberty: every clock to output falls from each model to the next, slow to fast")
 
 
@@ -494,6 +531,7 @@ def main():
     liberty.add_argument("--models", nargs=3, required=True)
     liberty.add_argument("--load", type=float, default=5.0)
     liberty.add_argument("--slew", type=float, default=0.0)
+    liberty.add_argument("--checked", help="input patterns, each input matched must have setup and hold arcs")
     liberty.add_argument("--top", default="capers_cdr")
 
     netlist = commands.add_parser("netlist")

@@ -15,11 +15,11 @@ read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
-# Functional constraints
+# Constraints of the mode
 # ----------------------------------------------------------------------------
-# HANDOFF_SDC is the functional mode without set_driving_cell. A driving cell
-# on the clock ports would count into every arc of the model, and the top
-# gives its own drivers.
+# HANDOFF_SDC is the mode's constraints without set_driving_cell. A driving
+# cell on the clock ports would count into every arc of the model, and the
+# top gives its own drivers.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

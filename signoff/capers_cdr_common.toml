@@ -156,11 +156,18 @@ to_ns   = "stream_end_ns"
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The committed LEF and timing models are those of the leakage ECO, the
-# block as handed off; make signoff builds them before either run.
+# block as handed off; make signoff builds them before either run. Each
+# pattern must find as many committed files as built ones, so the functional
+# models (capers_cdr_ss.lib) take one that leaves out the shift models
+# (capers_cdr_shift_ss.lib).
 [[rebuilt]]
 committed = "handoff/capers_cdr.lef"
 built     = "build/handoff/capers_cdr.lef"
 
 [[rebuilt]]
-committed = "handoff/capers_cdr_*.lib"
-built     = "build/handoff/capers_cdr_*.lib"
+committed = "handoff/capers_cdr_??.lib"
+built     = "build/handoff/capers_cdr_??.lib"
+
+[[rebuilt]]
+committed = "handoff/capers_cdr_shift_*.lib"
+built     = "build/handoff/capers_cdr_shift_*.lib"
