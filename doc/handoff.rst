@@ -43,15 +43,18 @@ capers_cdr_shift.sdc        constraints of scan shift, one file                 
 capers_cdr_ss.spef          parasitics, for the slow corner                         no
 capers_cdr_tt.spef          parasitics, for the typical corner                      no
 capers_cdr_ff.spef          parasitics, for the fast corner                         no
-capers_cdr_ss.lib           timing model at the slow corner                         handoff/
-capers_cdr_tt.lib           timing model at the typical corner                      handoff/
-capers_cdr_ff.lib           timing model at the fast corner                         handoff/
+capers_cdr_ss.lib           timing model of func at the slow corner                 handoff/
+capers_cdr_tt.lib           timing model of func at the typical corner              handoff/
+capers_cdr_ff.lib           timing model of func at the fast corner                 handoff/
+capers_cdr_shift_ss.lib     timing model of scan shift at the slow corner           handoff/
+capers_cdr_shift_tt.lib     timing model of scan shift at the typical corner        handoff/
+capers_cdr_shift_ff.lib     timing model of scan shift at the fast corner           handoff/
 capers_cdr_scan_chains.rpt  scan chains with their lengths and inversions           no
 ==========================  ======================================================  ==================
 
-The LEF and the three timing models are committed in handoff/ by
+The LEF and the six timing models are committed in handoff/ by
 ``make handoff-commit``, and the sign-off's rebuilt check holds them to the
-ones in build/handoff. The GDS, the netlists, the constraints and the
+ones in build/handoff, pairing the files by name. The GDS, the netlists, the constraints and the
 parasitics are always built, never committed. The tools' logs and the files
 between the views lie in HANDOFF_DIR/work. The kit ships no layout for the
 SRAM macros, so they are empty cells in the GDS, and the top's merge must
@@ -83,16 +86,18 @@ SDC                         Each timer reads the mode's own files and the writte
                             their own, on the netlist and the SPEF at the slow corner. OpenSTA
                             must give the same clocks and the slack of every port to 0.01 ps. The
                             layout tool must give the same clocks and the same constrained ports.
-timing models               Read back by OpenSTA. Each has the LEF's signal pins with their
-                            directions and the supply pins VDD and VSS. Every output has a clock
-                            arc, and its clock-to-output falls from the slow model to the typical
-                            one and from there to the fast one.
+timing models               Read back by OpenSTA, each mode's three models apart. Each has the LEF's
+                            signal pins with their directions and the supply pins VDD and VSS.
+                            Every output has a clock arc, and its clock-to-output falls from the
+                            slow model to the typical one and from there to the fast one. In the
+                            shift models every scan_in pin also has a setup and a hold arc.
 ==========================  ==========================================================================
 
 ``make handoff-bad`` gives the extraction the placed DEF and the LEF writer a
 plan without a keep-out, and damages a copy of each view (an obstruction in
 the keep-out, a pin moved off the die, an output delay left out, a model pin
-left out, the slow model given as the fast one, a model cut off, a filler in
+left out, the slow model given as the fast one, a model cut off, the setup
+and hold arcs of scan_in[0] left out of the fast shift model, a filler in
 the netlist). It fails unless each script and check refuses its input.
 
 2.3 Corners and parasitics
@@ -101,24 +106,26 @@ the netlist). It fails unless each script and check refuses its input.
 The three corners are those of the kit's cell libraries. The SRAM macros
 have one typical view, which serves every corner under its own derate.
 
-========  ==================  =============  ==========================  ====================
-corner    cell libraries      conditions     macro views                 model library
-========  ==================  =============  ==========================  ====================
-SS        ASAP7 SS, L R SL    0.63 V, 100 C  typical, 10% derate         capers_cdr_ss
-TT        ASAP7 TT, L R SL    0.70 V, 25 C   typical, 10% derate         capers_cdr_tt
-FF        ASAP7 FF, L R SL    0.77 V, 0 C    typical, 10% derate         capers_cdr_ff
-========  ==================  =============  ==========================  ====================
+========  ==================  =============  ====================  ==========================================
+corner    cell libraries      conditions     macro views           model libraries (func, shift)
+========  ==================  =============  ====================  ==========================================
+SS        ASAP7 SS, L R SL    0.63 V, 100 C  typical, 10% derate   capers_cdr_ss, capers_cdr_shift_ss
+TT        ASAP7 TT, L R SL    0.70 V, 25 C   typical, 10% derate   capers_cdr_tt, capers_cdr_shift_tt
+FF        ASAP7 FF, L R SL    0.77 V, 0 C    typical, 10% derate   capers_cdr_ff, capers_cdr_shift_ff
+========  ==================  =============  ====================  ==========================================
+
+The hand-off SPEF is the final stage's extraction. flow/extract.tcl runs in
+OpenROAD on one thread from the routed DEF, with the kit's rules file and the
+cut resistances of the platform's RC file, and the final stage and the
+hand-off both run it. Its SPEF equals the sign-off's parasitics of each
+corner line for line, the header aside. The own check ``own_parasitics``
+(scripts/own_checks.mk, scripts/spef_compare.py) compares the two after
+every sign-off run and fails on any other difference.
 
 ASAP7 has one set of extraction rules and no corner models for the wires, so
-the three SPEF files are one extraction under three names. The corners differ
+one SPEF serves the three corners under three names. The corners differ
 only in their cell libraries, and the constraints' 5% derate applies to the
-nets as to the cells. The extraction is made as in the flow's final stage,
-with the kit's rules file, the platform's layer and via resistances and the
-libraries loaded, and gives the final stage's own parasitics (47.854 pF of
-net capacitance in both, compared once on the base layout of commit
-00e4d10). The sign-off command extracts
-the layout afresh with its own tool, so its figures may differ from those of
-these files, and its figures are the ones that sign off.
+nets as to the cells.
 
 2.4 Constraints
 ---------------
@@ -142,44 +149,113 @@ takes the mean over the gated registers too.
 2.5 Timing models
 -----------------
 
-Each model is written by the layout tool (write_timing_model) in a run of its
-own with only that corner's libraries loaded, the SPEF read and the clocks
-propagated. With several corners loaded, the fast model takes the slow
-clock-to-output. The constraints are the functional mode's without
-set_driving_cell, from a copy of the constraints folder that the make rule
-writes, because a driving cell on the clock ports would count into every arc
-and the top gives its own drivers. Derates and clock uncertainty are those of
-the constraints.
+Each mode has a model at each corner, capers_cdr_CORNER.lib for func and
+capers_cdr_shift_CORNER.lib for scan shift. Each is written by the layout
+tool (write_timing_model) in a run of its own with only that corner's
+libraries loaded, the SPEF read and the clocks propagated. With several
+corners loaded, the fast model takes the slow clock-to-output. The
+constraints are the mode's own (capers_cdr_func.sdc or capers_cdr_shift.sdc)
+without set_driving_cell, from a copy of the constraints folder that the make
+rule writes, because a driving cell on the clock ports would count into
+every arc and the top gives its own drivers. Derates and clock uncertainty
+are those of the constraints.
 
-The models describe the functional mode. scan_en and test_mode have pin
-loads and no arcs, and scan shift at the top is timed with the netlist, the
-SPEF and the shift constraints. Each clock-to-output arc has a second timing
-group, marked sdf_cond "1'b1", which holds its early times. The tool leaves
-out path exceptions with -through or -to, which in these constraints all end
-at registers inside the block, so no port arc loses one.
+Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
+which holds its early times. The tool leaves out path exceptions with
+-through or -to, which in these constraints all end at registers inside the
+block, so no port arc loses one. scan_en and test_mode are held by case
+analysis in both modes, so they have pin loads and no arcs.
 
-The figures of the models are given below. Clock-to-output is read at an
-ideal clock edge into the 5 fF port load of the specification, over each
-group of outputs. The clock tree delays are those from the clock port to the
-registers, early and late, at an ideal clock edge.
+The figures in this section are read at an ideal clock edge, with inputs
+switching in 0 ps and outputs loaded with the 5 fF of the specification.
+Clock-to-output counts from the clock port, so it holds the clock tree's
+delay. The port budgets of section 3 count from the mean register arrival
+instead. The figures come from the reports liberty.rpt and
+liberty_shift.rpt and the minimum_period groups of ``make handoff`` on the
+release run's database, with the SPEF of section 2.3.
+
+2.5.1 Functional models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional models give the figures below. The clock tree delays are
+those from the clock port to the registers, early and late.
 
 =========================  ==============  ==============  ==============
 figure                     SS              TT              FF
 =========================  ==============  ==============  ==============
-ahb_* clock-to-output      355.8-472.7 ps  244.2-320.7 ps  180.5-234.3 ps
-phase_* clock-to-output    398.4-548.7 ps  276.8-376.3 ps  208.7-278.3 ps
-scan_out clock-to-output   337.3-426.1 ps  232.0-296.9 ps  173.3-224.0 ps
-core_clk tree, early/late  188.4/236.6 ps  140.6/176.4 ps  113.1/142.5 ps
-hclk tree, early/late      139.4/170.5 ps  102.1/121.6 ps  81.2/95.4 ps
-core_clk minimum period    879.4 ps        625.8 ps        491.5 ps
-hclk minimum period        1255.1 ps       858.2 ps        637.9 ps
+ahb_* clock-to-output      357.6-472.5 ps  245.5-321.8 ps  181.8-235.8 ps
+phase_* clock-to-output    394.9-546.6 ps  275.1-371.9 ps  208.2-274.7 ps
+scan_out clock-to-output   330.1-428.5 ps  227.5-298.4 ps  170.2-225.4 ps
+core_clk tree, early/late  189.3/237.1 ps  141.3/176.9 ps  113.7/143.0 ps
+hclk tree, early/late      139.4/172.1 ps  102.4/123.6 ps  81.6/97.3 ps
+core_clk minimum period    874.8 ps        618.4 ps        480.7 ps
+hclk minimum period        1242.7 ps       842.2 ps        625.4 ps
 =========================  ==============  ==============  ==============
 
-The figures come from build/handoff/work/liberty.rpt of the release run
-(run record "Release 1.0") and the minimum_period groups of the three
-models. Clock-to-output counts from the clock port, so it holds the clock
-tree's delay. The port budgets of section 3 count from the mean register
-arrival instead.
+2.5.2 Scan shift models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift models hold the same kinds of arcs as the functional ones. Each
+scan_in pin has a setup and a hold arc to the clock of its chain (hclk for
+chains 6 and 12, core_clk for the others), and each scan_out pin a
+clock-to-output arc from it. No arc runs from scan_in to scan_out, since
+every chain holds flops. The functional ports keep their arcs, as the shift
+constraints keep their budgets. With test_mode at 1 the resets bypass their
+synchronizers and reach the registers' synchronous resets, so core_rst_n and
+hresetn get setup arcs of several hundred ps where the functional models
+give -49 to -73 ps. The clock trees are those of the functional models.
+
+The shift models give the figures below. Setup and hold count from the
+clock port's edge, and a negative setup lets the data arrive after it.
+
+=============================  ==================  ==================  ==================
+figure                         SS                  TT                  FF
+=============================  ==================  ==================  ==================
+scan_in setup                  -60.6 to -1.4 ps    -55.9 to -10.2 ps   -51.7 to -16.3 ps
+scan_in hold                   69.5 to 135.5 ps    59.3 to 108.9 ps    53.8 to 94.1 ps
+scan_out clock-to-output       330.1-428.5 ps      227.5-298.4 ps      170.2-225.4 ps
+scan_out, early times          311.3-401.7 ps      216.0-281.6 ps      162.2-213.9 ps
+core_rst_n setup               573.7 ps            378.6 ps            269.1 ps
+hresetn setup                  941.3 ps            611.3 ps            428.4 ps
+core_clk minimum period        885.3 ps            618.4 ps            480.7 ps
+hclk minimum period            1242.7 ps           842.2 ps            625.4 ps
+=============================  ==================  ==================  ==================
+
+Shift runs both clocks at 10 ns, and the scan ports have 2.0 ns of input and
+output delay (section 3), so setup leaves more than 7.5 ns even at SS.
+The layout tool's timing of the shift constraints at SS gives the scan ports
+setup slacks of 7,694 to 7,800 ps and hold slacks of 45.2 to 85.2 ps at
+scan_in and 95.3 to 155.2 ps at scan_out. The binding figure at the top is
+the hold at scan_in. The top must hold each scan_in bit for the arc's
+figure after the clock edge at the block's clock port, plus its own hold
+uncertainty, which is up to 135.5 ps at SS and 94.1 ps at FF. The arcs of
+chains 0, 3, 6, 11, 12 and 15 were compared at SS with the layout tool's flat
+timing of the shift constraints on the routed database and agree to 0.01 ps.
+
+The layout tool passes the clock through a clock gate whose test enable is
+held at 1, so the models hold the arcs of the gated registers, among them
+the first and last flops of chain 0. OpenSTA passes no rising edge through
+such a gate, and on the hand-off netlist in shift it leaves every scan port
+untimed (sdc_shift.reference in HANDOFF_DIR/work gives all 32 an infinite
+slack). The models are Liberty cells with no gate inside, so a top timed in
+OpenSTA sees their arcs as written.
+
+2.5.3 Use at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top times each mode in sessions of its own, one corner a session, with
+the block's model of that mode and corner in place of its netlist. Setup is
+judged at SS and hold at FF, with the top's own drivers on the block's
+inputs and its own loads on the outputs. In shift the top's constraints run
+core_clk and hclk at 10 ns and hold scan_en and test_mode at 1, as
+capers_cdr_shift.sdc does. The top then times the scan ports against its
+tester's or its own chains' timing, and the functional ports against the
+functional budgets.
+
+Shift can also be timed flat, with the netlist (capers_cdr.v), the SPEF and
+capers_cdr_shift.sdc, in a timer that passes the clock through a gate whose
+test enable is held at 1, such as the layout tool or the sign-off command.
+In OpenSTA the scan ports are then untimed, as above.
 
 3 Pins and budgets
 ==================
@@ -402,6 +478,8 @@ leakage is 0.950 mW at TT.
 
 The following items are open.
 
-* The hand-off SPEF is the flow's extraction, not the sign-off command's
-  (section 2.3).
-* There is no timing model of scan shift.
+* The timing models in handoff/ are those of the release run, made before
+  the final stage's extraction of section 2.3, and the shift models are not
+  committed yet. Both are committed from the final layout with
+  ``make handoff-commit``, and until then the sign-off's rebuilt check fails
+  on them.
