@@ -9,7 +9,7 @@ LEAK_UNITS      = u_input u_rotator u_godard u_accum_x u_accum_y u_accum_c u_sea
                   $(foreach lane,$(shell seq 0 $$(( $(LANES) - 1 ))),u_search.u_lane_$(lane)) \
                   u_tone u_timing_loop u_pol_loop u_cdc u_regs
 LAYOUT_TYPICAL_LIBS := $(subst _SS_,_TT_,$(LAYOUT_LIBS))
-LEAK_IN        := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) $(BACK_SETTINGS) eco/settings.tcl eco/leak.tcl
+LEAK_IN        := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) $(BACK_SETTINGS) eco/settings.tcl eco/leak.tcl flow/extract.tcl
 LEAK_GDS_IN    := $(LEAK_DIR)/final.def flow/gds.py
 
 export LAYOUT_TYPICAL_LIBS

@@ -686,4 +686,9 @@ puts [file_text $report_file]
 write_db      $results_dir/final.odb
 write_def     $results_dir/final.def
 write_verilog $results_dir/final.v
-file copy -force $base_dir/final.spef $results_dir/final.spef
+
+# The wires are the base's, but the SPEF names each pin's cell, so the
+# swapped layout is extracted again.
+set ::env(EXTRACT_DEF)  $results_dir/final.def
+set ::env(EXTRACT_SPEF) $results_dir/final.spef
+exec {*}$::env(EXTRACT_RUN) flow/extract.tcl >@ stdout 2>@ stderr
