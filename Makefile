@@ -11,7 +11,7 @@ PYTHON       ?= python3
 OPENROAD     ?= openroad
 
 # The router's own extraction guesses the layer resistances from their sizes,
-# and gave nets up to 10% more capacitance than the sign-off's extraction, so
+# and gave 11% more capacitance in total than the sign-off's extraction, so
 # OpenROAD extracts, on one thread.
 EXTRACT_RUN  ?= $(OPENROAD) -no_splash -threads 1 -exit
 
