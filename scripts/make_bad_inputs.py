@@ -99,7 +99,7 @@ def weak_clock(source, out, lefs):
     masters = {match.group(1): match.group(2) for match in def_components(text)[1]}
     best, best_loads = None, 0
     for net in re.split(r"\n\s*- ", nets.group(1)):
-        head = net.split(";")[0]
+        head = net.split(";")[0].split("+ ROUTED")[0]
         if "+ USE CLOCK" not in head:
             continue
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
