@@ -16,11 +16,16 @@ process and thermal monitor. The block is flat, holds seven SRAM macros and
 is timed at 1.125 GHz on core_clk and 400 MHz on hclk.
 
 The block as handed off is the leakage ECO's routed database
-(build/capers_cdr_leak). The views and the figures of this datasheet come
-from the release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 25e1c89, which builds them with::
+(build/capers_cdr_leak) of release 1.1. Its views and the figures of
+sections 2 to 4, 6 and 7 come from ``make handoff`` on the layout that
+commit 3169086 builds at THREADS=4, with the leakage ECO run on that
+base::
 
     make handoff
+
+The committed LEF and timing models in handoff/ are copies of those views.
+The release 1.1 run rebuilds the same views, and the sign-off's rebuilt
+check holds the committed ones equal to them.
 
 2 Views
 =======
@@ -142,9 +147,9 @@ The files are written by OpenSTA, not by the layout tool. In shift mode the
 layout tool took a register behind a clock gate as the reference, and
 OpenSTA, where a clock gate's test enable held at 1 passes no rising edge,
 then left every port unconstrained. The layout tool reads the OpenSTA files
-with the same ports constrained, and its own slacks differ by up to 11.2 ps
-(func) and 33.6 ps (shift) from those it gives on the mode's files, since it
-takes the mean over the gated registers too.
+with the same ports constrained. Its slacks on them differ from those it
+gives on the mode's files by up to 0.04 ps in func and 15.3 ps in shift,
+where it also takes the mean over the registers behind the gates.
 
 2.5 Timing models
 -----------------
@@ -157,8 +162,18 @@ corners loaded, the fast model takes the slow clock-to-output. The
 constraints are the mode's own (capers_cdr_func.sdc or capers_cdr_shift.sdc)
 without set_driving_cell, from a copy of the constraints folder that the make
 rule writes, because a driving cell on the clock ports would count into
-every arc and the top gives its own drivers. Derates and clock uncertainty
-are those of the constraints.
+every arc and the top gives its own drivers.
+
+The setup and hold arcs hold the constraints' 5% derate but no clock
+uncertainty. The clock-to-output arcs, early and late, are written without
+the derate. The top must therefore add its own uncertainty to every arc and
+derate the block's cell delays as its own, which OpenSTA does with
+set_timing_derate -cell_delay. The arcs were compared at SS with the layout
+tool's flat timing of the routed database, on five ports in func and on the
+scan ports of chains 0, 3, 6, 11, 12 and 15 in shift. With the uncertainty
+set to 0, every setup and hold arc agrees to 0.005 ps. The flat
+clock-to-output times of both modes are 5% above the arcs, and the shift
+arcs agree with the flat times to 0.5 ps when the derate is removed.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
@@ -171,8 +186,9 @@ switching in 0 ps and outputs loaded with the 5 fF of the specification.
 Clock-to-output counts from the clock port, so it holds the clock tree's
 delay. The port budgets of section 3 count from the mean register arrival
 instead. The figures come from the reports liberty.rpt and
-liberty_shift.rpt and the minimum_period groups of ``make handoff`` on the
-release run's database, with the SPEF of section 2.3.
+liberty_shift.rpt of the build of section 1 (HANDOFF_DIR/work), and the
+minimum periods and early times from the models' minimum_period groups and
+early timing groups, read at the same point.
 
 2.5.1 Functional models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,13 +199,13 @@ those from the clock port to the registers, early and late.
 =========================  ==============  ==============  ==============
 figure                     SS              TT              FF
 =========================  ==============  ==============  ==============
-ahb_* clock-to-output      357.6-472.5 ps  245.5-321.8 ps  181.8-235.8 ps
-phase_* clock-to-output    394.9-546.6 ps  275.1-371.9 ps  208.2-274.7 ps
-scan_out clock-to-output   330.1-428.5 ps  227.5-298.4 ps  170.2-225.4 ps
-core_clk tree, early/late  189.3/237.1 ps  141.3/176.9 ps  113.7/143.0 ps
-hclk tree, early/late      139.4/172.1 ps  102.4/123.6 ps  81.6/97.3 ps
-core_clk minimum period    874.8 ps        618.4 ps        480.7 ps
-hclk minimum period        1242.7 ps       842.2 ps        625.4 ps
+ahb_* clock-to-output      353.8-467.8 ps  243.0-318.0 ps  179.9-232.7 ps
+phase_* clock-to-output    399.0-539.6 ps  277.8-367.2 ps  210.1-271.3 ps
+scan_out clock-to-output   337.6-429.8 ps  232.4-299.0 ps  173.8-225.4 ps
+core_clk tree, early/late  189.0/238.6 ps  141.1/175.9 ps  113.5/142.2 ps
+hclk tree, early/late      139.4/171.7 ps  102.3/123.3 ps  81.5/97.2 ps
+core_clk minimum period    879.4 ps        624.2 ps        492.8 ps
+hclk minimum period        1212.2 ps       826.2 ps        617.1 ps
 =========================  ==============  ==============  ==============
 
 2.5.2 Scan shift models
@@ -203,7 +219,7 @@ every chain holds flops. The functional ports keep their arcs, as the shift
 constraints keep their budgets. With test_mode at 1 the resets bypass their
 synchronizers and reach the registers' synchronous resets, so core_rst_n and
 hresetn get setup arcs of several hundred ps where the functional models
-give -49 to -73 ps. The clock trees are those of the functional models.
+give -48 to -68 ps. The clock trees are those of the functional models.
 
 The shift models give the figures below. Setup and hold count from the
 clock port's edge, and a negative setup lets the data arrive after it.
@@ -211,26 +227,25 @@ clock port's edge, and a negative setup lets the data arrive after it.
 =============================  ==================  ==================  ==================
 figure                         SS                  TT                  FF
 =============================  ==================  ==================  ==================
-scan_in setup                  -60.6 to -1.4 ps    -55.9 to -10.2 ps   -51.7 to -16.3 ps
-scan_in hold                   69.5 to 135.5 ps    59.3 to 108.9 ps    53.8 to 94.1 ps
-scan_out clock-to-output       330.1-428.5 ps      227.5-298.4 ps      170.2-225.4 ps
-scan_out, early times          311.3-401.7 ps      216.0-281.6 ps      162.2-213.9 ps
-core_rst_n setup               573.7 ps            378.6 ps            269.1 ps
-hresetn setup                  941.3 ps            611.3 ps            428.4 ps
-core_clk minimum period        885.3 ps            618.4 ps            480.7 ps
-hclk minimum period            1242.7 ps           842.2 ps            625.4 ps
+scan_in setup                  -55.7 to 7.9 ps     -51.4 to -4.2 ps    -48.9 to -12.7 ps
+scan_in hold                   71.1 to 132.1 ps    58.3 to 106.4 ps    51.8 to 91.8 ps
+scan_out clock-to-output       337.6-429.8 ps      232.4-299.0 ps      173.8-225.4 ps
+scan_out, early times          319.8-402.5 ps      221.4-282.2 ps      165.8-214.4 ps
+core_rst_n setup               570.7 ps            374.8 ps            270.2 ps
+hresetn setup                  938.6 ps            608.3 ps            431.3 ps
+core_clk minimum period        894.8 ps            624.2 ps            492.8 ps
+hclk minimum period            1183.9 ps           811.9 ps            611.2 ps
 =============================  ==================  ==================  ==================
 
 Shift runs both clocks at 10 ns, and the scan ports have 2.0 ns of input and
 output delay (section 3), so setup leaves more than 7.5 ns even at SS.
-The layout tool's timing of the shift constraints at SS gives the scan ports
-setup slacks of 7,694 to 7,800 ps and hold slacks of 45.2 to 85.2 ps at
-scan_in and 95.3 to 155.2 ps at scan_out. The binding figure at the top is
-the hold at scan_in. The top must hold each scan_in bit for the arc's
-figure after the clock edge at the block's clock port, plus its own hold
-uncertainty, which is up to 135.5 ps at SS and 94.1 ps at FF. The arcs of
-chains 0, 3, 6, 11, 12 and 15 were compared at SS with the layout tool's flat
-timing of the shift constraints on the routed database and agree to 0.01 ps.
+The layout tool's timing of the shift constraints at SS
+(sdc_shift.layout_reference in HANDOFF_DIR/work) gives the scan ports setup
+slacks of 7,700 to 7,795 ps and hold slacks of 47.4 to 95.1 ps at scan_in
+and 95.1 to 161.0 ps at scan_out. The binding figure at the top is the hold
+at scan_in. The top must hold each scan_in bit for the arc's figure after
+the clock edge at the block's clock port, plus its own hold uncertainty,
+which is up to 132.1 ps at SS and 91.8 ps at FF.
 
 The layout tool passes the clock through a clock gate whose test enable is
 held at 1, so the models hold the arcs of the gated registers, among them
@@ -402,8 +417,8 @@ The static drop of the block is judged against the specification's 3% per
 rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
-The release run (run record "Release 1.0") gave the figures below for the
-block as handed off, at the workload power of section 8.
+The figures below are those of the release 1.0 run (run record "Release
+1.0") on the layout of that release, at the workload power of section 8.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
@@ -435,22 +450,31 @@ either edge.
 7 Vt mix
 ========
 
-The Vt mix is counted over the standard cells with a logic function by the
-project's own check (``make own_vt_mix``). The specification allows at most
-35% SLVT throughout and asks for at least 30% RVT after the leakage ECO.
+The Vt mix is counted over the standard cells with a logic function, by the
+leakage ECO's report and by the project's own check (``make own_vt_mix``).
+The specification allows at most 35% SLVT throughout and asks for at least
+30% RVT after the leakage ECO.
 
-The release run counted the mixes below over 54,255 cells.
+The ECO's report (reports/leak.rpt of build/capers_cdr_leak) gives the
+mixes below over 54,140 cells.
 
 ==========  ==========  ==========  ==========
 layout      SLVT        LVT         RVT
 ==========  ==========  ==========  ==========
-ECO         4.0%        16.9%       79.1%
-base        6.6%        30.0%       63.4%
+ECO         3.9%        16.9%       79.1%
+base        7.0%        30.9%       62.1%
 ==========  ==========  ==========  ==========
 
-The ECO swapped 9,369 cells one or two Vt steps up by slack, with the clock
+The ECO swapped 10,194 cells one or two Vt steps up by slack, with the clock
 tree's cells left as they were (run record "Leakage ECO on the routed
-base").
+base"). The report gives the leakage below, macros included.
+
+==========  ==========  ==========
+corner      base        ECO
+==========  ==========  ==========
+SS          1.330 mW    1.220 mW
+TT          0.958 mW    0.942 mW
+==========  ==========  ==========
 
 8 Power
 =======
@@ -469,17 +493,15 @@ These figures, and the workload power that rests on them, are estimates,
 because the macros are abstract views of the kit with typical timing only
 and no layout.
 
-The workload power of the ECO's layout in the release run is 77.30 mW at
-the typical corner, of which 63.15 mW is the macros' own views. The block's
-leakage is 0.950 mW at TT.
+The workload power of the ECO's layout in the release 1.0 run is 77.30 mW
+at the typical corner, of which 63.15 mW is the macros' own views, and its
+leakage 0.950 mW at TT.
 
 9 Open items
 ============
 
 The following items are open.
 
-* The timing models in handoff/ are those of the release run, made before
-  the final stage's extraction of section 2.3, and the shift models are not
-  committed yet. Both are committed from the final layout with
-  ``make handoff-commit``, and until then the sign-off's rebuilt check fails
-  on them.
+* The IR drop of section 5 and the power of section 8 are those of the
+  release 1.0 layout, until the release 1.1 sign-off run gives them for
+  this one.
