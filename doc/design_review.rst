@@ -110,3 +110,24 @@ V2     The AHB slave could power up in its held    high      In reset a transfer
        to hreadyout the state held itself, and a                                                               with hready tied to hreadyout.
        random transfer was served after reset.
 =====  ==========================================  ========  ================================================  ==========================================
+
+5 Found in layout
+=================
+
+Reading the release 1.0 build turned up the two faults below in the layout
+flow and its checks. They were fixed at the cause.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+L1     The clock-slew check passed a layout with   high      One extraction (flow/extract.tcl) with the        own_clock_slew on the sign-off's SPEF of
+       four clock pins over 80 ps at SS. It                  platform's cut resistances, equal to the          each corner and own_parasitics, both in
+       extracted the layout itself with no cut               sign-off's. The check reads the sign-off's        make signoff; both seen to fail on the
+       resistances, 3.4 ps under the sign-off's              SPEF, the final stage stops on a pin over the     release 1.0 layout. Release 1.1 run:
+       parasitics. The macro taps had slowed a               limit, macro taps are judged by the tapped        run record "Clock-path slew on the
+       level-2 tree net.                                     net's slew, and the repair stages size up slow    sign-off's parasitics".
+                                                             clock drivers.
+L2     The M7 to M8 cuts were thinned to 12 a      medium    The generated arrays of 140 cuts a crossing are   Release 1.1 run: drc, grid and ir; run
+       crossing on M8 tabs to quiet an unjudged              restored. V7.M8.AUX.2 stands as a stock class     record "Stock markers of rule
+       marker class whose check is misdrawn.                 on every V7 cut, as V6.M7.AUX.2 does on V6.       V7.M8.AUX.2", sections 5 and 7.
+=====  ==========================================  ========  ================================================  ==========================================

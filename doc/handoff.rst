@@ -417,15 +417,15 @@ The static drop of the block is judged against the specification's 3% per
 rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
-The figures below are those of the release 1.0 run (run record "Release
-1.0") on the layout of that release, at the workload power of section 8.
+The figures below are those of the release 1.1 run (run record "Release
+1.1") on the ECO's layout, at the workload power of section 8.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
 ======  ==========  ===========  ==========================================
-VDD     6.3 mV      0.90%        u_accum_x.u_bank1.u_macro
-VSS     8.42 mV     1.20%        clock buffer of u_accum_y.u_bank0, at
-                                 (71.1, 103.7) um
+VDD     5.71 mV     0.82%        clock buffer of u_accum_c.u_bank1, at
+                                 (122.5, 104.0) um
+VSS     6.61 mV     0.94%        clkbuf_leaf_15_core_clk, at (71.0, 89.1) um
 ======  ==========  ===========  ==========================================
 
 6 Keep-out
@@ -493,15 +493,14 @@ These figures, and the workload power that rests on them, are estimates,
 because the macros are abstract views of the kit with typical timing only
 and no layout.
 
-The workload power of the ECO's layout in the release 1.0 run is 77.30 mW
+The workload power of the ECO's layout in the release 1.1 run is 77.24 mW
 at the typical corner, of which 63.15 mW is the macros' own views, and its
-leakage 0.950 mW at TT.
+leakage 0.948 mW at TT.
 
 9 Open items
 ============
 
-The following items are open.
-
-* The IR drop of section 5 and the power of section 8 are those of the
-  release 1.0 layout, until the release 1.1 sign-off run gives them for
-  this one.
+No item of the hand-off is open. The limits of the views are stated in their
+sections: the macros' power is the specification's estimate (section 8),
+and OpenSTA times the scan ports in shift only through the shift models
+(section 2.5).

@@ -123,3 +123,17 @@ moved onto M8 tabs (run record "Stock DRC markers of rule V7.M8.AUX.2").
 The sign-off DRC ran on 38 of the die's 187 windows. The macros' power in
 the IR analysis rests on the specification's estimates. Hold inside the
 block was not timed flat with a top level.
+
+6 Erratum
+---------
+
+The clock slew of section 2 (78.3 / 55.1 / 43.9 ps at SS / TT / FF, no pin
+over 80 ps) came from the wrong parasitics. The own check then extracted
+the layout itself with no cut resistances, so every via was a short. On the
+sign-off's parasitics of this same run the layout had 81.7 / 59.3 / 48.8 ps,
+and four pins over 80 ps at SS in both modes, the worst at
+clkbuf_u_accum_c_u_bank0_u_macro/A. The flow's own final report of the run
+(final_limits.rpt) had listed the same four pins. Release 1.0 therefore
+broke the specification's clock-path slew limit at the slow corner. The run
+record "Clock-path slew on the sign-off's parasitics" gives the three
+extractions, the cause and the fix, which release 1.1 carries.

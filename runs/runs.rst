@@ -38,6 +38,9 @@ repair margins 35, 25    (commit d288f1f)        sign-off, part  +51.7      0   
 M8 tabs, trial           stock_drc_markers       sign-off, part  +15.1 (F)  0       +10.3 (F)  0         0 (S)    n/r
 release 1.0, base        release_1_0             sign-off PASS   +49.7      0       +9.8       0         0 (S)    11,082
 release 1.0, ECO         release_1_0             sign-off PASS   +14.3      0       +9.8       0         0 (S)    11,082
+new taps, arrays         clock_slew_parasitics   sign-off, part  +48.5      0       +9.4       0         0 (S)    n/r
+release 1.1, base        release_1_1             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
+release 1.1, ECO         release_1_1             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
 =======================  ======================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read

@@ -4,36 +4,36 @@ capers_cdr,bench_loop_latency_cycles,155
 capers_cdr,bench_search_passes,2
 capers_cdr,bench_stream_end_ns,8809
 capers_cdr,bench_stream_start_ns,4103
-capers_cdr,cell_area_um2,8121.64
+capers_cdr,cell_area_um2,8103.1
 capers_cdr,core_area_um2,18020.7
 capers_cdr,die_area_um2,18020.7
 capers_cdr,excepted_endpoints,6894
 capers_cdr,exceptions,18
-capers_cdr,hold_slack_ns,0.009815
+capers_cdr,hold_slack_ns,0.00942
 capers_cdr,loop_latency_over_passes,27
 capers_cdr,max_delays_ns,13.3889
 capers_cdr,period_ns,0.888889
-capers_cdr,power_mw,77.4197
-capers_cdr,setup_slack_ns,0.049719
+capers_cdr,power_mw,77.3757
+capers_cdr,setup_slack_ns,0.048509
 capers_cdr,synth_cells,48940
 capers_cdr,timed_endpoints,35151
-capers_cdr,wire_length_um,280625
+capers_cdr,wire_length_um,280636
 capers_cdr_leak,bench_block_cycles,64
 capers_cdr_leak,bench_loop_latency_cycles,155
 capers_cdr_leak,bench_search_passes,2
 capers_cdr_leak,bench_stream_end_ns,8809
 capers_cdr_leak,bench_stream_start_ns,4103
-capers_cdr_leak,cell_area_um2,8121.64
+capers_cdr_leak,cell_area_um2,8103.1
 capers_cdr_leak,core_area_um2,18020.7
 capers_cdr_leak,die_area_um2,18020.7
 capers_cdr_leak,excepted_endpoints,6894
 capers_cdr_leak,exceptions,18
-capers_cdr_leak,hold_slack_ns,0.009817
+capers_cdr_leak,hold_slack_ns,0.009393
 capers_cdr_leak,loop_latency_over_passes,27
 capers_cdr_leak,max_delays_ns,13.3889
 capers_cdr_leak,period_ns,0.888889
-capers_cdr_leak,power_mw,77.2957
-capers_cdr_leak,setup_slack_ns,0.014301
+capers_cdr_leak,power_mw,77.2363
+capers_cdr_leak,setup_slack_ns,0.009768
 capers_cdr_leak,synth_cells,48940
 capers_cdr_leak,timed_endpoints,35151
-capers_cdr_leak,wire_length_um,280625
+capers_cdr_leak,wire_length_um,280636

@@ -182,10 +182,20 @@ the flow's own report.
 5. Conclusion
 -------------
 
-The tab drawing meets the rule as the deck checks it, and every judged
-rule, for 0.04 points more drop, so the grid takes it (flow/pdn.tcl, section
-"M7 to M8 cuts on M8 tabs", from commit ed5aabb). The release run confirms
-it on the full flow, as the table below gives.
+The deck's check is the V6.M7.AUX.2 line with the layers renamed. It marks
+every V7 cut on horizontal M8: the kit's own VIA78 (section 1), the router's
+V7 in the flow's stock design routed on M8 (section 2), and a cut as tall as
+the strap, which is what the rule's text asks for (section 3). No drawing on
+a strap meets the text. The tabs meet only the misdrawn check, at 12 cuts a
+crossing instead of 140, with a via of the grid script's own making drawn
+into the M8 gaps, for 0.04 points more drop and with no current limit in
+the kit to judge them by. A power grid is not thinned to quiet a stock
+marker class. The generated arrays are therefore restored (commit cf2f5af),
+and V7.M8.AUX.2 stands as a stock class on every V7 cut, as V6.M7.AUX.2
+does on V6. Section 7 gives the counts of the restored grid.
+
+Release 1.0 carried the tabs, from commit ed5aabb to commit cf2f5af. The
+table below gives them as the release run measured them, as history.
 
 ==================================  =====================  =====================
 item                                generated arrays,      tabs, release run
@@ -198,19 +208,6 @@ judged markers                      0                      0
 drop, VDD / VSS                     0.85% / 1.16%          0.90% / 1.20%
 ==================================  =====================  =====================
 
-The drawing has costs, which are stated here because the rule is not
-judged. The check reads the vertical sides of a cut, while the rule's text
-asks for a cut as wide as the M8 wire across its length. No cut on a 1.6 um
-strap can meet the text, and a 32 nm cut on the side of a 109 nm tab meets
-the check but is as wide as neither. The tabs keep about a tenth of the M7
-to M8 cuts (12 a crossing instead of 140), which the drop figures above
-allow for, and the kit gives no current limit by which to judge them
-further. They are drawn as a via of the grid script's own making, across
-M8's direction, and 21 generated arrays stay where no tab fits, 18 at the
-lower strap of the macro band and 3 at the edge of the keep-out. The same
-class of marker stands on V6 (V6.M7.AUX.2), which this drawing does not
-touch.
-
 6. Not checked
 --------------
 
@@ -218,3 +215,27 @@ The trial layout of section 4 was not run through LVS, slack, electrical or
 antenna checks; the release run passed all of them on the tab grid. The
 whole-die runs covered the M7, V6, V7, M8 and V8 rules alone, and the full
 deck ran on the sign-off's 38 windows of one draw.
+
+7. Restored arrays, release 1.1
+-------------------------------
+
+The release 1.1 run (run record "Release 1.1") rebuilt the layout with the
+generated arrays of commit cf2f5af and the new macro taps, and gave these
+counts in the sign-off's 38 windows, from its drc/violations.txt.
+
+==================================  ==================  ==================
+item                                tabs, release 1.0   arrays, release 1.1
+==================================  ==================  ==================
+V7.M8.AUX.2                         489                 17,941
+V6.M7.AUX.2                         3,067               3,067
+unjudged markers, all 14 rules      20,751              38,493
+judged markers                      0                   0
+drop, VDD / VSS                     0.90% / 1.20%       0.82% / 0.95%
+==================================  ==================  ==================
+
+Every V7 cut in the windows is again one V7.M8.AUX.2 marker, as in section
+2. V6.M7.AUX.2 stayed at 3,067. The drop is lower than with either earlier
+grid. The placement and the macro clock buffers moved as well (the worst
+VSS point of release 1.0 was one of those buffers), so the grid alone does
+not account for the change, and no run separated the two.
+
