@@ -10,6 +10,7 @@ KIND is one of:
   weak-clock    DEF whose clock buffer with the most loads is a BUFx2
   slvt          DEF with cells moved to SLVT until 40% are SLVT
   spef-net      SPEF whose first net has 10% more total capacitance
+  lef-pin       block LEF with phase_valid moved one track along its edge
 
 Each copy holds one fault that one of the own checks must refuse.
 """
@@ -18,6 +19,7 @@ import argparse
 import os
 import re
 import sys
+from decimal import Decimal
 
 from gate_netlist import Netlist
 from scan_chains import lef_outputs, successors
@@ -25,6 +27,7 @@ from scan_chains import lef_outputs, successors
 WEAK_BUFFER  = "BUFx2_ASAP7_75t_R"
 SLVT_SHARE   = 0.40
 PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
+MOVED_PIN    = "phase_valid"
 
 
 def write(out, text, note):
@@ -150,15 +153,64 @@ def spef_net(source, out, lefs):
     sys.exit(f"make_bad_inputs: no net in {source}")
 
 
+# ----------------------------------------------------------------------------
+# Block abstract
+# ----------------------------------------------------------------------------
+def routing_layer(lefs, name):
+    """Direction and pitch of a routing layer of the technology LEF."""
+    for path in lefs:
+        inside, direction, pitch = False, None, None
+        for line in open(path):
+            words = line.split()
+            if words == ["LAYER", name]:
+                inside = True
+            elif inside and words == ["END", name]:
+                if direction and pitch:
+                    return direction, pitch
+                break
+            elif inside and words[:1] == ["DIRECTION"] and direction is None:
+                direction = words[1]
+            elif inside and words[:1] == ["PITCH"] and pitch is None:
+                pitch = [Decimal(word) for word in words[1:-1]]
+    sys.exit(f"make_bad_inputs: no direction and pitch of {name} in {' '.join(lefs)}")
+
+
+def lef_pin(source, out, lefs):
+    text = open(source).read()
+    start = text.find(f"\n  PIN {MOVED_PIN}\n")
+    end = text.find(f"\n  END {MOVED_PIN}\n", start)
+    if start < 0 or end < 0:
+        sys.exit(f"make_bad_inputs: no pin {MOVED_PIN} in {source}")
+    shape = re.search(r"\n +LAYER (\S+) ;\n +RECT +(\S+) (\S+) (\S+) (\S+) ;", text[start:end])
+    if not shape:
+        sys.exit(f"make_bad_inputs: pin {MOVED_PIN} has no shape")
+
+    # A pin on a horizontal layer sits on an east or west edge and moves
+    # north, one on a vertical layer moves east.
+    layer = shape.group(1)
+    direction, pitch = routing_layer(lefs.split(), layer)
+    x0, y0, x1, y1 = (Decimal(value) for value in shape.group(2, 3, 4, 5))
+    if direction == "HORIZONTAL":
+        step = pitch[-1]
+        y0, y1 = y0 + step, y1 + step
+    else:
+        step = pitch[0]
+        x0, x1 = x0 + step, x1 + step
+    moved = f"{x0} {y0} {x1} {y1}"
+    text = text[:start + shape.start(2)] + moved + text[start + shape.end(5):]
+    write(out, text, f"{MOVED_PIN} on {layer} moved {step} um to {moved}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net"))
+    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net", "lef-pin"))
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--lefs", default="")
     args = parser.parse_args()
     {"scan-enable": scan_enable, "reset-loop": reset_loop,
-     "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net}[args.kind](args.source, args.out, args.lefs)
+     "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net,
+     "lef-pin": lef_pin}[args.kind](args.source, args.out, args.lefs)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,8 @@
 # Included by the Makefile after tools/tools.mk. Every target reads the
 # layout stages' outputs and never rebuilds them.
 
-.PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_parasitics own_vt_mix own_layout own_checks_bad
+.PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_parasitics own_vt_mix own_layout own_footprint \
+        own_checks_bad
 
 # ----------------------------------------------------------------------------
 # Design under check
@@ -46,6 +47,12 @@ SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/5_scan_chains.rpt
 
 own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_parasitics own_clock_slew
 	@echo "own checks: all passed on $(OWN_STAGE)"
+
+# The released grade's LEF is held to the committed one by the sign-off's
+# [[rebuilt]] check, so the footprint is checked here for the other grades only.
+ifneq ($(GRADE),capers_cdr)
+own_checks: own_footprint
+endif
 
 # Runs a check with its log in $(1), shows the lines that match $(3), and
 # shows the log's end when the command $(2) fails.
@@ -204,6 +211,20 @@ own_layout:
 	        --lefs "$(LAYOUT_LEFS)" --report $(OWN_OUT)/check_layout.rpt,^(utilization|keep-out|check_layout))
 
 # ----------------------------------------------------------------------------
+# Footprint of the hand-off LEF
+# ----------------------------------------------------------------------------
+# Either grade must drop into the same place at the top, so the grade's LEF
+# keeps the released LEF's outline, pins and keep-out. The LEF is the one
+# that make handoff built, and it is never rebuilt here.
+FOOTPRINT_REFERENCE ?= handoff/$(DESIGN_TOP).lef
+
+# $(1) LEF
+footprint_run = $(PYTHON) scripts/lef_footprint.py --lef $(1) --reference $(FOOTPRINT_REFERENCE) --macro $(DESIGN_TOP)
+
+own_footprint:
+	$(call run_logged,$(OWN_DIR)/footprint.log,$(call footprint_run,$(HANDOFF_TOP).lef),^lef_footprint)
+
+# ----------------------------------------------------------------------------
 # Each check refuses a bad input
 # ----------------------------------------------------------------------------
 BAD_DIR           := $(OWN_OUT)/bad
@@ -228,3 +249,5 @@ own_checks_bad: $(CELL_MODEL_DIR)/cells.f
 	    $(call parasitics_run,$(BAD_DIR)/changed_net.spef,$(BAD_DIR)/parasitics.rpt),parasitics,1 nets differ)
 	@$(PYTHON) scripts/make_bad_inputs.py slvt $(OWN_DEF) $(BAD_DIR)/slvt.def
 	$(call expect_failure,$(BAD_DIR)/vt_mix.log,$(call vt_mix_run,$(BAD_DIR)/slvt.def,$(BAD_DIR)/vt_mix.rpt),Vt mix,SLVT .* is over)
+	@$(PYTHON) scripts/make_bad_inputs.py lef-pin $(FOOTPRINT_REFERENCE) $(BAD_DIR)/pin.lef --lefs "$(TECH_LEF)"
+	$(call expect_failure,$(BAD_DIR)/footprint.log,$(call footprint_run,$(BAD_DIR)/pin.lef),LEF footprint,pin phase_valid: .* moved)
