@@ -15,7 +15,26 @@ OPENROAD     ?= openroad
 # OpenROAD extracts, on one thread.
 EXTRACT_RUN  ?= $(OPENROAD) -no_splash -threads 1 -exit
 
-BUILD_DIR    := build/$(DESIGN_TOP)
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# Both grades build the frozen RTL, each into folders of its own name. GRADE
+# is the name of the closed layout's sign-off configuration, and the core_clk
+# period comes from the grade's design description. design_fast.json is
+# written from design.json by make grade_designs and committed.
+GRADE        ?= capers_cdr
+GRADES       := capers_cdr capers_cdr_fast
+
+GRADE_DESIGN_capers_cdr           := design.json
+GRADE_DESIGN_capers_cdr_fast      := design_fast.json
+GRADE_PERIOD_NS_capers_cdr_fast   := 0.8
+GRADE_HANDOFF_capers_cdr          := handoff
+GRADE_HANDOFF_capers_cdr_fast     := handoff/capers_cdr_fast
+
+GRADE_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE=$(GRADE) is not one of $(GRADES)))
+CORE_CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print("%g" % round(1000 * json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"], 3))')
+
+BUILD_DIR    := build/$(GRADE)
 RESULTS_DIR  := $(BUILD_DIR)
 REPORTS_DIR  := $(BUILD_DIR)/reports
 LOGS_DIR     := $(BUILD_DIR)/logs
@@ -57,7 +76,8 @@ UNSCANNED_FLOPS := DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL*
 SYNTH_DONT_USE  := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDF*
 LAYOUT_DONT_USE := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDFL* ICG*
 
-export DESIGN_TOP LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC EXTRACT_RUN
+export DESIGN_TOP GRADE LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC EXTRACT_RUN
+export CORE_CLK_PERIOD_PS
 export PYTHONDONTWRITEBYTECODE = 1
 export LAYOUT_LEFS LAYOUT_LIBS LAYOUT_DONT_USE
 export SYNTH_RTL = $(RTL_FILES)
@@ -76,7 +96,7 @@ SETTINGS     := flow/settings.tcl flow/common.tcl flow/checks.tcl
 PLAN         := $(RESULTS_DIR)/2_floorplan_plan.tcl
 
 SYNTH_IN     := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/sync_list.py
-SYNTH_VARS   := LANES=$(LANES) EFFORT=$(SYNTH_EFFORT) "LIBS=$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+SYNTH_VARS   := LANES=$(LANES) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) EFFORT=$(SYNTH_EFFORT) "LIBS=$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
                 "DONT_USE=$(SYNTH_DONT_USE)"
 FLOOR_IN     := $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) \
                 flow/floorplan.py flow/pins.py flow/flowlib.py flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
@@ -84,7 +104,7 @@ PDN_IN       := $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) $(SETTINGS) flow/pdn
 GPL_IN       := $(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(SETTINGS) flow/gpl.tcl
 SCAN_IN      := $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) flow/scan.tcl
 DPL_IN       := $(RESULTS_DIR)/5_scan.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/dpl.tcl flow/reports.tcl
-LAYOUT_VARS  := THREADS=$(THREADS) "LIBS=$(LAYOUT_LIBS)" "DONT_USE=$(LAYOUT_DONT_USE)"
+LAYOUT_VARS  := THREADS=$(THREADS) GRADE=$(GRADE) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) "LIBS=$(LAYOUT_LIBS)" "DONT_USE=$(LAYOUT_DONT_USE)"
 
 # Runs a stage unless its stamp matches: $(1) output, $(2) stamp words,
 # $(3) log name, $(4) command
@@ -232,31 +252,56 @@ picture:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout is rebuilt from nothing, the sign-off command judges it whole,
-# and the project's own sign-off scripts run behind it under own_checks.
-SIGNOFF_CONFIG      ?= signoff/$(DESIGN_TOP).toml
-SIGNOFF_OUT         ?= build/signoff/$(DESIGN_TOP)
-SIGNOFF_LEAK_CONFIG ?= signoff/$(DESIGN_TOP)_leak.toml
-SIGNOFF_LEAK_OUT    ?= build/signoff/$(DESIGN_TOP)_leak
-SIGNOFF_JOBS        ?= 8
+# Every grade is rebuilt from nothing, the sign-off command judges its base
+# and leakage ECO layouts, and the project's own sign-off scripts run behind
+# it under own_checks. GRADE picks the configurations of the targets below
+# that sign off or check one grade.
+SIGNOFF_CONFIG      ?= signoff/$(GRADE).toml
+SIGNOFF_OUT         ?= build/signoff/$(GRADE)
+SIGNOFF_LEAK_CONFIG ?= signoff/$(GRADE)_leak.toml
+SIGNOFF_LEAK_OUT    ?= build/signoff/$(GRADE)_leak
+SIGNOFF_JOBS        ?= 6
 # --record, given by hand after a run that moves the main figures
 SIGNOFF_FLAGS       ?=
 
-# The hand-off views are built first, since both runs hold the committed
-# ones equal to them. Every run goes on when one before it fails, and any
-# failure fails the target. The sign-off runs keep to lines of their own, so that make -n never
-# starts them.
-SIGNOFF_FAILED ?= build/$(DESIGN_TOP)_signoff.failed
+# The hand-off views are built first, since every run holds the committed
+# ones equal to them. The grades build side by side, and two sign-off runs
+# go at a time, which keeps memory within the machine's. Every run goes on
+# when one before it fails, and any failure fails the target.
+SIGNOFF_FAILED      ?= build/signoff.failed
+SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak)
+
+.PHONY: grade_designs grade_designs_check $(addprefix grade_build_,$(GRADES)) \
+        $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)) $(addprefix grade_own_checks_,$(GRADES))
+
+grade_designs:
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(GRADE_DESIGN_capers_cdr_fast)
+
+grade_designs_check:
+	$(PYTHON) scripts/grade_design.py --check --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(GRADE_DESIGN_capers_cdr_fast)
+
+$(addprefix grade_build_,$(GRADES)): grade_build_%:
+	$(MAKE) GRADE=$* clean_layout
+	$(MAKE) GRADE=$* image leak_gds handoff
+
+# The configuration sets the grade's period in its modes, so none is
+# inherited from this make's environment.
+$(addprefix signoff_run_,$(SIGNOFF_CONFIGS)): signoff_run_%:
+	@mkdir -p build/signoff
+	env -u CORE_CLK_PERIOD_PS signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
+	    > build/signoff/$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@tail -n 60 build/signoff/$*.log
+
+$(addprefix grade_own_checks_,$(GRADES)): grade_own_checks_%:
+	$(MAKE) GRADE=$* own_checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) GRADE=$* own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
 
 signoff:
-	$(MAKE) clean_layout
-	$(MAKE) image leak_gds
-	$(MAKE) handoff
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_LEAK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LEAK_OUT) || touch $(SIGNOFF_FAILED)
-	$(MAKE) own_checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 $(addprefix grade_build_,$(GRADES))
+	$(MAKE) -j 2 $(addprefix signoff_run_,$(GRADES))
+	$(MAKE) -j 2 $(addprefix signoff_run_,$(addsuffix _leak,$(GRADES)))
+	$(MAKE) -j 2 $(addprefix grade_own_checks_,$(GRADES))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

@@ -2,18 +2,25 @@
 # ci.mk : checks that every landing must pass
 # ============================================================================
 
-CI_DIR         := build/ci
+CI_DIR         := build/ci/$(GRADE)
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
 SCAN_OUTPUTS   := scan_out
 
 # CI_MUTANTS=1 adds the mutant run after the bench.
 CI_MUTANTS     ?= 1
 
-CI_STEPS       := function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check
+CI_STEPS       := function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
+                  grades fast_place fast_equivalence fast_early fast_check
+
+# The other configurations' limits are held to the lock, and the fast grade
+# is placed, checked and proved like the released one.
+CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak
+CI_FAST        := capers_cdr_fast
 
 .PHONY: ci ci_function ci_mutants ci_scan ci_place ci_equivalence ci_early ci_check \
-        equivalence equivalence_bad_input
+        ci_grades ci_fast_place ci_fast_equivalence ci_fast_early ci_fast_check \
+        equivalence equivalence_bad_input grade_designs_bad
 
 # ----------------------------------------------------------------------------
 # Whole run
@@ -67,6 +74,30 @@ ci_mutants:
 
 ci_early: place
 	$(call signoff_step,--early $(RESULTS_DIR)/6_dpl.def,$(CI_DIR)/early)
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The fast grade's design description must be design.json at its period, and
+# the check must refuse a copy that differs elsewhere.
+ci_grades: grade_designs_check grade_designs_bad
+	+@for config in $(CI_LOCKED); do \
+	    $(MAKE) --no-print-directory CI_DIR=$(CI_DIR) SIGNOFF_CONFIG=signoff/$$config.toml \
+	        CI_SIGNOFF_ONLY=lock CI_SIGNOFF_OUT=$(CI_DIR)/lock_$$config ci_signoff_only || exit 1; \
+	done
+
+ci_signoff_only:
+	$(call signoff_step,--only $(CI_SIGNOFF_ONLY),$(CI_SIGNOFF_OUT))
+
+grade_designs_bad:
+	@mkdir -p $(CI_DIR)/bad
+	@sed -e 's|"rtl/cdr_tone.sv",||' $(GRADE_DESIGN_capers_cdr_fast) > $(CI_DIR)/bad/design_fast.json
+	$(call expect_failure,$(CI_DIR)/bad/grade_design.log,\
+	    $(PYTHON) scripts/grade_design.py --check --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) \
+	        --out $(CI_DIR)/bad/design_fast.json,grade_designs_bad,differs from design.json)
+
+$(addprefix ci_fast_,place equivalence early check): ci_fast_%:
+	+@$(MAKE) --no-print-directory GRADE=$(CI_FAST) ci_$*
 
 # ----------------------------------------------------------------------------
 # Flow and layout check

@@ -10,7 +10,16 @@ set sdc_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
-set core_period 888.889
+# The speed grade gives the core_clk period: the flow exports it from the
+# grade's design description, and each sign-off configuration sets it in its
+# functional mode. hclk is the same in every grade.
+if {[info exists ::CORE_CLK_PERIOD_PS]} {
+    set core_period $::CORE_CLK_PERIOD_PS
+} elseif {[info exists ::env(CORE_CLK_PERIOD_PS)]} {
+    set core_period $::env(CORE_CLK_PERIOD_PS)
+} else {
+    error "CORE_CLK_PERIOD_PS is not set, so the speed grade is unknown"
+}
 set hclk_period 2500.0
 
 source [file join $sdc_dir clocks.sdc]

@@ -4,7 +4,7 @@
 
 .PHONY: leak leak_gds
 
-LEAK_DIR       := build/$(DESIGN_TOP)_leak
+LEAK_DIR       := build/$(GRADE)_leak
 LEAK_UNITS      = u_input u_rotator u_godard u_accum_x u_accum_y u_accum_c u_search \
                   $(foreach lane,$(shell seq 0 $$(( $(LANES) - 1 ))),u_search.u_lane_$(lane)) \
                   u_tone u_timing_loop u_pol_loop u_cdc u_regs

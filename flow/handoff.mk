@@ -8,10 +8,10 @@
 
 .PHONY: handoff handoff-commit handoff-bad
 
-HANDOFF_SRC      ?= build/capers_cdr_leak
-HANDOFF_DIR      ?= build/handoff
+HANDOFF_SRC      ?= build/$(GRADE)_leak
+HANDOFF_DIR      ?= build/handoff/$(GRADE)
 HANDOFF_PLAN     ?= $(PLAN)
-HANDOFF_COMMIT   ?= handoff
+HANDOFF_COMMIT   ?= $(GRADE_HANDOFF_$(GRADE))
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_TOP      := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_SPEF     := $(HANDOFF_WORK)/$(DESIGN_TOP).spef

@@ -16,7 +16,7 @@
 # the flow's own extraction equal to them. OWN_STAGE place reads the stitched
 # and placed design, which has no clock tree, so its slews show only that the
 # script runs.
-OWN_DIR           := build/owncheck
+OWN_DIR           := build/owncheck/$(GRADE)
 OWN_STAGE         ?= final
 
 ifeq ($(OWN_STAGE),final)
@@ -25,10 +25,10 @@ OWN_DEF           ?= $(RESULTS_DIR)/final.def
 OWN_SIGNOFF       ?= $(SIGNOFF_OUT)
 OWN_RC_SPEFS      ?= $(RESULTS_DIR)/final.spef
 else ifeq ($(OWN_STAGE),leak)
-OWN_NETLIST       ?= build/$(DESIGN_TOP)_leak/final.v
-OWN_DEF           ?= build/$(DESIGN_TOP)_leak/final.def
+OWN_NETLIST       ?= $(LEAK_DIR)/final.v
+OWN_DEF           ?= $(LEAK_DIR)/final.def
 OWN_SIGNOFF       ?= $(SIGNOFF_LEAK_OUT)
-OWN_RC_SPEFS      ?= build/$(DESIGN_TOP)_leak/final.spef $(HANDOFF_SPEF)
+OWN_RC_SPEFS      ?= $(LEAK_DIR)/final.spef $(HANDOFF_SPEF)
 RVT_MIN           ?= 0.30
 else
 OWN_NETLIST       ?= $(RESULTS_DIR)/5_scan.v
@@ -131,7 +131,8 @@ RESET_X_BUSES     ?= interconnect direct
 # $(1) netlist, $(2) output folder, $(3) bus wiring
 reset_x_run = { cat $(CELL_MODEL_DIR)/cells.f; echo $(MACRO_MODELS) $(1) scripts/reset_x_tb.sv | tr ' ' '\n'; } \
                   > $(2)/sources.f && \
-              $(call GATE_SIM_RUN,reset_x_tb,$(2),$(2)/sources.f) +bus=$(3)
+              $(call GATE_SIM_RUN,reset_x_tb,$(2),$(2)/sources.f) +bus=$(3) \
+                  +core_period_ns=$(shell $(PYTHON) -c "print($(CORE_CLK_PERIOD_PS) / 1000)")
 
 own_reset_x: $(CELL_MODEL_DIR)/cells.f
 	$(call need_file,$(OWN_NETLIST))

@@ -6,7 +6,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD       = 0.888889;
   localparam real HCLK_PERIOD       = 2.5;
   localparam real HCLK_OFFSET       = 0.37;
   localparam int  CORE_RESET_CYCLES = 12;
@@ -63,7 +62,14 @@ module reset_x_tb;
   capers_cdr dut (.*);
 
   // Clocks
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // The grade's core_clk period comes in +core_period_ns.
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period))
+      $fatal(1, "reset x: no +core_period_ns given");
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #(HCLK_OFFSET);
@@ -100,7 +106,7 @@ module reset_x_tb;
   // the last edge of its minimum length, away from any setup window.
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     core_rst_n = 1'b1;
   end
 
@@ -178,6 +184,7 @@ module reset_x_tb;
         || bus_low_edges != HCLK_RESET_CYCLES)
       $error("reset x: resets not at their minimum lengths");
     $display("reset x: bus ready %s", direct_ready ? "from this slave alone" : "from the interconnect");
+    $display("reset x: core_clk period %0.6f ns, hclk period %0.3f ns", core_period, HCLK_PERIOD);
     $display("reset x: core_rst_n low for %0d core_clk and %0d hclk edges, hresetn for %0d hclk edges",
              core_low_edges, hclk_low_edges, bus_low_edges);
     $display("reset x: phase_valid read at %0d core_clk cycles, ahb_hreadyout and ahb_hresp at %0d hclk cycles",

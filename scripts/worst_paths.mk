@@ -12,7 +12,7 @@
 # WORST_SIGNOFF is the run whose parasitics, views and setup report are read,
 # by default that of make signoff. It must have timed the layout in
 # WORST_LAYOUT, which the first step checks by the hash of final.def.
-WORST_DIR      := build/paths
+WORST_DIR      := build/paths/$(GRADE)
 WORST_WORK     := $(WORST_DIR)/work
 WORST_LAYOUT   ?= $(RESULTS_DIR)
 WORST_SIGNOFF  ?= $(SIGNOFF_OUT)

@@ -2,8 +2,8 @@
 # capers_cdr.toml : sign-off configuration of capers_cdr
 # ============================================================================
 
-include = ["signoff/capers_cdr.limits.toml", "signoff/capers_cdr_common.toml"]
-design  = "design.json"
+include = ["signoff/capers_cdr.limits.toml", "signoff/capers_cdr_common.toml",
+           "signoff/capers_cdr_grade.toml"]
 
 [files]
 synth = "build/capers_cdr/1_synth.v"

@@ -1,32 +1,16 @@
 # ============================================================================
-# capers_cdr_common.toml : modes, ports, macros and checks of both layouts
+# capers_cdr_common.toml : ports, macros and checks of every layout
 # ============================================================================
-# Included by the base and the leakage ECO configurations, which differ
-# only in their files and the ECO's frozen start.
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/capers_cdr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/capers_cdr_shift.sdc"]
+# Included by the base and leakage ECO configurations of both speed grades.
+# What differs by grade (design description, modes, scan port budgets and
+# hand-off views) is in the grade's own file.
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 # The scan ports take a fifth of the period of their chain's clock in each
-# mode. In shift the functional ports keep their functional budgets.
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.1777]
-output_ns = [0.0, 0.1777]
+# mode, which the grade's file gives for the functional mode. In shift the
+# functional ports keep their functional budgets.
 
 [[timing.port]]
 name      = "scan_*"
@@ -151,23 +135,3 @@ reason = "status snapshot, held on core_clk from the request toggle until the ac
 [power]
 from_ns = "stream_start_ns"
 to_ns   = "stream_end_ns"
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The committed LEF and timing models are those of the leakage ECO, the
-# block as handed off; make signoff builds them before either run. Each
-# pattern must find as many committed files as built ones, so the functional
-# models (capers_cdr_ss.lib) take one that leaves out the shift models
-# (capers_cdr_shift_ss.lib).
-[[rebuilt]]
-committed = "handoff/capers_cdr.lef"
-built     = "build/handoff/capers_cdr.lef"
-
-[[rebuilt]]
-committed = "handoff/capers_cdr_??.lib"
-built     = "build/handoff/capers_cdr_??.lib"
-
-[[rebuilt]]
-committed = "handoff/capers_cdr_shift_*.lib"
-built     = "build/handoff/capers_cdr_shift_*.lib"
