@@ -71,6 +71,57 @@ proc register_mean_arrival {clock} {
     return [expr {$total / max(1, $count)}]
 }
 
+# Mean late arrival at the registers below a clock gate's output
+proc gate_register_mean {gate} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        error "no clock gate $gate"
+    }
+    set total 0.0
+    set count 0
+    foreach net [ungated_tree_nets [[$inst findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {![is_register_clock $iterm]} {
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no register below $gate"
+    }
+    return [expr {$total / $count}]
+}
+
+# Delays the capture gate of a stage by buffers ahead of its clock pin, one
+# at a time, until its registers are within half a buffer's delay of the
+# launching gate's, or from the start within half the tolerance. Returns the
+# gap before and after and the count.
+proc balance_gate_branch {launch capture master most tolerance} {
+    set block  [ord::get_db_block]
+    set before [expr {[gate_register_mean $launch] - [gate_register_mean $capture]}]
+    set gap    $before
+    set added  0
+    set step   $tolerance
+    while {$added < $most && $gap >= $step / 2} {
+        set pin   [$block findInst $capture]
+        lassign [iterm_centre [$pin findITerm CLK]] x y
+        set name  [string map {. _} $capture]_balance
+        insert_buffer -buffer_cell $master -load_pins [get_pins $capture/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+        set next [expr {[gate_register_mean $launch] - [gate_register_mean $capture]}]
+        set step [expr {$gap - $next}]
+        set gap  $next
+        incr added
+    }
+    return [list $before $gap $added]
+}
+
 # Leaf nets below a root net: driven by a buffer, holding register clock
 # pins, each with its driver's distance from x y and its registers' arrival.
 proc leaf_nets {root x y} {

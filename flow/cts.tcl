@@ -57,6 +57,20 @@ set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gated branches of a stage
+# ----------------------------------------------------------------------------
+# The tree builder balances gated branches only coarsely. Where a stage's
+# capture branch arrives well ahead of its launch branch, its gate is fed
+# through buffers until the two are level.
+foreach pair $cts_balanced_gates {
+    lassign $pair launch capture
+    lassign [balance_gate_branch $launch $capture $cts_balance_buffer $cts_balance_most \
+        $cts_balance_tolerance] before after added
+    puts [format "cts: %s behind %s by %.1f ps, %d buffers ahead of it leave %.1f ps" \
+        $capture $launch $before $added $after]
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each macro gets a buffer beside its pins. It is driven from the input net

@@ -164,6 +164,12 @@ set cts_macro_leaf_choices 8
 set cts_macro_tap_levels   3
 set cts_macro_slew_aim     64
 
+# Buffers ahead of a clock gate that is balanced against another, at most
+# this many
+set cts_balance_buffer     BUFx4_ASAP7_75t_L
+set cts_balance_most       4
+set cts_balance_tolerance  10
+
 # The repair stages hold every clock pin 10 ps inside the limit on their
 # estimates, and size up the drivers of the nets that are not.
 set repair_clock_slew_aim    70
@@ -210,3 +216,12 @@ set route_end_iterations   64
 set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_rc_rules         rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# Settings that differ by grade, one line each, as {released fast}.
+set grade_index           [expr {$::env(GRADE) eq "capers_cdr_fast" ? 1 : 0}]
+# The squarer stage of u_tone (s1 to s2) is the fast grade's worst, and its
+# capture branch came out about 40 ps ahead of its launch branch.
+set cts_balanced_gates    [lindex {{} {{u_tone.u_gate_s1.u_icg u_tone.u_gate_s2.u_icg}}} $grade_index]
