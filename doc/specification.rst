@@ -490,6 +490,13 @@ core_rst_n        12 core_clk cycles and 4 hclk cycles (10 ns at 400 MHz)
 hresetn           3 hclk cycles
 ================  ====================================================================
 
+The figures of this section hold at both speed grades, with core_clk at
+888.889 ps or 800 ps and hclk at 2.5 ns. Each lag is counted on one clock,
+and both counts of the core_rst_n row must be met. At 888.889 ps the 12 core
+cycles last 10.67 ns and always take in 4 hclk edges. At 800 ps they last
+9.6 ns, and 4 hclk cycles are 12.5 core cycles, so the shortest core_rst_n
+pulse is 12 or 13 core cycles, depending on the phase of hclk.
+
 7.3 Crossings
 -------------
 
