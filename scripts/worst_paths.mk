@@ -4,7 +4,7 @@
 # Included by the Makefile after own_checks.mk. The targets read the layout
 # and a finished sign-off run, and never rebuild or change either.
 
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad grade-probe grade-probe-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -37,14 +37,15 @@ worst-paths:
 WORST_BAD_DIR  := $(WORST_DIR)/bad
 
 # Runs a step on a bad input: $(1) log, $(2) command, $(3) case, $(4) the
-# message by which it must refuse. A refusal for another reason fails too.
+# message by which it must refuse, $(5) the target's name if not
+# worst-paths-bad. A refusal for another reason fails too.
 define worst_refuses
 	@if ( $(2) ) > $(1) 2>&1; then \
-	    tail -n 20 $(1); echo "worst-paths-bad: $(3) passed"; exit 1; \
+	    tail -n 20 $(1); echo "$(or $(5),worst-paths-bad): $(3) passed"; exit 1; \
 	elif grep -E '$(4)' $(1); then \
-	    echo "worst-paths-bad: $(3) refused, as it must be"; \
+	    echo "$(or $(5),worst-paths-bad): $(3) refused, as it must be"; \
 	else \
-	    tail -n 20 $(1); echo "worst-paths-bad: $(3) failed without naming the fault"; exit 1; \
+	    tail -n 20 $(1); echo "$(or $(5),worst-paths-bad): $(3) failed without naming the fault"; exit 1; \
 	fi
 endef
 
@@ -74,3 +75,71 @@ worst-paths-bad:
 	$(call worst_refuses,$(WORST_BAD_DIR)/cut_report.log,\
 	    $(WORST_RUN) write --work $(WORST_BAD_DIR)/cut_report \
 	        --record $(WORST_BAD_DIR)/cut_report/worst_paths.rst,cut setup report,report is cut)
+
+# ----------------------------------------------------------------------------
+# Probe at another period
+# ----------------------------------------------------------------------------
+# Times a closed layout with the core_clk period of another grade, by default
+# the released grade's base layout at the fast grade's period, and writes its
+# run record. PROBE_SIGNOFF must have timed PROBE_LAYOUT under PROBE_CONFIG,
+# as for the tables above. Only func is timed, at SS and at FF, and the bad
+# inputs below are run before the record is written, which lists them.
+PROBE_GRADE     ?= capers_cdr_fast
+PROBE_PERIOD_PS ?= $(shell $(PYTHON) -c 'import json; print("%g" % round(1000 * json.load(open("$(GRADE_DESIGN_$(PROBE_GRADE))"))["clocks"][0]["period_ns"], 3))')
+PROBE_LAYOUT    ?= build/capers_cdr
+PROBE_SIGNOFF   ?= build/signoff/capers_cdr
+PROBE_CONFIG    ?= signoff/capers_cdr.toml
+PROBE_NAME      ?= base layout
+PROBE_DIR       ?= build/paths/probe
+PROBE_WORK       = $(PROBE_DIR)/work
+PROBE_BAD_DIR    = $(PROBE_DIR)/bad
+PROBE_RECORD    ?= runs/fast_grade_probe.rst
+PROBE_COMMAND    = make grade-probe PROBE_LAYOUT=$(PROBE_LAYOUT) PROBE_SIGNOFF=$(PROBE_SIGNOFF) PROBE_NAME="$(PROBE_NAME)"
+
+grade-probe:
+	$(WORST_RUN) collect --signoff $(PROBE_SIGNOFF) --layout $(PROBE_LAYOUT) \
+	    --config $(PROBE_CONFIG) --work $(PROBE_WORK) --period $(PROBE_PERIOD_PS)
+	$(WORST_RUN) time --work $(PROBE_WORK) --jobs $(THREADS) --only func_SS func_FF
+	$(MAKE) --no-print-directory grade-probe-bad
+	$(WORST_RUN) probe --work $(PROBE_WORK) --record $(PROBE_RECORD) --name "$(PROBE_NAME)" \
+	    --command '$(PROBE_COMMAND)' --refusals $(PROBE_BAD_DIR)/refusals.txt
+
+# Each case is a copy of the probe's work folder with one input spoiled: the
+# slow corner's parasitics emptied, functional constraints that keep the
+# released period whatever the grade asks for, and the slow corner's report
+# cut ahead of its swap. Each refusal is appended to refusals.txt.
+define probe_refuses
+$(call worst_refuses,$(1),$(2),$(3),$(4),grade-probe-bad)
+	@printf '%s: %s\n' '$(3)' "$$(grep -E '$(4)' $(1) | tail -n 1)" >> $(PROBE_BAD_DIR)/refusals.txt
+endef
+
+# $(1) case folder: the manifest, with links to the netlist, views and parasitics
+define probe_bad_copy
+	@mkdir -p $(1)/parasitics
+	@cp $(PROBE_WORK)/manifest.json $(1)/
+	@ln -s $(abspath $(PROBE_WORK))/final.v $(abspath $(PROBE_WORK))/liberty $(1)/
+	@ln -s $(abspath $(PROBE_WORK))/parasitics/SS.spef $(abspath $(PROBE_WORK))/parasitics/FF.spef $(1)/parasitics/
+endef
+
+grade-probe-bad:
+	@test -f $(PROBE_WORK)/func_SS.rpt || { echo "grade-probe-bad: run make grade-probe first"; exit 1; }
+	@rm -rf $(PROBE_BAD_DIR)
+	@mkdir -p $(PROBE_BAD_DIR)
+	$(call probe_bad_copy,$(PROBE_BAD_DIR)/empty_spef)
+	@rm $(PROBE_BAD_DIR)/empty_spef/parasitics/SS.spef
+	@: > $(PROBE_BAD_DIR)/empty_spef/parasitics/SS.spef
+	$(call probe_refuses,$(PROBE_BAD_DIR)/empty_spef.log,\
+	    $(WORST_RUN) time --work $(PROBE_BAD_DIR)/empty_spef --only func_SS func_FF,empty parasitics,SS.spef is empty)
+	$(call probe_bad_copy,$(PROBE_BAD_DIR)/fixed_period)
+	@cp -r constraints $(PROBE_BAD_DIR)/fixed_period/constraints
+	@sed -i 's/^set hclk_period .*/set core_period 888.889\n&/' $(PROBE_BAD_DIR)/fixed_period/constraints/capers_cdr_func.sdc
+	@sed -i 's#"constraints/capers_cdr_func.sdc"#"$(abspath $(PROBE_BAD_DIR))/fixed_period/constraints/capers_cdr_func.sdc"#' \
+	    $(PROBE_BAD_DIR)/fixed_period/manifest.json
+	$(call probe_refuses,$(PROBE_BAD_DIR)/fixed_period.log,\
+	    $(WORST_RUN) time --work $(PROBE_BAD_DIR)/fixed_period --only func_SS,released period,core_clk is timed at 888.889 ps)
+	@mkdir -p $(PROBE_BAD_DIR)/cut_report
+	@cp $(PROBE_WORK)/manifest.json $(PROBE_WORK)/*.rpt $(PROBE_BAD_DIR)/cut_report/
+	@awk '/^@@ swap / { exit } { print }' $(PROBE_WORK)/func_SS.rpt > $(PROBE_BAD_DIR)/cut_report/func_SS.rpt
+	$(call probe_refuses,$(PROBE_BAD_DIR)/cut_report.log,\
+	    $(WORST_RUN) probe --work $(PROBE_BAD_DIR)/cut_report \
+	        --record $(PROBE_BAD_DIR)/cut_report/probe.rst,cut slow report,report is cut)

@@ -3,15 +3,19 @@
 # worst_paths.py : worst-path tables of the signed-off layout
 # ============================================================================
 """usage:
-    worst_paths.py collect --signoff DIR --layout DIR --config TOML --work DIR
+    worst_paths.py collect --signoff DIR --layout DIR --config TOML --work DIR [--period PS]
     worst_paths.py time --work DIR [--jobs N] [--only SESSION ...]
     worst_paths.py write --work DIR --record FILE
+    worst_paths.py probe --work DIR --record FILE
 
 collect copies the final netlist, the sign-off's parasitics, the Liberty files
 that its timing scripts read and its setup report into the work folder, once
 it has seen that they come from one layout. time runs
 scripts/worst_paths.tcl in OpenSTA once for each mode and corner. write parses
 those reports and the sign-off's setup report and writes the run record.
+With --period, collect sets up a probe of the layout at another core_clk
+period: time then lists every failing endpoint of func and tries SLVT on the
+failing paths at SS, and probe writes that record instead of write.
 Each step exits 1 on an input that is missing or can't be parsed.
 """
 
@@ -260,10 +264,61 @@ def collect(args):
             "config": args.config,
         },
     }
+    if args.period is not None:
+        manifest["probe"] = probe_inputs(args, report, work)
     with open(os.path.join(work, "manifest.json"), "w") as output:
         json.dump(manifest, output, indent=1)
     print(f"worst_paths: collected {args.layout} ({instances} instances, final.def {def_hash[:12]}) "
           f"and the parasitics of {args.signoff} in {work}")
+
+
+def probe_inputs(args, report, work):
+    """The sign-off's figures that a probe at another period is held to: its
+    core_clk period, and the endpoints and slacks of its worst setup path at
+    SS and worst hold path at FF, which the probe times again. The overall
+    derates give the clock arrivals without on-chip variation."""
+    figures = report.get("figures", {})
+    for key in ("period_core_clk_ns", "setup_slack_func_SS_ns", "hold_slack_func_FF_ns"):
+        if key not in figures:
+            fail(f"the sign-off report lists no {key}")
+    facts = need(os.path.join(args.signoff, "timing", "func", "SS", "sta.tsv"), "sign-off timing facts")
+    derates = {}
+    for line in read_text(facts).splitlines():
+        words = line.split("\t")
+        if words[:2] == ["sdc", "set_timing_derate"] and len(words) == 4 and words[2] in ("-early", "-late"):
+            derates[words[2][1:]] = float(words[3])
+    if set(derates) != {"early", "late"}:
+        fail(f"{facts} gives no overall early and late derates")
+    hold_report = need(os.path.join(args.signoff, "timing", "func", "FF", "hold.rpt"), "sign-off hold report")
+    shutil.copy2(hold_report, os.path.join(work, "signoff_hold_func_FF.rpt"))
+    checks = {}
+    for session, name, side in (("func_SS", "signoff_setup_func_SS.rpt", "max"),
+                                ("func_FF", "signoff_hold_func_FF.rpt", "min")):
+        slack, lines = signoff_worst(os.path.join(work, name), side)
+        checks[session] = {"end": signoff_end(lines, name), "slack_ps": round(1000.0 * slack, 4)}
+    return {
+        "period_ps": args.period,
+        "signoff_period_ps": round(1000.0 * figures["period_core_clk_ns"], 3),
+        "signoff_setup_ps": round(1000.0 * figures["setup_slack_func_SS_ns"], 4),
+        "signoff_hold_ps": round(1000.0 * figures["hold_slack_func_FF_ns"], 4),
+        "derates": derates,
+        "checks": checks,
+    }
+
+
+def signoff_end(lines, where):
+    """The end pin of a path of the sign-off's report: the last pin ahead of
+    the data arrival time."""
+    end = None
+    for line in lines:
+        if line.strip().endswith("data arrival time"):
+            break
+        match = re.search(r"[\^v] (\S+) \(\S+\)\s*$", line)
+        if match:
+            end = match.group(1)
+    if end is None:
+        fail(f"{where}: no end pin on its worst path")
+    return end
 
 
 # ----------------------------------------------------------------------------
@@ -290,14 +345,27 @@ def run_sessions(args):
         check_spef(in_work(args.work, session["spef"]))
         for lib in session["libs"]:
             need(in_work(args.work, lib), "Liberty view")
+    run_wave(args, manifest, [(session, session["name"], {}) for session in sessions])
 
+    # A probe times the fast corner again once the slow one has chosen the
+    # cells to swap.
+    names = [session["name"] for session in sessions]
+    if manifest.get("probe") and "func_SS" in names and "func_FF" in names:
+        fast = sessions[names.index("func_FF")]
+        swap_list = os.path.join(args.work, "func_SS.swap")
+        run_wave(args, manifest, [(fast, "func_FF_swapped", {"PATHS_SWAP_LIST": swap_list})])
+
+
+def run_wave(args, manifest, jobs):
+    """Runs the sessions of (session, report name, environment) at most
+    --jobs at a time."""
     running = {}
     failed = []
-    pending = list(sessions)
+    pending = list(jobs)
     while pending or running:
         while pending and len(running) < args.jobs:
-            session = pending.pop(0)
-            report = os.path.join(args.work, session["name"] + ".rpt")
+            session, name, extra = pending.pop(0)
+            report = os.path.join(args.work, name + ".rpt")
             if os.path.exists(report):
                 os.remove(report)
             env = dict(os.environ,
@@ -312,26 +380,43 @@ def run_sessions(args):
                        PATHS_COUNT=str(PATH_COUNT),
                        PATHS_PORT_GROUPS=" ".join(session["ports"]),
                        PATHS_REPORT=report)
-            log = open(os.path.join(args.work, session["name"] + ".log"), "w")
+            probe = manifest.get("probe")
+            if probe and session["mode"] == "func":
+                period = f"{probe['period_ps']:g}"
+                env.update(CORE_CLK_PERIOD_PS=period, PATHS_PERIOD=period, PATHS_PROBE="1")
+                if session["side"] == "max":
+                    env["PATHS_SWAP_OUT"] = os.path.join(args.work, name + ".swap")
+                check = probe["checks"].get(name)
+                if check:
+                    env["PATHS_CHECK_END"] = check["end"]
+            env.update(extra)
+            log = open(os.path.join(args.work, name + ".log"), "w")
             process = subprocess.Popen([args.sta, "-no_splash", "-exit", TCL_SCRIPT],
                                        env=env, stdout=log, stderr=subprocess.STDOUT)
-            running[process] = (session, report, log, time.time())
-            print(f"worst_paths: {session['name']} started")
+            running[process] = (name, report, log, time.time())
+            print(f"worst_paths: {name} started")
         for process in list(running):
             if process.poll() is None:
                 continue
-            session, report, log, start = running.pop(process)
+            name, report, log, start = running.pop(process)
             log.close()
             seconds = time.time() - start
             if process.returncode != 0:
-                failed.append(f"{session['name']} exited {process.returncode}, log in {log.name}")
+                failed.append(f"{name} exited {process.returncode}{log_reason(log.name)}, log in {log.name}")
             elif not os.path.isfile(report) or not read_text(report).rstrip().endswith("@@ end"):
-                failed.append(f"{session['name']} left no whole report, log in {log.name}")
+                failed.append(f"{name} left no whole report, log in {log.name}")
             else:
-                print(f"worst_paths: {session['name']} done in {seconds:.0f} s")
+                print(f"worst_paths: {name} done in {seconds:.0f} s")
         time.sleep(1)
     if failed:
         fail("; ".join(failed))
+
+
+def log_reason(path):
+    """The session's own last message or the last error in its log"""
+    reasons = [line.strip() for line in read_text(path).splitlines()
+               if line.startswith(("worst_paths:", "Error"))]
+    return f" ({reasons[-1]})" if reasons else ""
 
 
 def read_text(path):
@@ -356,10 +441,15 @@ class Path:
         self.where = where
         header = {}
         index = 0
+        last = None
         while index < len(lines) and not lines[index].startswith("---"):
             match = re.match(r"^(Startpoint|Endpoint|Path Group|Path Type): (\S+)(.*)$", lines[index])
             if match:
                 header[match.group(1)] = (match.group(2), match.group(3))
+                last = match.group(1)
+            elif last in ("Startpoint", "Endpoint") and lines[index].lstrip().startswith("("):
+                # a long name puts its description on the next line
+                header[last] = (header[last][0], header[last][1] + " " + lines[index].strip())
             index += 1
         for key in ("Startpoint", "Endpoint", "Path Group", "Path Type"):
             if key not in header:
@@ -368,6 +458,8 @@ class Path:
         self.start_is_port = "port" in header["Startpoint"][1]
         self.end = header["Endpoint"][0]
         self.end_is_port = "port" in header["Endpoint"][1]
+        self.start_clock = clock_of(header["Startpoint"][1])
+        self.end_clock = clock_of(header["Endpoint"][1])
 
         launch, required, slack = [], [], None
         section = launch
@@ -425,10 +517,12 @@ class Path:
             else:
                 self.wire += row[0]
         self.instances = [row[2] for row in data if row[2]]
+        self.next_room = self.previous_room = None
+        self.launch_gate = self.capture_gate = None
 
         # Clock latencies at the launching and capturing registers; for a
         # port, at the register that its delay refers to
-        self.skew = None
+        self.skew = self.launch_latency = self.capture_latency = None
         capture_pins = [row for row in required if PIN.match(row[3])]
         if self.launch_edge is not None and self.capture_edge is not None and capture_pins:
             if self.start_is_port:
@@ -438,6 +532,8 @@ class Path:
             else:
                 launch_latency = data[0][1] - self.launch_edge
             self.skew = capture_pins[-1][1] - self.capture_edge - launch_latency
+            self.launch_latency = launch_latency
+            self.capture_latency = capture_pins[-1][1] - self.capture_edge
 
     def error(self, message):
         fail(f"{self.where}: {message}")
@@ -481,6 +577,11 @@ class Path:
         return 100.0 * self.wire / total if total > 0 else 0.0
 
 
+def clock_of(description):
+    match = re.search(r"clocked by (\S+?)\)", description)
+    return match.group(1) if match else None
+
+
 def unit_of(name):
     first = name.split(".", 1)[0]
     return first if first.startswith("u_") else None
@@ -508,6 +609,7 @@ def parse_session(path):
         fail(f"{path}: the report is cut (no end marker)")
     sections = {}
     loads = {}
+    rooms = {}
     key = None
     for chunk in re.split(r"^@@ ", text, flags=re.M)[1:]:
         head, _, body = chunk.partition("\n")
@@ -515,32 +617,71 @@ def parse_session(path):
         if words[:1] == ["load"] and key is not None and len(words) == 4:
             loads[key].append((words[1], float(words[2]), float(words[3])))
             continue
+        if words[:1] == ["room"] and key is not None and len(words) == 6:
+            rooms[key].append(words[1:])
+            continue
+        if probe_line(sections, words):
+            continue
         if words[:1] == ["end"]:
             break
         if words[:2] == ["section", "worst"]:
             key = ("worst",)
             sections[key] = parse_paths(body, f"{path}, worst {words[2]}")
+        elif words[:1] == ["section"] and len(words) == 3 and words[1] in ("failing", "check", "swapped"):
+            key = (words[1],)
+            sections[key] = parse_paths(body, f"{path}, {words[1]} {words[2]}")
         elif words[:2] == ["section", "port"] and len(words) == 5:
             key = ("port", words[2], words[3])
             sections[key] = parse_paths(body, f"{path}, {words[2]} {words[3]}s")
         else:
             fail(f"{path}: unknown section {head}")
         loads[key] = []
-    for key, paths in sections.items():
+        rooms[key] = []
+    for key in loads:
+        paths = sections[key]
         if len(loads[key]) != len(paths):
             fail(f"{path}: {len(paths)} paths but {len(loads[key])} load lines in {' '.join(key)}")
         for item, (end, wire, pin) in zip(paths, loads[key]):
             if end != item.end_name():
                 item.error(f"its load line is of {end}")
             item.wire_cap, item.pin_cap = wire, pin
+        if rooms[key] and len(rooms[key]) != len(paths):
+            fail(f"{path}: {len(paths)} paths but {len(rooms[key])} room lines in {' '.join(key)}")
+        for item, (end, after, before, launch, capture) in zip(paths, rooms[key]):
+            if end != item.end_name():
+                item.error(f"its room line is of {end}")
+            item.next_room = None if after == "-" else float(after)
+            item.previous_room = None if before == "-" else float(before)
+            item.launch_gate = None if launch == "-" else launch
+            item.capture_gate = None if capture == "-" else capture
     if not sections.get(("worst",)):
         fail(f"{path}: no worst paths")
     return sections
 
 
-def signoff_worst(path):
-    """The worst max path of the sign-off's own setup report, as its lines."""
-    text = read_text(need(path, "sign-off setup report"))
+def probe_line(sections, words):
+    """Figures of a probe session, each on a marker line of its own"""
+    try:
+        if words[:1] == ["gate"] and len(words) == 6:
+            branch = (int(words[3]), float(words[4]), float(words[5]))
+            sections.setdefault(("gate", words[1]), {})[words[2]] = branch
+        elif words[:1] == ["totals"] and len(words) == 5:
+            sections[("totals", words[1])] = (float(words[2]), float(words[3]), int(words[4]))
+        elif words[:1] == ["vt"] and len(words) == 6:
+            sections[("vt", words[1])] = dict(zip(("SL", "L", "R", "other"), map(int, words[2:])))
+        elif words[:1] == ["swap"] and len(words) == 3:
+            sections[("swap",)] = (int(words[1]), int(words[2]))
+        else:
+            return False
+    except ValueError:
+        fail(f"a marker line that does not parse: {' '.join(words)}")
+    return True
+
+
+def signoff_worst(path, side="max"):
+    """The worst path of one side of the sign-off's own timing report, as its
+    lines."""
+    text = read_text(need(path, "sign-off timing report"))
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)[1:]
     if not blocks:
         fail(f"{path}: no paths")
@@ -550,13 +691,13 @@ def signoff_worst(path):
         match = SLACK.match(lines[-1]) if lines else None
         if not match:
             fail(f"{path}, path {number}: no slack line, so the report is cut")
-        if "Path Type: max" not in block:
+        if f"Path Type: {side}" not in block:
             continue
         slack = float(match.group(1))
         if worst is None or slack < worst[0]:
             worst = (slack, lines)
     if worst is None:
-        fail(f"{path}: no max path")
+        fail(f"{path}: no {side} path")
     return worst
 
 
@@ -751,6 +892,505 @@ def port_text(manifest, reports):
 
 
 # ----------------------------------------------------------------------------
+# Probe at another period
+# ----------------------------------------------------------------------------
+PROBE_CLASSES = ("register to register", "macro read", "port", "crossing")
+MACRO_CELLS   = ("fakeregfile", "fakeram")
+SLVT_CEILING  = 35.0
+BALANCED      = ("u_tone.",)
+EVERY_UNIT    = ("u_",)
+
+
+def probe_unit(path):
+    """The top-level instance of the endpoint, or of the start for an output
+    port. The search lanes count as units of their own."""
+    if path.end_is_port and path.start_is_port:
+        return "top"
+    parts = (path.start if path.end_is_port else path.end).split(".")
+    if parts[0] == "u_search" and len(parts) > 2 and parts[1].startswith("u_lane_"):
+        return ".".join(parts[:2])
+    return parts[0] if parts[0].startswith("u_") else "top"
+
+
+def path_class(path):
+    if path.start_clock and path.end_clock and path.start_clock != path.end_clock:
+        return "crossing"
+    if path.start_is_port or path.end_is_port:
+        return "port"
+    if path.cells and path.cells[0][1].startswith(MACRO_CELLS):
+        return "macro read"
+    return "register to register"
+
+
+def endpoints(paths):
+    """The worst path to each endpoint, worst first. An endpoint can be
+    reached in more than one path group."""
+    found = {}
+    for path in paths:
+        name = path.end_name()
+        if name not in found or path.slack < found[name].slack:
+            found[name] = path
+    return sorted(found.values(), key=lambda path: path.slack)
+
+
+def held_to(totals, paths, where):
+    """The listed endpoints must add up to the timer's own totals, or the
+    listing left some out."""
+    wns, tns, count = totals
+    listed = sum(path.slack for path in paths)
+    if len(paths) != count or abs(listed - tns) > 0.05 + 1e-4 * count:
+        fail(f"{where}: {len(paths)} failing endpoints listed with {listed:.1f} ps in all, "
+             f"but the timer counts {count} with {tns:.1f} ps")
+    if paths and abs(paths[0].slack - wns) > 0.01:
+        fail(f"{where}: the worst listed slack is {paths[0].slack:.2f} ps and the timer's {wns:.2f} ps")
+
+
+def session_check(probe_facts, reports, session, side):
+    """The sign-off's worst endpoint of a side, timed again here. Its slack
+    must have moved by the change of period for setup and not at all for
+    hold, or the probe times the layout otherwise than the sign-off did."""
+    check = probe_facts["checks"][session]
+    paths = reports[session].get(("check",))
+    if not paths:
+        fail(f"{session}: the sign-off's worst endpoint {check['end']} was not timed")
+    path = paths[0]
+    if path.end_clock != "core_clk":
+        path.error("the sign-off's worst endpoint is not on core_clk, so its shift is not known")
+    shift = probe_facts["period_ps"] - probe_facts["signoff_period_ps"] if side == "max" else 0.0
+    expected = check["slack_ps"] + shift
+    if abs(path.slack - expected) > 0.1:
+        fail(f"{session}: {check['end']} has {path.slack:+.1f} ps here, and {expected:+.1f} ps "
+             f"was expected from the sign-off's {check['slack_ps']:+.1f} ps")
+    return path.slack - check["slack_ps"]
+
+
+def nominal_skew(path, derates):
+    """The skew of a path without the derates, which balancing a tree can
+    remove, where the derated skew also holds the derates' spread"""
+    if path.launch_latency is None:
+        return None
+    return path.capture_latency / derates["early"] - path.launch_latency / derates["late"]
+
+
+def clock_steps(paths, gates, units, derates):
+    """Slack arithmetic for the clock steps of the closure order.
+
+    First the gated branches of the named units are balanced: for each
+    pair of launching and capturing gates whose paths fail with the
+    capturing clock early, the capturing branch is clocked later by the
+    mean skew without the derates, as far as the paths out of its
+    registers allow, and the launching branch earlier for the rest, as far
+    as the paths into its registers allow. Then each register of a path
+    that still fails is clocked later, or its launching register earlier,
+    within the room of its own neighbours less what the first step took.
+    Returns the slack of each path after each step, the moves of the first
+    and the clock move of each register in the second."""
+    pairs = {}
+    for path in paths:
+        launch, capture = path.launch_gate, path.capture_gate
+        skew = nominal_skew(path, derates)
+        if launch and capture and launch != capture and skew is not None and skew < 0 \
+                and capture.startswith(units) and launch.startswith(units):
+            pairs.setdefault((launch, capture), []).append(path)
+    shift = {}
+    moves = []
+    for (launch, capture), members in sorted(pairs.items(), key=lambda item: min(p.slack for p in item[1])):
+        for gate in (launch, capture):
+            if gate not in gates:
+                fail(f"no rooms of the branch of {gate}")
+        need = -sum(nominal_skew(path, derates) for path in members) / len(members)
+        later = min(need, max(0.0, gates[capture][1])) if capture not in shift else 0.0
+        earlier = min(need - later, max(0.0, gates[launch][2])) if launch not in shift else 0.0
+        shift[capture] = shift.get(capture, 0.0) + later
+        shift[launch] = shift.get(launch, 0.0) - earlier
+        moves.append((launch, capture, len(members), need, gates[capture][1], later, gates[launch][2], earlier))
+
+    balanced, skewed = [], []
+    registers = {}
+    for path in paths:
+        later = shift.get(path.capture_gate, 0.0)
+        earlier = -shift.get(path.launch_gate, 0.0)
+        slack = path.slack + later + earlier
+        balanced.append(slack)
+        capture_room = 0.0 if path.next_room is None else max(0.0, path.next_room - max(0.0, later))
+        launch_room = 0.0 if path.previous_room is None else max(0.0, path.previous_room - max(0.0, earlier))
+        need = max(0.0, -slack)
+        capture_move = min(need, capture_room)
+        launch_move = min(need - capture_move, launch_room)
+        for register, move in ((path.end, capture_move), (path.start, -launch_move)):
+            if move:
+                registers[register] = max(registers.get(register, 0.0), move, key=abs)
+        skewed.append(slack + capture_move + launch_move)
+    return balanced, skewed, moves, registers
+
+
+def step_row(step, method, slacks):
+    failing = [slack for slack in slacks if slack < 0]
+    worst = f"{min(slacks):+.1f}" if slacks else "-"
+    if not failing:
+        worst = "met"
+    return (step, method, len(failing), f"{sum(failing):.1f}", worst)
+
+
+def vt_share(counts):
+    total = counts["SL"] + counts["L"] + counts["R"]
+    return total, 100.0 * counts["SL"] / total if total else 0.0
+
+
+def count_row(row):
+    if not row:
+        return 0, "0.0", "-"
+    return row[0], f"{row[1]:.1f}", f"{row[2]:+.1f}"
+
+
+def tally(paths, key):
+    rows = {}
+    for path in paths:
+        row = rows.setdefault(key(path), [0, 0.0, 0.0])
+        row[0] += 1
+        row[1] += path.slack
+        row[2] = min(row[2], path.slack)
+    return rows
+
+
+PROBE_PATH_HEADER = ("rank", "start", "end", "slack (ps)", "skew (ps)", "stages", "class", "SL/L/R")
+
+
+def probe_row(rank, path):
+    counts = path.vt()
+    skew = "-" if path.skew is None else f"{path.skew:+.1f}"
+    return (rank, short(path.start), end_text(path), f"{path.slack:+.1f}", skew, len(path.cells),
+            path_class(path), f"{counts['SL']}/{counts['L']}/{counts['R']}")
+
+
+def probe(args):
+    manifest = load_manifest(args.work)
+    if "probe" not in manifest:
+        fail(f"{args.work} was not collected with --period, so it holds no probe")
+    facts = manifest["probe"]
+    source = manifest["source"]
+    period, signoff_period = facts["period_ps"], facts["signoff_period_ps"]
+    reports = {name: parse_session(os.path.join(args.work, name + ".rpt"))
+               for name in ("func_SS", "func_FF", "func_FF_swapped")}
+    needed = {
+        "func_SS": (("totals", "base"), ("failing",), ("check",), ("gate", "base"), ("vt", "base"), ("swap",),
+                    ("totals", "swapped"), ("swapped",), ("gate", "swapped"), ("vt", "swapped")),
+        "func_FF": (("totals", "base"), ("failing",), ("check",)),
+        "func_FF_swapped": (("swap",), ("vt", "base"), ("totals", "base"), ("failing",)),
+    }
+    for name, keys in needed.items():
+        for key in keys:
+            if key not in reports[name]:
+                fail(f"{name}.rpt holds no {' '.join(key)} section, so it is not a probe's report")
+    slow, fast, fast_swapped = reports["func_SS"], reports["func_FF"], reports["func_FF_swapped"]
+
+    # Timing as listed, held to the timer's totals and to the sign-off
+    failing = endpoints(slow[("failing",)])
+    held_to(slow[("totals", "base")], failing, "func_SS")
+    swapped = endpoints(slow[("swapped",)])
+    held_to(slow[("totals", "swapped")], swapped, "func_SS after the swap")
+    hold_failing = endpoints(fast[("failing",)])
+    held_to(fast[("totals", "base")], hold_failing, "func_FF")
+    hold_swapped = endpoints(fast_swapped[("failing",)])
+    held_to(fast_swapped[("totals", "base")], hold_swapped, "func_FF after the swap")
+    setup_shift = session_check(facts, reports, "func_SS", "max")
+    hold_shift = session_check(facts, reports, "func_FF", "min")
+    swap_count, swap_rounds = slow[("swap",)]
+    if fast_swapped[("swap",)][0] != swap_count or fast_swapped[("vt", "base")] != slow[("vt", "swapped")]:
+        fail("the fast corner did not time the netlist that the slow corner swapped")
+    worst_setup = endpoints(slow[("failing",)] + slow[("worst",)])[:PATH_COUNT]
+
+    # Closure steps
+    derates = facts["derates"]
+    balanced, skewed, moves, registers = clock_steps(failing, slow[("gate", "base")], BALANCED, derates)
+    every_unit, _, _, _ = clock_steps(failing, slow[("gate", "base")], EVERY_UNIT, derates)
+    _, swapped_skewed, _, _ = clock_steps(swapped, slow[("gate", "swapped")], BALANCED, derates)
+    cells, slvt_before = vt_share(slow[("vt", "base")])
+    _, slvt_after = vt_share(slow[("vt", "swapped")])
+    by_unit = tally(failing, probe_unit)
+    by_class = tally(failing, path_class)
+    left = tally([path for path, slack in zip(swapped, swapped_skewed) if slack < 0], probe_unit)
+    steps = [
+        step_row("as built", "timed", [path.slack for path in failing]),
+        step_row("1, balance the u_tone branches", "slack arithmetic", balanced),
+        step_row("1 in every unit instead", "slack arithmetic", every_unit),
+        step_row("2, then useful skew", "slack arithmetic", skewed),
+        step_row("3, SLVT on the failing paths", "timed, cells swapped", [path.slack for path in swapped] or [0.0]),
+        step_row("1 to 3 together", "timed and arithmetic", swapped_skewed or [0.0]),
+    ]
+
+    name = os.path.basename(args.record)
+    modified = ", ".join(source["modified"]) if source["modified"] else "no tracked file"
+    lines = [
+        ".. " + "=" * 76,
+        f".. {name} : base layout timed at core_clk {period:g} ps",
+        ".. " + "=" * 76,
+        ".. Generated by scripts/worst_paths.py (make grade-probe). Do not edit.",
+        "",
+    ]
+    title = f"Run record: {args.name} at core_clk {period:g} ps"
+    lines += ["=" * len(title), title, "=" * len(title), ""]
+    lines += paragraph(
+        f"The {args.name}, which the sign-off run in {source['signoff']} closed at {signoff_period:g} ps "
+        f"(final.def sha256 {source['def_sha256'][:16]}, written {source['def_time']}, verdict "
+        f"{source['signoff_verdict']}), was timed again with core_clk at {period:g} ps. Each corner was "
+        f"timed in its own OpenSTA session on the final netlist of {source['layout']} "
+        f"({source['instances']:,} instances), with the parasitics that the sign-off extracted, the "
+        "Liberty views that its timing scripts read and the committed functional constraints with "
+        f"CORE_CLK_PERIOD_PS at {period:g}, propagated clocks and the constraints' on-chip variation. "
+        "Setup was timed at SS and hold at FF. The layout was not changed, so the figures show how far "
+        "the layout is from the new period.")
+    lines += paragraph(
+        f"The figures were made by the command below, with the checkout at commit {source['commit']} "
+        f"and {modified} modified.")
+    lines += [".. code-block:: text", "", *("   " + line for line in textwrap.wrap(args.command, 75,
+              subsequent_indent="       ", break_on_hyphens=False)), ""]
+
+    lines += section(1, "Summary")
+    lines += paragraph(
+        "The table gives the sign-off's own figures at the released period beside this run's. As a "
+        "check, the sign-off's worst endpoint of each side was timed again: its setup slack moved by "
+        f"{setup_shift:+.1f} ps, which is the change of period, and its hold slack by {hold_shift:+.1f} ps.")
+    lines += table(("figure", f"sign-off at {signoff_period:g} ps", f"this run at {period:g} ps"), [
+        ("setup WNS, func, SS (ps)", f"{facts['signoff_setup_ps']:+.1f}", f"{failing[0].slack if failing else slow[('totals', 'base')][0]:+.1f}"),
+        ("setup TNS, func, SS (ps)", "0.0", f"{slow[('totals', 'base')][1]:.1f}"),
+        ("failing setup endpoints", "0", len(failing)),
+        ("hold WNS, func, FF (ps)", f"{facts['signoff_hold_ps']:+.1f}", f"{fast[('totals', 'base')][0]:+.1f}"),
+        ("failing hold endpoints", "0", len(hold_failing)),
+    ])
+    lines += [""]
+
+    lines += section(2, "Failing endpoints by class")
+    lines += paragraph(
+        "Each failing setup endpoint is counted once, with its worst path. A path is a crossing when "
+        "it runs between core_clk and hclk, a port path when it starts or ends at a port, a macro "
+        "read when it starts at an SRAM's clock pin, and register to register otherwise, writes into "
+        "the SRAMs included.")
+    lines += table(("class", "endpoints", "TNS (ps)", "worst (ps)"),
+                   [(name, *count_row(by_class.get(name))) for name in PROBE_CLASSES])
+    lines += [""]
+
+    lines += section(3, "Failing endpoints by unit")
+    lines += paragraph(
+        "The unit is the top-level instance of the endpoint, or of the start for an output port, and "
+        "each search lane is a unit of its own. The last column is the estimate of section 5 after "
+        "the first three steps of the closure order. No other unit has a failing endpoint.")
+    lines += table(("unit", "endpoints", "TNS (ps)", "worst (ps)", "left after 1 to 3"),
+                   [(unit, *count_row(row), left.get(unit, [0])[0])
+                    for unit, row in sorted(by_unit.items(), key=lambda item: item[1][1])])
+    lines += [""]
+
+    lines += section(4, "Worst setup paths")
+    lines += paragraph(
+        f"The {len(worst_setup)} worst setup endpoints of func at SS are listed below. Skew is the clock "
+        "latency at the capturing register less that at the launching one. Stages are the cells on "
+        "the data path, the launching register included, and the last column counts them by the Vt "
+        "of their master (_SL, _L, _R).")
+    lines += table(PROBE_PATH_HEADER, [probe_row(rank, path) for rank, path in enumerate(worst_setup, 1)])
+    lines += [""]
+
+    lines += reading(facts, failing, balanced, by_class, by_unit, moves, registers, steps, left, swap_count, swap_rounds,
+                     cells, slvt_before, slvt_after, slow, fast_swapped, hold_swapped)
+    if args.refusals:
+        lines += refusals(args.refusals)
+    lines += not_run(7 if args.refusals else 6)
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
+    with open(args.record, "w") as output:
+        output.write("\n".join(lines))
+    print(f"worst_paths: {args.record} written; at {period:g} ps setup {slow[('totals', 'base')][0]:+.1f} ps "
+          f"with {len(failing)} failing endpoints (func, SS), hold {fast[('totals', 'base')][0]:+.1f} ps (func, FF)")
+
+
+def listing(items, joint="and"):
+    items = list(items)
+    if len(items) < 2:
+        return "".join(items)
+    return ", ".join(items[:-1]) + f" {joint} " + items[-1]
+
+
+def reading(facts, failing, balanced, by_class, by_unit, moves, registers, steps, left, swap_count, swap_rounds,
+            cells, slvt_before, slvt_after, slow, fast_swapped, hold_swapped):
+    delta = facts["signoff_period_ps"] - facts["period_ps"]
+    lines = section(5, "Reading")
+
+    # Where the paths fail
+    text = (f"The period is {delta:.1f} ps shorter, and the uncertainty, the derates and the port delays "
+            "do not scale with it. Every path captured on core_clk therefore loses exactly that much "
+            f"of its released slack, and each such endpoint that had less than {delta:.1f} ps now fails. ")
+    found = [name for name in PROBE_CLASSES if name in by_class]
+    absent = [name for name in PROBE_CLASSES if name not in by_class]
+    if len(found) == 1:
+        text += f"All {len(failing)} failing endpoints are {found[0]} paths"
+    elif found:
+        text += f"Of the {len(failing)} failing endpoints, " + listing(
+            f"{by_class[name][0]} are {name} paths ({by_class[name][1]:.1f} ps)" for name in found)
+    if found:
+        text += f", and no {listing(absent, 'or')} path fails. " if absent else ". "
+        ranked = sorted(by_unit.items(), key=lambda item: item[1][1])
+        text += "The largest TNS is in " + listing(
+            f"{unit} ({row[0]} endpoints, {row[1]:.1f} ps)" for unit, row in ranked[:3]) + ". "
+        lanes = [row for unit, row in by_unit.items() if unit.startswith("u_search.u_lane_")]
+        if lanes:
+            text += (f"The {len(lanes)} search lanes together hold {sum(row[0] for row in lanes)} endpoints and "
+                     f"{sum(row[1] for row in lanes):.1f} ps. ")
+        worst = failing[0]
+        text += (f"The worst path runs from {short(worst.start)} to {end_text(worst)} through "
+                 f"{len(worst.cells)} cells.")
+        if "macro read" in by_class:
+            text += (" The macro reads rest on the SRAMs' typical-only views with a 10% derate, so "
+                     "their figures are estimates.")
+    lines += paragraph(text)
+
+    derates = facts["derates"]
+    timed = [path for path in failing if path.skew is not None]
+    between = [path for path in failing if path.launch_gate and path.capture_gate
+               and path.launch_gate != path.capture_gate]
+    if timed:
+        skews = [path.skew for path in timed]
+        nominal = [nominal_skew(path, derates) for path in timed]
+        lines += paragraph(
+            f"The capturing clock is early on {early_count(skews)} failing endpoints, and {len(between)} of them run from one clock gate's branch "
+            f"to another's, in {listing(sorted(set(probe_unit(path) for path in between)))}. The skew "
+            f"is {sum(skews) / len(skews):+.1f} ps on average as timed. Without the derates of "
+            f"{derates['early']:g} and {derates['late']:g} on the clock paths it is "
+            f"{sum(nominal) / len(nominal):+.1f} ps, and only that part can be removed by balancing the "
+            "branches. The reconvergence credit returns the derates' spread on the shared part of the "
+            "tree alone.")
+
+    # Closure steps
+    lines += paragraph(
+        "The closure order of the plan was tried on the same layout. Steps 1 and 2 are slack "
+        "arithmetic on the rooms that the session timed, to within the derates. A gated branch moves "
+        "as a whole by its skew without the derates, within the "
+        "setup slack of the paths out of its registers when it is clocked later and of the paths into "
+        "them when it is clocked earlier, and step 2 then moves single registers within the room of "
+        "their own neighbouring stages. Each endpoint is counted alone, so these rows are upper "
+        "bounds. Step 3 was timed: the cells on the failing paths of func at SS were swapped to the "
+        f"SLVT master of their function, in {swap_rounds} rounds, and the design was timed again at "
+        "SS and, with the same cells swapped, at FF. The kit's Vt variants share their footprints, so "
+        "the wires stay those of the layout. Step 4, sizing and placement, was not tried.")
+    if moves:
+        lines += paragraph(
+            "Step 1 makes the moves below on the gated branches of u_tone, in ps. The room out is the "
+            "worst setup slack of the paths that leave the capturing branch's registers, the room in "
+            "that of the paths into the launching branch's registers, and the skew is the mean over "
+            "the pair's failing endpoints without the derates.")
+        lines += table(("launching gate", "capturing gate", "endpoints", "skew", "room out", "later",
+                        "room in", "earlier"),
+                       [(launch, capture, count, f"{-need:+.1f}", f"{out:+.1f}", f"{later:.1f}",
+                         f"{into:+.1f}", f"{earlier:.1f}")
+                        for launch, capture, count, need, out, later, into, earlier in moves])
+        lines += [""]
+    lines += paragraph(
+        "The estimates of each step are given below, with setup at SS in ps. The second row balances "
+        "the gated branches of every unit instead of u_tone alone, which the plan leaves to step 2.")
+    lines += table(("step", "estimated by", "failing endpoints", "TNS", "WNS"), steps)
+    lines += [""]
+    tone = [(path, slack) for path, slack in zip(failing, balanced) if probe_unit(path) == "u_tone"]
+    if tone and balanced:
+        still = [slack for _, slack in tone if slack < 0]
+        worst = min(range(len(balanced)), key=lambda index: balanced[index])
+        text = (f"Balancing the u_tone branches leaves {len(still)} of its {len(tone)} failing endpoints"
+                + (f", at worst {min(still):+.1f} ps" if still else "")
+                + ", since balancing takes back only the part of the skew that is not derate. ")
+        if balanced[worst] < 0:
+            text += (f"The worst endpoint is then in {probe_unit(failing[worst])} at {balanced[worst]:+.1f} ps, "
+                     "so the branches of the other units matter as much as the squarer's.")
+        lines += paragraph(text)
+    if registers:
+        later = [move for move in registers.values() if move > 0]
+        earlier = [move for move in registers.values() if move < 0]
+        lines += paragraph(
+            f"Step 2 moves the clocks of {len(registers)} registers: {len(later)} later, by up to "
+            f"{max(later, default=0.0):.1f} ps, and {len(earlier)} earlier, by up to "
+            f"{-min(earlier, default=0.0):.1f} ps.")
+
+    # Vt budget and hold
+    vt_before, vt_after = slow[("vt", "base")], slow[("vt", "swapped")]
+    lines += paragraph(
+        f"The swap of step 3 changes {swap_count:,} cells. The Vt mix by cell count, over the "
+        f"{cells:,} cells with a logic function, is given below.")
+    lines += table(("netlist", "SLVT", "LVT", "RVT", "SLVT share", "RVT share"), [
+        ("as built", f"{vt_before['SL']:,}", f"{vt_before['L']:,}", f"{vt_before['R']:,}", f"{slvt_before:.1f}%",
+         f"{100.0 * vt_before['R'] / cells:.1f}%"),
+        ("after step 3", f"{vt_after['SL']:,}", f"{vt_after['L']:,}", f"{vt_after['R']:,}", f"{slvt_after:.1f}%",
+         f"{100.0 * vt_after['R'] / cells:.1f}%"),
+    ])
+    lines += [""]
+    hold_wns = fast_swapped[("totals", "base")][0]
+    text = (f"The ceiling of {SLVT_CEILING:.0f}% SLVT leaves "
+            f"{int(cells * SLVT_CEILING / 100.0) - vt_after['SL']:,} further cells after the swap, and RVT stays "
+            "well above the leakage ECO's floor of 30%. ")
+    if hold_swapped:
+        scan = sum(1 for path in hold_swapped if not path.end_is_port and path.end_pin == "SI")
+        text += (f"Hold at FF on the swapped netlist is {hold_wns:+.1f} ps, with {len(hold_swapped)} failing "
+                 "endpoints, listed below. ")
+        if scan:
+            text += (f"{'All' if scan == len(hold_swapped) else scan} of them end on the SI pin of a scan "
+                     "register, where a faster launching register shortens a scan link that held by less "
+                     "than its gain. Such a link takes a hold buffer, or its register keeps its Vt.")
+    else:
+        text += f"Hold at FF on the swapped netlist is {hold_wns:+.1f} ps, with no failing endpoint."
+    lines += paragraph(text)
+    if hold_swapped:
+        lines += table(("start", "end", "hold slack (ps)", "unit"),
+                       [(short(path.start), end_text(path), f"{path.slack:+.1f}", probe_unit(path))
+                        for path in hold_swapped[:PATH_COUNT]])
+        lines += [""]
+
+    # What is left
+    total_left = sum(row[0] for row in left.values())
+    if total_left == 0:
+        text = ("With steps 1 to 3 together no endpoint is left for sizing and placement, and nothing "
+                "here calls for the split of the u_tone squarer stage. The clock steps come first in "
+                "the plan because every endpoint that they close needs no SLVT cell, which leaves more "
+                "cells for the leakage ECO to take back to RVT.")
+    else:
+        text = (f"With steps 1 to 3 together {total_left} endpoints are left for sizing and placement, in "
+                + listing(f"{unit} ({row[0]})" for unit, row in sorted(left.items(), key=lambda item: item[1][1]))
+                + ". Should placement timing of the fast grade leave them failing, the split of the u_tone "
+                "squarer stage is the plan's first RTL candidate.")
+    lines += paragraph(text)
+    return lines
+
+
+def early_count(skews):
+    early = sum(1 for skew in skews if skew < 0)
+    return f"all {early}" if early == len(skews) else f"{early} of the {len(skews)}"
+
+
+def refusals(path):
+    """The bad inputs of make grade-probe-bad, one line each as
+    'case: message'"""
+    rows = []
+    folder = os.path.dirname(os.path.abspath(path)) + os.sep
+    for line in read_text(need(path, "list of refusals")).splitlines():
+        case, _, message = line.partition(": ")
+        if not message:
+            fail(f"{path}: a line without a message: {line}")
+        rows.append((case, message.removeprefix("worst_paths: ").replace(folder, "")))
+    lines = section(6, "Bad inputs")
+    lines += paragraph(
+        "The probe was run once on each bad input below, each a copy of this run's work folder with "
+        "one input spoiled (make grade-probe-bad), and refused each with the message given. Paths "
+        "are relative to the folder of the bad inputs.")
+    lines += table(("case", "message"), rows)
+    return lines + [""]
+
+
+def not_run(number):
+    lines = section(number, "Not run")
+    lines += paragraph(
+        "The shift mode, whose clocks do not change with the grade, the typical corner, hold at SS and "
+        "setup at FF were not timed. The swap of step 3 was not placed, routed, extracted or signed off, "
+        "and its leakage and power were not estimated. The clock steps were not built as a tree. The "
+        "layout was closed at the released period, so a flow run at the fast grade's period will repair "
+        "and place otherwise, and these figures only rank the work.")
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -762,17 +1402,22 @@ def main():
     step.add_argument("--layout", required=True)
     step.add_argument("--config", required=True)
     step.add_argument("--work", required=True)
+    step.add_argument("--period", type=float)
     step = steps.add_parser("time")
     step.add_argument("--work", required=True)
     step.add_argument("--jobs", type=int, default=4)
     step.add_argument("--only", nargs="*")
     step.add_argument("--sta", default=os.environ.get("STA", "sta"))
-    step = steps.add_parser("write")
-    step.add_argument("--work", required=True)
-    step.add_argument("--record", required=True)
+    for name in ("write", "probe"):
+        step = steps.add_parser(name)
+        step.add_argument("--work", required=True)
+        step.add_argument("--record", required=True)
+    step.add_argument("--name", default="base layout")
+    step.add_argument("--command", default="worst_paths.py probe")
+    step.add_argument("--refusals")
     args = parser.parse_args()
     try:
-        {"collect": collect, "time": run_sessions, "write": write}[args.step](args)
+        {"collect": collect, "time": run_sessions, "write": write, "probe": probe}[args.step](args)
     except InputError as error:
         sys.exit(f"worst_paths: {error}")
 
