@@ -1037,6 +1037,17 @@ def vt_share(counts):
     return total, 100.0 * counts["SL"] / total if total else 0.0
 
 
+def shell_lines(command, width=70):
+    """A shell command broken between its words, quoted ones kept whole"""
+    lines = [""]
+    for word in re.findall(r'(?:[^\s"]|"[^"]*")+', command):
+        if lines[-1].strip() and len(lines[-1]) + len(word) + 1 > width:
+            lines[-1] += " \\"
+            lines.append("   ")
+        lines[-1] += " " + word if lines[-1].strip() else word
+    return lines
+
+
 def count_row(row):
     if not row:
         return 0, "0.0", "-"
@@ -1143,8 +1154,9 @@ def probe(args):
     lines += paragraph(
         f"The figures were made by the command below, with the checkout at commit {source['commit']} "
         f"and {modified} modified.")
-    lines += [".. code-block:: text", "", *("   " + line for line in textwrap.wrap(args.command, 75,
-              subsequent_indent="       ", break_on_hyphens=False)), ""]
+    lines += [".. code-block:: text", ""]
+    lines += ["   " + line for line in shell_lines(args.command)]
+    lines += [""]
 
     lines += section(1, "Summary")
     lines += paragraph(
