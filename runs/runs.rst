@@ -41,6 +41,7 @@ release 1.0, ECO         release_1_0             sign-off PASS   +14.3      0   
 new taps, arrays         clock_slew_parasitics   sign-off, part  +48.5      0       +9.4       0         0 (S)    n/r
 release 1.1, base        release_1_1             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
 release 1.1, ECO         release_1_1             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
+release 1.1 at 800 ps    fast_grade_probe        timing, 800 ps  -40.4      -6,993  +9.4       n/a       n/a      n/a
 =======================  ======================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
