@@ -131,3 +131,47 @@ L2     The M7 to M8 cuts were thinned to 12 a      medium    The generated array
        crossing on M8 tabs to quiet an unjudged              restored. V7.M8.AUX.2 stands as a stock class     record "Stock markers of rule
        marker class whose check is misdrawn.                 on every V7 cut, as V6.M7.AUX.2 does on V6.       V7.M8.AUX.2", sections 5 and 7.
 =====  ==========================================  ========  ================================================  ==========================================
+
+6 Review of the speed grade
+===========================
+
+The plan's speed grade at 1.25 GHz was reviewed against the requirements
+and the plan by a reviewer with no part in it. Three findings changed the
+plan and one was not taken. Their ids here (SG1 to SG4) follow the order of
+that review.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+SG1    The fast grade had no closed database and   medium    Two configurations, capers_cdr_fast and           Both fast configurations in the release
+       no leakage ECO of its own, so neither a               capers_cdr_fast_leak, under the same limits.      1.2 run of make signoff, and the own
+       signed-off base nor the cost of the                   The ECO runs on the grade's routed database       Vt-mix check with the 30% RVT floor on
+       recovery could be shown.                              with a [frozen] table, as for the released        the ECO's layout (run record "Release
+                                                             grade.                                            1.2").
+SG2    The stage budgets were not derived again    high      Specification section 12 derives 736 ps a         The release 1.1 layout timed at 800 ps
+       at 800 ps, and the squarer stage of                   stage, 565 ps in the lanes and 435 ps of LVT      by unit and class (run record "Release
+       u_tone was already over its own.                      logic elsewhere. The squarer's clock-gate         1.1 base layout at core_clk 800 ps"),
+                                                             branches are balanced first (flow/cts.tcl),       the fast grade's stage timing and gate
+                                                             and a split of the stage is the first RTL         branches (run record "First layout of
+                                                             candidate if physical means fall short.           the 1.25 GHz grade at 800 ps"), and
+                                                                                                               its sign-off slack in the release 1.2
+                                                                                                               run.
+SG3    The locked testbench would have run the     medium    design_fast.json gives core_clk 0.8 ns, so        The fast grade's bench and gate-level
+       fast grade at the released clock ratio,               every bench run, the gate-level runs and the      runs and its power from the 800 ps
+       so a reset length or status window short              workload for power run at 800 ps. Every           workload (run records "The locked
+       by a cycle at 800 ps would go unseen.                 cross-domain figure of the specification holds    testbench at the 800 ps clock ratio"
+                                                             at both ratios (section 7.2).                     and "Release 1.2").
+SG4    LANES = 5 gains no cycle over four lanes    n/a       Not taken. The requirements set the lane count    Trial synthesis of 4, 5 and 6 lanes
+       (two passes in both), so the fifth lane               by trial synthesis to come nearest the planned    (run record "Trial synthesis and
+       adds about 4,500 cells.                               size, and five lanes did. The outline was         LANES"); the bench at five lanes.
+                                                             derived from the five-lane netlist, and the
+                                                             fast grade is the same design.
+=====  ==========================================  ========  ================================================  ==========================================
+
+SG3 found a fault in the locked testbench. At 800 ps four hclk cycles take
+12 or 13 core cycles, depending on the phase of hclk, and the bench fixes
+the release of a minimum core reset at 12. Its reset_core and reset_both
+runs therefore fail at 800 ps on the RTL and on every netlist, which stops
+the fast grade's coverage and mutant checks too. These items stand open in
+tb/pending. A copy of the bench that counts both clocks passes every run at
+both periods.

@@ -20,7 +20,8 @@ holds the coefficients, the window length, the hypothesis phasors and the
 status.
 
 The block is one flat level, capers_cdr, with seven SRAM macros. It is closed
-at 1.125 GHz (888.889 ps) at the slow corner and placed once per carrier.
+at 1.125 GHz (888.889 ps) at the slow corner and placed once per carrier. A
+second speed grade of the same design closes at 1.25 GHz (section 12).
 
 1.1 Data flow
 -------------
@@ -667,3 +668,48 @@ The RTL is frozen at the commit that last changed rtl/ before the freeze was
 declared, de5ea5e, with LANES = 5. The outline of section 9.1 is frozen with
 it. From the freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and the run record that gives it.
+
+12 Speed grades
+===============
+
+The block is built in two speed grades from the same frozen RTL, outline,
+pins and keep-out, so that either drops into the same place on the die.
+Each grade is a closed layout with a leakage ECO on it, and both are signed
+off under the same limits but the ones in the table below.
+
+====================  ==============================  ==============================
+item                  capers_cdr (released)           capers_cdr_fast
+====================  ==============================  ==============================
+core_clk at SS        888.889 ps (1.125 GHz)          800 ps (1.25 GHz)
+hclk                  2.5 ns                          2.5 ns
+both clocks, shift    10 ns                           10 ns
+scan port budget      177.8 ps, a fifth of core_clk   160 ps, a fifth of core_clk
+macro power for IR    3 mW and 5 mW                   3.34 mW and 5.56 mW
+design description    design.json                     design_fast.json
+====================  ==============================  ==============================
+
+The port budgets of section 10 are the neighbours' clock-to-output and wire
+delays, which do not shrink with the period, so they stay absolute. The
+macro power estimates scale with the clock. The throughput of one bin pair
+a cycle and the loop latency in cycles are the same in both grades, and the
+figures of sections 3 to 7 hold at both clock ratios (section 7.2).
+
+At 800 ps a stage with balanced clocks has (800 - 27) / 1.05 = 736 ps for
+clock to output, logic and setup, against 821 ps at 888.9 ps. The budgets
+of section 10 change as below. The lane budget loses the same 85 ps. The
+budget elsewhere stays the lane budget over the RVT slowdown of 1.3, so that
+a stage that the leakage ECO swaps wholly to RVT still fits in a lane's
+budget.
+
+=====================================  =====================  =====================
+budget at the slow corner              888.9 ps               800 ps
+=====================================  =====================  =====================
+clock to output, logic and setup       821 ps                 736 ps
+logic in one stage, lanes              650 ps                 565 ps
+logic in one stage, elsewhere          500 ps of LVT logic    435 ps of LVT logic
+=====================================  =====================  =====================
+
+The squarer stage of cdr_tone exceeds both budgets, as it does at 888.9 ps.
+Synthesized for 800 ps and repaired, it holds 669 ps from clock to the
+capturing pin in a mix of SLVT, LVT and RVT cells and meets the period with
+36 ps to spare (run record "First layout of the 1.25 GHz grade at 800 ps").
