@@ -280,9 +280,11 @@ grade_designs:
 grade_designs_check:
 	$(PYTHON) scripts/grade_design.py --check --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(GRADE_DESIGN_capers_cdr_fast)
 
+# The grades go side by side, and each grade's own steps one at a time.
 $(addprefix grade_build_,$(GRADES)): grade_build_%:
-	$(MAKE) GRADE=$* clean_layout
-	$(MAKE) GRADE=$* image leak_gds handoff
+	$(MAKE) -j 1 GRADE=$* clean_layout
+	$(MAKE) -j 1 GRADE=$* image leak_gds
+	$(MAKE) -j 1 GRADE=$* handoff
 
 # The configuration sets the grade's period in its modes, so none is
 # inherited from this make's environment.
@@ -293,8 +295,8 @@ $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)): signoff_run_%:
 	@tail -n 60 build/signoff/$*.log
 
 $(addprefix grade_own_checks_,$(GRADES)): grade_own_checks_%:
-	$(MAKE) GRADE=$* own_checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) GRADE=$* own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$* own_checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$* own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
 
 signoff:
 	@rm -f $(SIGNOFF_FAILED)
