@@ -12,10 +12,14 @@ Capers-CDR hand-off views
 Capers-CDR is the clock recovery block of the two-carrier coherent receiver
 DSP. The top level places it once per carrier as a hard macro of
 169.830 x 106.110 um, with the northeast corner left free for the die's
-process and thermal monitor. The block is flat, holds seven SRAM macros and
-is timed at 1.125 GHz on core_clk and 400 MHz on hclk.
+process and thermal monitor. The block is flat and holds seven SRAM
+macros. It comes in two speed grades with the same footprint, so that either
+drops into the same place. The released grade (capers_cdr) is timed at
+1.125 GHz on core_clk and the fast grade (capers_cdr_fast) at 1.25 GHz, both
+with hclk at 400 MHz. Sections 2 to 8 describe the released grade, and
+section 9 gives the fast grade where it differs.
 
-The block as handed off is the leakage ECO's routed database
+The released grade as handed off is the leakage ECO's routed database
 (build/capers_cdr_leak) of release 1.1. Its views and the figures of
 sections 2 to 4, 6 and 7 come from ``make handoff`` on the layout that
 commit 3169086 builds at THREADS=4, with the leakage ECO run on that
@@ -27,14 +31,27 @@ The committed LEF and timing models in handoff/ are copies of those views.
 The release 1.1 run rebuilds the same views, and the sign-off's rebuilt
 check holds the committed ones equal to them.
 
+The fast grade as handed off is the leakage ECO's routed database
+(build/capers_cdr_fast_leak) on the layout that commit 84c750d builds at
+THREADS=4. The layout's sources are unchanged from 84c750d to ef21c95. Its
+views and the figures of section 9 come from::
+
+    make GRADE=capers_cdr_fast handoff
+
+Its LEF and timing models are committed in handoff/capers_cdr_fast/
+(commit bfa26b5), and the fast grade's sign-off configurations hold them
+equal to the rebuilt views. The fast grade is not released yet.
+
 2 Views
 =======
 
 2.1 Contents
 ------------
 
-``make handoff`` writes the views below into HANDOFF_DIR (build/handoff by
-default), all named after the block.
+``make handoff`` writes the views below into HANDOFF_DIR, all named after
+the block. HANDOFF_DIR is build/handoff/GRADE, where the Makefile's GRADE
+picks the grade, so the released grade's views lie in
+build/handoff/capers_cdr and the fast grade's in build/handoff/capers_cdr_fast.
 
 ==========================  ======================================================  ==================
 file                        content                                                 committed
@@ -57,23 +74,24 @@ capers_cdr_shift_ff.lib     timing model of scan shift at the fast corner       
 capers_cdr_scan_chains.rpt  scan chains with their lengths and inversions           no
 ==========================  ======================================================  ==================
 
-The LEF and the six timing models are committed in handoff/ by
-``make handoff-commit``, and the sign-off's rebuilt check holds them to the
-ones in build/handoff, pairing the files by name. The GDS, the netlists, the constraints and the
-parasitics are always built, never committed. The tools' logs and the files
-between the views lie in HANDOFF_DIR/work. The kit ships no layout for the
-SRAM macros, so they are empty cells in the GDS, and the top's merge must
-supply their layout where one exists.
+The LEF and the six timing models are committed by ``make handoff-commit``,
+in handoff/ for the released grade and in handoff/capers_cdr_fast/ for the
+fast grade. The sign-off's rebuilt check holds them to the ones in
+build/handoff/GRADE, pairing the files by name. The GDS, the netlists, the
+constraints and the parasitics are always built, never committed. The
+tools' logs and the files between the views lie in HANDOFF_DIR/work. The kit
+ships no layout for the SRAM macros, so they are empty cells in the GDS, and
+the top's merge must supply their layout where one exists.
 
 2.2 Building and checks
 -----------------------
 
-The routed database is read from HANDOFF_SRC (build/capers_cdr_leak by
-default), which must hold final.def, final.gds and final.v. The keep-out is
-read from the floorplan plan of the base layout (plan_keepout), which the
-ECO keeps. Every view is
-read back before ``make handoff`` ends, and the target fails at the first
-check below that does not hold.
+The routed database is read from HANDOFF_SRC (build/GRADE_leak, so
+build/capers_cdr_leak for the released grade), which must hold final.def,
+final.gds and final.v. The keep-out is read from the floorplan plan of the
+base layout (plan_keepout), which the ECO keeps. Every view is read back
+before ``make handoff`` ends, and the target fails at the first check below
+that does not hold.
 
 ==========================  ==========================================================================
 view                        check
@@ -497,10 +515,303 @@ The workload power of the ECO's layout in the release 1.1 run is 77.24 mW
 at the typical corner, of which 63.15 mW is the macros' own views, and its
 leakage 0.948 mW at TT.
 
-9 Open items
-============
+9 Speed grade capers_cdr_fast
+=============================
 
-No item of the hand-off is open. The limits of the views are stated in their
-sections: the macros' power is the specification's estimate (section 8),
-and OpenSTA times the scan ports in shift only through the shift models
-(section 2.5).
+The fast grade is the same frozen RTL, with LANES = 5, closed at core_clk
+800 ps at the slow corner. It keeps the released grade's footprint, clock
+uncertainties and modes, and every port budget but that of the scan ports in
+func. Its hand-off is the same set of views as in section 2.1, built and
+checked by the same rules, and the top uses its models as in section 2.5.3.
+Every figure of this section comes from the fast grade's build of section 1
+(build/handoff/capers_cdr_fast) or from the runs named with it.
+
+9.1 Footprint and checks
+------------------------
+
+The fast grade's LEF differs from the released one (handoff/capers_cdr.lef)
+only in its first comment line, which names the routed database. The
+project's footprint check compares the two in outline, pins and
+obstructions::
+
+    python3 scripts/lef_footprint.py --lef build/handoff/capers_cdr_fast/capers_cdr.lef \
+        --reference handoff/capers_cdr.lef --macro capers_cdr
+
+It prints "PASS, build/handoff/capers_cdr_fast/capers_cdr.lef has the
+outline, 241 pins and keep-out on 23 layers of handoff/capers_cdr.lef", and
+it fails on a copy with phase_valid moved by one M4 track. The items below
+are therefore the same in both grades.
+
+======================  ================================================  =======
+item                    value in both grades                              section
+======================  ================================================  =======
+outline                 169.830 x 106.110 um                              1
+signal pins             239, with the edges, layers and places of         3
+                        section 3
+supply pins             VDD and VSS straps on M8 and M9                   5
+keep-out                x 135.864 to 169.830 um, y 79.380 to 106.110 um   6
+obstructions            23 layers, none in the keep-out                   6
+port budgets            bin 400 ps, phase 445 ps, ahb 1.0 ns, scan on     3
+                        hclk 500 ps, shift 2.0 ns
+clocks                  hclk 2.5 ns, both clocks 10 ns in shift, the      4.1
+                        uncertainties of section 4.1
+corners                 SS, TT and FF as in section 2.3                   2.3
+======================  ================================================  =======
+
+Every check of ``make GRADE=capers_cdr_fast handoff`` passed. Its reports
+(build/handoff/capers_cdr_fast/work) give the results below.
+
+==========  ==============================================================
+report      result
+==========  ==============================================================
+lef         239 signal pins and VDD, VSS as placed, inside the die and
+            outside the keep-out, obstructions on 23 layers, none in the
+            keep-out
+netlist     246,507 instances with physical cells and 57,113 without,
+            ports equal
+liberty     the LEF's 239 signal pins and 2 supply pins in every model,
+            clock-to-output falling from SS to TT to FF, setup and hold
+            arcs on the 16 scan_in pins of every shift model
+sdc_func    OpenSTA reads the written file back with every port within
+            0.01 ps. The layout tool constrains the same ports, with slacks
+            up to 1.688 ps from those on the mode's files (0.04 ps in the
+            released grade).
+sdc_shift   The same, with slacks up to 22.550 ps from those on the mode's
+            files in the layout tool (15.3 ps in the released grade).
+==========  ==============================================================
+
+The hand-off SPEF equals the parasitics of each corner in the ECO's
+sign-off run (section 9.5) line for line, the header aside.
+
+9.2 Differences
+---------------
+
+The fast grade differs from the released one in the items below. Its
+written constraints differ from the released ones only in the core_clk
+period and the bounds set to it, the scan ports' budgets and clocks, and the
+registers given as the reference for the mean clock arrival.
+
+=========================  ============================  ============================
+item                       capers_cdr (released)         capers_cdr_fast
+=========================  ============================  ============================
+core_clk period, func      888.889 ps (1.125 GHz)        800 ps (1.25 GHz)
+core_rst_n bound, func     888.889 ps                    800 ps
+core_clk crossing bounds   888.889 ps                    800 ps
+scan budget, func          177.8 ps on the core_clk      160 ps on the core_clk
+                           chains                        chains
+hclk chains                6 and 12                      5 and 12
+macro power for IR         3 mW per fakeregfile_64x64,   3.34 mW per
+                           5 mW for fakeram7_64x256      fakeregfile_64x64, 5.56 mW
+                                                         for fakeram7_64x256
+macro power for IR, total  18 + 5 = 23 mW                20.04 + 5.56 = 25.60 mW
+placed cells               54,140                        57,082
+design description         design.json                   design_fast.json
+sign-off configurations    signoff/capers_cdr.toml,      signoff/capers_cdr_fast.toml,
+                           signoff/capers_cdr_leak.toml  signoff/capers_cdr_fast_leak.toml
+=========================  ============================  ============================
+
+The macro power estimates are those of section 8 scaled with the clock, and
+they stay estimates for the same reason.
+
+The chains are stitched by location, so their order differs, and chains 5
+and 6 change places. The table below gives those two chains. Every other
+chain has the clock, length and inversion of section 4.4, and the 16 chains
+still hold 8,375 flops (capers_cdr_scan_chains.rpt of the fast build).
+
+=====  ===============================  ===============================
+chain  capers_cdr (released)            capers_cdr_fast
+=====  ===============================  ===============================
+5      core_clk, 533 flops, inverts     hclk, 458 flops, no inversion
+6      hclk, 458 flops, no inversion    core_clk, 533 flops, inverts
+=====  ===============================  ===============================
+
+In every model of the fast grade scan_in[5] and scan_out[5] therefore have
+their arcs on hclk, and scan_in[6] and scan_out[6] on core_clk. The top's
+test patterns must follow the fast grade's own chain report.
+
+9.3 Timing models
+-----------------
+
+The fast grade's models are read as in section 2.5, at an ideal clock edge,
+with inputs switching in 0 ps and outputs loaded with 5 fF. The figures come
+from liberty.rpt and liberty_shift.rpt of the fast build, and the minimum
+periods and early times from the models' own groups at the same point. The
+released grade's figures are read by the same method from the committed
+models in handoff/, and agree with section 2.5 where it gives them. Each
+figure is the worst pin of its group, which is the largest clock-to-output,
+setup or hold and the lowest early time.
+
+The functional models compare as below, in ps.
+
+=============================  ========  ========  ========  ========
+figure                         grade     SS        TT        FF
+=============================  ========  ========  ========  ========
+phase_* clock-to-output        released  539.6     367.2     271.3
+\                              fast      463.7     318.6     238.4
+ahb_* clock-to-output          released  467.8     318.0     232.7
+\                              fast      494.4     335.0     246.1
+scan_out clock-to-output       released  429.8     299.0     225.4
+\                              fast      425.1     295.1     221.7
+bin_* setup                    released  2.8       -7.8      -17.9
+\                              fast      14.8      -1.4      -14.2
+bin_* hold                     released  135.7     108.7     90.5
+\                              fast      122.1     98.2      83.8
+ahb_* setup                    released  664.6     439.8     314.2
+\                              fast      592.6     379.9     264.1
+core_clk tree, early           released  189.0     141.1     113.5
+\                              fast      187.2     139.1     110.3
+core_clk tree, late            released  238.6     175.9     142.2
+\                              fast      242.8     178.3     142.5
+hclk tree, early               released  139.4     102.3     81.5
+\                              fast      150.5     110.5     88.0
+hclk tree, late                released  171.7     123.3     97.2
+\                              fast      181.0     129.2     101.7
+core_clk minimum period        released  879.4     624.2     492.8
+\                              fast      790.4     564.3     445.8
+hclk minimum period            released  1212.2    826.2     617.1
+\                              fast      1212.8    832.3     617.5
+=============================  ========  ========  ========  ========
+
+The worst phase_* output is phase_x[12] in the released grade and
+phase_x[14] in the fast grade, and the worst bin_* setup is that of
+bin_valid in both. At 800 ps the phase_* budget leaves 89 ps less after the
+445 ps output delay, and the worst phase_* clock-to-output at SS is 75.9 ps
+shorter in the fast grade. The worst bin_* setup at SS grows by 12.0 ps. In
+the functional models the resets' setup arcs at SS are -66.7 ps (core_rst_n)
+and -90.3 ps (hresetn), against -66.3 ps and -68.4 ps in the released grade.
+
+The shift models compare as below, in ps. Their clock trees and
+clock-to-output arcs are those of the functional models.
+
+=============================  ========  ========  ========  ========
+figure                         grade     SS        TT        FF
+=============================  ========  ========  ========  ========
+scan_in setup                  released  7.9       -4.2      -12.7
+\                              fast      -7.2      -14.6     -20.4
+scan_in hold                   released  132.1     106.4     91.8
+\                              fast      117.9     96.1      84.1
+scan_out early time            released  319.8     221.4     165.8
+\                              fast      325.3     225.6     169.5
+core_rst_n setup               released  570.7     374.8     270.2
+\                              fast      492.6     313.3     212.5
+hresetn setup                  released  938.6     608.3     431.3
+\                              fast      916.6     599.0     420.6
+core_clk minimum period        released  894.8     624.2     492.8
+\                              fast      790.4     564.3     445.8
+hclk minimum period            released  1183.9    811.9     611.2
+\                              fast      1175.5    808.3     600.8
+=============================  ========  ========  ========  ========
+
+The hold at scan_in stays the binding figure at the top in shift. The top
+must hold each scan_in bit for up to 117.9 ps at SS and 84.1 ps at FF after
+the clock edge at the block's clock port, plus its own hold uncertainty.
+The layout tool's timing of the shift constraints at SS
+(sdc_shift.layout_reference of the fast build) gives the scan ports setup
+slacks of 7,702 to 7,786 ps and hold slacks of 47.7 to 83.4 ps at scan_in
+and 97.9 to 154.6 ps at scan_out.
+
+9.4 Vt mix and leakage
+----------------------
+
+The fast grade's leakage ECO report (reports/leak.rpt of
+build/capers_cdr_fast_leak) gives the figures below over 57,082 cells. The
+ECO swapped 11,720 cells by slack, and the macros' leakage is unchanged.
+
+=========================  ==============  ==============
+figure                     base            ECO
+=========================  ==============  ==============
+SLVT / LVT / RVT           9.4 / 36.4 /    5.7 / 21.7 /
+                           54.1 %          72.5 %
+leakage SS                 1.490 mW        1.350 mW
+leakage TT                 0.982 mW        0.961 mW
+setup WNS, SS              +36.2 ps        +9.6 ps
+hold WNS, FF               +9.3 ps         +9.3 ps
+=========================  ==============  ==============
+
+The project's own Vt-mix check (scripts/vt_mix.py, with the settings of
+``make own_vt_mix`` at OWN_STAGE=leak) gives the same counts on
+build/capers_cdr_fast_leak/final.def and passes both limits of section 7.
+After the ECO the fast grade leaks 0.130 mW more at SS than the released
+grade (1.350 against 1.220 mW), with 2,942 more cells.
+
+9.5 Sign-off runs, power and IR drop
+------------------------------------
+
+The power, drop and timing figures below come from the sign-off runs of
+the fast grade's layouts before release 1.2:
+
+* ``signoff run signoff/capers_cdr_fast.toml`` on the base layout
+  (build/capers_cdr_fast), with the sources of commit 60b2cd7.
+* ``signoff run signoff/capers_cdr_fast_leak.toml`` on the ECO's layout
+  (build/capers_cdr_fast_leak), with the sources of commit 0efff65.
+
+Both runs read the same base layout, and every input that each report lists
+equals its file at the named commit. The release 1.2 run will repeat both.
+
+The IR analysis adds the macro power of section 9.2 to each macro's own
+workload power, as in section 8, so these figures are estimates for the
+same reason. The workload is the bench's workload run with the fast grade's
+design description. The sign-off's power check reads its core_clk period as
+0.804 ns, against 0.892 ns in the release 1.1 run, and passes it against the
+0.8 ns signed off.
+
+The table gives the report keys power_mw, macro_power_mw, leakage_power_mw
+and ir_drop_pct, the drop of each rail and the slack items of the two runs,
+beside those of the leakage ECO in the release 1.1 run (sections 5 and 8).
+
+=========================  ===============  ===============  ===============
+figure                     released, ECO    fast, base       fast, ECO
+=========================  ===============  ===============  ===============
+workload power, TT         77.24 mW         86.40 mW         86.24 mW
+of it the macros' views    63.15 mW         70.05 mW         70.05 mW
+leakage, TT                0.948 mW         0.996 mW         0.971 mW
+static drop, VDD           0.82% (5.71 mV)  0.93% (6.53 mV)  0.93% (6.52 mV)
+static drop, VSS           0.94% (6.61 mV)  1.79% (12.6 mV)  1.79% (12.6 mV)
+setup, func, SS            +9.8 ps          +36.3 ps         +9.9 ps
+output setup, func, SS     +56.7 ps         +132.7 ps        +44.1 ps
+hold, func, FF             +9.4 ps          +9.3 ps          +9.3 ps
+verdict                    SIGNOFF PASS     SIGNOFF FAIL     SIGNOFF FAIL
+=========================  ===============  ===============  ===============
+
+The workload lasts 4,242 ns at 800 ps against 4,706 ns at 888.9 ps, and its
+energy is about the same (365.8 nJ against 363.5 nJ), so the power rises
+about as the clock does. The worst VSS point of both fast runs is the clock
+buffer of u_accum_y.u_bank0, at (71.1, 103.7) um, and the worst VDD point
+that of u_accum_x.u_bank0, at (35.5, 104.0) um. Both rails stay under the
+specification's 3%.
+
+Neither run gave SIGNOFF PASS. Every layout, equivalence, timing, power,
+drop, DRC and LVS check passed in both. The failures are these:
+
+* The bench runs reset_core and reset_both fail on the locked bench's
+  release of a minimum core reset at E0 + 12, which holds only for a
+  core_clk period of 833.3 ps or more, and the gate-level runs fail on the
+  same two runs (run record "The locked testbench at the 800 ps clock
+  ratio"). The ECO's run lists them as open items.
+* Coverage and mutants stop on the same two runs.
+* The record check finds no row of either configuration in
+  runs/signoff.csv.
+* The base run's rebuilt check finds no committed views, since they were
+  committed after 60b2cd7 (bfa26b5). The ECO's run passes it.
+
+9.6 Not run or read
+-------------------
+
+The fast grade's GDS was not read, and its netlists only through the
+hand-off checks. ``make handoff-bad`` was not run on its views. The arcs of
+its models were not compared with flat timing of its routed database, as
+section 2.5 did for the released grade. No build of the released grade's
+views in build/handoff/capers_cdr was read, so its figures remain those of
+release 1.1, which the committed views equal.
+
+10 Open items
+=============
+
+No item of the released grade's hand-off is open. The limits of the views
+are stated in their sections: the macros' power is the specification's
+estimate (section 8), and OpenSTA times the scan ports in shift only
+through the shift models (section 2.5).
+
+The fast grade is not signed off. Its sign-off runs before release 1.2 did
+not pass, on the two reset runs of the locked bench, the checks that need
+them and the record check (section 9.5).
