@@ -6,78 +6,222 @@
 Run record: reading of the worst timing paths
 =============================================
 
-The base layout of release 1.0 closes at 888.889 ps at the slow corner with
-+49.7 ps of setup slack, and holds at the fast corner with +9.8 ps. This
-record reads the tables of "Worst timing paths of the sign-off run" to find
-what sets those two figures. The tables were made by ``make worst-paths``
-on the release run (run record "Release 1.0"), from its sign-off run of
-capers_cdr. The per-unit figures of section 1 come from the endpoint slacks
-of the same run (``python3 scripts/eco_units.py``, base column).
+Release 1.2 (run record "Release 1.2") built both grades from a clean clone
+of commit 5cec19b with ``make signoff SIGNOFF_FLAGS=--record``. Its base
+layout of capers_cdr closes core_clk at 888.889 ps with SIGNOFF PASS. The
+base layout of capers_cdr_fast closes core_clk at 800 ps and is SIGNOFF OPEN
+on the bench, coverage, mutant and gate-level simulation checks only. This
+record reads the tables of "Worst timing paths of the sign-off run of
+capers_cdr" and "Worst timing paths of the sign-off run of capers_cdr_fast"
+to find what sets the setup and hold figures of each grade. Both were made
+from the release run's layouts and sign-off runs by ``make worst-paths`` in
+the checkout at 7857119, with the commands below, and their text was written
+again with ``python3 scripts/worst_paths.py write`` at db424fe, which changed
+only the banner and the title.
 
-1 Setup
+.. code-block:: text
+
+   make worst-paths WORST_LAYOUT=/work/release/build/capers_cdr \
+      WORST_SIGNOFF=/work/release/build/signoff/capers_cdr \
+      WORST_RECORD=runs/worst_paths.rst THREADS=2
+   make GRADE=capers_cdr_fast worst-paths \
+      WORST_LAYOUT=/work/release/build/capers_cdr_fast \
+      WORST_SIGNOFF=/work/release/build/signoff/capers_cdr_fast \
+      WORST_RECORD=runs/worst_paths_fast.rst THREADS=2
+
+The released layout has the same final.def (sha256 4286104c17c33d20) as the
+release 1.1 layout that the run record "Release 1.1 base layout at core_clk
+800 ps" (the probe record below) timed, so the clock figures of that record
+hold for it. The worst setup path of the fast layout is the one of the run
+record "First layout of the 1.25 GHz grade at 800 ps" (the closure record
+below, commit 60b2cd7), with the same 17 cells and clock arrivals within
+0.1 ps, but the two final.def files were not compared.
+
+1 Summary
+---------
+
+The main figures of the two tables are compared below.
+
+============================  ============================  ======================
+figure                        capers_cdr                    capers_cdr_fast
+============================  ============================  ======================
+core_clk period               888.889 ps                    800 ps
+setup WNS, func, SS           +48.5 ps                      +36.3 ps
+unit of the worst setup path  u_tone (squarer stage)        u_tone (squarer stage)
+next unit                     u_search.u_lane_0, +52.2 ps   u_godard, +40.9 ps
+hold WNS, func, FF            +9.4 ps                       +9.3 ps
+setup WNS, shift, SS          +7720.3 ps                    +7727.9 ps
+hold WNS, shift, FF           +9.4 ps                       +9.3 ps
+closest port margin           phase_x[12], +129.3 ps        bin_valid, +127.1 ps
+============================  ============================  ======================
+
+2 Setup
 -------
 
-All ten worst setup paths of func at SS lie in the tone unit (u_tone). They
-run from the operand register of the power stage (operand_s1) into the 16 by
-17 bit partial products of the squares (re_hl_s2, im_hl_s2), through 19 to
-22 cells. The worst path is split as follows.
+In both grades the squarer stage of the tone unit sets setup at SS. Its
+paths run from the operand register (u_tone.operand_s1) into the partial
+products of the squares (re_hl_s2, re_hh_s2, im_hl_s2, im_ll_s2 and alike).
+Six of the ten worst paths of capers_cdr and nine of capers_cdr_fast are of
+this stage. The others are the next stage of the squarer (re_ll_s2 to
+re_square_s3), a lane multiplier, the rotator and the Godard unit in
+capers_cdr, and the Godard unit in capers_cdr_fast. Every one of the
+twenty paths holds 15 to 23 cells, with 0.3 to 1.2% of its delay in wires,
+so logic depth sets them and wires do not.
 
-==================================  ==========================================
-item                                worst path, u_tone.operand_s1[17] to
-                                    u_tone.re_hl_s2[21]
-==================================  ==========================================
-clock at the launching register     256.1 ps after the edge
-skew to the capturing register      -38.5 ps
-cells                               19: 6 LVT, 5 RVT, 8 SLVT
-wires                               0.6% of the delay, 17% of the load
-slack                               +49.7 ps
-==================================  ==========================================
+The worst path of each grade is split below, in ps. Latencies are those of
+the clock at the register pins, from section 5 of each table, and the
+reported skew is that of section 1, which can differ from them by 0.1 ps in
+rounding. The skew without the derates is the capture latency divided by
+0.95 less the launch latency divided by 1.05, as the probe record computes
+it.
 
-The path is limited by logic depth and by clock skew, not by wires. Its
-wires carry 0.5 to 1.0% of the delay on every one of the ten paths. The
-clock reaches the squarer registers about 38 ps before the operand register,
-because the two sit behind different clock gates (u_gate_s1 and u_gate_s2),
-and the tree does not balance gated branches closely. The next units follow
-at some distance.
+==============================  ========================  ========================
+item                            capers_cdr                capers_cdr_fast
+==============================  ========================  ========================
+start                           u_tone.operand_s1[49]     u_tone.operand_s1[17]
+end                             u_tone.im_hl_s2[29]       u_tone.re_hh_s2[26]
+cells (LVT/RVT/SLVT)            17 (5/6/6)                17 (7/7/3)
+launch latency                  254.9                     252.4
+capture latency                 218.0                     210.4
+skew as reported                -37.0                     -42.0
+skew without the derates        -13.3                     -18.9
+reconvergence credit            14.1                      8.6
+last shared tree buffer         clkbuf_1_0__f_core_clk    clkbuf_0_core_clk
+slack                           +48.5                     +36.3
+==============================  ========================  ========================
 
-=============  ===========
-unit           worst slack
-=============  ===========
-u_tone         +49.7 ps
-u_rotator      +58.6 ps
-lanes          +60.4 ps
-u_timing_loop  +65.2 ps
-u_pol_loop     +65.3 ps
-u_godard       +69.6 ps
-=============  ===========
+About 23 ps of each reported skew is the 0.95 and 1.05 clock derates on
+some 210 to 255 ps of insertion delay. Balancing the tree cannot remove that
+part. The reconvergence credit returns the derates' spread on the tree that
+launch and capture share, and the released path shares one more level of the
+top tree than the fast one, so it gets 5.5 ps more back. An earlier version
+of this record put the whole skew of the released path on its two clock
+gates (u_gate_s1 and u_gate_s2) and proposed balancing them. The probe
+record found only -13.3 ps of that pair's skew left without the derates
+(section 5, step 1), and in the fast grade the closure record measured the
+mean register arrivals under the four u_tone gates level to 2.7 ps
+(section 3). The 18.9 ps of the fast path therefore lies between the two
+registers' own leaves, not between the gates.
 
-Of the ports, the phase words are the closest to their budget. Their worst
-path (phase_y[9]) uses 315.0 ps of the 443.9 ps that the 445 ps outside
-budget leaves, a margin of +128.9 ps (section 4 of the tables).
+The worst setup slack of every unit at SS is given below in ps, for the base
+layouts and their leakage ECOs. It was read from the sign-off's endpoint
+slacks by ``python3 scripts/eco_units.py A B`` with the release run's
+sign-off folders, once with capers_cdr and capers_cdr_fast as A and B, and
+once each with a grade's base and leakage ECO. The lanes are
+u_search.u_lane_0 to u_lane_4, and u_search stands for the rest of the
+search unit. The registers of u_regs and those outside the units, above
++580 ps, are left out.
 
-2 Hold
+=============  ==========  ===============  ===============  ====================
+unit           capers_cdr  capers_cdr_leak  capers_cdr_fast  capers_cdr_fast_leak
+=============  ==========  ===============  ===============  ====================
+u_tone         +48.5       +9.8             +36.3            +9.9
+u_godard       +53.0       +10.3            +40.9            +9.9
+u_pol_loop     +101.7      +11.2            +52.5            +10.6
+u_rotator      +52.6       +10.4            +56.8            +10.1
+lanes          +52.2       +9.8             +59.6            +9.9
+u_timing_loop  +62.3       +10.6            +66.6            +10.4
+u_accum_*      +99.9       +11.5            +75.6            +13.9
+u_search       +133.5      +11.9            +90.6            +11.4
+u_cdc          +170.0      +97.1            +123.0           +15.5
+u_input        +225.4      +189.2           +126.4           +127.5
+=============  ==========  ===============  ===============  ====================
+
+The fast grade, synthesized and repaired for 800 ps, gives the rotator, the
+lanes and the timing loop more slack than the released grade does, in a
+period 88.9 ps shorter. The other units lose slack, u_input the most (99.0
+ps) and the polarization loop next (49.2 ps). In the released grade four
+units lie within 4.5 ps of one another, and in the fast grade u_godard is
+4.6 ps behind u_tone. The leakage ECO brings the units that it works on to
+between +9.8 and +15.5 ps in both grades, close to its 10 ps margin, so the
+base slack is spent on leakage.
+
+Of the ports, the bin input and the phase word outputs are the closest to
+their budgets. Their worst setup paths at SS in func are compared below,
+from section 4 of each table, in ps. The bin input path ends on the enable
+of the u_input clock gate (u_input.u_gate_s1).
+
+=======  ===============  ===========  =======  =====  ======
+group    grade            worst port   allowed  used   margin
+=======  ===============  ===========  =======  =====  ======
+bin_*    capers_cdr       bin_valid    488.9    264.1  +224.8
+bin_*    capers_cdr_fast  bin_valid    400.0    272.9  +127.1
+phase_*  capers_cdr       phase_x[12]  443.9    314.6  +129.3
+phase_*  capers_cdr_fast  phase_y[6]   355.0    223.1  +131.9
+=======  ===============  ===========  =======  =====  ======
+
+The outside budgets of 400 ps and 445 ps do not scale with the period, so
+the fast grade allows 88.9 ps less on both. The phase words use 91.5 ps
+less inside than in the released grade, and the bin input is now the
+closest port. The AHB ports keep more than +700 ps and the scan ports more
+than +380 ps in func.
+
+3 Hold
 ------
 
-Hold at FF is limited by the scan stitching. All ten worst hold paths are a
-register output wired straight to the SI pin of the next flop of its chain,
-one cell, at +9.8 to +10.7 ps. Their capturing clock arrives 20 to 24 ps
-after the launching one, because each link crosses from one clock gate's
-branch to another. The same path is the worst hold path in shift, since the
-SI checks stand in both modes. Shift setup is at +7720.6 ps and limits
-nothing.
+Hold at FF is set by the scan links in both grades. All ten worst hold paths
+of each table are a register output wired to the SI pin of the next flop of
+its chain, one cell, at +9.4 to +10.6 ps in capers_cdr and +9.3 to +10.4 ps
+in capers_cdr_fast. The worst hold path of shift is the same path as in func,
+since the SI checks stand in both modes. The worst path of each grade is
+split below, in ps, from the sign-off's hold report at FF of the release
+run.
 
-3 Next move
------------
+========================  ===========================  ===========================
+item                      capers_cdr                   capers_cdr_fast
+========================  ===========================  ===========================
+start                     u_tone.operand_s1[57]        u_accum_x.bin_s1[4]
+end                       u_tone.operand_s1[56]/SI     u_accum_y.product_s1[21]/SI
+clock gates               u_tone.u_gate_s1 for both    u_accum_x.u_gate_s1 to
+                                                       u_accum_y.u_gate_s1
+clock to SI               28.3                         35.5
+skew as reported          +21.4                        +20.8
+reconvergence credit      18.1                         7.5
+slack                     +9.4                         +9.3
+========================  ===========================  ===========================
 
-Setup at the base has margin to spare, and the leakage ECO spends it: the
-ECO's layout closes at +14.3 ps, with every unit that it worked on within 14
-to 20 ps of its bound (run record "Leakage ECO on the routed base"). The
-moves below were read from the tables and none of them was tried.
+The reported skew of about 21 ps is mostly the derates again. The released
+link lies under one clock gate and gets 18.1 ps of it back. The fast link
+crosses from one unit's gate to another's and gets 7.5 ps back, which the
+longer clock-to-output of its RVT launching register makes up. Shift setup,
+at more than +7.7 ns in both grades, limits nothing.
 
-* Balance the two gated branches of u_tone, so that the squarer registers
-  are clocked no earlier than the operand register. That is worth up to
-  38 ps on these paths, if the paths out of the squarer registers have the
-  room, which the tables do not show, and would let the ECO swap more of
-  the tone unit's cells.
-* Hold needs no action. Should it have to grow, the chains can be reordered
-  so that no link crosses from one clock gate's branch to another.
+4 Next moves
+------------
+
+None of the moves below was tried. The released grade needs none for
+sign-off. Its base margin goes to the leakage ECO, and more of it would let
+the ECO take more cells to RVT. Balancing the u_tone gates can return at most
+the 13.3 ps of the squarer pair, and the worst slack would rise by at most
+3.7 ps before the lanes (+52.2 ps), the rotator and the Godard unit set it.
+More margin needs per-register clock moves in all four units, which is step
+2 of the plan's closure order.
+
+The fast grade has these candidates, in this order:
+
+* Feed the four u_tone clock gates from one branch of the top tree. The
+  released layout shows the reconvergence credit that one more shared level
+  gives, 14.1 ps against 8.6 ps on the worst path.
+* Clock the early leaves of the squarer's capture registers later (useful
+  skew). The room is the slack of the paths out of those registers, which
+  are not among the ten worst and so keep at least +44.6 ps.
+* Swap cells of the squarer paths to SLVT. The worst path holds 3 SLVT cells
+  of 17, against 6 in the released grade.
+
+Each of these is worth at most 4.6 ps of worst slack unless the Godard unit
+(+40.9 ps, skew -43.8 ps on its worst path) is moved with it, and then the
+polarization loop sets the next bound at +52.5 ps. Balancing the gates as
+the clock-tree stage does now gives nothing here, since the branches are
+already level, and the squarer split in RTL is not needed at 800 ps. Hold
+needs no action in either grade. Should it have to grow, the chains can be
+ordered so that no link leaves its clock gate's branch, or a link can take a
+hold buffer.
+
+5 Not checked
+-------------
+
+The typical corner, hold at SS and setup at FF were not tabulated, and the
+leakage ECO layouts were read only through the unit slacks of section 2.
+The mean register arrivals under the u_tone gates were measured on the
+layout of 60b2cd7 and not measured again on the release 1.2 layout. The
+run record "Release 1.2" was still being written when this record was made.
