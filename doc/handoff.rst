@@ -737,16 +737,11 @@ grade (1.350 against 1.220 mW), with 2,942 more cells.
 9.5 Sign-off runs, power and IR drop
 ------------------------------------
 
-The power, drop and timing figures below come from the sign-off runs of
-the fast grade's layouts before release 1.2:
-
-* ``signoff run signoff/capers_cdr_fast.toml`` on the base layout
-  (build/capers_cdr_fast), with the sources of commit 60b2cd7.
-* ``signoff run signoff/capers_cdr_fast_leak.toml`` on the ECO's layout
-  (build/capers_cdr_fast_leak), with the sources of commit 0efff65.
-
-Both runs read the same base layout, and every input that each report lists
-equals its file at the named commit. The release 1.2 run will repeat both.
+The power, drop and timing figures below come from the release 1.2 run
+(run record "Release 1.2"), which signed off the fast grade's base and ECO
+layouts built from commit 5cec19b. Their final DEFs are byte for byte those
+of the views above, and two sign-off runs of the same layouts before the
+release (commits 60b2cd7 and 0efff65) gave the same figures.
 
 The IR analysis adds the macro power of section 9.2 to each macro's own
 workload power, as in section 8, so these figures are estimates for the
@@ -757,7 +752,8 @@ design description. The sign-off's power check reads its core_clk period as
 
 The table gives the report keys power_mw, macro_power_mw, leakage_power_mw
 and ir_drop_pct, the drop of each rail and the slack items of the two runs,
-beside those of the leakage ECO in the release 1.1 run (sections 5 and 8).
+beside those of the released grade's leakage ECO in the same run (sections
+5 and 8).
 
 =========================  ===============  ===============  ===============
 figure                     released, ECO    fast, base       fast, ECO
@@ -770,7 +766,7 @@ static drop, VSS           0.94% (6.61 mV)  1.79% (12.6 mV)  1.79% (12.6 mV)
 setup, func, SS            +9.8 ps          +36.3 ps         +9.9 ps
 output setup, func, SS     +56.7 ps         +132.7 ps        +44.1 ps
 hold, func, FF             +9.4 ps          +9.3 ps          +9.3 ps
-verdict                    SIGNOFF PASS     SIGNOFF FAIL     SIGNOFF FAIL
+verdict                    SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF OPEN
 =========================  ===============  ===============  ===============
 
 The workload lasts 4,242 ns at 800 ps against 4,706 ns at 888.9 ps, and its
@@ -780,19 +776,16 @@ buffer of u_accum_y.u_bank0, at (71.1, 103.7) um, and the worst VDD point
 that of u_accum_x.u_bank0, at (35.5, 104.0) um. Both rails stay under the
 specification's 3%.
 
-Neither run gave SIGNOFF PASS. Every layout, equivalence, timing, power,
-drop, DRC and LVS check passed in both. The failures are these:
+Neither run gives SIGNOFF PASS. Every layout, equivalence, timing, power,
+drop, DRC, LVS, frozen and rebuilt check passes in both, and the verdict is
+OPEN on the items below, which tb/pending lists:
 
 * The bench runs reset_core and reset_both fail on the locked bench's
   release of a minimum core reset at E0 + 12, which holds only for a
   core_clk period of 833.3 ps or more, and the gate-level runs fail on the
   same two runs (run record "The locked testbench at the 800 ps clock
-  ratio"). The ECO's run lists them as open items.
+  ratio").
 * Coverage and mutants stop on the same two runs.
-* The record check finds no row of either configuration in
-  runs/signoff.csv.
-* The base run's rebuilt check finds no committed views, since they were
-  committed after 60b2cd7 (bfa26b5). The ECO's run passes it.
 
 9.6 Not run or read
 -------------------
@@ -801,8 +794,9 @@ The fast grade's GDS was not read, and its netlists only through the
 hand-off checks. ``make handoff-bad`` was not run on its views. The arcs of
 its models were not compared with flat timing of its routed database, as
 section 2.5 did for the released grade. No build of the released grade's
-views in build/handoff/capers_cdr was read, so its figures remain those of
-release 1.1, which the committed views equal.
+views in build/handoff/capers_cdr was read for this section, so its
+figures remain those of release 1.1, which the committed views equal and
+the release 1.2 run rebuilt.
 
 10 Open items
 =============
@@ -812,6 +806,6 @@ are stated in their sections: the macros' power is the specification's
 estimate (section 8), and OpenSTA times the scan ports in shift only
 through the shift models (section 2.5).
 
-The fast grade is not signed off. Its sign-off runs before release 1.2 did
-not pass, on the two reset runs of the locked bench, the checks that need
-them and the record check (section 9.5).
+The fast grade is not signed off. Its sign-off runs in release 1.2 are
+OPEN on the two reset runs of the locked bench and the checks that need
+them (section 9.5).

@@ -42,6 +42,12 @@ new taps, arrays         clock_slew_parasitics   sign-off, part  +48.5      0   
 release 1.1, base        release_1_1             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
 release 1.1, ECO         release_1_1             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
 release 1.1 at 800 ps    fast_grade_probe        timing, 800 ps  -40.4      -6,993  +9.4       n/a       n/a      n/a
+fast grade, first run    fast_grade_closure      sign-off, 800   +36.3      0       +9.3       0         0 (S)    11,372
+fast grade, first ECO    fast_grade_closure      sign-off, 800   +9.9       0       +9.3       0         0 (S)    11,372
+release 1.2, base        release_1_2             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
+release 1.2, ECO         release_1_2             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
+release 1.2, fast base   release_1_2             sign-off OPEN   +36.3      0       +9.3       0         0 (S)    11,372
+release 1.2, fast ECO    release_1_2             sign-off OPEN   +9.9       0       +9.3       0         0 (S)    11,372
 =======================  ======================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -54,4 +60,5 @@ macro area from its placement check, and DRC counts the judged markers of
 its deck; the rows before are the flow's, on estimated or extracted wires.
 The control-cap and ECO trial rows are one whole make signoff on a clone of
 commit fc6fd2f, which gave SIGNOFF PASS on the base and failed the ECO only
-on its missing record.
+on its missing record. The rows marked 800 and fast are the 1.25 GHz grade,
+timed at 800 ps. Its verdict is OPEN only on the locked testbench's items.
