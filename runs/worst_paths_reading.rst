@@ -35,7 +35,8 @@ release 1.1 layout that the run record "Release 1.1 base layout at core_clk
 hold for it. The worst setup path of the fast layout is the one of the run
 record "First layout of the 1.25 GHz grade at 800 ps" (the closure record
 below, commit 60b2cd7), with the same 17 cells and clock arrivals within
-0.1 ps, but the two final.def files were not compared.
+0.1 ps. The two final.def files were compared afterwards with cmp and are
+byte for byte the same.
 
 1 Summary
 ---------
