@@ -146,9 +146,9 @@ of both grades are in the hand-off datasheet.
 released grade's function, mutant, scan, placement, equivalence, early
 sign-off and layout steps, then the lock of the other three configurations
 with the check of design_fast.json and its bad copy, and the fast grade's
-placement, equivalence, early sign-off and layout check. The commits from
-0efff65 to 5cec19b change make signoff, documents and the worst-path
-scripts, none of which CI runs.
+placement, equivalence, early sign-off and layout check. It passed again
+with the same 12 steps on a clean clone of ca2af25, the commit that
+records this release, in 993 s.
 
 5 Not checked
 -------------
