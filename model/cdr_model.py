@@ -13,7 +13,7 @@ from dataclasses import dataclass, field
 # Arithmetic
 # ============================================================================
 
-HCLK = 45 / 16          # hclk period in core cycles, 2.5 ns over 888.889 ps
+HCLK_RATIO = 45 / 16    # hclk period in core cycles, 2.5 ns over 888.889 ps
 
 
 def rnd(x, s):
@@ -277,11 +277,16 @@ class Command:
 # specification leaves to the design, and the bench's pacing of AHB transfers,
 # is a parameter here, and a case is accepted only if every corner gives the
 # same responses, reads and phase words.
+#
+# hclk_phase is given in core cycles at HCLK_RATIO and scales with the hclk
+# period, so that the corners keep their place within the hclk period at any
+# ratio. At a fixed number of core cycles they would leave the last 12% of
+# the period untried at 800 ps.
 
 @dataclass(frozen=True)
 class Timing:
     name:           str
-    hclk_phase:     float    # first hclk edge at or after core cycle 0
+    hclk_phase:     float    # first hclk edge at or after core cycle 0, at 45/16
     transfer:       int      # hclk cycles per transfer without wait states
     request_sync:   int      # core cycles from an hclk request to the core copy
     ack_sync:       int      # hclk edges from a core acknowledge to hclk
@@ -290,6 +295,10 @@ class Timing:
     search_offset:  int      # core cycles from the last pair to the first read
     loop_extra:     int      # core cycles from the last read to phase_valid
     hreset_blocks:  bool     # HR holds the control stream until release
+
+
+def hclk_phase(timing, hclk):
+    return timing.hclk_phase * hclk / HCLK_RATIO
 
 
 NOMINAL = Timing('nominal', 1.0, 2, 3, 3, 3, 1, 8, 20, True)
@@ -345,12 +354,14 @@ class Results:
 
 
 class Simulator:
-    def __init__(self, pairs, commands, lanes, timing):
+    def __init__(self, pairs, commands, lanes, timing, hclk=HCLK_RATIO):
         self.pairs = pairs
         self.commands = commands
         self.lanes = lanes
         self.passes = passes(lanes)
         self.timing = timing
+        self.hclk = hclk
+        self.hclk_phase = hclk_phase(timing, hclk)
         self.queue = []
         self.sequence = 0
         self.out = Results()
@@ -378,12 +389,12 @@ class Simulator:
         heapq.heappush(self.queue, (time, priority, self.sequence, action, args))
 
     def edge_at_or_after(self, time):
-        n = math.ceil((time - self.timing.hclk_phase) / HCLK - 1e-9)
-        return self.timing.hclk_phase + n * HCLK
+        n = math.ceil((time - self.hclk_phase) / self.hclk - 1e-9)
+        return self.hclk_phase + n * self.hclk
 
     def edge_after(self, time):
-        n = math.floor((time - self.timing.hclk_phase) / HCLK + 1e-9) + 1
-        return self.timing.hclk_phase + n * HCLK
+        n = math.floor((time - self.hclk_phase) / self.hclk + 1e-9) + 1
+        return self.hclk_phase + n * self.hclk
 
     def run(self):
         self.at(0.0, PRIO_CTRL, self.next_command, 0.0)
@@ -623,7 +634,7 @@ class Simulator:
         self.snapshot_in_flight = True
         self.snapshot_wanted = False
         self.out.sends.append(time)
-        arrival = self.edge_after(time) + (self.timing.snapshot_sync - 1) * HCLK
+        arrival = self.edge_after(time) + (self.timing.snapshot_sync - 1) * self.hclk
         self.at(arrival, PRIO_ARRIVE, self.snapshot_arrives, self.cross_epoch,
                 self.core_epoch, fields, events)
 
@@ -687,7 +698,7 @@ class Simulator:
         self.acknowledge(time, cross_epoch, 'commit')
 
     def acknowledge(self, time, cross_epoch, which):
-        seen = self.edge_after(time) + (self.timing.ack_sync - 1) * HCLK
+        seen = self.edge_after(time) + (self.timing.ack_sync - 1) * self.hclk
         self.at(seen, PRIO_WRITE, self.ack_seen, cross_epoch, which)
 
     def ack_seen(self, time, cross_epoch, which):
@@ -800,7 +811,7 @@ class Simulator:
             self.out.end_time = begin
         else:
             edge = self.edge_at_or_after(begin)
-            if self.slave_low_from <= edge < self.slave_hold_until - 2 * HCLK - 1e-9:
+            if self.slave_low_from <= edge < self.slave_hold_until - 2 * self.hclk - 1e-9:
                 raise ModelError(f'command {index} starts while hresetn is low')
             if edge < self.slave_hold_until - 1e-9:
                 edge = self.slave_hold_until
@@ -818,61 +829,61 @@ class Simulator:
         if command.kind == 'R':
             self.out.reads[index] = self.read_register(time, address)
             self.out.responses[index] = 'O'
-            self.finish(index, edge + cycles * HCLK)
+            self.finish(index, edge + cycles * self.hclk)
             return
         if command.kind == 'B':
             status = self.read_register(time, ADDR_STATUS)
             if status & (STATUS_APPLY_BUSY | STATUS_COMMIT_BUSY):
-                if edge - first > 200 * HCLK:
+                if edge - first > 200 * self.hclk:
                     raise ModelError(f'B at command {index} polls over 200 hclk cycles')
-                self.at(edge + cycles * HCLK, PRIO_READ, self.transfer, index,
-                        first, edge + cycles * HCLK)
+                self.at(edge + cycles * self.hclk, PRIO_READ, self.transfer, index,
+                        first, edge + cycles * self.hclk)
             else:
-                self.finish(index, edge + cycles * HCLK)
+                self.finish(index, edge + cycles * self.hclk)
             return
 
         if command.size != 2 or address & 3:
             self.out.responses[index] = 'E'
-            self.finish(index, edge + (cycles + 1) * HCLK)
+            self.finish(index, edge + (cycles + 1) * self.hclk)
             return
         data = command.data
         if address == ADDR_WINDOW:
             if 8 <= data <= 256:
-                self.at(edge + 2 * HCLK, PRIO_WRITE, self.write_action,
+                self.at(edge + 2 * self.hclk, PRIO_WRITE, self.write_action,
                         address, data)
                 self.out.responses[index] = 'O'
-                self.finish(index, edge + (cycles + 1) * HCLK)
+                self.finish(index, edge + (cycles + 1) * self.hclk)
             else:
                 self.out.responses[index] = 'E'
-                self.finish(index, edge + (cycles + 2) * HCLK)
+                self.finish(index, edge + (cycles + 2) * self.hclk)
             return
         posting = address == ADDR_APPLY or (address >= ADDR_PHASOR
                                             and (address >> 2) & 7 == 7)
         if posting:
             if self.core_reset_seen(first):
                 self.out.responses[index] = 'E'
-                self.finish(index, edge + (cycles + 1) * HCLK)
+                self.finish(index, edge + (cycles + 1) * self.hclk)
                 return
             busy = self.apply_busy if address == ADDR_APPLY else self.commit_busy
             if busy:
-                if edge - first > 400 * HCLK:
+                if edge - first > 400 * self.hclk:
                     raise ModelError(f'write at command {index} waits over 400 hclk cycles')
-                self.at(edge + HCLK, PRIO_READ, self.transfer, index, first,
-                        edge + HCLK)
+                self.at(edge + self.hclk, PRIO_READ, self.transfer, index, first,
+                        edge + self.hclk)
                 return
             self.out.responses[index] = 'O'
             if address == ADDR_APPLY:
                 self.apply_busy = True
-                self.at(edge + HCLK, PRIO_WRITE, self.apply_action)
+                self.at(edge + self.hclk, PRIO_WRITE, self.apply_action)
             else:
                 self.commit_busy = True
-                self.at(edge + HCLK, PRIO_WRITE, self.commit_action,
+                self.at(edge + self.hclk, PRIO_WRITE, self.commit_action,
                         (address >> 5) & 63, data & 0x03FF03FF)
-            self.finish(index, edge + max(cycles, 1) * HCLK)
+            self.finish(index, edge + max(cycles, 1) * self.hclk)
             return
         self.out.responses[index] = 'O'
-        self.at(edge + HCLK, PRIO_WRITE, self.write_action, address, data)
-        self.finish(index, edge + cycles * HCLK)
+        self.at(edge + self.hclk, PRIO_WRITE, self.write_action, address, data)
+        self.finish(index, edge + cycles * self.hclk)
 
     def write_action(self, time, address, data):
         if address == ADDR_WINDOW:
@@ -901,8 +912,8 @@ class Simulator:
         self.at(e0 + 2, PRIO_RESET, self.core_reset_action, e0 + n + 2)
         low = self.edge_after(e0 - 1)
         high = self.edge_after(e0 + n - 1)
-        self.at(low + 2 * HCLK, PRIO_RESET, self.hclk_core_reset_action)
-        self.hclk_core_reset.append((low + 2 * HCLK, high + HCLK))
+        self.at(low + 2 * self.hclk, PRIO_RESET, self.hclk_core_reset_action)
+        self.hclk_core_reset.append((low + 2 * self.hclk, high + self.hclk))
         self.finish(index, e0 + n + 2)
 
     def core_reset_action(self, time, release):
@@ -917,13 +928,13 @@ class Simulator:
 
     def slave_reset_command(self, index, command, begin):
         e0 = self.edge_at_or_after(begin)
-        r0 = e0 + command.count * HCLK
+        r0 = e0 + command.count * self.hclk
         self.out.starts[index] = e0
-        self.slave_reset_spans.append((e0 + 2 * HCLK, r0 + HCLK))
-        self.slave_hold_until = r0 + 2 * HCLK
+        self.slave_reset_spans.append((e0 + 2 * self.hclk, r0 + self.hclk))
+        self.slave_hold_until = r0 + 2 * self.hclk
         self.slave_low_from = e0
         self.out.resets.append(('HR', e0, r0))
-        self.at(e0 + 2 * HCLK, PRIO_RESET, self.slave_reset_action)
+        self.at(e0 + 2 * self.hclk, PRIO_RESET, self.slave_reset_action)
         if self.timing.hreset_blocks:
             self.finish(index, r0)
         else:
@@ -933,8 +944,8 @@ class Simulator:
         self.reset_slave()
 
 
-def simulate(pairs, commands, lanes, timing=NOMINAL):
-    return Simulator(pairs, commands, lanes, timing).run()
+def simulate(pairs, commands, lanes, timing=NOMINAL, hclk=HCLK_RATIO):
+    return Simulator(pairs, commands, lanes, timing, hclk).run()
 
 
 # ============================================================================
@@ -996,6 +1007,13 @@ def self_test():
           ((66, -41), (76, -30)))
     check('product', conj_product((3, 4), (1, -2)), (-5, 10))
     check('search rounding', clamp(rnd(3 * 511 - 0, 9), 32), (3, False))
+
+    # hclk phase of the corners at other ratios
+    for timing in CORNERS:
+        check(f'{timing.name} phase at 45/16', hclk_phase(timing, HCLK_RATIO),
+              timing.hclk_phase)
+    slow = CORNERS[2]
+    check('slow phase at 25/8', round(hclk_phase(slow, 25 / 8) * 45 / (25 / 8), 9), 44.0)
 
     if failures:
         for line in failures:

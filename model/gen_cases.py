@@ -29,6 +29,18 @@ SNAPSHOT_QUIET      = 60
 RESET_QUIET         = 30
 
 # ============================================================================
+# Clock ratios
+# ============================================================================
+# hclk periods in core cycles: the released ratio of the model, and the
+# testbench clocks of the released and the fast grade
+
+RATIOS = [
+    ('45/16',    m.HCLK_RATIO),
+    ('2500/888', 2500 / 888),
+    ('2500/800', 2500 / 800),
+]
+
+# ============================================================================
 # Signals and phasors
 # ============================================================================
 
@@ -216,15 +228,16 @@ class Case:
     # Simulation
     # ------------------------------------------------------------------------
 
-    def simulate(self, timing):
-        return m.simulate(self.pairs, self.commands, self.lanes, timing)
+    def simulate(self, timing, hclk=m.HCLK_RATIO):
+        return m.simulate(self.pairs, self.commands, self.lanes, timing, hclk)
 
     def settle(self):
-        """Latest finish of the control stream so far, over every corner."""
+        """Latest finish of the control stream so far, over every corner and ratio."""
         latest = 0.0
-        for timing in m.CORNERS:
-            out = self.simulate(timing)
-            latest = max(latest, max(out.finishes.values(), default=0.0))
+        for _, hclk in RATIOS:
+            for timing in m.CORNERS:
+                out = self.simulate(timing, hclk)
+                latest = max(latest, max(out.finishes.values(), default=0.0))
         return int(latest) + 1
 
 
@@ -246,7 +259,7 @@ def observable(case, out):
     return reads, phases, sorted(out.completing)
 
 
-def check_margins(case, out, timing):
+def check_margins(case, out, where):
     starts = sorted(e[1] for e in out.windows if e[0] == 'start')
     searched = [case.pairs[e[3]].time for e in out.windows
                 if e[0] == 'complete' and e[3] in out.completing]
@@ -290,44 +303,59 @@ def check_margins(case, out, timing):
                 problems.append(f'{kind} at {low} is near a crossing at {entry[1]}')
 
     if problems:
-        raise CaseError(f'{case.name} ({timing.name}): ' + '; '.join(problems[:6]))
+        raise CaseError(f'{case.name} ({where}): ' + '; '.join(problems[:6]))
 
 
 def verify(case):
     base = case.simulate(m.NOMINAL)
     expected = observable(case, base)
-    for timing in m.CORNERS:
-        out = base if timing is m.NOMINAL else case.simulate(timing)
-        check_margins(case, out, timing)
-        for index, command in enumerate(case.commands):
-            if command.kind != 'CR' or out.starts[index] == command.time:
-                continue
-            low = command.time - 10
-            high = out.starts[index] + command.count + 10
-            if any(low <= pair.time <= high for pair in case.pairs):
-                raise CaseError(f'{case.name} ({timing.name}): core reset '
-                                f'at {out.starts[index]}, not {command.time}, '
-                                f'among pairs')
-        got = observable(case, out)
-        if got[0] != expected[0]:
-            diff = [i for i in expected[0] if expected[0][i] != got[0].get(i)]
-            i = diff[0]
-            raise CaseError(f'{case.name} ({timing.name}): command {i} '
-                            f'{case.commands[i]} gives {got[0][i]}, '
-                            f'nominal {expected[0][i]}')
-        if got[1] != expected[1]:
-            raise CaseError(f'{case.name} ({timing.name}): phase words differ '
-                            f'({len(got[1])} against {len(expected[1])})')
-        if got[2] != expected[2]:
-            raise CaseError(f'{case.name} ({timing.name}): completing pairs differ')
-    for index, wanted in enumerate(case.requested):
-        start = base.starts.get(index)
-        if wanted and start is not None and start > wanted + 150:
-            raise CaseError(f'{case.name}: command {index} asked for {wanted} '
-                            f'starts at {start:.0f}')
-    if base.end_time < max((t for t, _, _ in base.phases), default=0) + 100:
-        raise CaseError(f'{case.name}: END comes before the last phase words')
+    for label, hclk in RATIOS:
+        for timing in m.CORNERS:
+            where = f'{timing.name}, hclk {label}'
+            if timing is m.NOMINAL and hclk == m.HCLK_RATIO:
+                out = base
+            else:
+                out = case.simulate(timing, hclk)
+            check_corner(case, out, where, expected)
+            if timing is m.NOMINAL:
+                check_pacing(case, out, label)
     return base
+
+
+def check_corner(case, out, where, expected):
+    check_margins(case, out, where)
+    for index, command in enumerate(case.commands):
+        if command.kind != 'CR' or out.starts[index] == command.time:
+            continue
+        low = command.time - 10
+        high = out.starts[index] + command.count + 10
+        if any(low <= pair.time <= high for pair in case.pairs):
+            raise CaseError(f'{case.name} ({where}): core reset '
+                            f'at {out.starts[index]}, not {command.time}, '
+                            f'among pairs')
+    got = observable(case, out)
+    if got[0] != expected[0]:
+        diff = [i for i in expected[0] if expected[0][i] != got[0].get(i)]
+        i = diff[0]
+        raise CaseError(f'{case.name} ({where}): command {i} '
+                        f'{case.commands[i]} gives {got[0][i]}, '
+                        f'nominal {expected[0][i]}')
+    if got[1] != expected[1]:
+        raise CaseError(f'{case.name} ({where}): phase words differ '
+                        f'({len(got[1])} against {len(expected[1])})')
+    if got[2] != expected[2]:
+        raise CaseError(f'{case.name} ({where}): completing pairs differ')
+
+
+def check_pacing(case, out, label):
+    for index, wanted in enumerate(case.requested):
+        start = out.starts.get(index)
+        if wanted and start is not None and start > wanted + 150:
+            raise CaseError(f'{case.name} (hclk {label}): command {index} '
+                            f'asked for {wanted} starts at {start:.0f}')
+    if out.end_time < max((t for t, _, _ in out.phases), default=0) + 100:
+        raise CaseError(f'{case.name} (hclk {label}): END comes before the '
+                        f'last phase words')
 
 
 # ============================================================================
@@ -346,13 +374,13 @@ def start_case(name, lanes, title, words=None):
     return case
 
 
-def case_workload(lanes):
+def case_workload(lanes, first_pair=None):
     case = start_case('workload', lanes,
                       'phasors loaded, then back-to-back windows with every loop on',
                       ramp_phasors())
     case.configure(control=ALL_LOOPS, window=8, gain=(2, 6), pol_shift=40,
                    angle=0, delta=DELTAS)
-    t = case.settle() + 60
+    t = case.settle() + 60 if first_pair is None else first_pair
     signal = Signal(101, alpha=0x0600, slope=1)
     latency = m.loop_latency(lanes)
     for n in range(10):
@@ -875,12 +903,20 @@ def main():
                              'tests/cases, so that a copy made elsewhere '
                              'compares byte for byte')
     parser.add_argument('--case', action='append', choices=sorted(CASES))
+    parser.add_argument('--workload-first-pair', type=int, metavar='CYCLE',
+                        help='place the first bin pair of the workload case '
+                             'at CYCLE instead of after the set-up stream')
     args = parser.parse_args()
     command_line = f'python3 model/gen_cases.py --lanes {args.lanes} --out tests/cases'
+    if args.workload_first_pair is not None:
+        command_line += f' --workload-first-pair {args.workload_first_pair}'
     os.makedirs(args.out, exist_ok=True)
     for name in args.case or CASES:
         begin = time.time()
-        case = CASES[name](args.lanes)
+        if name == 'workload':
+            case = case_workload(args.lanes, args.workload_first_pair)
+        else:
+            case = CASES[name](args.lanes)
         try:
             out = verify(case)
         except (CaseError, m.ModelError) as error:
