@@ -280,6 +280,39 @@ grade_designs:
 grade_designs_check:
 	$(PYTHON) scripts/grade_design.py --check --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(GRADE_DESIGN_capers_cdr_fast)
 
+# ----------------------------------------------------------------------------
+# Model cases
+# ----------------------------------------------------------------------------
+# tests/cases must be what the generator writes from the current model.
+CASES_OUT     := build/cases
+CASES_BAD     := build/cases_bad
+cases_compare  = diff -r -q $(1) $(2)
+
+.PHONY: cases_check cases_check_bad
+
+cases_check:
+	@rm -rf $(CASES_OUT)
+	$(PYTHON) model/gen_cases.py --lanes $(LANES) --out $(CASES_OUT)
+	@if $(call cases_compare,$(CASES_OUT),tests/cases); then \
+	    echo "cases_check: tests/cases is the generator's output"; \
+	else \
+	    echo "cases_check: tests/cases differs from the generator's output"; exit 1; \
+	fi
+
+# A copy with one changed line must be refused, and so must the workload case
+# with its first bin pair at 4560, where the slow corners' set arrives after
+# the first window start at the 800 ps clocks.
+cases_check_bad: cases_check
+	@rm -rf $(CASES_BAD)
+	@mkdir -p $(CASES_BAD)
+	@cp -R tests/cases $(CASES_BAD)/copy
+	@sed -i -e 's/^LAT /LAT 1/' $(CASES_BAD)/copy/workload.exp
+	$(call expect_failure,$(CASES_BAD)/compare.log,\
+	    $(call cases_compare,$(CASES_OUT),$(CASES_BAD)/copy),cases_check_bad,workload.exp .*differ)
+	$(call expect_failure,$(CASES_BAD)/workload_4560.log,\
+	    $(PYTHON) model/gen_cases.py --lanes $(LANES) --case workload --workload-first-pair 4560 \
+	        --out $(CASES_BAD)/workload_4560,cases_ratio_bad,FAIL workload .*hclk 2500/800)
+
 # The grades go side by side, and each grade's own steps one at a time.
 $(addprefix grade_build_,$(GRADES)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* clean_layout

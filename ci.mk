@@ -10,7 +10,7 @@ SCAN_OUTPUTS   := scan_out
 # CI_MUTANTS=1 adds the mutant run after the bench.
 CI_MUTANTS     ?= 1
 
-CI_STEPS       := function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
+CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
                   grades fast_place fast_equivalence fast_early fast_check
 
 # The other configurations' limits are held to the lock, and the fast grade
@@ -46,6 +46,13 @@ ci:
 	    echo "ci: mutants not run (CI_MUTANTS=1 adds them)"; \
 	    echo "ci: $$passed passed, 0 failed, 1 skipped"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Model cases
+# ----------------------------------------------------------------------------
+.PHONY: ci_cases
+
+ci_cases: cases_check cases_check_bad
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
