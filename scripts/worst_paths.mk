@@ -11,7 +11,9 @@
 # ----------------------------------------------------------------------------
 # WORST_SIGNOFF is the run whose parasitics, views and setup report are read,
 # by default that of make signoff. It must have timed the layout in
-# WORST_LAYOUT, which the first step checks by the hash of final.def.
+# WORST_LAYOUT, which the first step checks by the hash of final.def. The
+# record names both folders relative to the checkout, or by these variables
+# where they lie outside it.
 WORST_DIR      := build/paths/$(GRADE)
 WORST_WORK     := $(WORST_DIR)/work
 WORST_LAYOUT   ?= $(RESULTS_DIR)
@@ -24,7 +26,8 @@ WORST_RUN       = $(PYTHON) scripts/worst_paths.py
 # ----------------------------------------------------------------------------
 worst-paths:
 	$(WORST_RUN) collect --signoff $(WORST_SIGNOFF) --layout $(WORST_LAYOUT) \
-	    --config $(SIGNOFF_CONFIG) --work $(WORST_WORK)
+	    --config $(SIGNOFF_CONFIG) --work $(WORST_WORK) \
+	    --layout-variable WORST_LAYOUT --signoff-variable WORST_SIGNOFF
 	$(WORST_RUN) time --work $(WORST_WORK) --jobs $(THREADS)
 	$(WORST_RUN) write --work $(WORST_WORK) --record $(WORST_RECORD)
 
@@ -33,7 +36,8 @@ worst-paths:
 # ----------------------------------------------------------------------------
 # Each case is a copy of the finished work folder with one input spoiled: the
 # slow corner's parasitics emptied, the same cut in half, and the sign-off's
-# setup report cut ahead of its first slack.
+# setup report cut ahead of its first slack. A last case gives collect a
+# layout outside the checkout with no make variable to name it by.
 WORST_BAD_DIR  := $(WORST_DIR)/bad
 
 # Runs a step on a bad input: $(1) log, $(2) command, $(3) case, $(4) the
@@ -75,6 +79,9 @@ worst-paths-bad:
 	$(call worst_refuses,$(WORST_BAD_DIR)/cut_report.log,\
 	    $(WORST_RUN) write --work $(WORST_BAD_DIR)/cut_report \
 	        --record $(WORST_BAD_DIR)/cut_report/worst_paths.rst,cut setup report,report is cut)
+	$(call worst_refuses,$(WORST_BAD_DIR)/outside.log,\
+	    $(WORST_RUN) collect --signoff $(WORST_SIGNOFF) --layout $(abspath ..) \
+	        --config $(SIGNOFF_CONFIG) --work $(WORST_BAD_DIR)/outside,layout outside the checkout,lies outside the checkout)
 
 # ----------------------------------------------------------------------------
 # Probe at another period
@@ -98,7 +105,8 @@ PROBE_COMMAND    = make grade-probe PROBE_LAYOUT=$(PROBE_LAYOUT) PROBE_SIGNOFF=$
 
 grade-probe:
 	$(WORST_RUN) collect --signoff $(PROBE_SIGNOFF) --layout $(PROBE_LAYOUT) \
-	    --config $(PROBE_CONFIG) --work $(PROBE_WORK) --period $(PROBE_PERIOD_PS)
+	    --config $(PROBE_CONFIG) --work $(PROBE_WORK) --period $(PROBE_PERIOD_PS) \
+	    --layout-variable PROBE_LAYOUT --signoff-variable PROBE_SIGNOFF
 	$(WORST_RUN) time --work $(PROBE_WORK) --jobs $(THREADS) --only func_SS func_FF
 	$(MAKE) --no-print-directory grade-probe-bad
 	$(WORST_RUN) probe --work $(PROBE_WORK) --record $(PROBE_RECORD) --name "$(PROBE_NAME)" \

@@ -4,6 +4,7 @@
 # ============================================================================
 """usage:
     worst_paths.py collect --signoff DIR --layout DIR --config TOML --work DIR [--period PS]
+                           [--layout-variable NAME] [--signoff-variable NAME]
     worst_paths.py time --work DIR [--jobs N] [--only SESSION ...]
     worst_paths.py write --work DIR --record FILE
     worst_paths.py probe --work DIR --record FILE
@@ -16,6 +17,9 @@ those reports and the sign-off's setup report and writes the run record.
 With --period, collect sets up a probe of the layout at another core_clk
 period: time then lists every failing endpoint of func and tries SLVT on the
 failing paths at SS, and probe writes that record instead of write.
+The records name the layout and sign-off folders relative to the checkout,
+from which the steps are run, and a folder outside it by the make variable
+given for it, so that their commands can be pasted into another checkout.
 Each step exits 1 on an input that is missing or can't be parsed.
 """
 
@@ -177,8 +181,42 @@ def git(*words):
     return result.stdout
 
 
+def under(path, folder):
+    return path == folder or path.startswith(folder.rstrip(os.sep) + os.sep)
+
+
+def record_name(path, variable):
+    """A folder as the records name it: relative to the checkout, which is
+    the working folder, or else as the make variable that set it.
+
+    build/ is often a link out of the checkout, so the path is first taken
+    as given, against the working folder as the shell and the system name
+    it, and only then resolved, against the checkout and its build/ link
+    resolved the same way.
+    """
+    root = os.getcwd()
+    roots = [root]
+    logical = os.environ.get("PWD")
+    if logical and os.path.isabs(logical) and os.path.realpath(logical) == os.path.realpath(root):
+        roots.append(os.path.normpath(logical))
+    given = os.path.abspath(path)
+    for folder in roots:
+        if under(given, folder):
+            return os.path.relpath(given, folder)
+    resolved = os.path.realpath(path)
+    for name in ("", "build"):
+        folder = os.path.realpath(os.path.join(root, name))
+        if under(resolved, folder):
+            return os.path.normpath(os.path.join(name, os.path.relpath(resolved, folder)))
+    if variable:
+        return f"$({variable})"
+    fail(f"{path} lies outside the checkout, and no make variable is named for it")
+
+
 def collect(args):
     config, ports = read_config(args.config)
+    layout_name = record_name(args.layout, args.layout_variable)
+    signoff_name = record_name(args.signoff, args.signoff_variable)
     modes = [mode["name"] for mode in config.get("mode", [])]
     for mode, _, _ in SESSIONS:
         if mode not in modes:
@@ -253,11 +291,13 @@ def collect(args):
         "sessions": sessions,
         "budgets": budgets(ports, modes),
         "source": {
-            "layout": args.layout,
+            "layout": layout_name,
+            "layout_variable": args.layout_variable,
             "def_sha256": def_hash,
             "def_time": datetime.datetime.fromtimestamp(os.path.getmtime(layout_def)).strftime("%Y-%m-%d %H:%M"),
             "instances": instances,
-            "signoff": args.signoff,
+            "signoff": signoff_name,
+            "signoff_variable": args.signoff_variable,
             "signoff_verdict": report.get("verdict", "?"),
             "commit": git("rev-parse", "--short", "HEAD").strip(),
             "modified": [line[3:] for line in tracked],
@@ -1055,6 +1095,23 @@ def shell_lines(command, width=70):
     return lines
 
 
+def probe_command(command, source):
+    """The command with its folder assignments as the record names the
+    folders. An assignment of a folder outside the checkout is left out,
+    since the text names its make variable instead."""
+    folders = {source.get("layout_variable"): source["layout"],
+               source.get("signoff_variable"): source["signoff"]}
+    words = []
+    for word in re.findall(r'(?:[^\s"]|"[^"]*")+', command):
+        variable, equals, _ = word.partition("=")
+        if equals and variable in folders:
+            if folders[variable].startswith("$("):
+                continue
+            word = f"{variable}={folders[variable]}"
+        words.append(word)
+    return " ".join(words)
+
+
 def count_row(row):
     if not row:
         return 0, "0.0", "-"
@@ -1162,7 +1219,7 @@ def probe(args):
         f"The figures were made by the command below, with the checkout at commit {source['commit']} "
         f"and {modified} modified.")
     lines += [".. code-block:: text", ""]
-    lines += ["   " + line for line in shell_lines(args.command)]
+    lines += ["   " + line for line in shell_lines(probe_command(args.command, source))]
     lines += [""]
 
     lines += section(1, "Summary")
@@ -1422,6 +1479,8 @@ def main():
     step.add_argument("--config", required=True)
     step.add_argument("--work", required=True)
     step.add_argument("--period", type=float)
+    step.add_argument("--layout-variable")
+    step.add_argument("--signoff-variable")
     step = steps.add_parser("time")
     step.add_argument("--work", required=True)
     step.add_argument("--jobs", type=int, default=4)
