@@ -1440,12 +1440,18 @@ def refusals(path):
     """The bad inputs of make grade-probe-bad, one line each as
     'case: message'"""
     rows = []
-    folder = os.path.dirname(os.path.abspath(path)) + os.sep
+    folders = [os.path.dirname(os.path.abspath(path)) + os.sep]
+    if os.path.dirname(path) and not os.path.isabs(path):
+        folders.append(os.path.dirname(path) + os.sep)
     for line in read_text(need(path, "list of refusals")).splitlines():
         case, _, message = line.partition(": ")
         if not message:
             fail(f"{path}: a line without a message: {line}")
-        rows.append((case, message.removeprefix("worst_paths: ").replace(folder, "")))
+        message = message.removeprefix("worst_paths: ")
+        # The absolute folder holds the relative one, so it goes first.
+        for folder in folders:
+            message = message.replace(folder, "")
+        rows.append((case, message))
     lines = section(6, "Bad inputs")
     lines += paragraph(
         "The probe was run once on each bad input below, each a copy of this run's work folder with "
