@@ -15,19 +15,23 @@ record reads the tables of "Worst timing paths of the sign-off run of
 capers_cdr" and "Worst timing paths of the sign-off run of capers_cdr_fast"
 to find what sets the setup and hold figures of each grade. Both were made
 from the release run's layouts and sign-off runs by ``make worst-paths`` in
-the checkout at 7857119, with the commands below, and their text was written
-again with ``python3 scripts/worst_paths.py write`` at db424fe, which changed
-only the banner and the title.
+the checkout at 7857119, and their text was written again with ``python3
+scripts/worst_paths.py write`` at db424fe, which changed only the banner and
+the title. They were made once more at d8602c3 with the commands below, in a
+clone whose build/ held the release run's layouts and sign-off runs under
+their own names (build/capers_cdr, build/signoff/capers_cdr and the same for
+capers_cdr_fast). Only the folder names and the commit changed in their text,
+and their tables are the same line for line.
 
 .. code-block:: text
 
-   make worst-paths WORST_LAYOUT=/work/release/build/capers_cdr \
-      WORST_SIGNOFF=/work/release/build/signoff/capers_cdr \
-      WORST_RECORD=runs/worst_paths.rst THREADS=2
+   make worst-paths WORST_LAYOUT=build/capers_cdr \
+      WORST_SIGNOFF=build/signoff/capers_cdr \
+      WORST_RECORD=runs/worst_paths.rst THREADS=4
    make GRADE=capers_cdr_fast worst-paths \
-      WORST_LAYOUT=/work/release/build/capers_cdr_fast \
-      WORST_SIGNOFF=/work/release/build/signoff/capers_cdr_fast \
-      WORST_RECORD=runs/worst_paths_fast.rst THREADS=2
+      WORST_LAYOUT=build/capers_cdr_fast \
+      WORST_SIGNOFF=build/signoff/capers_cdr_fast \
+      WORST_RECORD=runs/worst_paths_fast.rst THREADS=4
 
 The released layout has the same final.def (sha256 4286104c17c33d20) as the
 release 1.1 layout that the run record "Release 1.1 base layout at core_clk
