@@ -13,7 +13,11 @@ design description and sign-off configurations those of 60b2cd7. The
 sign-off's bench check was run with::
 
     signoff run signoff/capers_cdr_fast.toml --only lock,design,bench -j 4 \
-        --out /var/cache/capers_benchfast/so
+        --out build/benchfast/so
+
+The commands of this record are run from the checkout. Their output
+folders, and the copies of tb/ and of the model below, were kept in a
+scratch folder beside the checkout, which this record names build/benchfast.
 
 Lock and design pass. The bench check passes 14 of its 16 items and fails
 two runs, on the same check of the bench.
@@ -59,7 +63,7 @@ E0 at cycle 2523, 71 ps after an hclk edge, and was released at 2536.
 2 Scratch patch
 ===============
 
-A copy of tb/ under /var/cache/capers_benchfast got one new function, used
+A copy of tb/ under build/benchfast got one new function, used
 at both places where R0 was fixed. From E0 it starts at E0 + 12 and adds
 core cycles until the hclk edges between the assertion and the release (both
 at falling edges of core_clk, as the bench drives them) number four. These
@@ -103,7 +107,7 @@ the fast grade's build as it stood during this work (1_synth.v with SHA-256
 388c4f84, final.def with 9b542c9f) with::
 
     signoff run signoff/capers_cdr_fast.toml --only lock,design,bench,gatesim \
-        -j 4 --out /var/cache/capers_benchfast/so_final
+        -j 4 --out build/benchfast/so_final
 
 It passes 20 of its 24 items. The four failures are reset_core and
 reset_both on the synthesized and on the final netlist, from all four starts
@@ -124,7 +128,7 @@ capers_cdr_fast and capers_cdr_fast_leak reads OPEN with the two runs above,
 the gatesim check of capers_cdr_fast reads OPEN with its four, and the bench
 checks of capers_cdr and capers_cdr_leak pass all 16 items (runs with --only
 lock,design,bench, and gatesim where named, out folders
-/var/cache/capers_benchfast/so_final and so_repo_NAME).
+build/benchfast/so_final and so_repo_NAME).
 
 4 Cross-domain figures at both ratios
 =====================================
@@ -168,7 +172,7 @@ and margins (test plan, section 2). To see whether a case depends on the
 ratio, each case was built as committed (the generator reproduces
 tests/cases byte for byte) and its fixed stimulus checked again at each
 corner with hclk at 25/8 and at 2500/804 core cycles, in a scratch copy of
-the model (corner_check.py beside it in /var/cache/capers_benchfast/model).
+the model (corner_check.py beside it in build/benchfast/model).
 
 All eight cases keep their outcome and margins at both ratios in the five
 corners with one or two hclk cycles per transfer (nominal, fast, fast_bench,
