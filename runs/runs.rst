@@ -48,6 +48,7 @@ release 1.2, base        release_1_2             sign-off PASS   +48.5      0   
 release 1.2, ECO         release_1_2             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
 release 1.2, fast base   release_1_2             sign-off OPEN   +36.3      0       +9.3       0         0 (S)    11,372
 release 1.2, fast ECO    release_1_2             sign-off OPEN   +9.9       0       +9.3       0         0 (S)    11,372
+cases at both ratios     cases_clock_ratios      bench, mutants  n/a        n/a     n/a        n/a       n/a      n/a
 =======================  ======================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
