@@ -135,3 +135,15 @@ reason = "status snapshot, held on core_clk from the request toggle until the ac
 [power]
 from_ns = "stream_start_ns"
 to_ns   = "stream_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A core that leaves reset one cycle early or late must fail the bench.
+[[fault]]
+patch = "tests/faults/core_reset_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_reset_late.patch"
+fails = "bench"
