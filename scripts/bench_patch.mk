@@ -87,8 +87,10 @@ bench_patch: bench_patch_copy
 	    ( cd $(BENCH_PATCH_COPY) && env -u CORE_CLK_PERIOD_PS $(SIGNOFF) run signoff/$$config.toml \
 	        --only $(BENCH_PATCH_CHECKS) -j $(BENCH_PATCH_JOBS) --out $$out > $$out.log 2>&1 ); \
 	    status=$$?; \
-	    verdict=$$(grep '^SIGNOFF ' $$out.log | tail -n 1); \
-	    grep -E '^ *(PASS|FAIL|OPEN|N/A) +(design|bench|gatesim)|applied' $$out.log; \
+	    verdict=$$(grep '^SIGNOFF ' $$out.log | tail -n 1 | cut -d ' ' -f 1-2); \
+	    grep -E '^ *(PASS|FAIL|OPEN|N/A) ' $$out.log; \
+	    $(PYTHON) -c 'import json, sys; [print("  " + i["name"] + ": " + i["text"]) for i in json.load(open(sys.argv[1]))["checks"]["bench"]["items"] if i["name"].startswith("clock/")]' \
+	        $$out/report.json; \
 	    echo "bench_patch: $$config exit $$status, $$verdict"; \
 	    if [ $$status != 0 ] || [ "$$verdict" != "SIGNOFF PARTIAL" ] || grep -q '^ *FAIL' $$out.log; then \
 	        touch $(BENCH_PATCH_DIR)/failed; \

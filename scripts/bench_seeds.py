@@ -52,9 +52,22 @@ def build_counting(copy, run, work):
     if obj.exists():
         shutil.rmtree(obj)
     verilator = verilator.replace(old_obj, str(obj.resolve())).replace(old_root, str(counting.resolve()))
+    # The sign-off verilates and then compiles, each with a command line of
+    # its own. The compile line is taken as it stands, with the folder moved.
+    compile_file = run / "bench" / "compile.log.cmd"
+    if not compile_file.is_file():
+        fail(f"{compile_file} is missing")
+    compile_line = compile_file.read_text().strip()
+    match = re.match(r"cd \S+ && (make -s -C obj .*)$", compile_line)
+    if not match:
+        fail(f"{compile_file} is not a 'cd DIR && make -s -C obj ...' line")
+    compile_line = match.group(1).replace("-C obj", f"-C {obj.resolve()}", 1)
     log = work / "counting_build.log"
     with log.open("w") as out:
         status = subprocess.run(verilator, shell=True, cwd=counting, stdout=out, stderr=subprocess.STDOUT).returncode
+        if status == 0:
+            status = subprocess.run(compile_line, shell=True, cwd=work, stdout=out,
+                                    stderr=subprocess.STDOUT).returncode
     binary = obj / "bench"
     if status != 0 or not binary.is_file():
         fail(f"the counting build failed, see {log}")
