@@ -301,7 +301,8 @@ cases_check:
 
 # A copy with one changed line must be refused, and so must the workload case
 # with its first bin pair at 4560, where the slow corners' set arrives after
-# the first window start at the 800 ps clocks.
+# the first window start at the 800 ps clocks, and the resets case with core
+# resets of 12 cycles, which take in only 3 hclk cycles at some phases there.
 cases_check_bad: cases_check
 	@rm -rf $(CASES_BAD)
 	@mkdir -p $(CASES_BAD)
@@ -312,6 +313,9 @@ cases_check_bad: cases_check
 	$(call expect_failure,$(CASES_BAD)/workload_4560.log,\
 	    $(PYTHON) model/gen_cases.py --lanes $(LANES) --case workload --workload-first-pair 4560 \
 	        --out $(CASES_BAD)/workload_4560,cases_ratio_bad,FAIL workload .*hclk 2500/800)
+	$(call expect_failure,$(CASES_BAD)/resets_12.log,\
+	    $(PYTHON) model/gen_cases.py --lanes $(LANES) --case resets --core-reset-cycles 12 \
+	        --out $(CASES_BAD)/resets_12,cases_reset_bad,FAIL resets .*hclk 2500/800.*under 12 core and 4 hclk)
 
 # The grades go side by side, and each grade's own steps one at a time.
 $(addprefix grade_build_,$(GRADES)): grade_build_%:

@@ -40,6 +40,12 @@ RATIOS = [
     ('2500/800', 2500 / 800),
 ]
 
+# A core reset must last 12 core_clk and 4 hclk cycles (specification 7.2).
+# A case holds its length in core cycles, so 4 hclk cycles must fit at every
+# ratio and hclk phase: 13 cycles at 2500/800.
+CORE_RESET_MIN_CORE = 12
+CORE_RESET_MIN_HCLK = 4
+
 # ============================================================================
 # Signals and phasors
 # ============================================================================
@@ -306,7 +312,19 @@ def check_margins(case, out, where):
         raise CaseError(f'{case.name} ({where}): ' + '; '.join(problems[:6]))
 
 
+def check_reset_lengths(case):
+    for command in case.commands:
+        if command.kind != 'CR':
+            continue
+        for label, hclk in RATIOS:
+            if command.count < max(CORE_RESET_MIN_CORE, CORE_RESET_MIN_HCLK * hclk):
+                raise CaseError(f'{case.name} (hclk {label}): core reset at {command.time} lasts '
+                                f'{command.count} core cycles, under {CORE_RESET_MIN_CORE} core and '
+                                f'{CORE_RESET_MIN_HCLK} hclk cycles')
+
+
 def verify(case):
+    check_reset_lengths(case)
     base = case.simulate(m.NOMINAL)
     expected = observable(case, base)
     for label, hclk in RATIOS:
@@ -757,7 +775,7 @@ def case_window_limits(lanes):
     return case
 
 
-def case_resets(lanes):
+def case_resets(lanes, core_reset_cycles=13):
     case = start_case('resets', lanes,
                       'core reset, hclk reset with APPLY in flight, both, first accesses',
                       ramp_phasors())
@@ -774,8 +792,8 @@ def case_resets(lanes):
     t = case.blocks(t, min(7, -(-(latency + 190) // 64)), signal)
     t = case.blocks(t, 1, signal, length=30)
     reset_at = t
-    case.core_reset(reset_at, 12)
-    for k in range(30, 44):
+    case.core_reset(reset_at, core_reset_cycles)
+    for k in range(30, 32 + core_reset_cycles):
         case.pair(t, 0, signal.pair(k))
         t += 1
     case.r(m.ADDR_STATUS, m.STATUS_APPLY_BUSY | m.STATUS_COMMIT_BUSY)
@@ -817,7 +835,7 @@ def case_resets(lanes):
     t = case.blocks(t, 1, signal, length=20)
     both = completed + latency + 150
     case.slave_reset(both, 3)
-    case.core_reset(both, 12)
+    case.core_reset(both, core_reset_cycles)
     case.r(m.ADDR_ID)
     case.r(m.ADDR_CONTROL)
     case.r(m.ADDR_WINDOW)
@@ -906,15 +924,21 @@ def main():
     parser.add_argument('--workload-first-pair', type=int, metavar='CYCLE',
                         help='place the first bin pair of the workload case '
                              'at CYCLE instead of after the set-up stream')
+    parser.add_argument('--core-reset-cycles', type=int, default=13, metavar='N',
+                        help='length of the core resets of the resets case')
     args = parser.parse_args()
     command_line = f'python3 model/gen_cases.py --lanes {args.lanes} --out tests/cases'
     if args.workload_first_pair is not None:
         command_line += f' --workload-first-pair {args.workload_first_pair}'
+    if args.core_reset_cycles != 13:
+        command_line += f' --core-reset-cycles {args.core_reset_cycles}'
     os.makedirs(args.out, exist_ok=True)
     for name in args.case or CASES:
         begin = time.time()
         if name == 'workload':
             case = case_workload(args.lanes, args.workload_first_pair)
+        elif name == 'resets':
+            case = case_resets(args.lanes, args.core_reset_cycles)
         else:
             case = CASES[name](args.lanes)
         try:
