@@ -10,7 +10,7 @@
         bench_patch_faults
 
 BENCH_PATCH          ?= tests/bench_changes/clock_ratio.patch
-BENCH_PATCH_SHA256   := fd889e59f585a4a059da8917c0f9c5ed1bc7a6c26cd1418f266ba015da38c14c
+BENCH_PATCH_SHA256   := f2f95a6f04c385759b03d7a77b266f6a24abe4db608d24b456316ee0d6c8f21f
 BENCH_PATCH_DIR      ?= build/bench_patch
 BENCH_PATCH_COPY     := $(BENCH_PATCH_DIR)/copy
 BENCH_PATCH_CONFIGS  ?= capers_cdr capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak
