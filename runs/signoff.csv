@@ -2,8 +2,8 @@ name,figure,value
 capers_cdr,bench_block_cycles,64
 capers_cdr,bench_loop_latency_cycles,155
 capers_cdr,bench_search_passes,2
-capers_cdr,bench_stream_end_ns,8809
-capers_cdr,bench_stream_start_ns,4103
+capers_cdr,bench_stream_end_ns,9252
+capers_cdr,bench_stream_start_ns,4546
 capers_cdr,cell_area_um2,8103.1
 capers_cdr,core_area_um2,18020.7
 capers_cdr,die_area_um2,18020.7
@@ -21,8 +21,8 @@ capers_cdr,wire_length_um,280636
 capers_cdr_fast,bench_block_cycles,64
 capers_cdr_fast,bench_loop_latency_cycles,155
 capers_cdr_fast,bench_search_passes,2
-capers_cdr_fast,bench_stream_end_ns,7944
-capers_cdr_fast,bench_stream_start_ns,3702
+capers_cdr_fast,bench_stream_end_ns,8343
+capers_cdr_fast,bench_stream_start_ns,4102
 capers_cdr_fast,cell_area_um2,8411.62
 capers_cdr_fast,core_area_um2,18020.7
 capers_cdr_fast,die_area_um2,18020.7
@@ -40,8 +40,8 @@ capers_cdr_fast,wire_length_um,285689
 capers_cdr_fast_leak,bench_block_cycles,64
 capers_cdr_fast_leak,bench_loop_latency_cycles,155
 capers_cdr_fast_leak,bench_search_passes,2
-capers_cdr_fast_leak,bench_stream_end_ns,7944
-capers_cdr_fast_leak,bench_stream_start_ns,3702
+capers_cdr_fast_leak,bench_stream_end_ns,8343
+capers_cdr_fast_leak,bench_stream_start_ns,4102
 capers_cdr_fast_leak,cell_area_um2,8411.62
 capers_cdr_fast_leak,core_area_um2,18020.7
 capers_cdr_fast_leak,die_area_um2,18020.7
@@ -59,8 +59,8 @@ capers_cdr_fast_leak,wire_length_um,285689
 capers_cdr_leak,bench_block_cycles,64
 capers_cdr_leak,bench_loop_latency_cycles,155
 capers_cdr_leak,bench_search_passes,2
-capers_cdr_leak,bench_stream_end_ns,8809
-capers_cdr_leak,bench_stream_start_ns,4103
+capers_cdr_leak,bench_stream_end_ns,9252
+capers_cdr_leak,bench_stream_start_ns,4546
 capers_cdr_leak,cell_area_um2,8103.1
 capers_cdr_leak,core_area_um2,18020.7
 capers_cdr_leak,die_area_um2,18020.7
