@@ -7,7 +7,7 @@
 # checks there. tb/ itself is never touched.
 
 .PHONY: bench_patch_check bench_patch_check_bad bench_patch_copy bench_patch bench_patch_seeds \
-        bench_patch_faults
+        bench_patch_faults bench_patch_resets_bad
 
 BENCH_PATCH          ?= tests/bench_changes/clock_ratio.patch
 BENCH_PATCH_SHA256   := f2f95a6f04c385759b03d7a77b266f6a24abe4db608d24b456316ee0d6c8f21f
@@ -141,3 +141,38 @@ bench_patch_faults: bench_patch_copy
 	    done; \
 	done
 	@if [ -e $(BENCH_PATCH_DIR)/faults.failed ]; then echo "bench_patch_faults: a fault was not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Case resets below the minimum
+# ----------------------------------------------------------------------------
+# The cases before the resets case moved to 13 cycles held core resets of 12
+# core cycles. At 800 ps some hclk phases give such a reset only 3 hclk
+# cycles, and the patched bench must fail those runs.
+BENCH_PATCH_OLD_CASES   ?= 1b2833c
+BENCH_PATCH_RESETS_DIR  := $(BENCH_PATCH_DIR)/resets_12
+
+bench_patch_resets_bad:
+	@test -x $(BENCH_PATCH_DIR)/$(BENCH_PATCH_SEED_CONFIG)/bench/obj/bench || \
+	    { echo "bench_patch_resets_bad: run make bench_patch first"; exit 1; }
+	@rm -rf $(BENCH_PATCH_RESETS_DIR) && mkdir -p $(BENCH_PATCH_RESETS_DIR)/tests/cases
+	@for ext in stim exp; do \
+	    git show $(BENCH_PATCH_OLD_CASES):tests/cases/resets.$$ext > $(BENCH_PATCH_RESETS_DIR)/tests/cases/resets.$$ext || exit 1; \
+	done
+	@grep -q '^CR [0-9]* 12$$' $(BENCH_PATCH_RESETS_DIR)/tests/cases/resets.stim || \
+	    { echo "bench_patch_resets_bad: the old resets case has no core reset of 12 cycles"; exit 1; }
+	@bench=$(abspath $(BENCH_PATCH_DIR)/$(BENCH_PATCH_SEED_CONFIG)/bench/obj/bench); \
+	for period in $(BENCH_PATCH_PERIODS); do \
+	    refused=0; passed=0; other=0; \
+	    for seed in $(BENCH_PATCH_SEEDS); do \
+	        log=$(BENCH_PATCH_RESETS_DIR)/resets.seed$$seed.$$period.log; \
+	        ( cd $(BENCH_PATCH_RESETS_DIR) && $$bench +verilator+seed+1 +test=resets +seed=$$seed \
+	            +period_ns=$$period ) > $$log 2>&1; \
+	        if grep -q 'BENCH FAIL: resets: stim line [0-9]*: core reset of 12 core cycles took in 3 hclk cycles' $$log; then \
+	            refused=$$((refused + 1)); grep -m 1 'BENCH FAIL' $$log; \
+	        elif grep -q '^BENCH PASS' $$log; then passed=$$((passed + 1)); \
+	        else other=$$((other + 1)); echo "bench_patch_resets_bad: seed $$seed at $$period: neither passed nor refused"; fi; \
+	    done; \
+	    echo "bench_patch_resets_bad: period $$period: $$refused refused, $$passed passed, $$other other"; \
+	    test $$other = 0 || exit 1; \
+	    case $$period in 0.8) test $$refused -gt 0 || { echo "bench_patch_resets_bad: nothing refused at 0.8"; exit 1; } ;; esac; \
+	done
