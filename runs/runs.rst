@@ -14,42 +14,43 @@ the slow corner. Area is the cell and macro area that the flow reports, in
 um2. Overflow is that of global routing, in gcell edges, and DRC is the
 router's count (R) or the sign-off deck's count of judged markers (S).
 
-=======================  ======================  ==============  =========  ======  =========  ========  =======  ======
-Run                      Record                  Stage reached   WNS        TNS     hold       overflow  DRC      area
-=======================  ======================  ==============  =========  ======  =========  ========  =======  ======
-LANES = 4                trial_lanes             6_dpl           -12.3      n/a     n/a        n/a       n/a      n/a
-LANES = 5                trial_lanes             6_dpl           +3.6       n/a     n/a        n/a       n/a      n/a
-LANES = 6                trial_lanes             6_dpl           -2.6       n/a     n/a        n/a       n/a      n/a
-placement, LANES = 5                             6_dpl           -22.1      -79.8   -7.7       n/a       n/a      10,765
-macro taps, first try    cts_macro_clocks        7_cts           -84.4      -3,042  -291.0     n/a       n/a      n/a
-macro taps timed         cts_macro_clocks        7_cts           -38.9      -654.4  -45.5      n/a       n/a      n/a
-no adjustment            grt_layer_adjustments   9_grt           +25.0      0       +10.2      0         n/a      11,139
-M2 0.50, M3 0.30, 0.15   grt_layer_adjustments   9_grt           +39.9      0       +10.2      5         n/a      n/r
-M2 0.30, M3 0.20, 0.10   grt_layer_adjustments   9_grt           +14.5      0       +10.2      1         n/a      n/r
-M3, M5, M7 0.20          grt_layer_adjustments   GDS             +22.3      0       +6.3       0         0 (R)    11,133
-taps widened, aim 64 ps  signoff_first_layout    sign-off        +72.9      0       +8.0       0         151 (S)  11,200
-port buffers, scan_en    signoff_first_layout    sign-off, part  +28.9      0       +10.0      0         n/r      n/r
-same flow, current RTL   signoff_first_layout    sign-off        +24.0      0       +7.0       0         143 (S)  11,127
-grid with M7 straps      power_grid              sign-off, part  +30.0      0       +8.7       0         0 (S)    11,116
-clean checkout f0a9d63   signoff_clean_checkout  sign-off PASS   +30.0      0       +8.7       0         0 (S)    11,051
-control region cap       control_density         sign-off        +29.5      0       +9.5       0         0 (S)    11,077
-leakage ECO on the cap   leakage_eco             sign-off        +15.4      0       +9.5       0         0 (S)    11,077
-repair margins 35, 25    (commit d288f1f)        sign-off, part  +51.7      0       +9.8       0         n/r      n/r
-M8 tabs, trial           stock_drc_markers       sign-off, part  +15.1 (F)  0       +10.3 (F)  0         0 (S)    n/r
-release 1.0, base        release_1_0             sign-off PASS   +49.7      0       +9.8       0         0 (S)    11,082
-release 1.0, ECO         release_1_0             sign-off PASS   +14.3      0       +9.8       0         0 (S)    11,082
-new taps, arrays         clock_slew_parasitics   sign-off, part  +48.5      0       +9.4       0         0 (S)    n/r
-release 1.1, base        release_1_1             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
-release 1.1, ECO         release_1_1             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
-release 1.1 at 800 ps    fast_grade_probe        timing, 800 ps  -40.4      -6,993  +9.4       n/a       n/a      n/a
-fast grade, first run    fast_grade_closure      sign-off, 800   +36.3      0       +9.3       0         0 (S)    11,372
-fast grade, first ECO    fast_grade_closure      sign-off, 800   +9.9       0       +9.3       0         0 (S)    11,372
-release 1.2, base        release_1_2             sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
-release 1.2, ECO         release_1_2             sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
-release 1.2, fast base   release_1_2             sign-off OPEN   +36.3      0       +9.3       0         0 (S)    11,372
-release 1.2, fast ECO    release_1_2             sign-off OPEN   +9.9       0       +9.3       0         0 (S)    11,372
-cases at both ratios     cases_clock_ratios      bench, mutants  n/a        n/a     n/a        n/a       n/a      n/a
-=======================  ======================  ==============  =========  ======  =========  ========  =======  ======
+=======================  ========================  ==============  =========  ======  =========  ========  =======  ======
+Run                      Record                    Stage reached   WNS        TNS     hold       overflow  DRC      area
+=======================  ========================  ==============  =========  ======  =========  ========  =======  ======
+LANES = 4                trial_lanes               6_dpl           -12.3      n/a     n/a        n/a       n/a      n/a
+LANES = 5                trial_lanes               6_dpl           +3.6       n/a     n/a        n/a       n/a      n/a
+LANES = 6                trial_lanes               6_dpl           -2.6       n/a     n/a        n/a       n/a      n/a
+placement, LANES = 5                               6_dpl           -22.1      -79.8   -7.7       n/a       n/a      10,765
+macro taps, first try    cts_macro_clocks          7_cts           -84.4      -3,042  -291.0     n/a       n/a      n/a
+macro taps timed         cts_macro_clocks          7_cts           -38.9      -654.4  -45.5      n/a       n/a      n/a
+no adjustment            grt_layer_adjustments     9_grt           +25.0      0       +10.2      0         n/a      11,139
+M2 0.50, M3 0.30, 0.15   grt_layer_adjustments     9_grt           +39.9      0       +10.2      5         n/a      n/r
+M2 0.30, M3 0.20, 0.10   grt_layer_adjustments     9_grt           +14.5      0       +10.2      1         n/a      n/r
+M3, M5, M7 0.20          grt_layer_adjustments     GDS             +22.3      0       +6.3       0         0 (R)    11,133
+taps widened, aim 64 ps  signoff_first_layout      sign-off        +72.9      0       +8.0       0         151 (S)  11,200
+port buffers, scan_en    signoff_first_layout      sign-off, part  +28.9      0       +10.0      0         n/r      n/r
+same flow, current RTL   signoff_first_layout      sign-off        +24.0      0       +7.0       0         143 (S)  11,127
+grid with M7 straps      power_grid                sign-off, part  +30.0      0       +8.7       0         0 (S)    11,116
+clean checkout f0a9d63   signoff_clean_checkout    sign-off PASS   +30.0      0       +8.7       0         0 (S)    11,051
+control region cap       control_density           sign-off        +29.5      0       +9.5       0         0 (S)    11,077
+leakage ECO on the cap   leakage_eco               sign-off        +15.4      0       +9.5       0         0 (S)    11,077
+repair margins 35, 25    (commit d288f1f)          sign-off, part  +51.7      0       +9.8       0         n/r      n/r
+M8 tabs, trial           stock_drc_markers         sign-off, part  +15.1 (F)  0       +10.3 (F)  0         0 (S)    n/r
+release 1.0, base        release_1_0               sign-off PASS   +49.7      0       +9.8       0         0 (S)    11,082
+release 1.0, ECO         release_1_0               sign-off PASS   +14.3      0       +9.8       0         0 (S)    11,082
+new taps, arrays         clock_slew_parasitics     sign-off, part  +48.5      0       +9.4       0         0 (S)    n/r
+release 1.1, base        release_1_1               sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
+release 1.1, ECO         release_1_1               sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
+release 1.1 at 800 ps    fast_grade_probe          timing, 800 ps  -40.4      -6,993  +9.4       n/a       n/a      n/a
+fast grade, first run    fast_grade_closure        sign-off, 800   +36.3      0       +9.3       0         0 (S)    11,372
+fast grade, first ECO    fast_grade_closure        sign-off, 800   +9.9       0       +9.3       0         0 (S)    11,372
+release 1.2, base        release_1_2               sign-off PASS   +48.5      0       +9.4       0         0 (S)    11,064
+release 1.2, ECO         release_1_2               sign-off PASS   +9.8       0       +9.4       0         0 (S)    11,064
+release 1.2, fast base   release_1_2               sign-off OPEN   +36.3      0       +9.3       0         0 (S)    11,372
+release 1.2, fast ECO    release_1_2               sign-off OPEN   +9.9       0       +9.3       0         0 (S)    11,372
+cases at both ratios     cases_clock_ratios        bench, mutants  n/a        n/a     n/a        n/a       n/a      n/a
+bench patch, 4 configs   bench_clock_ratio_patch   gatesim         n/a        n/a     n/a        n/a       n/a      n/a
+=======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
 again for the built tree, so its port paths still counted from an ideal clock.
