@@ -18,7 +18,11 @@ The hclk period is now a parameter of the model, and a case is written only
 when all nine corners give the nominal outcome and keep every margin at
 three ratios: 45/16, 2500/888 and 2500/800. The first bin pair of every case
 moved later by 488 to 541 cycles. The changes are in commits 3369780 (model,
-generator and cases), b3c574a (CI step) and 390cedc (test plan).
+generator and cases), b3c574a (CI step) and 390cedc (test plan). A reading
+of the testbench then found that the resets case's core resets of 12 core
+cycles take in only 3 hclk cycles at some phases at 800 ps, under the
+minimum of specification 7.2. Commit e65c5f1 made them 13 cycles long and
+made the generator refuse a shorter one (section 4).
 
 1 Model and generator
 =====================
@@ -81,7 +85,10 @@ Every first pair now comes 88 cycles after the latest set at 2500/800. Each
 .stim file changed because its traffic moved. The phasors case cuts its
 stream at the first window end after the reload has finished in every run,
 which is now one window later, so it has 8192 pairs instead of 7680 and 16
-phase words instead of 15. The other .exp files are unchanged.
+phase words instead of 15. The other .exp files are unchanged. In the
+resets case the pairs after the first core reset moved one cycle later
+when that reset grew to 13 cycles, with one more ignored pair, so the
+first pair taken is still the one at R0 + 2. Its .exp file is unchanged.
 
 The generator wrote tests/cases with
 ``python3 model/gen_cases.py --lanes 5 --out tests/cases`` and, run twice
@@ -106,6 +113,13 @@ ci_cases`` passed in 47 s and printed, after the generator's summary:
    FAIL workload (slow, hclk 2500/800): command 529 Command(kind='R', time=7355, addr=72,
         data=0, size=2, mask=4294967295, count=0) gives ('O', 0), nominal ('O', 75497572)
    cases_ratio_bad: the check refused the bad input, as it must
+   FAIL resets (hclk 2500/800): core reset at 7007 lasts 12 core cycles, under 12 core and 4 hclk cycles
+   cases_reset_bad: the check refused the bad input, as it must
+
+The last two lines come from the generator's check of core reset lengths
+(``--core-reset-cycles 12`` on the resets case), added with commit e65c5f1.
+A case's core reset must last at least 12 core cycles and 4 hclk periods at
+each ratio, 13 cycles at 2500/800.
 
 The refused placement passes at 45/16 and 2500/888. At 2500/800 the slow
 corner's set arrives after the first window start, that window takes the
@@ -115,18 +129,19 @@ completed window (0 against 0x04800064).
 5 Sign-off with the new cases
 =============================
 
-The testbench, RTL and sign-off configurations are unchanged. The released
-grade was run with::
+The testbench, RTL and sign-off configurations are unchanged. With the
+final cases of commit 9123a1e, the released grade was run with::
 
     signoff run signoff/capers_cdr.toml --only lock,design,bench,coverage,mutants -j 4 \
-        --out build/cases_ratio/so_capers_cdr
+        --out build/cases_final/capers_cdr
 
 and the fast grade with::
 
     signoff run signoff/capers_cdr_fast.toml --only lock,design,bench -j 4 \
-        --out build/cases_ratio/so_capers_cdr_fast
+        --out build/cases_final/capers_cdr_fast
 
-The results are in the table below.
+The same runs on the cases of commit 3369780, before the resets case moved
+to 13 cycles, gave the same results. The results are in the table below.
 
 =========================  ========================  =====================================
 check                      capers_cdr                capers_cdr_fast
@@ -181,18 +196,21 @@ both figures:
            fail bench_stream_end_ns: 9252, recorded as 8809 (within 176)
            fail bench_stream_start_ns: 4546, recorded as 4103 (within 82.1)
 
-A whole sign-off of any of the four configurations is expected to fail the
-same way until runs/signoff.csv is renewed with ``--record``. This was not
-done here.
+runs/signoff.csv was then renewed with ``signoff run signoff/NAME.toml
+--only lock,design,bench --record`` on each of the four configurations
+(out folders build/record/NAME), which changed only these two figures.
 
 6 Not run
 =========
 
 The fast grade's bench ran with +period_ns=0.8, which the committed
 testbench turns into a core period of 804 ps, so the 800 ps clock of the
-generator's third ratio was not simulated. A scratch check, outside the
-generator, found the committed cases holding in every corner at 2500/804 and
-2500/892 as well. The gate-level bench, the leakage ECO configurations and
+generator's third ratio was not simulated here. It was simulated on the
+patched testbench, which runs at 800 ps (run record "The testbench's
+clock-ratio patch"). A scratch check, outside the generator, found the
+cases of commit 3369780 holding in every corner at 2500/804 and 2500/892
+as well. The gate-level bench, the leakage ECO configurations and
 the fast grade's coverage and mutants were not run, nor was a whole ``make
-ci`` or ``make signoff``. The recorded figures in runs/signoff.csv were not
-renewed.
+ci`` or ``make signoff``. The power check, whose window follows the moved
+stream, was not run again; the stream holds the same windows, so its
+figure is not expected to move.
