@@ -254,6 +254,21 @@ module capers_cdr_tb;
     core_reset_release();
   endtask
 
+  // Expected R0 of a minimum-length core reset asserted at the falling edge
+  // before cycle e0, from both counts and the clocks' edge times alone. It
+  // checks core_reset_release_min, so it shares none of its counters.
+  function automatic longint core_reset_min_r0(input longint e0);
+    longint asserted_ps;
+    longint first_hclk;
+    longint r0;
+    asserted_ps = core_edge_ps(cycle0 + e0) - core_half_ps;
+    first_hclk  = 1;
+    while (hclk_edge_ps(first_hclk) < asserted_ps) first_hclk++;
+    r0 = e0 + CORE_RESET_MIN_CORE;
+    while (hclk_edge_ps(first_hclk + CORE_RESET_MIN_HCLK - 1) > core_edge_ps(cycle0 + r0) - core_half_ps) r0++;
+    return r0;
+  endfunction
+
   task automatic core_reset_release_after(input longint n);
     while (core_pos + 1 - core_e0 < n) @(negedge core_clk);
     core_reset_release();
@@ -1041,6 +1056,10 @@ module capers_cdr_tb;
           while (cycle_now() < c.t) @(negedge core_clk);
           core_reset_assert();
           core_reset_release_after(c.n);
+          if (c.n < CORE_RESET_MIN_CORE || coreh_r0 - coreh_e0 < CORE_RESET_MIN_HCLK) begin
+            fail($sformatf("stim line %0d: core reset of %0d core cycles took in %0d hclk cycles, under 12 core and 4 hclk cycles",
+                           c.line, c.n, coreh_r0 - coreh_e0));
+          end
           wait_core_ready();
         end
         OP_HR: begin
@@ -1587,13 +1606,16 @@ module capers_cdr_tb;
       e0    = cycle_now() + 30;
       while (((core_edge_ps(cycle0 + e0) - hclk_offset_ps) % (2 * hclk_half_ps)) * 6 /
              (2 * hclk_half_ps) != i % 6) e0++;
-      r0 = e0 + CORE_RESET_MIN_CORE;
+      r0 = core_reset_min_r0(e0);
       if (early != 0) stray_pair(e0 - early);
       sched_reset_pairs(e0, r0);
       wait_cycle(e0);
       core_reset_assert();
       core_reset_release_min();
-      if (core_r0 - cycle0 != r0) fail("core reset took longer than 12 core cycles for 4 hclk cycles");
+      if (core_r0 - cycle0 != r0) begin
+        fail($sformatf("core reset released at cycle %0d, not at %0d, after 12 core and 4 hclk cycles",
+                       core_r0 - cycle0, r0));
+      end
       wait_core_ready();
       core_state_reset();
       wait_cycle(r0 + 2 + 64 + 100);
@@ -1968,7 +1990,7 @@ module capers_cdr_tb;
     note("both at their minimum in mid-window, with a commit and a set in flight");
     t  = cycle_now() + 20;
     e0 = t + 150;
-    r0 = e0 + CORE_RESET_MIN_CORE;
+    r0 = core_reset_min_r0(e0);
     sched_run(t, e0 - t, 1'b1, 1'b1, pair_word(64), 1'b0);
     sched_reset_pairs(e0, r0);
     new_slot = other_slot(marker_slot);
@@ -1987,7 +2009,10 @@ module capers_cdr_tb;
     core_reset_release_min();
     wait_hclk_release();
     collect(ticket, x);
-    if (core_r0 - cycle0 != r0) fail("core reset took longer than 12 core cycles for 4 hclk cycles");
+    if (core_r0 - cycle0 != r0) begin
+      fail($sformatf("core reset released at cycle %0d, not at %0d, after 12 core and 4 hclk cycles",
+                     core_r0 - cycle0, r0));
+    end
     if (x.error || x.waits < 1 || x.rdata[31:16] !== ID_CODE) begin
       fail($sformatf("ID read at R0 + 1 of hresetn gave %08h with %0d wait states", x.rdata, x.waits));
     end
@@ -2660,7 +2685,7 @@ module capers_cdr_tb;
 
     period_ns = 0.888889;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_half_ps   = 2 * longint'(period_ns * 250.0 + 0.5);
+    core_half_ps   = 2 * longint'(period_ns * 250.0);
     core_period_ps = 2 * core_half_ps;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
