@@ -348,7 +348,6 @@ signoff:
 # ----------------------------------------------------------------------------
 include scripts/own_checks.mk
 include scripts/worst_paths.mk
-include scripts/bench_patch.mk
 include scripts/vt.mk
 include eco/leak.mk
 include flow/views.mk

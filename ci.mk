@@ -10,7 +10,7 @@ SCAN_OUTPUTS   := scan_out
 # CI_MUTANTS=1 adds the mutant run after the bench.
 CI_MUTANTS     ?= 1
 
-CI_STEPS       := cases bench_patch function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
+CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
                   grades fast_place fast_equivalence fast_early fast_check
 
 # The other configurations' limits are held to the lock, and the fast grade
@@ -53,12 +53,6 @@ ci:
 .PHONY: ci_cases
 
 ci_cases: cases_check cases_check_bad
-
-# The testbench patch must still apply to tb/ and give the file that its run
-# record names.
-.PHONY: ci_bench_patch
-
-ci_bench_patch: bench_patch_check bench_patch_check_bad
 
 # ----------------------------------------------------------------------------
 # Sign-off runs

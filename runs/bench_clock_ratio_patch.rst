@@ -242,3 +242,16 @@ SIGNOFF OPEN until the locked testbench carries the patch. The
 reading of section 2 measured margins at 16 seeds, so a phase between them
 is covered by the arithmetic only. The netlists were run at their own
 grade's period only, not at the other grade's.
+
+7 Closing
+=========
+
+The patch was applied to the testbench in commit 09f3176, after which
+tb/capers_cdr_tb.sv has the SHA-256 of section 1 and equals the locked
+copy. The rows of tb/pending closed with it and the file was removed. The
+commit after it removed the patch file, the patch check and its bad input,
+CI's bench_patch step, the scratch-copy targets of section 3 and the seed
+sweep's script, since nothing remained for them to check. They stand in
+the history at 4097c4e, where the commands of this record still run. The
+two bench faults of section 5 moved into the common fault list, so the
+sign-off's faults check plants all four at both grades.

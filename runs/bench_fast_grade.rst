@@ -204,3 +204,14 @@ The coverage, mutant and all later checks were not run on the fast grade.
 The gate-level check was run on the base configuration only, not on the
 leakage ECO's netlist. The patched copy was not run through the sign-off
 command itself, since tb/ may not change in the repository.
+
+7 Closing
+=========
+
+The correction that section 2 tried, predicting R0 from both counts,
+was made as the run record "The testbench's clock-ratio patch" describes,
+and applied to the testbench in commit 09f3176. The bench then rounds the
+core_clk quarter period once, so the fast grade's runs use 800 ps, not 804.
+The tb/pending rows of this record were removed in the same commit. The
+fast grade's sign-off on the corrected bench is in the run record "Release
+1.2.1".
