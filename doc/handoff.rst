@@ -558,6 +558,21 @@ clocks                  hclk 2.5 ns, both clocks 10 ns in shift, the      4.1
 corners                 SS, TT and FF as in section 2.3                   2.3
 ======================  ================================================  =======
 
+The routed layouts of the two grades are shown below as ``make views`` and
+``make GRADE=capers_cdr_fast views`` draw them from the base layouts of
+section 1, which the leakage ECO changes only in cell Vt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - capers_cdr (released)
+     - capers_cdr_fast
+   * - .. image:: img/capers_cdr_routed.png
+          :width: 100%
+     - .. image:: img/capers_cdr_fast_routed.png
+          :width: 100%
+
 Every check of ``make GRADE=capers_cdr_fast handoff`` passed. Its reports
 (build/handoff/capers_cdr_fast/work) give the results below.
 

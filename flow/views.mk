@@ -17,10 +17,11 @@ VIEWS_RUN     = $(KLAYOUT_PYTHON) flow/views.py --plan $(PLAN) --settings flow/s
 views:
 	$(VIEWS_RUN) --def $(VIEWS_DEF) --guides $(VIEWS_GUIDES) --out $(VIEWS_DIR)
 
-# The committed pictures are copied by hand, after a look at them.
+# The committed pictures are copied by hand, after a look at them. They are
+# named by grade, so that one grade does not overwrite the pictures of the other.
 views-commit: views
 	@for name in $(VIEWS_NAMES); do \
-	    cp $(VIEWS_DIR)/$$name.png doc/img/$(DESIGN_TOP)_$$name.png && echo "doc/img/$(DESIGN_TOP)_$$name.png"; \
+	    cp $(VIEWS_DIR)/$$name.png doc/img/$(GRADE)_$$name.png && echo "doc/img/$(GRADE)_$$name.png"; \
 	done
 
 # ----------------------------------------------------------------------------
