@@ -147,3 +147,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/core_reset_late.patch"
 fails = "bench"
+
+# A minimum core reset released one core cycle early or late by the bench
+# must fail the bench's own check of the release, at either grade's period.
+[[fault]]
+patch = "tests/faults/release_min_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_min_late.patch"
+fails = "bench"

@@ -49,17 +49,3 @@ built     = "build/handoff/capers_cdr/capers_cdr_??.lib"
 [[rebuilt]]
 committed = "handoff/capers_cdr_shift_*.lib"
 built     = "build/handoff/capers_cdr/capers_cdr_shift_*.lib"
-
-# ----------------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------------
-# A minimum core reset released one core cycle early or late by the bench
-# must fail its own check of the release. The testbench takes R0 at
-# E0 + 12, which is right at this grade's period only.
-[[fault]]
-patch = "tests/faults/release_min_early.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/release_min_late.patch"
-fails = "bench"
