@@ -50,6 +50,8 @@ release 1.2, fast base   release_1_2               sign-off OPEN   +36.3      0 
 release 1.2, fast ECO    release_1_2               sign-off OPEN   +9.9       0       +9.3       0         0 (S)    11,372
 cases at both ratios     cases_clock_ratios        bench, mutants  n/a        n/a     n/a        n/a       n/a      n/a
 bench patch, 4 configs   bench_clock_ratio_patch   gatesim         n/a        n/a     n/a        n/a       n/a      n/a
+halo strap pairs         vss_drop                  sign-off, part  +36.4      0       +9.6       0         0 (S)    11,059
+halo strap pairs, fast   vss_drop                  sign-off, part  +36.9      0       +8.8       0         0 (S)    11,370
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
