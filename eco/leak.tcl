@@ -402,13 +402,27 @@ proc revert {inst} {
     }
 }
 
+# A point at a port gives the top cell, which has no instance in the
+# database, so it is skipped.
 proc path_insts {path} {
+    global skipped_ports
     set insts {}
     foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {[llength $cell] == 1} {
-            lappend insts [sta::sta_to_db_inst $cell]
+        set pin  [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} {
+            continue
         }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+            set name [get_full_name $pin]
+            if {![info exists skipped_ports($name)]} {
+                set skipped_ports($name) 1
+                puts "leak: port $name on a failing path has no instance, skipped"
+            }
+            continue
+        }
+        lappend insts $inst
     }
     return [lsort -unique $insts]
 }
