@@ -586,14 +586,21 @@ Macro pins are on M4 on one vertical edge, so only R0, MY, MX and R180 are
 used. The macros sit flush with the core edge, and the channels between the
 banks of a pair are 18.9 um wide at the trial outline. Pins sit on M4 and M6
 on the west and east edges and on M5 and M7 on the south edge. Signals use M1
-to M7. The power grid has M1 and M2 rails, straps on M5, M6 and M7 (M7 also
-carries signals), a denser mesh on M5 to M7 over each macro, and M8 and M9
-straps, which carry power only and are the block's supply pins. Each layer
-joins only the next, so no via stack lands a wide pad on M6 (run record
-power_grid). The M7 to M8 cuts stand in two columns on short M8 tabs off
-the free edge of each M8 strap, because the kit's deck passes a V7 cut only
-where its vertical edge lies on one of M8 (run record "Stock DRC markers of
+to M7. The power grid has M1 and M2 rails, joined to M5 straps by via
+stacks, straps on M6 and M7 (M7 also carries signals), a denser mesh on M5
+to M7 over each macro, and M8 and M9 straps, which carry power only and are
+the block's supply pins. Above M5 each layer joins only the next, so no via
+stack lands a wide pad on M6 (run record "Power grid layers"). The M7 to M8
+cuts are the generated arrays at each crossing (run record "Stock markers of
 rule V7.M8.AUX.2").
+
+Core straps stop at each macro's halo. The M5 straps stand in VSS and VDD
+pairs 0.192 um apart, and where a halo edge falls between the two straps of
+a pair, only one of them is cut, so the rails of the other net in the rows
+beside the halo would be fed from one end only. The grid script finds each
+such row end and adds a strap of the missing net two pair steps in, which
+takes the VSS drop of the rows between the y banks from 12.56 mV to 6.77 mV
+at 1.25 GHz (run record "VSS drop at the register files' short rows").
 
 Each region must stay under about 65% after the growth from the clock tree
 and repair. At detailed placement of the trial netlist the densities were as
