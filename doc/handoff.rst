@@ -19,28 +19,31 @@ drops into the same place. The released grade (capers_cdr) is timed at
 with hclk at 400 MHz. Sections 2 to 8 describe the released grade, and
 section 9 gives the fast grade where it differs.
 
-The released grade as handed off is the leakage ECO's routed database
-(build/capers_cdr_leak) of release 1.1. Its views and the figures of
-sections 2 to 4, 6 and 7 come from ``make handoff`` on the layout that
-commit 3169086 builds at THREADS=4, with the leakage ECO run on that
-base::
+Both grades are handed off from release 1.2.1. The views of each grade are
+built from its leakage ECO's routed database (build/capers_cdr_leak and
+build/capers_cdr_fast_leak) by ``make handoff`` and
+``make GRADE=capers_cdr_fast handoff``, which the release run calls after
+rebuilding both grades from synthesis to GDS. The release run is that of
+the run record "Release 1.2.1", on a clean clone of commit 668ea86::
 
-    make handoff
+    make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=6
 
-The committed LEF and timing models in handoff/ are copies of those views.
-The release 1.1 run rebuilds the same views, and the sign-off's rebuilt
-check holds the committed ones equal to them.
+Every figure in this datasheet comes from that run unless it is marked as
+from an earlier release. The committed LEF and timing models (handoff/ for
+the released grade, handoff/capers_cdr_fast/ for the fast grade) equal the
+views that the run built, and the sign-off's rebuilt check passed 7 of 7
+files in all four sign-off configurations. The timing models were rebuilt
+for this release at commit 796b5f9, because the grid's added M5 straps
+changed the routing of both grades. The LEFs are unchanged from release 1.2.
 
-The fast grade as handed off is the leakage ECO's routed database
-(build/capers_cdr_fast_leak) on the layout that commit 84c750d builds at
-THREADS=4. The layout's sources are unchanged from 84c750d to ef21c95. Its
-views and the figures of section 9 come from::
-
-    make GRADE=capers_cdr_fast handoff
-
-Its LEF and timing models are committed in handoff/capers_cdr_fast/
-(commit bfa26b5), and the fast grade's sign-off configurations hold them
-equal to the rebuilt views. The fast grade is not released yet.
+Release 1.2.1 differs from release 1.2 in three ways. The testbench clocks
+core_clk at 888 ps for the released grade and 800 ps for the fast grade
+(892 and 804 ps before). The power grid adds a
+strap of the missing net at row ends where a macro halo cuts one strap of
+an M5 pair (run record "VSS drop at the register files' short rows"). The
+leakage ECO skips the port points of a failing path (section 9.4). Both
+grades gave SIGNOFF PASS on their base and ECO layouts, and both are
+released. This datasheet keeps the name "released grade" for capers_cdr.
 
 2 Views
 =======
@@ -166,8 +169,9 @@ layout tool took a register behind a clock gate as the reference, and
 OpenSTA, where a clock gate's test enable held at 1 passes no rising edge,
 then left every port unconstrained. The layout tool reads the OpenSTA files
 with the same ports constrained. Its slacks on them differ from those it
-gives on the mode's files by up to 0.04 ps in func and 15.3 ps in shift,
-where it also takes the mean over the registers behind the gates.
+gives on the mode's files by up to 16.8 ps in func and 12.7 ps in shift,
+because on the mode's files it takes a reference register of its own
+choice.
 
 2.5 Timing models
 -----------------
@@ -186,12 +190,14 @@ The setup and hold arcs hold the constraints' 5% derate but no clock
 uncertainty. The clock-to-output arcs, early and late, are written without
 the derate. The top must therefore add its own uncertainty to every arc and
 derate the block's cell delays as its own, which OpenSTA does with
-set_timing_derate -cell_delay. The arcs were compared at SS with the layout
-tool's flat timing of the routed database, on five ports in func and on the
-scan ports of chains 0, 3, 6, 11, 12 and 15 in shift. With the uncertainty
-set to 0, every setup and hold arc agrees to 0.005 ps. The flat
-clock-to-output times of both modes are 5% above the arcs, and the shift
-arcs agree with the flat times to 0.5 ps when the derate is removed.
+set_timing_derate -cell_delay. In release 1.1 the arcs were compared at SS
+with the layout tool's flat timing of the routed database, on five ports in
+func and on the scan ports of chains 0, 3, 6, 11, 12 and 15 in shift. With
+the uncertainty set to 0, every setup and hold arc agreed to 0.005 ps. The
+flat clock-to-output times of both modes were 5% above the arcs, and the
+shift arcs agreed with the flat times to 0.5 ps when the derate was
+removed. This comparison was not repeated on the models of release 1.2.1,
+which the same flow writes.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
@@ -204,9 +210,10 @@ switching in 0 ps and outputs loaded with the 5 fF of the specification.
 Clock-to-output counts from the clock port, so it holds the clock tree's
 delay. The port budgets of section 3 count from the mean register arrival
 instead. The figures come from the reports liberty.rpt and
-liberty_shift.rpt of the build of section 1 (HANDOFF_DIR/work), and the
-minimum periods and early times from the models' minimum_period groups and
-early timing groups, read at the same point.
+liberty_shift.rpt of the release 1.2.1 build (HANDOFF_DIR/work). The
+minimum periods and early times are read from the models' minimum_period
+groups and early timing groups at the same point, with the Liberty reader
+of flow/handoff_check.py.
 
 2.5.1 Functional models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,13 +224,13 @@ those from the clock port to the registers, early and late.
 =========================  ==============  ==============  ==============
 figure                     SS              TT              FF
 =========================  ==============  ==============  ==============
-ahb_* clock-to-output      353.8-467.8 ps  243.0-318.0 ps  179.9-232.7 ps
-phase_* clock-to-output    399.0-539.6 ps  277.8-367.2 ps  210.1-271.3 ps
-scan_out clock-to-output   337.6-429.8 ps  232.4-299.0 ps  173.8-225.4 ps
-core_clk tree, early/late  189.0/238.6 ps  141.1/175.9 ps  113.5/142.2 ps
-hclk tree, early/late      139.4/171.7 ps  102.3/123.3 ps  81.5/97.2 ps
-core_clk minimum period    879.4 ps        624.2 ps        492.8 ps
-hclk minimum period        1212.2 ps       826.2 ps        617.1 ps
+ahb_* clock-to-output      350.8-470.4 ps  241.1-319.0 ps  178.6-233.1 ps
+phase_* clock-to-output    397.7-533.3 ps  276.8-363.8 ps  209.2-270.0 ps
+scan_out clock-to-output   329.9-426.3 ps  227.3-296.7 ps  170.1-223.9 ps
+core_clk tree, early/late  188.9/239.0 ps  141.0/176.2 ps  113.4/142.5 ps
+hclk tree, early/late      139.4/172.0 ps  102.3/123.5 ps  81.5/97.3 ps
+core_clk minimum period    879.4 ps        626.0 ps        491.9 ps
+hclk minimum period        1191.1 ps       824.9 ps        617.7 ps
 =========================  ==============  ==============  ==============
 
 2.5.2 Scan shift models
@@ -237,7 +244,7 @@ every chain holds flops. The functional ports keep their arcs, as the shift
 constraints keep their budgets. With test_mode at 1 the resets bypass their
 synchronizers and reach the registers' synchronous resets, so core_rst_n and
 hresetn get setup arcs of several hundred ps where the functional models
-give -48 to -68 ps. The clock trees are those of the functional models.
+give -48 to -70 ps. The clock trees are those of the functional models.
 
 The shift models give the figures below. Setup and hold count from the
 clock port's edge, and a negative setup lets the data arrive after it.
@@ -245,25 +252,25 @@ clock port's edge, and a negative setup lets the data arrive after it.
 =============================  ==================  ==================  ==================
 figure                         SS                  TT                  FF
 =============================  ==================  ==================  ==================
-scan_in setup                  -55.7 to 7.9 ps     -51.4 to -4.2 ps    -48.9 to -12.7 ps
-scan_in hold                   71.1 to 132.1 ps    58.3 to 106.4 ps    51.8 to 91.8 ps
-scan_out clock-to-output       337.6-429.8 ps      232.4-299.0 ps      173.8-225.4 ps
-scan_out, early times          319.8-402.5 ps      221.4-282.2 ps      165.8-214.4 ps
-core_rst_n setup               570.7 ps            374.8 ps            270.2 ps
-hresetn setup                  938.6 ps            608.3 ps            431.3 ps
-core_clk minimum period        894.8 ps            624.2 ps            492.8 ps
-hclk minimum period            1183.9 ps           811.9 ps            611.2 ps
+scan_in setup                  -55.9 to 12.5 ps    -51.5 to -1.2 ps    -49.0 to -10.8 ps
+scan_in hold                   70.0 to 132.3 ps    55.9 to 106.5 ps    50.1 to 91.9 ps
+scan_out clock-to-output       329.9-426.3 ps      227.3-296.7 ps      170.1-223.9 ps
+scan_out, early times          311.2-399.7 ps      215.9-280.2 ps      162.1-212.9 ps
+core_rst_n setup               582.9 ps            382.2 ps            274.6 ps
+hresetn setup                  922.0 ps            606.1 ps            431.2 ps
+core_clk minimum period        898.8 ps            626.0 ps            491.9 ps
+hclk minimum period            1178.8 ps           813.2 ps            611.1 ps
 =============================  ==================  ==================  ==================
 
 Shift runs both clocks at 10 ns, and the scan ports have 2.0 ns of input and
 output delay (section 3), so setup leaves more than 7.5 ns even at SS.
 The layout tool's timing of the shift constraints at SS
 (sdc_shift.layout_reference in HANDOFF_DIR/work) gives the scan ports setup
-slacks of 7,700 to 7,795 ps and hold slacks of 47.4 to 95.1 ps at scan_in
-and 95.1 to 161.0 ps at scan_out. The binding figure at the top is the hold
+slacks of 7,697 to 7,795 ps and hold slacks of 47.5 to 95.8 ps at scan_in
+and 101.0 to 158.2 ps at scan_out. The binding figure at the top is the hold
 at scan_in. The top must hold each scan_in bit for the arc's figure after
 the clock edge at the block's clock port, plus its own hold uncertainty,
-which is up to 132.1 ps at SS and 91.8 ps at FF.
+which is up to 132.3 ps at SS and 91.9 ps at FF.
 
 The layout tool passes the clock through a clock gate whose test enable is
 held at 1, so the models hold the arcs of the gated registers, among them
@@ -325,11 +332,14 @@ with the clock latency ignored, and have no hold check, because they are
 synchronized inside the block.
 
 Port delays count from the mean arrival of the clock at the block's
-registers, not from the clock port. The sign-off holds the registers on port
-paths within 30 ps of that mean. At the top, a port delay of the block's
-budget therefore starts at the clock port plus the block's mean insertion
-delay, which lies between the early and late clock tree delays of section
-2.5.
+registers, not from the clock port. The sign-off holds the clock arrival at
+every register on a port path within 5% of the clock's period of that mean
+(44.4 ps on core_clk and 125 ps on hclk in func). On the ECO's layout at SS
+the mean is 237.3 ps on core_clk and 165.1 ps on hclk, and the port
+registers lie within 15.6 ps and 4.1 ps of it. At the top, a port delay of
+the block's budget therefore starts at the clock port plus the block's mean
+insertion delay, which lies between the early and late clock tree delays of
+section 2.5.
 
 4 Clocks, resets and modes
 ==========================
@@ -429,21 +439,24 @@ VSS     M8     horizontal  1.6 um  5.4 um  54
 The M9 straps run 9 nm past the north and south die edges, as the rails
 along those edges do. Their pin shapes are clipped to the die, and the
 obstructions on M9 cover the overhang. The straps stop 1 um short of the
-keep-out.
+keep-out. Inside the block, the grid adds a strap of the missing net at row
+ends where a macro halo cuts one strap of an M5 pair (run record "VSS drop
+at the register files' short rows"). The supply pins are not changed by it.
 
 The static drop of the block is judged against the specification's 3% per
 rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
-The figures below are those of the release 1.1 run (run record "Release
-1.1") on the ECO's layout, at the workload power of section 8.
+The sign-off's IR check gives the drops below on the ECO's layout, at the
+workload power of section 8.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
 ======  ==========  ===========  ==========================================
-VDD     5.71 mV     0.82%        clock buffer of u_accum_c.u_bank1, at
+VDD     5.73 mV     0.82%        clock buffer of u_accum_c.u_bank1, at
                                  (122.5, 104.0) um
-VSS     6.61 mV     0.94%        clkbuf_leaf_15_core_clk, at (71.0, 89.1) um
+VSS     6.24 mV     0.89%        full adder _091489_ (FAx1), at
+                                 (35.4, 103.7) um
 ======  ==========  ===========  ==========================================
 
 6 Keep-out
@@ -474,24 +487,27 @@ The specification allows at most 35% SLVT throughout and asks for at least
 30% RVT after the leakage ECO.
 
 The ECO's report (reports/leak.rpt of build/capers_cdr_leak) gives the
-mixes below over 54,140 cells.
+mixes below over 54,149 cells. The own check gives the same counts on
+build/capers_cdr_leak/final.def and passes both limits.
 
 ==========  ==========  ==========  ==========
 layout      SLVT        LVT         RVT
 ==========  ==========  ==========  ==========
-ECO         3.9%        16.9%       79.1%
-base        7.0%        30.9%       62.1%
+ECO         4.0%        18.0%       78.0%
+base        6.8%        30.9%       62.3%
 ==========  ==========  ==========  ==========
 
-The ECO swapped 10,194 cells one or two Vt steps up by slack, with the clock
+The ECO swapped 9,374 cells one or two Vt steps up by slack, with the clock
 tree's cells left as they were (run record "Leakage ECO on the routed
-base"). The report gives the leakage below, macros included.
+base"). In the report, the setup WNS at SS falls from +36.2 ps to +9.5 ps
+and the hold WNS at FF from +9.6 ps to +9.4 ps. The report
+gives the leakage below, macros included.
 
 ==========  ==========  ==========
 corner      base        ECO
 ==========  ==========  ==========
-SS          1.330 mW    1.220 mW
-TT          0.958 mW    0.942 mW
+SS          1.320 mW    1.220 mW
+TT          0.956 mW    0.942 mW
 ==========  ==========  ==========
 
 8 Power
@@ -511,9 +527,10 @@ These figures, and the workload power that rests on them, are estimates,
 because the macros are abstract views of the kit with typical timing only
 and no layout.
 
-The workload power of the ECO's layout in the release 1.1 run is 77.24 mW
-at the typical corner, of which 63.15 mW is the macros' own views, and its
-leakage 0.948 mW at TT.
+The sign-off's power check gives the ECO's layout a workload power of
+77.48 mW at the typical corner, of which 63.33 mW is the macros' own views,
+and a leakage of 0.948 mW at TT. The bench runs core_clk at 888 ps for this
+workload, against the 888.889 ps signed off.
 
 9 Speed grade capers_cdr_fast
 =============================
@@ -537,10 +554,12 @@ obstructions::
     python3 scripts/lef_footprint.py --lef build/handoff/capers_cdr_fast/capers_cdr.lef \
         --reference handoff/capers_cdr.lef --macro capers_cdr
 
-It prints "PASS, build/handoff/capers_cdr_fast/capers_cdr.lef has the
-outline, 241 pins and keep-out on 23 layers of handoff/capers_cdr.lef", and
-it fails on a copy with phase_valid moved by one M4 track. The items below
-are therefore the same in both grades.
+In the release 1.2.1 run it printed "PASS,
+build/handoff/capers_cdr_fast/capers_cdr.lef has the outline, 241 pins and
+keep-out on 23 layers of handoff/capers_cdr.lef". It was last seen to fail
+on a copy with phase_valid moved by one M4 track in release 1.2, and that
+bad input was not run again. The items below are therefore the same in both
+grades.
 
 ======================  ================================================  =======
 item                    value in both grades                              section
@@ -560,14 +579,14 @@ corners                 SS, TT and FF as in section 2.3                   2.3
 
 The routed layouts of the two grades are shown below as ``make views`` and
 ``make GRADE=capers_cdr_fast views`` draw them from the base layouts of
-section 1, which the leakage ECO changes only in cell Vt.
+release 1.2.1, which the leakage ECO changes only in cell Vt.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - capers_cdr (released)
-     - capers_cdr_fast
+   * - capers_cdr, release 1.2.1
+     - capers_cdr_fast, release 1.2.1
    * - .. image:: img/capers_cdr_routed.png
           :width: 100%
      - .. image:: img/capers_cdr_fast_routed.png
@@ -582,17 +601,17 @@ report      result
 lef         239 signal pins and VDD, VSS as placed, inside the die and
             outside the keep-out, obstructions on 23 layers, none in the
             keep-out
-netlist     246,507 instances with physical cells and 57,113 without,
+netlist     246,582 instances with physical cells and 57,107 without,
             ports equal
 liberty     the LEF's 239 signal pins and 2 supply pins in every model,
             clock-to-output falling from SS to TT to FF, setup and hold
             arcs on the 16 scan_in pins of every shift model
 sdc_func    OpenSTA reads the written file back with every port within
             0.01 ps. The layout tool constrains the same ports, with slacks
-            up to 1.688 ps from those on the mode's files (0.04 ps in the
-            released grade).
-sdc_shift   The same, with slacks up to 22.550 ps from those on the mode's
-            files in the layout tool (15.3 ps in the released grade).
+            up to 10.493 ps from those on the mode's files (16.823 ps in
+            the released grade).
+sdc_shift   The same, with slacks up to 22.902 ps from those on the mode's
+            files in the layout tool (12.729 ps in the released grade).
 ==========  ==============================================================
 
 The hand-off SPEF equals the parasitics of each corner in the ECO's
@@ -619,7 +638,7 @@ macro power for IR         3 mW per fakeregfile_64x64,   3.34 mW per
                            5 mW for fakeram7_64x256      fakeregfile_64x64, 5.56 mW
                                                          for fakeram7_64x256
 macro power for IR, total  18 + 5 = 23 mW                20.04 + 5.56 = 25.60 mW
-placed cells               54,140                        57,082
+placed cells               54,149                        57,076
 design description         design.json                   design_fast.json
 sign-off configurations    signoff/capers_cdr.toml,      signoff/capers_cdr_fast.toml,
                            signoff/capers_cdr_leak.toml  signoff/capers_cdr_fast_leak.toml
@@ -651,49 +670,49 @@ The fast grade's models are read as in section 2.5, at an ideal clock edge,
 with inputs switching in 0 ps and outputs loaded with 5 fF. The figures come
 from liberty.rpt and liberty_shift.rpt of the fast build, and the minimum
 periods and early times from the models' own groups at the same point. The
-released grade's figures are read by the same method from the committed
-models in handoff/, and agree with section 2.5 where it gives them. Each
-figure is the worst pin of its group, which is the largest clock-to-output,
-setup or hold and the lowest early time.
+released grade's figures are those of section 2.5. Each figure is the worst
+pin of its group, which is the largest clock-to-output, setup or hold and
+the lowest early time.
 
 The functional models compare as below, in ps.
 
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-phase_* clock-to-output        released  539.6     367.2     271.3
-\                              fast      463.7     318.6     238.4
-ahb_* clock-to-output          released  467.8     318.0     232.7
-\                              fast      494.4     335.0     246.1
-scan_out clock-to-output       released  429.8     299.0     225.4
-\                              fast      425.1     295.1     221.7
-bin_* setup                    released  2.8       -7.8      -17.9
-\                              fast      14.8      -1.4      -14.2
+phase_* clock-to-output        released  533.3     363.8     270.0
+\                              fast      462.2     317.8     237.7
+ahb_* clock-to-output          released  470.4     319.0     233.1
+\                              fast      491.5     333.2     244.5
+scan_out clock-to-output       released  426.3     296.7     223.9
+\                              fast      428.5     297.4     223.2
+bin_* setup                    released  2.8       -7.9      -18.0
+\                              fast      15.7      -0.9      -14.0
 bin_* hold                     released  135.7     108.7     90.5
-\                              fast      122.1     98.2      83.8
-ahb_* setup                    released  664.6     439.8     314.2
-\                              fast      592.6     379.9     264.1
-core_clk tree, early           released  189.0     141.1     113.5
-\                              fast      187.2     139.1     110.3
-core_clk tree, late            released  238.6     175.9     142.2
-\                              fast      242.8     178.3     142.5
+\                              fast      121.8     98.0      83.7
+ahb_* setup                    released  667.7     441.7     314.5
+\                              fast      597.8     383.6     266.1
+core_clk tree, early           released  188.9     141.0     113.4
+\                              fast      187.1     139.2     110.5
+core_clk tree, late            released  239.0     176.2     142.5
+\                              fast      243.4     178.9     142.9
 hclk tree, early               released  139.4     102.3     81.5
-\                              fast      150.5     110.5     88.0
-hclk tree, late                released  171.7     123.3     97.2
-\                              fast      181.0     129.2     101.7
-core_clk minimum period        released  879.4     624.2     492.8
-\                              fast      790.4     564.3     445.8
-hclk minimum period            released  1212.2    826.2     617.1
-\                              fast      1212.8    832.3     617.5
+\                              fast      150.6     110.5     87.9
+hclk tree, late                released  172.0     123.5     97.3
+\                              fast      180.1     128.8     101.8
+core_clk minimum period        released  879.4     626.0     491.9
+\                              fast      790.7     565.1     447.9
+hclk minimum period            released  1191.1    824.9     617.7
+\                              fast      1225.4    842.7     624.8
 =============================  ========  ========  ========  ========
 
-The worst phase_* output is phase_x[12] in the released grade and
-phase_x[14] in the fast grade, and the worst bin_* setup is that of
-bin_valid in both. At 800 ps the phase_* budget leaves 89 ps less after the
-445 ps output delay, and the worst phase_* clock-to-output at SS is 75.9 ps
-shorter in the fast grade. The worst bin_* setup at SS grows by 12.0 ps. In
-the functional models the resets' setup arcs at SS are -66.7 ps (core_rst_n)
-and -90.3 ps (hresetn), against -66.3 ps and -68.4 ps in the released grade.
+The worst phase_* output is phase_y[10] in the released grade (phase_y[11]
+at FF) and phase_x[12] in the fast grade, and the worst bin_* setup is that
+of bin_valid in both. At 800 ps the phase_* budget leaves 89 ps less after
+the 445 ps output delay, and the worst phase_* clock-to-output at SS is
+71.1 ps shorter in the fast grade. The worst bin_* setup at SS grows by
+12.9 ps. In the functional models the resets' setup arcs at SS are -67.7 ps
+(core_rst_n) and -88.2 ps (hresetn), against -67.6 ps and -69.9 ps in the
+released grade.
 
 The shift models compare as below, in ps. Their clock trees and
 clock-to-output arcs are those of the functional models.
@@ -701,69 +720,76 @@ clock-to-output arcs are those of the functional models.
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-scan_in setup                  released  7.9       -4.2      -12.7
-\                              fast      -7.2      -14.6     -20.4
-scan_in hold                   released  132.1     106.4     91.8
-\                              fast      117.9     96.1      84.1
-scan_out early time            released  319.8     221.4     165.8
-\                              fast      325.3     225.6     169.5
-core_rst_n setup               released  570.7     374.8     270.2
-\                              fast      492.6     313.3     212.5
-hresetn setup                  released  938.6     608.3     431.3
-\                              fast      916.6     599.0     420.6
-core_clk minimum period        released  894.8     624.2     492.8
-\                              fast      790.4     564.3     445.8
-hclk minimum period            released  1183.9    811.9     611.2
-\                              fast      1175.5    808.3     600.8
+scan_in setup                  released  12.5      -1.2      -10.8
+\                              fast      -0.1      -10.4     -17.6
+scan_in hold                   released  132.3     106.5     91.9
+\                              fast      127.6     100.3     87.1
+scan_out early time            released  311.2     215.9     162.1
+\                              fast      324.5     225.1     169.1
+core_rst_n setup               released  582.9     382.2     274.6
+\                              fast      492.5     314.0     213.5
+hresetn setup                  released  922.0     606.1     431.2
+\                              fast      931.3     610.7     428.8
+core_clk minimum period        released  898.8     626.0     491.9
+\                              fast      790.7     565.1     447.9
+hclk minimum period            released  1178.8    813.2     611.1
+\                              fast      1186.8    817.7     607.6
 =============================  ========  ========  ========  ========
 
 The hold at scan_in stays the binding figure at the top in shift. The top
-must hold each scan_in bit for up to 117.9 ps at SS and 84.1 ps at FF after
+must hold each scan_in bit for up to 127.6 ps at SS and 87.1 ps at FF after
 the clock edge at the block's clock port, plus its own hold uncertainty.
 The layout tool's timing of the shift constraints at SS
 (sdc_shift.layout_reference of the fast build) gives the scan ports setup
-slacks of 7,702 to 7,786 ps and hold slacks of 47.7 to 83.4 ps at scan_in
-and 97.9 to 154.6 ps at scan_out.
+slacks of 7,704 to 7,787 ps and hold slacks of 47.8 to 83.6 ps at scan_in
+and 99.0 to 157.4 ps at scan_out. OpenSTA on the fast grade's netlist in
+shift (sdc_shift.reference) times scan_in[0] and leaves the other 31 scan
+ports untimed, where the released grade leaves all 32 untimed.
 
 9.4 Vt mix and leakage
 ----------------------
 
 The fast grade's leakage ECO report (reports/leak.rpt of
-build/capers_cdr_fast_leak) gives the figures below over 57,082 cells. The
-ECO swapped 11,720 cells by slack, and the macros' leakage is unchanged.
+build/capers_cdr_fast_leak) gives the figures below over 57,076 cells. The
+ECO swapped 11,889 cells by slack, and the macros' leakage is unchanged.
 
 =========================  ==============  ==============
 figure                     base            ECO
 =========================  ==============  ==============
-SLVT / LVT / RVT           9.4 / 36.4 /    5.7 / 21.7 /
-                           54.1 %          72.5 %
+SLVT / LVT / RVT           9.3 / 36.5 /    5.7 / 21.3 /
+                           54.2 %          72.9 %
 leakage SS                 1.490 mW        1.350 mW
-leakage TT                 0.982 mW        0.961 mW
-setup WNS, SS              +36.2 ps        +9.6 ps
-hold WNS, FF               +9.3 ps         +9.3 ps
+leakage TT                 0.981 mW        0.961 mW
+setup WNS, SS              +36.8 ps        +9.5 ps
+hold WNS, FF               +8.8 ps         +8.9 ps
 =========================  ==============  ==============
+
+In this release the ECO met a failing path through the output phase_y[7].
+The port point of such a path names the top cell, which has no instance in
+the database to swap, so the ECO skips it (commit 796b5f9). The released
+grade's ECO met no port point.
 
 The project's own Vt-mix check (scripts/vt_mix.py, with the settings of
 ``make own_vt_mix`` at OWN_STAGE=leak) gives the same counts on
 build/capers_cdr_fast_leak/final.def and passes both limits of section 7.
 After the ECO the fast grade leaks 0.130 mW more at SS than the released
-grade (1.350 against 1.220 mW), with 2,942 more cells.
+grade (1.350 against 1.220 mW), with 2,927 more cells.
 
 9.5 Sign-off runs, power and IR drop
 ------------------------------------
 
-The power, drop and timing figures below come from the release 1.2 run
-(run record "Release 1.2"), which signed off the fast grade's base and ECO
-layouts built from commit 5cec19b. Their final DEFs are byte for byte those
-of the views above, and two sign-off runs of the same layouts before the
-release (commits 60b2cd7 and 0efff65) gave the same figures.
+All four sign-off configurations gave SIGNOFF PASS in the release 1.2.1
+run, the fast grade's base (capers_cdr_fast, 30 checks passed) and ECO
+(capers_cdr_fast_leak, 31 passed) among them. The bench, coverage, mutants
+and gate-level runs passed at 800 ps, as did every layout, equivalence,
+timing, power, drop, DRC, LVS and rebuilt check, and the ECO's frozen
+check.
 
 The IR analysis adds the macro power of section 9.2 to each macro's own
 workload power, as in section 8, so these figures are estimates for the
 same reason. The workload is the bench's workload run with the fast grade's
-design description. The sign-off's power check reads its core_clk period as
-0.804 ns, against 0.892 ns in the release 1.1 run, and passes it against the
-0.8 ns signed off.
+design description. The bench runs core_clk at 0.8 ns, which the sign-off's
+power check reads and passes against the 0.8 ns signed off.
 
 The table gives the report keys power_mw, macro_power_mw, leakage_power_mw
 and ir_drop_pct, the drop of each rail and the slack items of the two runs,
@@ -773,54 +799,47 @@ beside those of the released grade's leakage ECO in the same run (sections
 =========================  ===============  ===============  ===============
 figure                     released, ECO    fast, base       fast, ECO
 =========================  ===============  ===============  ===============
-workload power, TT         77.24 mW         86.40 mW         86.24 mW
-of it the macros' views    63.15 mW         70.05 mW         70.05 mW
-leakage, TT                0.948 mW         0.996 mW         0.971 mW
-static drop, VDD           0.82% (5.71 mV)  0.93% (6.53 mV)  0.93% (6.52 mV)
-static drop, VSS           0.94% (6.61 mV)  1.79% (12.6 mV)  1.79% (12.6 mV)
-setup, func, SS            +9.8 ps          +36.3 ps         +9.9 ps
-output setup, func, SS     +56.7 ps         +132.7 ps        +44.1 ps
-hold, func, FF             +9.4 ps          +9.3 ps          +9.3 ps
-verdict                    SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF OPEN
+workload power, TT         77.48 mW         86.69 mW         86.52 mW
+of it the macros' views    63.33 mW         70.27 mW         70.27 mW
+leakage, TT                0.948 mW         0.995 mW         0.970 mW
+static drop, VDD           0.82% (5.73 mV)  0.94% (6.56 mV)  0.93% (6.54 mV)
+static drop, VSS           0.89% (6.24 mV)  0.97% (6.77 mV)  0.97% (6.76 mV)
+setup, func, SS            +9.7 ps          +36.9 ps         +9.6 ps
+output setup, func, SS     +62.1 ps         +131.0 ps        +47.1 ps
+hold, func, FF             +9.4 ps          +8.8 ps          +8.9 ps
+port registers, core_clk   15.6 ps          8.5 ps           8.6 ps
+verdict                    SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =========================  ===============  ===============  ===============
 
-The workload lasts 4,242 ns at 800 ps against 4,706 ns at 888.9 ps, and its
-energy is about the same (365.8 nJ against 363.5 nJ), so the power rises
-about as the clock does. The worst VSS point of both fast runs is the clock
-buffer of u_accum_y.u_bank0, at (71.1, 103.7) um, and the worst VDD point
-that of u_accum_x.u_bank0, at (35.5, 104.0) um. Both rails stay under the
-specification's 3%.
-
-Neither run gives SIGNOFF PASS. Every layout, equivalence, timing, power,
-drop, DRC, LVS, frozen and rebuilt check passes in both, and the verdict is
-OPEN on the items below, which tb/pending lists:
-
-* The bench runs reset_core and reset_both fail on the locked bench's
-  release of a minimum core reset at E0 + 12, which holds only for a
-  core_clk period of 833.3 ps or more, and the gate-level runs fail on the
-  same two runs (run record "The locked testbench at the 800 ps clock
-  ratio").
-* Coverage and mutants stop on the same two runs.
+Port registers gives the largest offset of a port register's clock arrival
+from the mean at SS, against 44.4 ps in the released grade and 40 ps in the
+fast one (section 3). The workload lasts 4,220 ns at 800 ps against
+4,684 ns at 888.9 ps, and its energy on the base layouts is about the same
+(365.8 nJ against 363.5 nJ), so the power rises about as the clock does.
+The worst VSS point of both fast runs is the clock buffer of
+u_accum_c.u_bank1, at (122.5, 103.7) um, and the worst VDD point that of
+u_accum_x.u_bank0, at (35.5, 104.0) um. Both rails stay under the
+specification's 3%. The fast grade's VSS drop was 1.79% in release 1.2,
+before the grid's added straps.
 
 9.6 Not run or read
 -------------------
 
 The fast grade's GDS was not read, and its netlists only through the
-hand-off checks. ``make handoff-bad`` was not run on its views. The arcs of
-its models were not compared with flat timing of its routed database, as
-section 2.5 did for the released grade. No build of the released grade's
-views in build/handoff/capers_cdr was read for this section, so its
-figures remain those of release 1.1, which the committed views equal and
-the release 1.2 run rebuilt.
+hand-off checks. The arcs of its models were not compared with flat timing
+of its routed database, as section 2.5 did for the released grade in
+release 1.1.
 
 10 Open items
 =============
 
-No item of the released grade's hand-off is open. The limits of the views
-are stated in their sections: the macros' power is the specification's
+No item of either grade's hand-off is open. The limits of the views are
+stated in their sections: the macros' power is the specification's
 estimate (section 8), and OpenSTA times the scan ports in shift only
 through the shift models (section 2.5).
 
-The fast grade is not signed off. Its sign-off runs in release 1.2 are
-OPEN on the two reset runs of the locked bench and the checks that need
-them (section 9.5).
+The following were not run in release 1.2.1 for either grade:
+``make handoff-bad``, the own checks' bad inputs, and the comparison of the
+models' arcs with flat timing (section 2.5). The release bars of the
+sign-off command (``signoff run --release``) are recorded in the run record
+"Release 1.2.1".
