@@ -52,6 +52,10 @@ cases at both ratios     cases_clock_ratios        bench, mutants  n/a        n/
 bench patch, 4 configs   bench_clock_ratio_patch   gatesim         n/a        n/a     n/a        n/a       n/a      n/a
 halo strap pairs         vss_drop                  sign-off, part  +36.4      0       +9.6       0         0 (S)    11,059
 halo strap pairs, fast   vss_drop                  sign-off, part  +36.9      0       +8.8       0         0 (S)    11,370
+release 1.2.1, base      release_1_2_1             sign-off PASS   +36.4      0       +9.6       0         0 (S)    11,059
+release 1.2.1, ECO       release_1_2_1             sign-off PASS   +9.7       0       +9.4       0         0 (S)    11,059
+release 1.2.1, fast base release_1_2_1             sign-off PASS   +36.9      0       +8.8       0         0 (S)    11,370
+release 1.2.1, fast ECO  release_1_2_1             sign-off PASS   +9.6       0       +8.9       0         0 (S)    11,370
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -65,4 +69,5 @@ its deck; the rows before are the flow's, on estimated or extracted wires.
 The control-cap and ECO trial rows are one whole make signoff on a clone of
 commit fc6fd2f, which gave SIGNOFF PASS on the base and failed the ECO only
 on its missing record. The rows marked 800 and fast are the 1.25 GHz grade,
-timed at 800 ps. Its verdict is OPEN only on the locked testbench's items.
+timed at 800 ps. Its verdict in release 1.2 was OPEN only on the locked
+testbench's items, which the corrected testbench closed for release 1.2.1.
