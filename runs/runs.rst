@@ -54,7 +54,7 @@ halo strap pairs         vss_drop                  sign-off, part  +36.4      0 
 halo strap pairs, fast   vss_drop                  sign-off, part  +36.9      0       +8.8       0         0 (S)    11,370
 release 1.2.1, base      release_1_2_1             sign-off PASS   +36.4      0       +9.6       0         0 (S)    11,059
 release 1.2.1, ECO       release_1_2_1             sign-off PASS   +9.7       0       +9.4       0         0 (S)    11,059
-release 1.2.1, fast base release_1_2_1             sign-off PASS   +36.9      0       +8.8       0         0 (S)    11,370
+release 1.2.1, fast      release_1_2_1             sign-off PASS   +36.9      0       +8.8       0         0 (S)    11,370
 release 1.2.1, fast ECO  release_1_2_1             sign-off PASS   +9.6       0       +8.9       0         0 (S)    11,370
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
