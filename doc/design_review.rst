@@ -172,6 +172,8 @@ SG3 found a fault in the locked testbench. At 800 ps four hclk cycles take
 12 or 13 core cycles, depending on the phase of hclk, and the bench fixes
 the release of a minimum core reset at 12. Its reset_core and reset_both
 runs therefore fail at 800 ps on the RTL and on every netlist, which stops
-the fast grade's coverage and mutant checks too. These items stand open in
-tb/pending. A copy of the bench that counts both clocks passes every run at
-both periods.
+the fast grade's coverage and mutant checks too. The testbench now predicts
+the release from both counts (run record "The testbench's clock-ratio
+patch"), and in the release 1.2.1 run every bench, gate-level, coverage and
+mutant check passed at both periods, with the bench's own release check
+seen to fail on a release one cycle early or late at both.
