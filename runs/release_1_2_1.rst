@@ -210,6 +210,8 @@ moved the routing of both grades. The LEFs are unchanged.
 
 ``.ci/run`` passed on a clean clone of f48a31a in 1,067 s, with 13 steps,
 after the testbench patch tooling was removed and before the grid change.
+It passed again with the same 13 steps on a clean clone of 169c761, which
+holds this release and its records, in 1,107 s.
 
 6 Not run
 ---------
