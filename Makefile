@@ -161,18 +161,12 @@ CHECK_RUN = $(OPENROAD) -python -exit scripts/check_layout.py
 
 check: place
 	$(CHECK_RUN) --def $(RESULTS_DIR)/6_dpl.def --plan $(PLAN) --sync $(RESULTS_DIR)/1_synth.sync \
-	    --lefs "$(LAYOUT_LEFS)" --report $(REPORTS_DIR)/check_layout.rpt
+	    --lefs "$(LAYOUT_LEFS)" --spares $(RESULTS_DIR)/3_spares.txt --report $(REPORTS_DIR)/check_layout.rpt
 
-# The check must refuse a placed design with a cell moved into the keep-out.
+# The check must refuse a placed design with a cell moved into the keep-out,
+# a spare moved, a spare input untied and one on a function net.
 check_bad_input: place
-	$(PYTHON) scripts/make_bad_def.py $(RESULTS_DIR)/6_dpl.def $(PLAN) $(BUILD_DIR)/bad/keepout_cell.def
-	@if $(CHECK_RUN) --def $(BUILD_DIR)/bad/keepout_cell.def --plan $(PLAN) \
-	        --sync $(RESULTS_DIR)/1_synth.sync --lefs "$(LAYOUT_LEFS)" \
-	        --report $(BUILD_DIR)/bad/check_layout.rpt; then \
-	    echo "check_bad_input: the check passed a cell in the keep-out"; exit 1; \
-	else \
-	    echo "check_bad_input: the check refused the bad layout, as it must"; \
-	fi
+	$(call layout_bad_cases,$(RESULTS_DIR)/6_dpl.def,$(PLAN),$(RESULTS_DIR)/1_synth.sync,$(RESULTS_DIR)/3_spares.txt,$(BUILD_DIR)/bad)
 
 versions:
 	@$(TOOL_VERSIONS)

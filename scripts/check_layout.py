@@ -5,17 +5,22 @@
 
     openroad -python -exit scripts/check_layout.py --def PLACED.def --plan PLAN.tcl
         --sync SYNC_LIST --lefs "TECH.lef CELLS.lef ..." [--settings flow/settings.tcl]
-        [--report FILE]
+        [--spares 3_SPARES.txt] [--report FILE]
 
 Exits 1 when any target is missed, or when the layout or a file cannot be
 read.
 """
 
 import argparse
+import math
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from flowlib import read_settings  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets of the specification
@@ -45,21 +50,38 @@ SCAN_FLOP_PREFIX   = "SDFH"
 SNAP               = 0.06      # um, for placements that are snapped to a grid
 ROW_HEIGHT         = 0.27      # um, the keep-out edge is grown to whole rows
 
+# Spare cells: pitch by region, one group in each bank channel of the band,
+# and the functions of one group besides its scan flop
+SPARE_PITCHES      = {"control": 12.0, "tone_loops": 12.0, "lanes": 25.0, "front_end": 25.0}
+SPARE_BAND_REGION  = "macro_band"
+SPARE_FUNCTIONS    = {"NAND2": 2, "NOR2": 2, "NAND3": 1, "NOR3": 1, "INV": 2, "XOR2": 1, "XNOR2": 1,
+                      "AOI22": 1, "OAI22": 1, "BUF": 1, "TIEHI": 1, "TIELO": 1}
+SPARE_BUFFER       = "BUFx4f"
+SPARE_VT_SUFFIX    = "_ASAP7_75t_L"
+SPARE_STATUSES     = ("FIRM", "FIXED")
+SPARE_PLACE_SLACK  = 0.0005    # um, the stage's listing has three decimals
+SPARE_PREFIX       = "spare_"
+SPARE_NAME         = re.compile(r"^(spare_([a-z_]+?)_(\d{2}))_(\w+)$")
+
 
 class Checks:
     def __init__(self):
         self.rows = []
 
-    def add(self, name, ok, detail):
-        self.rows.append((name, bool(ok), detail))
+    def add(self, name, ok, detail, faults=()):
+        self.rows.append((name, bool(ok), detail, list(faults)))
 
     def failed(self):
         return [row for row in self.rows if not row[1]]
 
     def text(self):
         lines = [f"{'check':<28} {'result':<6} detail"]
-        for name, ok, detail in self.rows:
+        for name, ok, detail, _ in self.rows:
             lines.append(f"{name:<28} {'pass' if ok else 'FAIL':<6} {detail}")
+        # Every fault of a failed check, where the row shows only the first
+        for name, ok, _, faults in self.rows:
+            if not ok:
+                lines += [f"{name}: {fault}" for fault in faults]
         return "\n".join(lines) + "\n"
 
 
@@ -75,15 +97,6 @@ def read_plan(path):
     return regions
 
 
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"^\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
-
-
 def read_sync_list(path):
     return [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
 
@@ -96,6 +109,56 @@ def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
     return width * height if width > 0 and height > 0 else 0.0
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+def cell_area(inst, dbu):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def spare_group(name):
+    match = SPARE_NAME.match(name)
+    return match.group(1) if match else None
+
+
+def read_spare_listing(path):
+    """The spare stage's listing: instance, master, x and y in um, orient."""
+    places = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5:
+            sys.exit(f"check_layout: {path} line {number} is not 'instance master x y orient'")
+        places[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+    if not places:
+        sys.exit(f"check_layout: {path} lists no spare")
+    return places
+
+
+def expected_groups(regions, settings):
+    """Groups of each region, as the spare stage lays its grid."""
+    counts = {}
+    pitches = settings.get("spare_pitches", [])
+    for region, pitch in zip(pitches[0::2], pitches[1::2]):
+        if region not in regions:
+            sys.exit(f"check_layout: spare region {region} is not in the plan")
+        x0, y0, x1, y1 = regions[region]
+        columns = max(1, math.ceil((x1 - x0) / float(pitch) - 1e-6))
+        rows = max(1, math.ceil((y1 - y0) / float(pitch) - 1e-6))
+        counts[region] = columns * rows
+    counts[SPARE_BAND_REGION] = len(settings.get("fp_bank_pairs", []))
+    return counts
+
+
+def cell_function(master):
+    """NAND2 of NAND2x1_ASAP7_75t_L, BUF of BUFx4f_ASAP7_75t_L"""
+    match = re.match(r"([A-Z0-9]+?)x\d", master)
+    return match.group(1) if match else master
 
 
 def wire_points(wire):
@@ -169,6 +232,7 @@ def main():
     parser.add_argument("--sync", required=True)
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", help="the spare stage's listing of every spare and its place")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -217,23 +281,44 @@ def main():
     macro_area = sum(overlap(box_um(inst.getBBox(), dbu), die) for inst in macros)
     free = width * height - overlap(keepout, die) - macro_area
     logic = [inst for inst in cells if not inst.getMaster().getName().startswith(TAP_MASTER_PREFIX)]
-    logic_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic) / dbu / dbu
-    utilization = logic_area / free
-    checks.add("utilization of free area", UTILIZATION - UTILIZATION_SLACK <= utilization <= REGION_DENSITY_MAX,
-               f"{100 * utilization:.2f} % ({logic_area:.1f} of {free:.1f} um2, {len(logic)} cells without taps)")
+    spares = [inst for inst in logic if inst.getName().startswith(SPARE_PREFIX)]
+    function = [inst for inst in logic if not inst.getName().startswith(SPARE_PREFIX)]
+    spare_area = sum(cell_area(inst, dbu) for inst in spares)
+    function_area = sum(cell_area(inst, dbu) for inst in function)
+    checks.add("function cells and spares", function and spares,
+               f"{len(function)} function cells of {function_area:.1f} um2, {len(spares)} spares of "
+               f"{spare_area:.1f} um2 ({100 * len(spares) / max(1, len(logic)):.2f} % of cells)")
+
+    # The outline was sized for the function cells, and the spares must fit
+    # under the same ceiling as every region.
+    utilization = (function_area + spare_area) / free
+    function_share = function_area / free
+    checks.add("utilization of free area",
+               UTILIZATION - UTILIZATION_SLACK <= function_share and utilization <= REGION_DENSITY_MAX,
+               f"{100 * utilization:.2f} % with spares, {100 * function_share:.2f} % without "
+               f"({function_area + spare_area:.1f} of {free:.1f} um2)")
 
     hard = [box_um(inst.getBBox(), dbu) for inst in macros]
     hard += [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if not blockage.isSoft()]
     for name, region in regions.items():
         region_free = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(region, box) for box in hard)
         used = 0.0
+        spare_used = 0.0
+        groups = set()
         for inst in cells:
             box = box_um(inst.getBBox(), dbu)
             x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
             if region[0] <= x < region[2] and region[1] <= y < region[3]:
-                used += (box[2] - box[0]) * (box[3] - box[1])
+                area = (box[2] - box[0]) * (box[3] - box[1])
+                used += area
+                if inst.getName().startswith(SPARE_PREFIX):
+                    spare_used += area
+                    groups.add(spare_group(inst.getName()))
         density = used / region_free if region_free > 0 else 1.0
-        checks.add(f"density {name}", density <= REGION_DENSITY_MAX, f"{100 * density:.1f} % of {region_free:.1f} um2")
+        spare_share = spare_used / region_free if region_free > 0 else 0.0
+        checks.add(f"density {name}", density <= REGION_DENSITY_MAX,
+                   f"{100 * density:.1f} % of {region_free:.1f} um2 with spares, "
+                   f"spares {100 * spare_share:.2f} % in {len(groups)} groups")
 
     # ------------------------------------------------------------------------
     # Keep-out
@@ -368,7 +453,8 @@ def main():
     def in_sync(name):
         return any(name.startswith(path + ".") or name.startswith(path + "/") for path in sync_paths)
 
-    scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith(SCAN_FLOP_PREFIX)}
+    scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith(SCAN_FLOP_PREFIX)
+                  and not inst.getName().startswith(SPARE_PREFIX)}
     on_chain = set()
     chain_faults = []
     lengths = []
@@ -413,6 +499,185 @@ def main():
     checks.add("scan chains", not chain_faults and len(lengths) == SCAN_CHAINS,
                "; ".join(chain_faults[:4]) if chain_faults else
                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(on_chain)} flops")
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+    # Settings against the specification
+    pitches = settings.get("spare_pitches", [])
+    given = {region: float(pitch) for region, pitch in zip(pitches[0::2], pitches[1::2])}
+    checks.add("setting spare_pitches", given == SPARE_PITCHES,
+               " ".join(f"{region} {pitch:g}" for region, pitch in given.items()) + " um")
+
+    rows = settings.get("spare_group_rows", [])
+    mix = {}
+    for row in rows:
+        words = row.split()
+        mix.update(zip(words[0::2], words[1::2]))
+    scan_types = set(settings.get("scan_flop_map", [])[1::2])
+    functions = {}
+    mix_faults = []
+    for kind, master in mix.items():
+        if master.startswith(SCAN_FLOP_PREFIX):
+            if master not in scan_types:
+                mix_faults.append(f"{kind} is {master}, not a type of scan_flop_map")
+            continue
+        functions[cell_function(master)] = functions.get(cell_function(master), 0) + 1
+        if cell_function(master) == "BUF" and not master.startswith(SPARE_BUFFER):
+            mix_faults.append(f"{kind} is {master}, not {SPARE_BUFFER}")
+    if functions != SPARE_FUNCTIONS:
+        mix_faults.append(f"functions {functions}")
+    flops = [kind for kind, master in mix.items() if master.startswith(SCAN_FLOP_PREFIX)]
+    if len(flops) != 1:
+        mix_faults.append(f"{len(flops)} scan flops")
+    mix_faults += [f"{kind} is {master}, not LVT" for kind, master in mix.items() if not master.endswith(SPARE_VT_SUFFIX)]
+    checks.add("setting spare_group_rows", mix and not mix_faults,
+               "; ".join(mix_faults) if mix_faults else
+               f"{len(mix)} cells, the flop {mix[flops[0]]} of scan_flop_map")
+
+    # Groups by region, and the cells of each group by kind
+    tied_high = set(settings.get("spare_tied_high", []))
+    wanted = expected_groups(regions, settings)
+    groups = {}
+    group_regions = {}
+    name_faults = []
+    for inst in spares:
+        match = SPARE_NAME.match(inst.getName())
+        if not match or match.group(2) not in wanted or match.group(4) not in mix:
+            name_faults.append(inst.getName())
+            continue
+        groups.setdefault(match.group(1), {})[match.group(4)] = inst
+        group_regions[match.group(1)] = match.group(2)
+    found = {}
+    for region in group_regions.values():
+        found[region] = found.get(region, 0) + 1
+    count_faults = [f"{region} {found.get(region, 0)} of {count}" for region, count in wanted.items()
+                    if found.get(region, 0) != count]
+    if name_faults:
+        count_faults.append(f"{len(name_faults)} spares of unknown name, such as {name_faults[0]}")
+    checks.add("spare groups by region", groups and not count_faults,
+               "; ".join(count_faults) if count_faults else
+               ", ".join(f"{region} {count}" for region, count in wanted.items()) + f", {len(groups)} groups",
+               count_faults)
+
+    group_faults = []
+    for group, members in sorted(groups.items()):
+        missing = sorted(set(mix) - set(members))
+        if missing:
+            group_faults.append(f"{group} lacks {', '.join(missing)}")
+    checks.add("spare group mix", groups and not group_faults,
+               "; ".join(group_faults[:4]) if group_faults else f"every group holds the {len(mix)} cells of the settings",
+               group_faults)
+
+    # Master, Vt, status and place of each spare
+    master_faults = []
+    status_faults = []
+    place_faults = []
+    for group, members in sorted(groups.items()):
+        region = regions[group_regions[group]]
+        for kind, inst in sorted(members.items()):
+            master = inst.getMaster().getName()
+            if master != mix[kind]:
+                master_faults.append(f"{inst.getName()} is {master}, not {mix[kind]}")
+            elif not master.endswith(SPARE_VT_SUFFIX):
+                master_faults.append(f"{inst.getName()} is {master}, not LVT")
+            if inst.getPlacementStatus() not in SPARE_STATUSES:
+                status_faults.append(f"{inst.getName()} {inst.getPlacementStatus()}")
+            box = box_um(inst.getBBox(), dbu)
+            if box[0] < region[0] - 1e-6 or box[1] < region[1] - 1e-6 or box[2] > region[2] + 1e-6 or box[3] > region[3] + 1e-6:
+                place_faults.append(f"{inst.getName()} at ({box[0]:.3f}, {box[1]:.3f}) outside its region")
+    checks.add("spare masters and Vt", not master_faults,
+               f"{counted(len(master_faults), 'fault')}, such as {master_faults[0]}" if master_faults
+               else f"{len(spares)} spares, every one LVT of its kind's master", master_faults)
+    checks.add("spare placement status", not status_faults,
+               f"{len(status_faults)} not {' or '.join(SPARE_STATUSES)}, such as {status_faults[0]}" if status_faults
+               else f"{len(spares)} spares {' or '.join(SPARE_STATUSES)}", status_faults)
+
+    # Every spare where the spare stage put it
+    if args.spares:
+        if not os.path.isfile(args.spares):
+            sys.exit(f"check_layout: the spare listing {args.spares} is missing")
+        listed = read_spare_listing(args.spares)
+        for name, (master, x, y, orient) in sorted(listed.items()):
+            inst = block.findInst(name)
+            if inst is None:
+                place_faults.append(f"{name} of the listing is not in the layout")
+                continue
+            at_x, at_y = (value / dbu for value in inst.getLocation())
+            if (inst.getMaster().getName() != master or abs(at_x - x) > SPARE_PLACE_SLACK
+                    or abs(at_y - y) > SPARE_PLACE_SLACK or inst.getOrient() != orient):
+                place_faults.append(f"{name} moved: {inst.getMaster().getName()} at ({at_x:.3f}, {at_y:.3f}) "
+                                    f"{inst.getOrient()}, listed {master} at ({x:.3f}, {y:.3f}) {orient}")
+        unlisted = sorted(inst.getName() for inst in spares if inst.getName() not in listed)
+        if unlisted:
+            place_faults.append(f"{len(unlisted)} spares not in the listing, such as {unlisted[0]}")
+    where = f"as listed in {args.spares}" if args.spares else "listing not given"
+    checks.add("spare places", not place_faults,
+               f"{counted(len(place_faults), 'fault')}, such as {place_faults[0]}" if place_faults
+               else f"every spare inside its group's region, {where}", place_faults)
+
+    # Ties: each input on its group's net of its level, each tie net driven
+    # by its group's tie cell alone, every other output open
+    tie_faults = []
+    output_faults = []
+    tie_nets = 0
+    open_outputs = 0
+    for group, members in sorted(groups.items()):
+        nets = {level: block.findNet(f"{group}_{level}") for level in ("one", "zero")}
+        drivers = {"one": members.get("tiehi"), "zero": members.get("tielo")}
+        for level, net in nets.items():
+            if net is None:
+                tie_faults.append(f"{group}_{level} is missing")
+                continue
+            tie_nets += 1
+            sources = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(sources) != 1 or sources[0].getInst() != drivers[level] or net.getBTerms():
+                names = [f"{iterm.getInst().getName()} {iterm.getMTerm().getName()}" for iterm in sources]
+                names += [bterm.getName() for bterm in net.getBTerms()]
+                tie_faults.append(f"{group}_{level} driven by {names}")
+            strangers = [iterm.getInst().getName() for iterm in net.getITerms()
+                         if spare_group(iterm.getInst().getName()) != group]
+            if strangers:
+                tie_faults.append(f"{group}_{level} reaches {strangers[0]} outside the group")
+        for kind, inst in sorted(members.items()):
+            level = "one" if re.sub(r"_\d+$", "", kind) in tied_high else "zero"
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = f"{inst.getName()} {iterm.getMTerm().getName()}"
+                net = iterm.getNet()
+                if iterm.isOutputSignal():
+                    if kind in ("tiehi", "tielo"):
+                        continue
+                    others = [] if net is None else [other for other in net.getITerms() if other != iterm]
+                    if others or (net is not None and net.getBTerms()):
+                        output_faults.append(f"{pin} drives {net.getName()}")
+                    else:
+                        open_outputs += 1
+                elif net is None:
+                    tie_faults.append(f"{pin} is unconnected")
+                elif net.getName() != f"{group}_{level}":
+                    tie_faults.append(f"{pin} is on {net.getName()}, not {group}_{level}")
+    checks.add("spare ties", not tie_faults and groups,
+               f"{counted(len(tie_faults), 'fault')}, such as {tie_faults[0]}" if tie_faults else
+               f"every input on its group's tie net, {tie_nets} tie nets each driven by its own tie cell", tie_faults)
+    checks.add("spare outputs open", not output_faults,
+               f"{len(output_faults)} connected, such as {output_faults[0]}" if output_faults
+               else f"{open_outputs} outputs open", output_faults)
+
+    # Off the scan chains, with the scan pins and clock tied low
+    spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith(SCAN_FLOP_PREFIX)]
+    chained = sorted(inst.getName() for inst in spare_flops if inst.getName() in on_chain)
+    scan_faults = [f"{name} on a chain" for name in chained]
+    for inst in spare_flops:
+        for pin in ("SI", "SE", "CLK"):
+            net = inst.findITerm(pin).getNet()
+            wanted_net = f"{spare_group(inst.getName())}_zero"
+            if net is None or net.getName() != wanted_net:
+                scan_faults.append(f"{inst.getName()} {pin} on {net.getName() if net else 'no net'}")
+    checks.add("spares off the scan chains", spare_flops and not scan_faults,
+               f"{counted(len(scan_faults), 'fault')}, such as {scan_faults[0]}" if scan_faults else
+               f"{len(spare_flops)} spare flops on no chain, SI, SE and CLK tied low", scan_faults)
 
     # ------------------------------------------------------------------------
     # Routing layers

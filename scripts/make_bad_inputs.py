@@ -11,6 +11,9 @@ KIND is one of:
   slvt          DEF with cells moved to SLVT until 40% are SLVT
   spef-net      SPEF whose first net has 10% more total capacitance
   lef-pin       block LEF with phase_valid moved one track along its edge
+  spare-moved   DEF with the first spare cell moved four sites east
+  spare-untied  DEF with input A of the first group's nand2_0 on no net
+  spare-net     DEF with input A of the first group's nor2_0 on a function net
 
 Each copy holds one fault that one of the own checks must refuse.
 """
@@ -28,6 +31,8 @@ WEAK_BUFFER  = "BUFx2_ASAP7_75t_R"
 SLVT_SHARE   = 0.40
 PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
 MOVED_PIN    = "phase_valid"
+SPARE_SHIFT  = 4              # sites
+SITE_WIDTH   = 0.054          # um
 
 
 def write(out, text, note):
@@ -154,6 +159,67 @@ def spef_net(source, out, lefs):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def def_nets(text):
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        sys.exit("make_bad_inputs: no NETS section")
+    return section
+
+
+def first_group(text):
+    match = re.search(r"\n\s*- (spare_[a-z_]+?_\d{2})_\w+ ", def_components(text)[0].group(1))
+    if not match:
+        sys.exit("make_bad_inputs: no spare cell in the layout")
+    return match.group(1)
+
+
+def drop_connection(text, inst, pin):
+    """Takes one pin off its net in the NETS section; returns the text and the net."""
+    nets = def_nets(text)
+    body = nets.group(1)
+    connection = re.search(r"\( " + re.escape(inst) + " " + pin + r" \) ?", body)
+    if not connection:
+        sys.exit(f"make_bad_inputs: {inst} {pin} is on no net")
+    net = re.findall(r"\n\s*- (\S+)", body[:connection.start()])[-1]
+    body = body[:connection.start()] + body[connection.end():]
+    return text[:nets.start(1)] + body + text[nets.end(1):], net
+
+
+def spare_moved(source, out, lefs):
+    text = open(source).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    placed = re.compile(r"(\n\s*- (spare_\S+) \S+ \+ (?:FIXED|PLACED|FIRM) \( )(-?\d+)( -?\d+ \))")
+    match = placed.search(text)
+    if not match:
+        sys.exit(f"make_bad_inputs: no placed spare cell in {source}")
+    x = int(match.group(3)) + round(SPARE_SHIFT * SITE_WIDTH * units)
+    text = text[:match.start()] + f"{match.group(1)}{x}{match.group(4)}" + text[match.end():]
+    write(out, text, f"{match.group(2)} moved {SPARE_SHIFT} sites east to x {x / units:.3f}")
+
+
+def spare_untied(source, out, lefs):
+    text = open(source).read()
+    inst = first_group(text) + "_nand2_0"
+    text, net = drop_connection(text, inst, "A")
+    write(out, text, f"{inst} A taken off {net}")
+
+
+def spare_net(source, out, lefs):
+    text = open(source).read()
+    inst = first_group(text) + "_nor2_0"
+    text, tie = drop_connection(text, inst, "A")
+    nets = def_nets(text)
+    target = re.search(r"\n(\s*- )((?!spare_)\S+)( )", nets.group(1))
+    if not target:
+        sys.exit(f"make_bad_inputs: no function net in {source}")
+    at = nets.start(1) + target.end()
+    text = text[:at] + f"( {inst} A ) " + text[at:]
+    write(out, text, f"{inst} A moved from {tie} to {target.group(2)}")
+
+
+# ----------------------------------------------------------------------------
 # Block abstract
 # ----------------------------------------------------------------------------
 def routing_layer(lefs, name):
@@ -203,14 +269,16 @@ def lef_pin(source, out, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net", "lef-pin"))
+    parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net", "lef-pin",
+                                         "spare-moved", "spare-untied", "spare-net"))
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--lefs", default="")
     args = parser.parse_args()
     {"scan-enable": scan_enable, "reset-loop": reset_loop,
      "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net,
-     "lef-pin": lef_pin}[args.kind](args.source, args.out, args.lefs)
+     "lef-pin": lef_pin, "spare-moved": spare_moved, "spare-untied": spare_untied,
+     "spare-net": spare_net}[args.kind](args.source, args.out, args.lefs)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@
 # layout stages' outputs and never rebuilds them.
 
 .PHONY: own_checks own_scan_shift own_reset_x own_clock_slew own_parasitics own_vt_mix own_layout own_footprint \
-        own_checks_bad
+        own_checks_bad own_layout_bad spares_picture
 
 # ----------------------------------------------------------------------------
 # Design under check
@@ -43,6 +43,7 @@ own_spef           = $(if $(OWN_SIGNOFF),$(OWN_SIGNOFF)/parasitics/$(1).spef)
 OWN_OUT           := $(OWN_DIR)/$(OWN_STAGE)
 OWN_PLAN          ?= $(RESULTS_DIR)/2_floorplan_plan.tcl
 OWN_SYNC          ?= $(RESULTS_DIR)/1_synth.sync
+OWN_SPARES        ?= $(RESULTS_DIR)/3_spares.txt
 SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/5_scan_chains.rpt
 
 own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_parasitics own_clock_slew
@@ -204,12 +205,39 @@ own_vt_mix:
 	$(call need_file,$(OWN_DEF))
 	$(call run_logged,$(OWN_OUT)/vt_mix.log,$(call vt_mix_run,$(OWN_DEF),$(OWN_OUT)/vt_mix.rpt),^(Vt|SLVT|LVT|RVT|total|vt_mix))
 
-# The floorplan check of the placed design, on the layout under check
+# The floorplan, scan and spare check of the layout under check. The spares
+# of every stage are held to the spare stage's listing of the base layout.
+# $(1) DEF, $(2) plan, $(3) synchronizer list, $(4) spare listing, $(5) report
+layout_check_run = $(CHECK_RUN) --def $(1) --plan $(2) --sync $(3) --lefs "$(LAYOUT_LEFS)" --spares $(4) --report $(5)
+
 own_layout:
 	$(call need_file,$(OWN_DEF))
+	$(call need_file,$(OWN_SPARES))
 	$(call run_logged,$(OWN_OUT)/check_layout.log,\
-	    $(CHECK_RUN) --def $(OWN_DEF) --plan $(OWN_PLAN) --sync $(OWN_SYNC) \
-	        --lefs "$(LAYOUT_LEFS)" --report $(OWN_OUT)/check_layout.rpt,^(utilization|keep-out|check_layout))
+	    $(call layout_check_run,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(OWN_OUT)/check_layout.rpt),^(function cells|utilization|density|keep-out|spare|check_layout))
+
+# Each bad layout must be refused for its own fault: $(1) DEF, $(2) plan,
+# $(3) synchronizer list, $(4) spare listing, $(5) output folder
+define layout_bad_cases
+	@mkdir -p $(5)
+	@$(PYTHON) scripts/make_bad_def.py $(1) $(2) $(5)/keepout_cell.def
+	$(call expect_failure,$(5)/keepout_cell.log,\
+	    $(call layout_check_run,$(5)/keepout_cell.def,$(2),$(3),$(4),$(5)/keepout_cell.rpt),layout keep-out cell,^keep-out cells +FAIL)
+	@$(PYTHON) scripts/make_bad_inputs.py spare-moved $(1) $(5)/spare_moved.def
+	$(call expect_failure,$(5)/spare_moved.log,\
+	    $(call layout_check_run,$(5)/spare_moved.def,$(2),$(3),$(4),$(5)/spare_moved.rpt),layout spare moved,^spare places: spare_.* moved)
+	@$(PYTHON) scripts/make_bad_inputs.py spare-untied $(1) $(5)/spare_untied.def
+	$(call expect_failure,$(5)/spare_untied.log,\
+	    $(call layout_check_run,$(5)/spare_untied.def,$(2),$(3),$(4),$(5)/spare_untied.rpt),layout spare untied,^spare ties: spare_.*_nand2_0 A is unconnected)
+	@$(PYTHON) scripts/make_bad_inputs.py spare-net $(1) $(5)/spare_net.def
+	$(call expect_failure,$(5)/spare_net.log,\
+	    $(call layout_check_run,$(5)/spare_net.def,$(2),$(3),$(4),$(5)/spare_net.rpt),layout spare on a function net,^spare ties: spare_.*_nor2_0 A is on .* not spare_.*_zero)
+endef
+
+own_layout_bad:
+	$(call need_file,$(OWN_DEF))
+	$(call need_file,$(OWN_SPARES))
+	$(call layout_bad_cases,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(BAD_DIR)/layout)
 
 # ----------------------------------------------------------------------------
 # Footprint of the hand-off LEF
@@ -232,7 +260,7 @@ BAD_DIR           := $(OWN_OUT)/bad
 BAD_SLEW_MODE     ?= func
 BAD_SLEW_CORNER   ?= SS
 
-own_checks_bad: $(CELL_MODEL_DIR)/cells.f
+own_checks_bad: $(CELL_MODEL_DIR)/cells.f own_layout_bad
 	$(call need_file,$(OWN_NETLIST))
 	$(call need_file,$(OWN_DEF))
 	@mkdir -p $(BAD_DIR)/scan $(BAD_DIR)/reset_x $(BAD_DIR)/slew
