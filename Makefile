@@ -101,7 +101,8 @@ SYNTH_VARS   := LANES=$(LANES) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) EFFORT=$
 FLOOR_IN     := $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) \
                 flow/floorplan.py flow/pins.py flow/flowlib.py flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
 PDN_IN       := $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) $(SETTINGS) flow/pdn.tcl
-GPL_IN       := $(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(SETTINGS) flow/gpl.tcl
+SPARES_IN    := $(RESULTS_DIR)/3_pdn.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/spares.tcl
+GPL_IN       := $(RESULTS_DIR)/3_spares.odb $(SDC_FILES) $(SETTINGS) flow/gpl.tcl
 SCAN_IN      := $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) flow/scan.tcl
 DPL_IN       := $(RESULTS_DIR)/5_scan.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/dpl.tcl flow/reports.tcl
 LAYOUT_VARS  := THREADS=$(THREADS) GRADE=$(GRADE) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) "LIBS=$(LAYOUT_LIBS)" "DONT_USE=$(LAYOUT_DONT_USE)"
@@ -126,7 +127,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pins pdn gpl scan place dpl check check_bad_input versions clean_layout
+.PHONY: synth floorplan pins pdn spares gpl scan place dpl check check_bad_input versions clean_layout
 
 synth:
 	$(call run_stage,$(RESULTS_DIR)/1_synth.v,$(SYNTH_VARS) -- $(SYNTH_IN),1_synth,\
@@ -144,7 +145,10 @@ floorplan pins: synth
 pdn: floorplan
 	$(call run_stage,$(RESULTS_DIR)/3_pdn.odb,$(LAYOUT_VARS) -- $(PDN_IN),3_pdn,$(LAYOUT_RUN) flow/pdn.tcl)
 
-gpl: pdn
+spares: pdn
+	$(call run_stage,$(RESULTS_DIR)/3_spares.odb,$(LAYOUT_VARS) -- $(SPARES_IN),3_spares,$(LAYOUT_RUN) flow/spares.tcl)
+
+gpl: spares
 	$(call run_stage,$(RESULTS_DIR)/4_gpl.odb,$(LAYOUT_VARS) -- $(GPL_IN),4_gpl,$(LAYOUT_RUN) flow/gpl.tcl)
 
 scan: gpl
@@ -343,7 +347,7 @@ signoff:
 include scripts/own_checks.mk
 include scripts/worst_paths.mk
 include scripts/vt.mk
-include eco/leak.mk
+include $(sort $(wildcard eco/*.mk))
 include flow/views.mk
 include flow/handoff.mk
 include tools/mutant_proofs.mk

@@ -75,6 +75,12 @@ proc find_instances {master prefix} {
     return $found
 }
 
+# Spare cells are placed by flow/spares.tcl and stay off the scan chains and
+# out of every Vt swap.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc read_sync_list {} {
     global results_dir
     set paths {}

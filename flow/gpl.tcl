@@ -1,20 +1,12 @@
 # ============================================================================
-# gpl.tcl : taps and timing-driven global placement
+# gpl.tcl : timing-driven global placement
 # ============================================================================
 
 source flow/common.tcl
 
-read_stage $results_dir/3_pdn.odb
+read_stage $results_dir/3_spares.odb
 source $results_dir/2_floorplan_plan.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
-global_connect
-check_supply_pins
 
 # ----------------------------------------------------------------------------
 # Global placement

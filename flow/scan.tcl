@@ -61,7 +61,7 @@ proc clock_port {iterm} {
 set sync_paths [read_sync_list]
 set domains    [dict create]
 foreach inst [$block getInsts] {
-    if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {![string match $scan_flop_pattern [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
     }
     if {[in_synchronizer [$inst getName] $sync_paths]} {

@@ -105,6 +105,28 @@ set rc_m8_resistance      8.4e-3
 set rc_m9_resistance      8.9e-3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Group pitch in um by region; the macro band takes one group in each bank
+# channel. A group is two rows of LVT cells, and its flop is the scan swap's.
+set spare_pitches {
+    control     12
+    tone_loops  12
+    lanes       25
+    front_end   25
+}
+set spare_group_rows {
+    {sdf SDFHx1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L xnor2 XNOR2x1_ASAP7_75t_L
+     nand3 NAND3x1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
+    {tielo TIELOx1_ASAP7_75t_L nor3 NOR3x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L
+     oai22 OAI22x1_ASAP7_75t_L buf BUFx4f_ASAP7_75t_L nand2_0 NAND2x1_ASAP7_75t_L
+     nand2_1 NAND2x1_ASAP7_75t_L nor2_0 NOR2x1_ASAP7_75t_L nor2_1 NOR2x1_ASAP7_75t_L
+     inv_0 INVx1_ASAP7_75t_L inv_1 INVx1_ASAP7_75t_L}
+}
+# Inputs of these kinds are tied high, all others low
+set spare_tied_high       {nand2 nand3 oai22}
+
+# ----------------------------------------------------------------------------
 # Taps and global placement
 # ----------------------------------------------------------------------------
 set tap_master            TAPCELL_ASAP7_75t_R
