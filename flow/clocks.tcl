@@ -208,6 +208,19 @@ proc net_load_slew {net} {
     return $worst
 }
 
+# Slowest edge at any pin of a net, its driver too. A macro's clock pin has
+# no slew of its own in the timer, so its buffer's output stands for it.
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # Latest arrival at the loads of a net, by pin name
 proc net_load_arrivals {net} {
     set arrivals {}
@@ -273,7 +286,7 @@ proc repair_clock_slew {limit masters rounds estimate} {
         set slow {}
         foreach clock [all_clocks] {
             foreach net [clock_network_nets [[$block findBTerm [get_name $clock]] getNet]] {
-                if {[net_load_slew $net] > $limit} {
+                if {[net_worst_slew $net] > $limit} {
                     lappend slow $net
                 }
             }
