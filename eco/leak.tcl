@@ -188,7 +188,7 @@ set cells {}
 set unknown_vt {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![has_signal_pin $master]} {
+    if {[$master isBlock] || ![has_signal_pin $master] || [is_spare $inst]} {
         continue
     }
     set name [$master getName]
@@ -325,6 +325,50 @@ puts [format "leak: base setup %.1f ps (slow), hold %.1f ps (fast), leakage %.3f
 # The base's own limit misses (clock-tree pins, which keep their cells) are
 # counted, and only new ones fail a round.
 puts "leak: the base has $before_limits slew, capacitance or fanout violations: [join $base_limit_pins {, }]"
+
+# ----------------------------------------------------------------------------
+# Endpoints kept for revision B
+# ----------------------------------------------------------------------------
+# Revision B joins its terms in front of these registers as a metal-only
+# change, which can neither resize nor swap a cell. Their fan-in cones keep
+# the base's Vt, and each endpoint must keep eco_guard_margin of setup.
+set guard_pins {}
+foreach prefix $eco_guard_registers {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map [list "\\" ""] [$inst getName]]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] registers are named $prefix"
+    }
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta [lindex $found 0]]] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend guard_pins $pin
+        }
+    }
+}
+foreach cell [get_fanin -to $guard_pins -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+        set guard_cell($inst) 1
+    }
+}
+proc guard_slacks {} {
+    global guard_pins
+    set slacks {}
+    foreach pin $guard_pins {
+        set path [find_timing_paths -path_delay max -corner slow -to $pin]
+        if {[llength $path] == 0} {
+            fail "no setup path to the guarded pin [get_full_name $pin]"
+        }
+        lappend slacks [get_full_name $pin] [get_property [lindex $path 0] slack]
+    }
+    return $slacks
+}
+set base_guard [guard_slacks]
+puts "leak: [array size guard_cell] cells in the cones of the guarded endpoints keep their Vt"
 
 # Slack through a cell is the worst setup slack on its data pins, and its
 # delay the latest output arrival less the latest arrival at its inputs (at
@@ -530,7 +574,7 @@ foreach threshold $eco_thresholds {
     set candidates {}
     foreach inst $cells {
         set vt [vt_of [[$inst getMaster] getName]]
-        if {$vt eq "RVT" || [info exists ever_reverted($inst)]} {
+        if {$vt eq "RVT" || [info exists ever_reverted($inst)] || [info exists guard_cell($inst)]} {
             continue
         }
         if {![info exists clock_cell($inst)]} {
@@ -591,6 +635,13 @@ if {[lindex $after_timing 0] < min($eco_setup_margin, [lindex $before_timing 0])
 }
 if {[lindex $after_timing 1] < min($eco_hold_margin, [lindex $before_timing 1]) - $eco_tolerance} {
     fail [format "hold at the fast corner fell to %.1f ps" [lindex $after_timing 1]]
+}
+
+set after_guard [guard_slacks]
+dict for {pin slack} $after_guard {
+    if {$slack < $eco_guard_margin} {
+        fail [format "the guarded endpoint %s has %.1f ps of setup, under %d" $pin $slack $eco_guard_margin]
+    }
 }
 
 # Largest setup losses at the slow corner, by endpoint
@@ -665,6 +716,11 @@ puts $out [format "%-28s %12.3f %12.3f" "  of it cells, SS (mW)" [lindex $before
 puts $out [format "%-28s %12.3f %12.3f" "leakage TT (mW)" [lindex $before_leak_tt 0] [lindex $after_leak_tt 0]]
 puts $out [format "%-28s %12.3f %12.3f" "  of it cells, TT (mW)" [lindex $before_leak_tt 1] [lindex $after_leak_tt 1]]
 puts $out [format "%-28s %12d %12d" "limit violations" $before_limits $after_limits]
+puts $out ""
+puts $out "Endpoints kept for revision B, setup at the slow corner (ps, at least $eco_guard_margin)"
+dict for {pin slack} $after_guard {
+    puts $out [format "%-60s %9.1f %9.1f" $pin [dict get $base_guard $pin] $slack]
+}
 puts $out ""
 puts $out "Vt mix before"
 puts $out [file_text $reports_dir/leak_vt_before.rpt]

@@ -9,3 +9,8 @@ set eco_tolerance          0.5
 set eco_slowdown           {SLVT 0.20 LVT 0.30}
 set eco_thresholds         {200 120 80 50 35 25 18 12}
 set eco_max_checks         12
+
+# Registers, by the start of their names, in front of which revision B joins
+# its terms, and the setup that each keeps
+set eco_guard_registers    {{u_cdc.events_q[3]} {u_regs.ahb_hrdata[0]}}
+set eco_guard_margin       60
