@@ -43,3 +43,22 @@ used for the drop analysis are estimates: 3 mW for each fakeregfile_64x64
 and 5 mW for the fakeram7_64x256. In test mode every macro enable is low, the
 reset synchronizers are bypassed and the 16 scan chains shift at 100 MHz
 with scan_en and test_mode at 1.
+
+5 Spare cells
+=============
+
+Both grades carry 736 spare cells in 46 groups, for a later change that
+reuses the base layers and changes only metal. They are fixed in place,
+every input is tied through its group's TIEHIx1 or TIELOx1, and every other
+output is left open. The spare flops are scan flops with D, SE, SI and CLK
+tied low, and they are on no scan chain, so the 16 chains of section 4 are
+unchanged by them. In the first build with spares the flops' CLK pins are
+still unconnected (hand-off datasheet, section 4.5). The spares are LVT and keep their Vt through the leakage
+ECO.
+
+The spares are instances of the hand-off netlist named
+``spare_<region>_<NN>_<kind>``, with tie nets ``spare_<region>_<NN>_one`` and
+``spare_<region>_<NN>_zero``. A top-level flow must keep them and must not
+connect their open outputs. Cell counts of the block should give the spares
+apart from the function cells. The hand-off datasheet, section 4.5, lists the
+groups by region with their share of each region's density.
