@@ -213,7 +213,7 @@ foreach target $targets {
 
             # Tie cells drive, every other input takes a tie
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL"} {
+                if {[lsearch -exact {POWER GROUND} [$mterm getSigType]] >= 0} {
                     continue
                 }
                 set pin_name [$mterm getName]
