@@ -549,6 +549,22 @@ proc check_rounds {label} {
         repair_setup $setup
         repair_hold $hold
         repair_limits $limits
+
+        # A path can lose slack to a swap two or more cells away, through the
+        # slew at a side input, and then neither it nor its neighbours hold a
+        # swap of the round. Its whole fan-in cone goes back then.
+        if {$reverted_count == 0} {
+            foreach item $setup {
+                set endpoint [get_property [lindex $item 1] endpoint]
+                puts "leak: $label, [get_full_name $endpoint] fails with no swap on its path or beside it"
+                foreach cell [get_fanin -to $endpoint -only_cells] {
+                    set inst [sta::sta_to_db_inst $cell]
+                    if {$inst ne "NULL"} {
+                        revert $inst
+                    }
+                }
+            }
+        }
         puts "leak: $label check $check, [llength $setup] setup, [llength $hold] hold and\
               [llength $limits] limit failures, $reverted_count cells reverted"
         if {$reverted_count == 0} {
