@@ -24,6 +24,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare registers
+# ----------------------------------------------------------------------------
+# The layout's spare stage ties each spare register's clock to its group's
+# TIELO. The timer does not carry a tie cell's constant, so it would list
+# those clock pins as unclocked. They exist only from that stage on.
+set spare_clock_pins [get_pins -quiet spare_*_sdf/CLK]
+if {[llength $spare_clock_pins] > 0} {
+    # Spare register clocks, held low by their tie cells
+    set_case_analysis 0 $spare_clock_pins
+}
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 
