@@ -27,6 +27,10 @@ SYNTH_HIER_RUN = $(SYNTH_TOOL) elab --top $(DESIGN_TOP) --keep-hier -G LANES=$(L
 # Each stage is one Tcl script in OpenROAD's commands.
 LAYOUT_RUN     = $(LAYOUT_TOOL) -exit
 
+# A metal-only ECO may add no cell, so detailed_route cures the antennas of
+# the nets that it routes again with metal alone.
+METAL_ROUTE_OPTIONS = -bridge_antennas
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
