@@ -638,6 +638,48 @@ control             946.1         55.5%                 59.5%
 macro band          1,774.2       46.7%                 53.1%
 ==================  ============  ====================  ==============
 
+9.3 Spare cells
+---------------
+
+The base layers carry spare cells, so that a later change of function can
+be made in metal alone and the base masks of the respin are kept. The
+cells are placed by the layout flow after the macros and the taps and
+before global placement, as fixed instances, so that the placer, the clock
+tree and repair work around them. The RTL and the synthesized netlist have
+none of them.
+
+Each group holds 16 LVT cells in two rows: one TIEHIx1 and one TIELOx1, two
+NAND2x1, two NOR2x1, one NAND3x1, one NOR3x1, two INVx1, one XOR2x1, one
+XNOR2x1, one AOI22x1, one OAI22x1, one BUFx4f and one SDFHx1, the scan flop
+of the scan swap. A group is 7.29 um wide and two rows tall (1.97 um2).
+Every input is tied to the group's TIEHI or TIELO (NAND and OAI inputs
+high, all others low), the flop's clock, data, scan enable and scan input
+included, so that a metal-only change can also put the flop on a chain.
+Every output is left open. Spares are LVT, so that a spare on a core_clk
+path is no slower than the logic around it. They take no part in the scan
+chains, and the leakage ECO leaves them as they are, since a Vt swap is a
+base-layer change. Instances are named spare_REGION_NN_KIND.
+
+Groups stand on a grid in each region, denser where control logic lives.
+Each region is divided into equal cells no larger than the pitch, and a
+group is placed at the free pair of rows nearest each cell's centre. The
+macro band has one group in the middle of each bank channel. The counts
+are as below (stage report 3_spares.rpt, identical in both grades).
+
+==================  ========  ========  ========  ==========
+region              pitch     groups    cells     area um2
+==================  ========  ========  ========  ==========
+control             12 um     10        160       19.7
+tone and loops      12 um     12        192       23.6
+lanes               25 um     12        192       23.6
+front end           25 um     9         144       17.7
+macro band          channel   3         48        5.9
+total                         46        736       90.5
+==================  ========  ========  ========  ==========
+
+The spares count towards each region's density, which must stay under 65%.
+Cell counts in this document give function cells and spares apart.
+
 10 Budgets
 ==========
 
