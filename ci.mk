@@ -10,16 +10,16 @@ SCAN_OUTPUTS   := scan_out
 # CI_MUTANTS=1 adds the mutant run after the bench.
 CI_MUTANTS     ?= 1
 
-CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) scan place equivalence early check \
+CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) revb scan place equivalence early check \
                   grades fast_place fast_equivalence fast_early fast_check
 
 # The other configurations' limits are held to the lock, and the fast grade
 # is placed, checked and proved like the released one.
-CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak
+CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb
 CI_FAST        := capers_cdr_fast
 
 .PHONY: ci ci_function ci_mutants ci_scan ci_place ci_equivalence ci_early ci_check \
-        ci_grades ci_fast_place ci_fast_equivalence ci_fast_early ci_fast_check \
+        ci_grades ci_fast_place ci_fast_equivalence ci_fast_early ci_fast_check ci_revb \
         equivalence equivalence_bad_input grade_designs_bad
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,19 @@ ci_mutants:
 
 ci_early: place
 	$(call signoff_step,--early $(RESULTS_DIR)/6_dpl.def,$(CI_DIR)/early)
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# The patched copy is made again from the working files and must refuse a
+# frozen source with a changed line. The bench of revision B runs at the
+# 1.125 GHz grade alone, and the other grade's configuration is held to the
+# lock with the speed grades below.
+CI_REVB        := capers_cdr_revb
+
+ci_revb: revb revb_bad
+	+@$(MAKE) --no-print-directory CI_DIR=$(CI_DIR) SIGNOFF_CONFIG=signoff/$(CI_REVB).toml \
+	    CI_SIGNOFF_ONLY=lock,design,bench CI_SIGNOFF_OUT=$(CI_DIR)/$(CI_REVB) ci_signoff_only
 
 # ----------------------------------------------------------------------------
 # Speed grades
