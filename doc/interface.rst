@@ -75,6 +75,7 @@ offset   name           access  reset        content
 0x058    TONE_POWER_HI  RO      0x00000000   snapshot: W*, bits 63:32
 0x05C    POL_ANGLE      RO      0x00000000   snapshot: angle A
 0x060    APPLIED        RO      0x00000000   snapshot: WINDOWS at the last set's application
+0x064    REVISION       RO      0x00000001   metal revision, revision B (revision A reads 0)
 =======  =============  ======  ===========  ===============================================
 
 DELTAh lies at 0x020 + 4h. Registers from CONTROL to DELTA7 form the
@@ -110,7 +111,7 @@ STATUS         3        SNAPSHOT     a snapshot has arrived since hresetn
 ERRORS         0        FRAMING      a window was discarded by a framing error
 ERRORS         1        ACC_SAT      a bin accumulator saturated
 ERRORS         2        SEARCH_SAT   a search product or sum saturated
-ERRORS         3        LOOP_SAT     I, u or the polarization step saturated
+ERRORS         3        LOOP_SAT     I, u or the polarization step saturated, or e in revision B
 PHASE          15:0     THETA        common phase theta
 PHASE          31:16    D            differential phase D
 WINDOWS        31:0     WINDOWS      completed windows since the core reset, wrapping
@@ -119,6 +120,7 @@ TONE_POWER_LO  31:0     POWER        W*, bits 31:0
 TONE_POWER_HI  31:0     POWER        W*, bits 63:32
 POL_ANGLE      15:0     ANGLE        polarization angle A
 APPLIED        31:0     APPLIED      WINDOWS when the last set was applied
+REVISION       3:0      METAL        1 in revision B (revision A has no register here and reads 0)
 =============  =======  ===========  ===============================================================
 
 2.2 Phasor window

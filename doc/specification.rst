@@ -186,7 +186,22 @@ The phase words are then
     phase_x = wrap(theta + D)        phase_y = wrap(theta - D)
 
 and phase_valid is high for one core cycle. A clamp of I or u sets the
-LOOP_SAT event. A clamp of e sets no event.
+LOOP_SAT event. What a clamp of e sets depends on the revision of the block,
+which software reads in the REVISION register (interface description,
+section 2).
+
+========  ====================================================================
+revision  clamp of e
+========  ====================================================================
+A         sets no event
+B         sets LOOP_SAT once for each searched window whose set has TIMING_EN,
+          in the same snapshot as a clamp of I of that window
+========  ====================================================================
+
+In revision B only the update of that window raises the event. A later
+window, a write-one clear of ERRORS and a set that applies TIMING_EN over the
+clamped e of an earlier window do not raise it again, and a window that is
+not searched or whose set has TIMING_EN clear raises nothing.
 
 D integrates DELTA[h*] rather than adding it as an offset, because the
 interpolators remove the measured DGD. The search then sees only the residual
