@@ -56,6 +56,7 @@ release 1.2.1, base      release_1_2_1             sign-off PASS   +36.4      0 
 release 1.2.1, ECO       release_1_2_1             sign-off PASS   +9.7       0       +9.4       0         0 (S)    11,059
 release 1.2.1, fast      release_1_2_1             sign-off PASS   +36.9      0       +8.8       0         0 (S)    11,370
 release 1.2.1, fast ECO  release_1_2_1             sign-off PASS   +9.6       0       +8.9       0         0 (S)    11,370
+revision B trial ECO     revb_trial_eco            metal ECO       +9.5 (F)   0       +8.6 (F)   n/a       0 (R)    n/r
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
