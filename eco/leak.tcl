@@ -340,12 +340,14 @@ foreach prefix $eco_guard_registers {
             lappend found $inst
         }
     }
-    if {[llength $found] != 1} {
-        fail "[llength $found] registers are named $prefix"
+    if {[llength $found] == 0} {
+        fail "no register is named $prefix"
     }
-    foreach pin [get_pins -of_objects [sta::db_inst_to_sta [lindex $found 0]]] {
-        if {[get_property $pin lib_pin_name] eq "D"} {
-            lappend guard_pins $pin
+    foreach inst $found {
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend guard_pins $pin
+            }
         }
     }
 }

@@ -10,7 +10,10 @@ set eco_slowdown           {SLVT 0.20 LVT 0.30}
 set eco_thresholds         {200 120 80 50 35 25 18 12}
 set eco_max_checks         12
 
-# Registers, by the start of their names, in front of which revision B joins
-# its terms, and the setup that each keeps
-set eco_guard_registers    {{u_cdc.events_q[3]} {u_regs.ahb_hrdata[0]}}
+# Registers, by the start of their names, whose cones revision B lengthens,
+# and the setup that each keeps: the two that it joins in front of, and the
+# gain shift registers, which its taps of error_sum_s1[33:31] load (run
+# record "Revision B trial ECO")
+set eco_guard_registers    {{u_cdc.events_q[3]} {u_regs.ahb_hrdata[0]}
+                            {u_timing_loop.error_ki_s2[} {u_timing_loop.error_kp_s2[}}
 set eco_guard_margin       60
