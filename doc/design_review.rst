@@ -177,3 +177,56 @@ the release from both counts (run record "The testbench's clock-ratio
 patch"), and in the release 1.2.1 run every bench, gate-level, coverage and
 mutant check passed at both periods, with the bench's own release check
 seen to fail on a release one cycle early or late at both.
+
+7 Review of the spare cells and revision B
+==========================================
+
+Section 13 of the plan, spare cells in the base layers and revision B as a
+metal-only ECO, was reviewed against the requirements for faults in
+operation, at limits and mode changes, and against the budgets. Five
+findings came back, B1 to B5. Four changed the plan, and the fifth was
+partly taken.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+B1     The clamp of e had no valid qualifier.      high      The term is enabled_s3 & TIMING_EN & (e           The patched bench's wrap_sat case: e
+       error_sum_s1 holds for the rest of the                clamps), the one-cycle valid of the stage that    clamps in window n with KI and KP shifts
+       window, so one clamp would be reported in             takes e >>> KP, and joins the event copy in the   of 31, window n + 1 is clean, ERRORS
+       two windows, and a write-one clear or a               cycle in which the registered clamp of I          cleared stays clear, TIMING_EN applied
+       re-applied TIMING_EN would raise it again.            arrives (eco/revb/rtl.patch, specification        again over the held sum raises nothing
+                                                             2.7).                                             until a new window clamps. The fault
+                                                                                                               that drops enabled_s3 fails it. Sign-off
+                                                                                                               --only lock, design, bench, coverage,
+                                                                                                               mutants, faults on capers_cdr_revb and
+                                                                                                               capers_cdr_fast_revb: all passed (test
+                                                                                                               plan section 6).
+B2     The metal-only claim was checked against    high      A digest of each grade's hand-off layout          The revision B stage checks its start
+       a rebuild, not against the released base              (every instance's master, place and               against eco/digest/GRADE.json and stops
+       layers, so a changed tool or script could             orientation, and each base layer of the GDS),     on a difference. make metal_digest_bad
+       move base cells while the frozen table                made by scripts/base_digest.py from the release   moved one cell by one site and was
+       still passed.                                         1.3 build and committed.                          refused at both grades (run record
+                                                                                                               "Revision B trial ECO").
+B3     The ECO's timing was planned on the new     medium    The clamp joins in the event copy's cone, one     The trial on both grades' release 1.3
+       branch, not on the cones that it                      gate before events_q[3], not at loop_sat's        bases: every lengthened endpoint keeps
+       lengthens. loop_sat's input ends in a                 input. The leakage ECO keeps the cones of the     over 100 ps at SS after the ECO (run
+       32-bit carry, and a metal-only ECO can                endpoints that the trial found lengthened         record "Revision B trial ECO"). The
+       neither resize nor swap a cell.                       (events_q[3], ahb_hrdata[0] and the gain shift    leakage ECO report lists the 66 kept
+                                                             registers, which the taps of error_sum_s1         endpoints (at least 129.5 ps at
+                                                             load) at their base Vt, at 60 ps or more.         1.125 GHz and 143.1 ps at 1.25 GHz).
+                                                                                                               Revision B's sign-off slack is for its
+                                                                                                               own release.
+B4     The spare register was not a scan flop,     low       Each group's register is SDFHx1_ASAP7_75t_L,      The own layout check lists every spare's
+       so a later ECO that used it would add a               the scan swap's flop, with clock, data, scan      master, place, status and ties, and
+       functional flop off the scan chains.                  enable and scan input tied low.                   refused a DEF with a spare moved and one
+                                                                                                               with a spare input untied (make
+                                                                                                               own_layout_bad).
+B5     The planned case could not show the         n/a       Shifts of 31 keep I and u in range, so the case   A fault entry for each point in both
+       clamp of e alone, and two revision A                  shows e alone. The two reversed checks (0x064     revision B configurations, each
+       checks cannot be kept.                                reads 0, an e-only clamp sets no event) carry     reverting the point in the patched RTL
+                                                             over with revision B's values, and each point     and caught by the patched bench (faults
+                                                             reverted must fail the patched bench.             7 of 7 at both grades).
+=====  ==========================================  ========  ================================================  ==========================================
+
+The first part of B5 rested on reading KI and KP as signed gains. They are
+right shifts (specification 2.7), so that part is not a fault.
