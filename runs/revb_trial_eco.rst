@@ -6,9 +6,11 @@
 Revision B trial ECO
 ====================
 
-Revision B was tried on both grades' first layouts with spare cells, before
-release 1.3 is frozen, to pick the join points and to read the slack of every
-endpoint whose cone the joins lengthen. The start of each grade was its
+Revision B was tried twice before release 1.3 was frozen, to pick the join
+points and to read the slack of every endpoint whose cone the joins
+lengthen: first on both grades' first layouts with spare cells (sections 1
+to 5), and then on the release 1.3 bases (section 7). In the first trial the
+start of each grade was its
 leakage ECO layout (build/capers_cdr_leak and build/capers_cdr_fast_leak) as
 the first build with spares left it. Those folders were being rebuilt during
 the trial, so each start was copied when its GDS was written and the stage ran
@@ -227,17 +229,90 @@ the check printed:
 
    base_digest: instances differ in master, place or orientation, in 1 tiles: x 0.0-21.2 um, y 0.0-21.2 um
 
-6 Open and not run
+6 Leakage ECO of release 1.3
+----------------------------
+
+The first trial showed that the joins cost little and that the binding
+loss is on the gain shift registers, whose cones the taps of
+error_sum_s1[33:31] lengthen by their load. The leakage ECO had kept only
+the two join endpoints, and had swapped the shift registers' cones, which
+left error_sum_s1[31] at +61.1 ps at 800 ps after the trial. The leakage ECO
+now keeps the cones of events_q[3], ahb_hrdata[0], error_ki_s2 and
+error_kp_s2 (66 endpoints) at the base's Vt and fails if any of them has
+under 60 ps of setup at SS (commit d671afd). On the release 1.3 bases the
+worst of them is +129.5 ps at 1.125 GHz and +143.1 ps at 1.25 GHz (leak.rpt),
+and cell leakage at SS is unchanged at 0.328 and 0.448 mW.
+
+7 Trial on the release 1.3 bases
+--------------------------------
+
+The stage ran again on the local build of commit d671afd, whose layouts are
+those of the release 1.3 build (the same digests). The start DEFs have the
+SHA-256 prefixes d31303fb (capers_cdr_leak) and 052e8e05
+(capers_cdr_fast_leak). The digests were made from these starts with make
+metal_digest before the stage ran, and the commands were
+
+.. code-block:: text
+
+   make GRADE=capers_cdr THREADS=4 metal_digest metal
+   make GRADE=capers_cdr THREADS=4 metal_equivalence_bad metal_digest_bad
+   signoff run signoff/capers_cdr_revb.toml -j 4 --only frozen --out build/lead/frozen_capers_cdr_revb
+
+and the same for capers_cdr_fast and capers_cdr_fast_revb. The join points
+are the gates of the first trial (the OA211 B pin ahead of events_q[3], the
+AO32 read-value pin ahead of ahb_hrdata[0]), and each grade again used 13
+spares of four groups: spare_lanes_04 and spare_lanes_00 for the clamp, and
+spare_control_06 and 07 (05 and 06 in the fast grade) for the decode and
+the read value. The longest new net is the saturation term, 22.1 um (22.6
+um), most of it on M5.
+
+The table gives setup at SS and hold at FF in ps, before and after the ECO,
+on the rows of section 3.
+
+====================================  ===================  ================  ===================  ================
+item                                  1.125 GHz setup SS   hold FF           1.25 GHz setup SS    hold FF
+====================================  ===================  ================  ===================  ================
+events_q[3]/D                         +387.9 / +388.0      +48.4 / +55.0     +248.1 / +248.0      +48.4 / +50.9
+OA211 B, loop_sat's join pin          +647.9 / +474.5      +48.4 / +57.4     +560.4 / +392.8      +48.4 / +50.9
+error_sum_s1[33]/QN                   +129.5 / +118.4      +36.6 / +41.9     +145.5 / +134.9      +26.9 / +32.5
+error_sum_s1[32]/QN                   +159.0 / +136.5      +24.7 / +33.6     +144.2 / +107.9      +24.7 / +36.8
+error_sum_s1[31]/QN                   +173.0 / +143.1      +22.4 / +36.6     +165.5 / +146.0      +16.5 / +24.1
+enabled_s3/QN                         +576.1 / +555.4      +28.8 / +35.0     +443.7 / +428.9      +20.7 / +26.1
+closed_control[1]/QN                  +553.0 / +534.0      +26.8 / +33.5     +444.2 / +429.9      +24.3 / +29.1
+loop_sat/QN                           +647.9 / +582.1      +20.9 / +25.8     +560.4 / +492.3      +17.4 / +22.7
+ahb_hrdata[0]/D                       +759.3 / +702.3      +55.3 / +55.4     +752.9 / +695.4      +53.9 / +54.0
+====================================  ===================  ================  ===================  ================
+
+Every lengthened endpoint keeps more than 100 ps at SS after the ECO, the
+worst +107.9 ps through error_sum_s1[32] at 1.25 GHz, and hold after the
+ECO is +22.7 ps or more on every timed item. The layers changed are M2 to M6 and V1 to V5 in
+the released grade, where M6 and V5 carry three nets (revb_revision_and_2_0
+and two of the decode's existing nets), and M2 to M7 and V1 to V6 in the
+fast grade, where M7 and V6 carry revb_revision_and_1_0 alone. The base
+layers kept their digests.
+
+===================================  ========================  ========================
+check                                capers_cdr                capers_cdr_fast
+===================================  ========================  ========================
+equivalence with revision B's RTL    EQUIVALENT, exit 0, 31 s  EQUIVALENT, exit 0, 32 s
+start's netlist against revision B   NOT-EQUIVALENT, exit 1    NOT-EQUIVALENT, exit 1
+sign-off frozen check                PASS, 10 of 10 items      PASS, 10 of 10 items
+cells added, removed, moved,         0, 0, 0, 0                0, 0, 0, 0
+resized
+nets rerouted                        30                        31
+start with one cell moved            refused                   refused
+===================================  ========================  ========================
+
+This time the frozen check ran on the configurations as committed, whose
+start is build/GRADE_leak/final.def.
+
+8 Open and not run
 ------------------
 
-The trial ran on the first spare build, not on the final rebuild, and must
-be run again there, with the digests made again from the release build (make
-GRADE=... metal_digest). The error_sum_s1 flops' fan-out at 800 ps (+61.1 ps)
-is the nearest to the 60 ps bar and is not kept by the leakage ECO.
-
-Only the frozen check of the sign-off ran. The bench and the faults on the
-ECO's netlist, crossings, the DRC and LVS decks, slew and load limits,
-antennas by the sign-off, IR drop, the hand-off views and the own checks
-were not run on these layouts, and neither configuration was signed off.
-Slack here is the flow's timing with its own extraction, which read about
-5 ps under the sign-off's on the leakage ECO.
+Only the frozen check of the sign-off ran on the ECO layouts. The bench and
+the faults on the ECO's netlist, crossings, the DRC and LVS decks, slew and
+load limits, antennas by the sign-off, IR drop, the hand-off views and the
+own checks were not run, and neither revision B configuration was signed
+off. Slack here is the flow's timing with its own extraction, which read
+about 5 ps under the sign-off's on the leakage ECO. Holding the touched nets
+to M2 to M5, which would spare one or two masks, was not tried.
