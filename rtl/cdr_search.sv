@@ -92,12 +92,14 @@ module cdr_search #(
 
   // A search read takes the port, and a pending commit writes in the first
   // cycle without one. commit_taken stops a second write while the crossing
-  // drops commit_pending.
+  // drops commit_pending. No write is made in core reset: a scan shift
+  // leaves the handshake registers at random, and the first edge after
+  // test_mode falls would otherwise write a random word.
   logic         commit_write;
   logic         commit_taken;
   logic [159:0] phasor_read_data;
 
-  assign commit_write = commit_pending & ~commit_taken & ~issue;
+  assign commit_write = rst_n & commit_pending & ~commit_taken & ~issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
