@@ -96,7 +96,9 @@ S6     The n + 2 rule for the rotation failed      medium    Only completed wind
 =======================
 
 The testbench and the own checks found the faults below in the RTL. They
-were fixed at the cause, and the specification states the rule.
+were fixed at the cause, and the specification states the rule. V3 was
+found by the gate-level runs of the release 1.3 build, after the RTL
+freeze.
 
 =====  ==========================================  ========  ================================================  ==========================================
 id     failing case                                severity  fix                                               cover
@@ -109,6 +111,10 @@ V2     The AHB slave could power up in its held    high      In reset a transfer
        state with hreadyout low. With hready tied            after the one that sampled its address phase.     start states; the four-state reset check
        to hreadyout the state held itself, and a                                                               with hready tied to hreadyout.
        random transfer was served after reset.
+V3     At the first core_clk edge after a scan     high      commit_write is gated by the core reset, and      reset_both on the final netlists of both
+       shift the commit handshake held shifted               specification section 4 states the rule (run      grades in the sign-off's gate-level
+       values, and the phasor memory took a                  record "Phasor memory write at the end of a       check, from three random starts and all
+       random write while the core was in reset.             scan").                                           ones.
 =====  ==========================================  ========  ================================================  ==========================================
 
 5 Found in layout

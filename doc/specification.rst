@@ -355,7 +355,12 @@ priority over a phasor commit, so a commit waits until the search ends (at
 most 8 + 64 P cycles after the window completes). The memories are not reset.
 Software loads all 64 phasor words before it sets ENABLE.
 
-Every macro's enables are low while test_mode is high.
+Every macro's enables are low while test_mode is high. The phasor memory
+also takes no write while the core is in reset, because the first edge
+after a scan shift still sees the commit handshake as the shift left it
+(run record "Phasor memory write at the end of a scan"). The register files
+need no such term, since the first block of each window writes their words
+without reading them.
 
 5 Core control
 ==============
