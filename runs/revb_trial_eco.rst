@@ -240,31 +240,39 @@ left error_sum_s1[31] at +61.1 ps at 800 ps after the trial. The leakage ECO
 now keeps the cones of events_q[3], ahb_hrdata[0], error_ki_s2 and
 error_kp_s2 (66 endpoints) at the base's Vt and fails if any of them has
 under 60 ps of setup at SS (commit d671afd). On the release 1.3 bases the
-worst of them is +129.5 ps at 1.125 GHz and +143.1 ps at 1.25 GHz (leak.rpt),
-and cell leakage at SS is unchanged at 0.328 and 0.448 mW.
+worst of them is +156.5 ps at 1.125 GHz and +135.8 ps at 1.25 GHz
+(leak.rpt), and cell leakage at SS ends at 0.318 and 0.438 mW.
 
 7 Trial on the release 1.3 bases
 --------------------------------
 
-The stage ran again on the local build of commit d671afd, whose layouts are
-those of the release 1.3 build (the same digests). The start DEFs have the
-SHA-256 prefixes d31303fb (capers_cdr_leak) and 052e8e05
+The stage ran again on the local build of commit f6381fb, whose layouts
+are those of the release 1.3 build (the same final DEFs). That build has
+the RTL fix of the run record "Phasor memory write at the end of a scan",
+and revision B's copy (make revb) carries it too. The start DEFs have the
+SHA-256 prefixes bde41a02 (capers_cdr_leak) and 0cbd8c4c
 (capers_cdr_fast_leak). The digests were made from these starts with make
 metal_digest before the stage ran, and the commands were
 
 .. code-block:: text
 
+   make revb
    make GRADE=capers_cdr THREADS=4 metal_digest metal
    make GRADE=capers_cdr THREADS=4 metal_equivalence_bad metal_digest_bad
    signoff run signoff/capers_cdr_revb.toml -j 4 --only frozen --out build/lead/frozen_capers_cdr_revb
 
-and the same for capers_cdr_fast and capers_cdr_fast_revb. The join points
-are the gates of the first trial (the OA211 B pin ahead of events_q[3], the
-AO32 read-value pin ahead of ahb_hrdata[0]), and each grade again used 13
-spares of four groups: spare_lanes_04 and spare_lanes_00 for the clamp, and
-spare_control_06 and 07 (05 and 06 in the fast grade) for the decode and
-the read value. The longest new net is the saturation term, 22.1 um (22.6
-um), most of it on M5.
+and the same for capers_cdr_fast and capers_cdr_fast_revb. The clamp joins
+at the OA211 B pin ahead of events_q[3] in both grades. In the released
+grade REVISION joins the AO32's read-value pin ahead of ahb_hrdata[0], as
+in the first trial. In the fast grade synthesis now folds bit 0's read
+value into two load products of an AO332, so the stage stopped at first
+("no AND-OR with one load product of two nets"). It now adds the decode at
+the register's D pin as one more product with the load enable that every
+load product holds (commit b565c80), and the fast grade's ECO uses 14
+spares against the released grade's 12. The longest new nets are the
+saturation term (22.1 um in both grades, on M5 and on M7) and, in the fast
+grade, the decode's last AND (46.8 um) and the load product (23.2 um, from
+spare_lanes_01).
 
 The table gives setup at SS and hold at FF in ps, before and after the ECO,
 on the rows of section 3.
@@ -272,34 +280,35 @@ on the rows of section 3.
 ====================================  ===================  ================  ===================  ================
 item                                  1.125 GHz setup SS   hold FF           1.25 GHz setup SS    hold FF
 ====================================  ===================  ================  ===================  ================
-events_q[3]/D                         +387.9 / +388.0      +48.4 / +55.0     +248.1 / +248.0      +48.4 / +50.9
-OA211 B, loop_sat's join pin          +647.9 / +474.5      +48.4 / +57.4     +560.4 / +392.8      +48.4 / +50.9
-error_sum_s1[33]/QN                   +129.5 / +118.4      +36.6 / +41.9     +145.5 / +134.9      +26.9 / +32.5
-error_sum_s1[32]/QN                   +159.0 / +136.5      +24.7 / +33.6     +144.2 / +107.9      +24.7 / +36.8
-error_sum_s1[31]/QN                   +173.0 / +143.1      +22.4 / +36.6     +165.5 / +146.0      +16.5 / +24.1
-enabled_s3/QN                         +576.1 / +555.4      +28.8 / +35.0     +443.7 / +428.9      +20.7 / +26.1
-closed_control[1]/QN                  +553.0 / +534.0      +26.8 / +33.5     +444.2 / +429.9      +24.3 / +29.1
-loop_sat/QN                           +647.9 / +582.1      +20.9 / +25.8     +560.4 / +492.3      +17.4 / +22.7
-ahb_hrdata[0]/D                       +759.3 / +702.3      +55.3 / +55.4     +752.9 / +695.4      +53.9 / +54.0
+events_q[3]/D                         +382.3 / +382.4      +46.7 / +51.5     +196.3 / +196.4      +46.2 / +50.0
+OA211 B, loop_sat's join pin          +648.2 / +486.1      +46.7 / +51.5     +563.4 / +385.3      +46.2 / +56.5
+error_sum_s1[33]/QN                   +156.5 / +142.7      +17.7 / +23.8     +135.8 / +109.1      +23.7 / +33.8
+error_sum_s1[32]/QN                   +172.3 / +133.1      +21.0 / +35.2     +181.7 / +141.6      +22.8 / +39.0
+error_sum_s1[31]/QN                   +168.0 / +146.3      +22.0 / +31.6     +174.3 / +150.0      +13.4 / +24.2
+enabled_s3/QN                         +508.9 / +494.8      +27.3 / +32.6     +476.5 / +462.2      +29.4 / +34.4
+closed_control[1]/QN                  +544.7 / +532.2      +26.8 / +30.6     +457.1 / +439.4      +26.8 / +33.2
+loop_sat/QN                           +648.2 / +594.4      +17.5 / +19.7     +563.4 / +497.8      +24.5 / +30.3
+ahb_hrdata[0]/D                       +753.9 / +714.8      +58.3 / +52.1     +793.5 / +727.6      +57.4 / +68.9
 ====================================  ===================  ================  ===================  ================
 
 Every lengthened endpoint keeps more than 100 ps at SS after the ECO, the
-worst +107.9 ps through error_sum_s1[32] at 1.25 GHz, and hold after the
-ECO is +22.7 ps or more on every timed item. The layers changed are M2 to M6 and V1 to V5 in
-the released grade, where M6 and V5 carry three nets (revb_revision_and_2_0
-and two of the decode's existing nets), and M2 to M7 and V1 to V6 in the
-fast grade, where M7 and V6 carry revb_revision_and_1_0 alone. The base
-layers kept their digests.
+worst +109.1 ps through error_sum_s1[33] at 1.25 GHz, and hold after the
+ECO is +19.7 ps or more on every timed item. The released grade changes M2
+to M6 and V1 to V5, where M6 and V5 carry one existing decode net. The fast
+grade changes M2 to M7 and V1 to V6, where M7 and V6 carry the saturation
+term, the decode's last AND and the read-data load enable (net1418), which
+takes the new product's input. The base layers kept their digests, and no
+instance moved.
 
 ===================================  ========================  ========================
 check                                capers_cdr                capers_cdr_fast
 ===================================  ========================  ========================
-equivalence with revision B's RTL    EQUIVALENT, exit 0, 31 s  EQUIVALENT, exit 0, 32 s
+equivalence with revision B's RTL    EQUIVALENT, exit 0, 33 s  EQUIVALENT, exit 0, 35 s
 start's netlist against revision B   NOT-EQUIVALENT, exit 1    NOT-EQUIVALENT, exit 1
 sign-off frozen check                PASS, 10 of 10 items      PASS, 10 of 10 items
 cells added, removed, moved,         0, 0, 0, 0                0, 0, 0, 0
 resized
-nets rerouted                        30                        31
+nets rerouted                        29                        35
 start with one cell moved            refused                   refused
 ===================================  ========================  ========================
 
