@@ -2,134 +2,134 @@
  "design": "capers_cdr_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 251146,
+  "count": 250195,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "a08e4422326fa725277770c71858d27f1e3e70370ecf1f128d9fc6534417b0f4",
+  "sha256": "1a8fc681d1c8683e2dc7bd2a44a07ae1e3637586f24b928145dbe5ff77a7c40c",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "f33e174368e57d6d3f3a4161af4979f0cfe3c7abbf68e2036e284635ad3e8cbe",
-   "0,1": "2f8acd06d70953e783ad98370f6359a453a37adb20742607e317d1d6fe3d1acb",
-   "0,2": "17c97729f132c914f81e41de92a6bae1a6d759484d64ef50d26341cdd00a9583",
-   "0,3": "eac82d91df82256dced37d1a091a68631c9134123bd7798c54d1f6bb685dba5f",
-   "0,4": "b51d9a3b1c1f3786b691031eacff0ce2bf0f17507621671ce782053d5dff1949",
-   "1,0": "0585c4f39245a9917679204973c6cbec0287b4d226b88d1b4aed6b9358180392",
-   "1,1": "f5ee390ee2effd5cd7cc45975c41e30fa383c92fd29e02828bfd871a79bdf304",
-   "1,2": "bab4bff691b2f70612db3cbd102463c7fe02bf37449daad9b04acc44e14ea8c9",
-   "1,3": "1d93a4670449d11171237ebdda96369fe5d8371880ece48b69dd8511ad85503a",
-   "1,4": "36c4c8a3f85f3053c747a42a338a99ff52a6a46552bd65a267e166eeb8aaf3e1",
-   "2,0": "8772102a92f276379b58cce611292855dea1f71c752b4855e9dd554ca01a95c2",
-   "2,1": "2aca89c5772072dfa1467c43a269d1ba2390c92d816515edcf6b8857b6f4a724",
-   "2,2": "1986e2ed71c0cbe8b71daa85b959b65c090577d97f2c4fe8d77d285ff0fe0f41",
-   "2,3": "6386f829b1d24fba169372034ce7b2f5d43084309fcf7ed9e089b997f4834d4b",
-   "2,4": "07bab9ec19c02db1f2e7655a56a2efefa523c5569cad8a6d59325696cef4e3eb",
-   "3,0": "457cabf97a181284604fe7f5bc00857c469fd106d5a9c60a27d0a5608dcfca87",
-   "3,1": "69b77f407d5ea9ed6884a4f588987009d5bb45d1a500da58088c5e551a3ff552",
-   "3,2": "b72102d43cae944ae28545f6d99b2a7efa9004b112a759ef12ec5805b9011894",
-   "3,3": "786f6e1b4f14a2888b0ddd6237d1654c182f33455686858e6d8621959733915a",
-   "3,4": "f83ac1740f8b271bcda42e5f6c75d596466f08679e2aafc84e712e2f8a4131cf",
-   "4,0": "6bc50e12d4c76e91ae8230dc78202129d815e5cac82f5eed461ca42140dc77ff",
-   "4,1": "1505b12b2b81e4082016b3effb0834c7de197640498c5eb83c862663cd0cca23",
-   "4,2": "6e7dfd985f71d4ec97b7810c153a4c71ce055b035725d30b2400d63fdae9b5e7",
-   "4,3": "05d3209a19beced374351b32e36c700fb0adde7a08fb8fc9ba2efe05193752f9",
-   "4,4": "a8ca1656f919a268ce8bf1866e60e260f96b862ac7fc07c5d0d3e170d2d59617",
-   "5,0": "56e7ef81fe7f7839d8b78a3adba927bd4f8f2aa6bcfd0d830fdcc4fd892b50b0",
-   "5,1": "d9a9ac49ecd37daf05939a936f865bdf1f1157d1b4e27fb1db5dc20ea72309c9",
-   "5,2": "f1ecffcaf0845e0da79f5386d671bb826bc54ca17c9654acb2036672ee95d0dc",
-   "5,3": "093f00ad982f1681493267af3cf7fe0c1307877bf81ea2e00c03d2bbf1b2d051",
-   "5,4": "ddcf5806e0bd115d4cdde0777b3376021b89aa3573fc46453bc03899dd6b1396",
-   "6,0": "5b52988bb1d24ab1bed7b0e9741e88182744dbc3c948561db0d9018681ea842f",
-   "6,1": "b27dcf44e754d9cdb22f70dcb40f76ffbe93acc345daff6206d667403ec5186c",
-   "6,2": "d8cb483e7df44ce44d5ee49eab7dac86dfcca89d404a7b764af86595ab406679",
-   "6,3": "6eee26693ac3369cb003cbf0a59195e6ab1629adfa1b4f9d7868ff78ad112477",
-   "7,0": "1a702daabbea3c217920197fc17b6391e2b48bb0d6de813d72b695a88712e1db",
-   "7,1": "3691e8583355c5ed57c98a6f86fad2b5a664c34e390801a688b400705f9241bc"
+   "0,0": "262fcf953fb2080d8bdf557cc57da78386f4369add5cc9cb2616c2a8ec9ae2cd",
+   "0,1": "67415aac3f0c60a596e940e46a495228afd016556c07b0efa7b865364f814bfa",
+   "0,2": "7de6024c9debddaf9d9ef14e1120a27985e817fb7eb75f21d6fb2d5cc692ca34",
+   "0,3": "36719c39ad947f78c86e9e5970e26fcd464d1c0e2edec1945463b8659220f4f3",
+   "0,4": "cb94733d7401a78e66d867102b87c742182f8c8fc216ff405d90cd394a207aa3",
+   "1,0": "53ff84fd37e4cc829d063ac812b7cdeb8bf43741a1f7e131be21a447b2caa53a",
+   "1,1": "0d2511cd83f9d06b6a7a2ad961f224aef74aff8cf05bdb085903141b25a01a59",
+   "1,2": "5cd8c1e34ffacd1c79bb19b7ae0ed6ba1b339040edfd816bdfa14da8b03113dc",
+   "1,3": "b3b75212379c53ada07b5315270c7e342a21a4cffccdc5972b95c01b54962f15",
+   "1,4": "0fe93f8a6beb75f18c94d86211dadca528c96352fe466b3f62424d9004c8de4a",
+   "2,0": "5c5bde6d15f18c06ecf1d6e551fb26212ad0bc51daefc34dea5852245d5d215b",
+   "2,1": "d34fccec414a885774b4679472021e1207c17adc10b70bbaf2bce2cc9b90e198",
+   "2,2": "7840a3d933da31565abea1b67576ec581c86f51c385564a9497ff28d6fc580f7",
+   "2,3": "ac3bb2b12606492a0cf499a0bde27e2583973fa59c7be5cf96143f2d6cc6b74c",
+   "2,4": "b1f019e87434a7c088dbdb1692b06ac276750ac233cda53586dc179f06bee5cf",
+   "3,0": "e2ac78e0bf822d50fbafb5ff743e411ce32b05e8ac6ca462ae55405465435378",
+   "3,1": "37defb5b0673915d637f75145f3f7e9929e5a26e53e801a7db40369d9d0244e9",
+   "3,2": "bf980de0e59980be39276d2465030f4b4ed09c5ada8ca49c0a2241f9b29c61b5",
+   "3,3": "12a7a7c56086184a050fff06c4da158c711b494cbdc2bec737048029775ab4e6",
+   "3,4": "f3bec7a91e8ecc9f0aba428418667f11397f66dc3f246501d17d5c43b71f84bd",
+   "4,0": "9919db91180bcd41bb49621c22ab51be0e0848a265c4c751d5e3927888900491",
+   "4,1": "fc1ddbcfc41c8ff80d68d5649ef1837b31c2daf2212b1330b91f4bf048e912aa",
+   "4,2": "910e53d4e5e0e91730ecd6786f4510f4ed8c2b8c78bfcdf78d8a03b8e83cbde7",
+   "4,3": "720fd24ea3365b5927412ac96a83b62bbfc0c2c2d2f3123d05abd88d26e45938",
+   "4,4": "04d38be63d622cb43ffe0395766e945a8861fcc1e97b950fc59461d8c146579a",
+   "5,0": "45bb0ee698e737d45881dc81e8bf6da406e020b1aea119e02a12c8a480d1f684",
+   "5,1": "3f2627a953b2972b1fcc54c448dec313b4fe1ecaf4ab57ebd97f0eddde45e58a",
+   "5,2": "db386e028737d8699858107f3d98e7015de6709484262a00170c7d08c60527e7",
+   "5,3": "1b1d6db165d385daafaed73d12ca5462fe6f67e7ac5265e497b8a552aa6937c4",
+   "5,4": "9dbf64fb73224e630ccf3827a405292503374c83f3fcfd733c8dc9781715a0c5",
+   "6,0": "2601acf2c93a16a0d4dcc24905653c1d9bb9f7af9825c8cd77c54e8c4e89461d",
+   "6,1": "6db1ed211f77c14383c84e41ab1aec2347035d0397856b2ae145560f59a3264e",
+   "6,2": "a57d8d2608049ab1db532e6bc162a4e83bff5998f4dd21c3417882eb1f900956",
+   "6,3": "ef3c043f3df5fab886abdf0d7d901dce705d2fe7d3c4be7ac0547c3ae806f6f6",
+   "7,0": "c59c6cc0f75fb5389e8e39349ae0f5d12267467ec406c518976cd3271304bdcf",
+   "7,1": "40d333073d158c6e07b40537df46e25337e0b4ac18039b1626b82d60c57447a9"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "4efbf721badb025d79806c0c4cffddb7",
+   "digest": "d7b4dc9a3c5ef4acd1c95cabcd874586",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 251139
+   "shapes": 250188
   },
   "10/0": {
    "base": true,
-   "digest": "e30e5275c32cbae265a03d4e7fce11bd",
+   "digest": "a8e14f822c746941fa6b36f69f49abe1",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 830258
+   "shapes": 828301
   },
   "100/0": {
    "base": true,
-   "digest": "cbd6d6c4551f3d321632e246f787a23e",
+   "digest": "6c404253ed83035e7bc510b845a60dc2",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 251139
+   "shapes": 250188
   },
   "11/0": {
    "base": true,
-   "digest": "491402e26245b4dc47d6b1a5c936e218",
+   "digest": "3737383b2124932e060cdeef02a40ca4",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 204328
+   "shapes": 205705
   },
   "12/0": {
    "base": true,
-   "digest": "54c3e33df46162bff3ed270cffccbdc0",
+   "digest": "6bde5a404232cc2fdd27b791270daaa4",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 251769
+   "shapes": 250642
   },
   "13/0": {
    "base": true,
-   "digest": "2eeb031dc43fbc09380c912f702d38bd",
+   "digest": "9ee28f2a8b3d223c6e4097bba4969c43",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 251769
+   "shapes": 250642
   },
   "16/0": {
    "base": true,
-   "digest": "cf4f0b59d04fc06b6b0716302ba64877",
+   "digest": "e78a29191be5acfb750b861f62c1ae8d",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 859284
+   "shapes": 857264
   },
   "17/0": {
    "base": true,
-   "digest": "2c1530af23d535c1b06d139c0a8bca59",
+   "digest": "43b209a84deb53a9297a1f1c7645d611",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 840144
+   "shapes": 845426
   },
   "18/0": {
    "base": true,
-   "digest": "861aa29cb56826161e851d92784b8fa6",
+   "digest": "6123b41522966cad1d39e8d44169b73b",
    "method": "placed",
    "name": "V0",
-   "shapes": 2521541
+   "shapes": 2525937
   },
   "19/0": {
    "base": true,
-   "digest": "2c34b9777f9f61b1b6acb04f55be60d6d1bf74f409f5d64fb21056357ace2561",
+   "digest": "be8c03990cca632bc1cd0d6317ed0365b6375447295d52c24a0416f340acf54d",
    "method": "merged",
    "name": "M1",
-   "polygons": 490832
+   "polygons": 491784
   },
   "2/0": {
    "base": true,
-   "digest": "5c3da55c6f1d35e9b95c197f354a6d11",
+   "digest": "0bb31a6e4dca4936bc2c63889beada69",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2517690
+   "shapes": 2506420
   },
   "235/0": {
    "base": true,
@@ -147,10 +147,10 @@
   },
   "7/0": {
    "base": true,
-   "digest": "93783c43fa826238b9c8494dee4e9f64",
+   "digest": "a9b19b624f67b1852ea1c2d64cfaccf2",
    "method": "placed",
    "name": "GATE",
-   "shapes": 951200
+   "shapes": 951191
   },
   "75/0": {
    "base": true,
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "16015c9fcdff749211e9a95f46584922",
+   "digest": "bd2fefe6fd0fb98c62ef57cc31b5f6ec",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 870319
+   "shapes": 875331
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "f7ac4d68f605af3b8494d62396fd05ff",
+   "digest": "21de19f2b9fd0f0aef8c56eb46a207e6",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 12203
+   "shapes": 19456
   },
   "98/0": {
    "base": true,
-   "digest": "ac9b1f6d088a45fbca1ada70ffa75318",
+   "digest": "1fc83e0d591b09baca4747d34bdbe78d",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 55051
+   "shapes": 43297
   }
  },
  "routing_layers": [

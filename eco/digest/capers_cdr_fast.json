@@ -2,134 +2,134 @@
  "design": "capers_cdr_fast_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 244812,
+  "count": 245406,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "7205e166021d0c2780e6dd0fec2ae29ff18c9717d7e28d5196a6a8fac5a717ab",
+  "sha256": "63d8fa86198391b6b8ecabd1f2b555d5a6ccd61ed2ff380c4f1888794996f69d",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "c84a1a553af1976309687f8638267a55cf6ae82d4ad93338a8612ddf6ce22d70",
-   "0,1": "0999ab5538e379236fe1616b6607c8c354eb0da623ccd170b6f2b4c1bf6c67f3",
-   "0,2": "017fb762af00a7c9b2ab82a5715c8c5064554ef303cb808b72b316524b49f5db",
-   "0,3": "153f3620b893bb85fd31d1f3ed2e2abc9f92a1506d07bdd90bfaf5daf4cd1744",
-   "0,4": "a9dc1e0ec59186810b096e2260df6086181cb18d0da7ed8f312574c69d6b66ca",
-   "1,0": "c6980fe69a321262dabf3a030f1f8dcdf801c0ecd7d9a2260be9459bbdd4850d",
-   "1,1": "643ab96fa291b13f82cdfae1ee9c95321651fe723f96b534b53223ffec1b5b78",
-   "1,2": "ca96d75888b529171ab0e43011d1a1734d996796df3dc5284eedb9b06b63e438",
-   "1,3": "af70d926a89325a082956d653460dcc792ace794a0a50bb1e77736b48f19b7b5",
-   "1,4": "8576934da2e500e065aa6f32deb4092e7df0481b6ff65903de4e0abf77854461",
-   "2,0": "1f7250dc16bab6f9f9e2995a194e696b90fabdc663f1809029a785a34aa41ad9",
-   "2,1": "ed556713a6201f4abd3c61504c76055512d9c7488596eeb602d9c8a4273903de",
-   "2,2": "0172fe8bdf981435dd9ae0625eb64f6ddfdd9e1f36589d686f9d35b6a12834ef",
-   "2,3": "7c3ee55c1e08f551339544f850656812ed7e4a9b5553873f70b61d6bd7b55a8f",
-   "2,4": "12256b9f9c088d5a0bbde473e719ba7ea3221a8ab79b4b86f8520a0f76f05819",
-   "3,0": "8f81645f21d4dbb68a736e985fe62d49b511f5fe5c2ca5713ecce3420c6e3dcc",
-   "3,1": "810bfd2255f6a4f6b5174d08e1c6d1eb745e0c09e3a5c7fda6b2528ecc04694b",
-   "3,2": "68f33140b8ccb1abf4207ef355fcc343ece65631247e469432e14f44348c82ed",
-   "3,3": "d743b68409953989926e2b2bd768cb0a8a2fa051747c01a769e1565f3e58f5bb",
-   "3,4": "cfee9e454f67ec2c9ee2ebf2b264cc17e72edc7e7c49fc1e5694bbb354dff8f5",
-   "4,0": "c5a40148c0c878847ef6851c67a53af2b35da50cbe5e7f33f61e97f9e8a3afe3",
-   "4,1": "2c098c8f4a8442acb78758173b047278db4b2ecd64b2e55ad51d51dd49e0b1c5",
-   "4,2": "e3149598b1a420052c2ea23752be569d1b17d72cecbf64c2774dbca20c61f36f",
-   "4,3": "402be2ebffc9dea4231ceea9a820ca6285d9046467113dc4418e2cd910a638ff",
-   "4,4": "c0cb3858b7abea33a0e9869db658fb8e85ee209b7561ca7b4a9fc122b65def8f",
-   "5,0": "be03d13d5e5f362c4325a55406e20ed64a525fb336a7bd093df6c64a5efd80b5",
-   "5,1": "a3554215ec6e2518b084588a6821216422ae9f312a2510ba1ff5ab8e4f25cc0a",
-   "5,2": "3b3e60e5b310d8aa0dfbdaabc9276fb742e9a9352584e5d459df237767029747",
-   "5,3": "367556e283880d94fcb620e922c67f2e0f60655edbdf7b5a3061bc51554a486b",
-   "5,4": "8dd304a00e098992ccb9d6159e39a3a80c89ee83707d7c7c59de0f59621e99ec",
-   "6,0": "f44e76b094c9340e63d0cd424120914131cddcbc2d0f48ed08c87a66eccb1208",
-   "6,1": "11dd429e0a09919c4ec949c70bd579b61820f4a0f991915e494c1a966aeb8412",
-   "6,2": "23bc7157a50f409a0b90ddd535ed53b969074091350de1fc888694af2c7ec795",
-   "6,3": "83d7b467509a9411c343bf6d426db5bb12332d67c449a86f02304724660d1f49",
-   "7,0": "930930b414bf880b0355f7ecb24c05d6f59bdab35d34d166761f8817a7675466",
-   "7,1": "7b4351b3a5d9a1a8d728504df3fa004e7f7a1d17fd6940a274c8c9f80a693442"
+   "0,0": "a84d5d2c3b564b62ba3f13d322211cd652fa4164029b50d364a3d70db7c3fcbc",
+   "0,1": "fa7f4d58f55e00e36d69bc601f3e3a79321a6477e281dbb24a4520327a60b2d3",
+   "0,2": "77e130d505d0b3e5750ff901d188233aef1b1cfbd446b05446d2b5ed62b709f3",
+   "0,3": "3cc87dab85e346f73540bf47cce571befe07203b735a1b5de9474db594414658",
+   "0,4": "63449dcc95441ea66bca6febad3329409168778fa815c384ba3f316914deb9d9",
+   "1,0": "63f212d7938cb916397e6b08e8106942afb91d8968fcb3bdf0a2c47191021e4b",
+   "1,1": "e069694fbdf61984583431226c073e697f520e31657cb63abeff93be7f1eb26a",
+   "1,2": "18c2f081aef53e9fb945a06c28ba92c86d5cdbab5b165b4aff33880ced768418",
+   "1,3": "0358a29ce5e91d0c6e571606693584024a25f29a313afe3f69555f839d2ac34f",
+   "1,4": "bf1b187e3b0af5e0bd1f5478c8273706f1c615b1146862c49390a980b9011615",
+   "2,0": "ca18e89a5f32cff826bcc2698bad83b0915a2c7d2b147be7fb1c0fd0a4b79407",
+   "2,1": "5cad4916ab48bae7575eb006ecd5348caaf723b6990d359700ea254611068a8a",
+   "2,2": "f760bbc12d739eb80b95d29fda7a1fb385cab77cb4768af2d4b6695e5ec9f8fa",
+   "2,3": "b6dbf7e9196b4bd3dca8f0606d52be73625895c217e8aa0e17f7cec536c20fa1",
+   "2,4": "e9be20d9fbbefbf212e8336a4820dbe45687378e94743a4a3eead30803cadb99",
+   "3,0": "275437706c77e1240ebaed8fac21aede7b6dae778ef88bdc9a7b23ab11fb5b3b",
+   "3,1": "6cea55597c972426c7a65e46c4f509254f505db3687d13b2e2aa38e933735dac",
+   "3,2": "4a4bd5b65a06c6cf75b9ebfddf50785a6b43575eb08e44a99ebcb6f392ba45a5",
+   "3,3": "5064851b459218ea8cbd6bc26848f3fc7ecfdefe41df9811dde89d6355aaf0dc",
+   "3,4": "bc67a2a0e0b3ec3560d4983b317a329a83246c8ac28cf5f6bd7c25170d4a4142",
+   "4,0": "0dbf55e89b1b3bae76b0a117173054af0b17bec01d77e9c8503cbce2ac4416e3",
+   "4,1": "648effdabfe46de4393b87fd34975c584e89c068e162e56736a9b6e25cb89834",
+   "4,2": "cd175229a8a31862727e04e7eed31b07bd9b240f35d298deb52c74ac47254a18",
+   "4,3": "af5b4728c846e7a8392a8a53acee6c3af5ab68a8880d1cdea415dc10c9b3b663",
+   "4,4": "cb5d143f50e0227ad2a46f610a5786c2bb64cb0b4103e4a004c09237d60ce0ef",
+   "5,0": "083c86f33f1dc5fb244fee4a29e3cf1c140f61e8238ba3a4ee767c327d3b932e",
+   "5,1": "8b0bce8786947b9c4ea10cb2678b0f7c161e24602fa6a4cf5acd648ff9c977ce",
+   "5,2": "6c69de43be9f4ebeea8b9a633bbcbdf0434410be503f1a64becb71bb4886d9ab",
+   "5,3": "806bb9372d4dc9b91b4c98b40a394732ec22bf4379abe689a30ce2628950dbec",
+   "5,4": "a0e96b8d4b67282649f38f321fc3e37c10ccc19ba79d1a74eaacf83f19e3b6b3",
+   "6,0": "2075338bf992adb427eea71ea595b34e9cfd0f101226bfa9d4c256d8d42bd29b",
+   "6,1": "55a7f539d8c23a839bf56cc71246b07f203c9f1826ea48b0b92e02e56edec043",
+   "6,2": "59eb2023b151d8baa594a2eb21108db4baf0d9f2943d77c78d2413e10a261058",
+   "6,3": "35a7d3cfbe3424c845b0e1af7e37d47504feaea30ca9950e754bcf39a6f70e86",
+   "7,0": "1f1b072b0c0a0a4b30ba75f0d4a7167e11bb0d369e793e90a964db3cf930efd4",
+   "7,1": "e64e59eed91b7e27cc65c10d524ad6fd8fd22f8ab89d2d586be8a1631733b842"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "3ba634bcb145a810a5845d707a9e4a42",
+   "digest": "1caf8ed94d90c1dde0c7e1503ef57fed",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 244805
+   "shapes": 245399
   },
   "10/0": {
    "base": true,
-   "digest": "31795ddf129759c34d040a117f090cc5",
+   "digest": "926f8b371e0ea732ae33909a904934a6",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 816131
+   "shapes": 818087
   },
   "100/0": {
    "base": true,
-   "digest": "6d288da53dc0ebcf19eb6384abd47919",
+   "digest": "6a5c65b7c54108dc538f84c98e8a131e",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 244805
+   "shapes": 245399
   },
   "11/0": {
    "base": true,
-   "digest": "ba31dfd0ea1a6deaa41c11ac675dea08",
+   "digest": "3623d1d97763ba3a49283408d8b24255",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 214548
+   "shapes": 214435
   },
   "12/0": {
    "base": true,
-   "digest": "90f54edbc4c6fc80013e353621a94a88",
+   "digest": "e33fc1510974e011fdfa477d06a08199",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 245542
+   "shapes": 245936
   },
   "13/0": {
    "base": true,
-   "digest": "6219bbe8b4a217cbb948ec46928fd38f",
+   "digest": "3dea7a0d30b8724acd216ef7b711f66a",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 245542
+   "shapes": 245936
   },
   "16/0": {
    "base": true,
-   "digest": "5c6faec8c900dc2ad05ba26c46add051",
+   "digest": "e1ab854af3e720f8c8b6affe0033e5a6",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 853123
+   "shapes": 852769
   },
   "17/0": {
    "base": true,
-   "digest": "2291c4650fc01ac0d4d6de937fa6c814",
+   "digest": "c93bfaa92d703e2feed6c8eb82c6edcc",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 869123
+   "shapes": 867023
   },
   "18/0": {
    "base": true,
-   "digest": "aa2b7ef4d274d1fadba85ee8dfe00a93",
+   "digest": "351fd6bf43193ff70c12284a575db3d3",
    "method": "placed",
    "name": "V0",
-   "shapes": 2526065
+   "shapes": 2522362
   },
   "19/0": {
    "base": true,
-   "digest": "78c787e3ee9dfead96f1836db15bb46d0067621f1cda9e820b4cfd97465daa39",
+   "digest": "3b78180f15844cd4dcb21eb3b5e34f516cdb64d8386f04c82b7211c77db0c229",
    "method": "merged",
    "name": "M1",
-   "polygons": 497551
+   "polygons": 496912
   },
   "2/0": {
    "base": true,
-   "digest": "27c306bccbc4b183528e6845d2e690e1",
+   "digest": "79f36e1b39b98f9dc4124146bdd3d14b",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2455420
+   "shapes": 2459360
   },
   "235/0": {
    "base": true,
@@ -147,10 +147,10 @@
   },
   "7/0": {
    "base": true,
-   "digest": "96e8abdf79c8f08bddaac38180002b07",
+   "digest": "12ec3774b59205c10da0dc67d5a3221d",
    "method": "placed",
    "name": "GATE",
-   "shapes": 952391
+   "shapes": 951610
   },
   "75/0": {
    "base": true,
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "6a1dd896db0acb98325944715790be2c",
+   "digest": "2afba973d41718bb4f739c850814a88d",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 899609
+   "shapes": 897547
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "8b4e69cdf4370b1db1b2e51a0c1d4d24",
+   "digest": "48198346b59f34088980ae4044698170",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 15865
+   "shapes": 20384
   },
   "98/0": {
    "base": true,
-   "digest": "f63a7ce6e50519a7b0ddaf388603c9cb",
+   "digest": "c9d8884f0af5c1038fba93e3ee93d4de",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 63021
+   "shapes": 58771
   }
  },
  "routing_layers": [
