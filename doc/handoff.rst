@@ -19,31 +19,46 @@ drops into the same place. The released grade (capers_cdr) is timed at
 with hclk at 400 MHz. Sections 2 to 8 describe the released grade, and
 section 9 gives the fast grade where it differs.
 
-Both grades are handed off from release 1.2.1. The views of each grade are
+Both grades are handed off from release 1.3. The views of each grade are
 built from its leakage ECO's routed database (build/capers_cdr_leak and
 build/capers_cdr_fast_leak) by ``make handoff`` and
 ``make GRADE=capers_cdr_fast handoff``, which the release run calls after
 rebuilding both grades from synthesis to GDS. The release run is that of
-the run record "Release 1.2.1", on a clean clone of commit 668ea86::
+the run record "Release 1.3", on a clean clone of commit f6381fb::
 
     make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=6
 
 Every figure in this datasheet comes from that run unless it is marked as
 from an earlier release. The committed LEF and timing models (handoff/ for
-the released grade, handoff/capers_cdr_fast/ for the fast grade) equal the
-views that the run built, and the sign-off's rebuilt check passed 7 of 7
-files in all four sign-off configurations. The timing models were rebuilt
-for this release at commit 796b5f9, because the grid's added M5 straps
-changed the routing of both grades. The LEFs are unchanged from release 1.2.
+the released grade, handoff/capers_cdr_fast/ for the fast grade) are byte
+for byte the views that the run built, and the sign-off's rebuilt check
+passed 7 of 7 files in every configuration that reached it. The timing
+models were committed at d9d8478 from layouts built by the same flow. The
+LEFs are unchanged from release 1.2.1.
 
-Release 1.2.1 differs from release 1.2 in three ways. The testbench clocks
-core_clk at 888 ps for the released grade and 800 ps for the fast grade
-(892 and 804 ps before). The power grid adds a
-strap of the missing net at row ends where a macro halo cuts one strap of
-an M5 pair (run record "VSS drop at the register files' short rows"). The
-leakage ECO skips the port points of a failing path (section 9.4). Both
-grades gave SIGNOFF PASS on their base and ECO layouts, and both are
-released. This datasheet keeps the name "released grade" for capers_cdr.
+Release 1.3 is revision A with spare cells in the base layers of both
+grades (section 4.5), so that a later change of function can be made in
+metal only. It differs from release 1.2.1 in these points:
+
+* The spare stage places 46 groups of 736 LVT cells before global
+  placement, with every input tied and every output left open.
+* The clock-slew repair judges the driver pins of the clock tree too, and
+  the constraints hold the spare flops' clocks low by case analysis.
+* The leakage ECO keeps the fan-in cones of 66 endpoints at base Vt with
+  at least 60 ps of setup slack at SS (section 7), and a path that fails
+  with no swap near it takes back its whole fan-in cone.
+* The phasor memory takes no write while the core is in reset (run record
+  "Phasor memory write at the end of a scan").
+
+The base layouts of both grades and the fast grade's leakage ECO gave
+SIGNOFF PASS. The sign-off run of the released grade's leakage ECO
+(capers_cdr_leak) was killed when the machine ran out of memory, after its
+placement check, and was started again on the same build. Its verdict is
+left to the run record "Release 1.3", so the released grade's sign-off
+figures below are those of its base layout, and the ECO's own figures come
+from the ECO's report. The project's own clock-slew check failed on both
+base layouts (section 10). This datasheet keeps the name "released grade"
+for capers_cdr.
 
 2 Views
 =======
@@ -169,7 +184,7 @@ layout tool took a register behind a clock gate as the reference, and
 OpenSTA, where a clock gate's test enable held at 1 passes no rising edge,
 then left every port unconstrained. The layout tool reads the OpenSTA files
 with the same ports constrained. Its slacks on them differ from those it
-gives on the mode's files by up to 16.8 ps in func and 12.7 ps in shift,
+gives on the mode's files by up to 7.1 ps in func and 23.6 ps in shift,
 because on the mode's files it takes a reference register of its own
 choice.
 
@@ -196,7 +211,7 @@ func and on the scan ports of chains 0, 3, 6, 11, 12 and 15 in shift. With
 the uncertainty set to 0, every setup and hold arc agreed to 0.005 ps. The
 flat clock-to-output times of both modes were 5% above the arcs, and the
 shift arcs agreed with the flat times to 0.5 ps when the derate was
-removed. This comparison was not repeated on the models of release 1.2.1,
+removed. This comparison was not repeated on the models of release 1.3,
 which the same flow writes.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
@@ -210,7 +225,7 @@ switching in 0 ps and outputs loaded with the 5 fF of the specification.
 Clock-to-output counts from the clock port, so it holds the clock tree's
 delay. The port budgets of section 3 count from the mean register arrival
 instead. The figures come from the reports liberty.rpt and
-liberty_shift.rpt of the release 1.2.1 build (HANDOFF_DIR/work). The
+liberty_shift.rpt of the release 1.3 build (HANDOFF_DIR/work). The
 minimum periods and early times are read from the models' minimum_period
 groups and early timing groups at the same point, with the Liberty reader
 of flow/handoff_check.py.
@@ -224,13 +239,13 @@ those from the clock port to the registers, early and late.
 =========================  ==============  ==============  ==============
 figure                     SS              TT              FF
 =========================  ==============  ==============  ==============
-ahb_* clock-to-output      350.8-470.4 ps  241.1-319.0 ps  178.6-233.1 ps
-phase_* clock-to-output    397.7-533.3 ps  276.8-363.8 ps  209.2-270.0 ps
-scan_out clock-to-output   329.9-426.3 ps  227.3-296.7 ps  170.1-223.9 ps
-core_clk tree, early/late  188.9/239.0 ps  141.0/176.2 ps  113.4/142.5 ps
-hclk tree, early/late      139.4/172.0 ps  102.3/123.5 ps  81.5/97.3 ps
-core_clk minimum period    879.4 ps        626.0 ps        491.9 ps
-hclk minimum period        1191.1 ps       824.9 ps        617.7 ps
+ahb_* clock-to-output      342.0-449.1 ps  235.3-305.1 ps  174.7-222.8 ps
+phase_* clock-to-output    457.4-540.0 ps  315.7-364.7 ps  237.0-268.1 ps
+scan_out clock-to-output   352.6-543.5 ps  243.6-375.0 ps  182.4-280.1 ps
+core_clk tree, early/late  178.1/262.7 ps  132.4/191.4 ps  106.9/151.2 ps
+hclk tree, early/late      143.6/174.8 ps  104.0/125.2 ps  81.3/98.0 ps
+core_clk minimum period    879.3 ps        624.8 ps        490.7 ps
+hclk minimum period        1231.9 ps       846.9 ps        632.0 ps
 =========================  ==============  ==============  ==============
 
 2.5.2 Scan shift models
@@ -238,13 +253,13 @@ hclk minimum period        1191.1 ps       824.9 ps        617.7 ps
 
 The shift models hold the same kinds of arcs as the functional ones. Each
 scan_in pin has a setup and a hold arc to the clock of its chain (hclk for
-chains 6 and 12, core_clk for the others), and each scan_out pin a
+chains 5 and 12, core_clk for the others), and each scan_out pin a
 clock-to-output arc from it. No arc runs from scan_in to scan_out, since
 every chain holds flops. The functional ports keep their arcs, as the shift
 constraints keep their budgets. With test_mode at 1 the resets bypass their
 synchronizers and reach the registers' synchronous resets, so core_rst_n and
 hresetn get setup arcs of several hundred ps where the functional models
-give -48 to -70 ps. The clock trees are those of the functional models.
+give -43 to -85 ps. The clock trees are those of the functional models.
 
 The shift models give the figures below. Setup and hold count from the
 clock port's edge, and a negative setup lets the data arrive after it.
@@ -252,33 +267,33 @@ clock port's edge, and a negative setup lets the data arrive after it.
 =============================  ==================  ==================  ==================
 figure                         SS                  TT                  FF
 =============================  ==================  ==================  ==================
-scan_in setup                  -55.9 to 12.5 ps    -51.5 to -1.2 ps    -49.0 to -10.8 ps
-scan_in hold                   70.0 to 132.3 ps    55.9 to 106.5 ps    50.1 to 91.9 ps
-scan_out clock-to-output       329.9-426.3 ps      227.3-296.7 ps      170.1-223.9 ps
-scan_out, early times          311.2-399.7 ps      215.9-280.2 ps      162.1-212.9 ps
-core_rst_n setup               582.9 ps            382.2 ps            274.6 ps
-hresetn setup                  922.0 ps            606.1 ps            431.2 ps
-core_clk minimum period        898.8 ps            626.0 ps            491.9 ps
-hclk minimum period            1178.8 ps           813.2 ps            611.1 ps
+scan_in setup                  -56.6 to -9.0 ps    -52.7 to -15.9 ps   -48.1 to -20.6 ps
+scan_in hold                   87.1 to 133.7 ps    68.4 to 106.3 ps    59.5 to 91.8 ps
+scan_out clock-to-output       352.6-543.5 ps      243.6-375.0 ps      182.4-280.1 ps
+scan_out, early times          334.5-490.8 ps      232.4-339.5 ps      174.2-254.4 ps
+core_rst_n setup               629.5 ps            415.4 ps            295.9 ps
+hresetn setup                  943.2 ps            619.2 ps            438.9 ps
+core_clk minimum period        896.7 ps            624.8 ps            490.7 ps
+hclk minimum period            1205.1 ps           823.8 ps            609.9 ps
 =============================  ==================  ==================  ==================
 
 Shift runs both clocks at 10 ns, and the scan ports have 2.0 ns of input and
 output delay (section 3), so setup leaves more than 7.5 ns even at SS.
 The layout tool's timing of the shift constraints at SS
 (sdc_shift.layout_reference in HANDOFF_DIR/work) gives the scan ports setup
-slacks of 7,697 to 7,795 ps and hold slacks of 47.5 to 95.8 ps at scan_in
-and 101.0 to 158.2 ps at scan_out. The binding figure at the top is the hold
+slacks of 7,597 to 7,793 ps and hold slacks of 46.0 to 65.7 ps at scan_in
+and 106.3 to 237.6 ps at scan_out. The binding figure at the top is the hold
 at scan_in. The top must hold each scan_in bit for the arc's figure after
 the clock edge at the block's clock port, plus its own hold uncertainty,
-which is up to 132.3 ps at SS and 91.9 ps at FF.
+which is up to 133.7 ps at SS and 91.8 ps at FF.
 
 The layout tool passes the clock through a clock gate whose test enable is
-held at 1, so the models hold the arcs of the gated registers, among them
-the first and last flops of chain 0. OpenSTA passes no rising edge through
-such a gate, and on the hand-off netlist in shift it leaves every scan port
-untimed (sdc_shift.reference in HANDOFF_DIR/work gives all 32 an infinite
-slack). The models are Liberty cells with no gate inside, so a top timed in
-OpenSTA sees their arcs as written.
+held at 1, so the models hold the arcs of the gated registers. OpenSTA
+passes no rising edge through such a gate, and on the hand-off netlist in
+shift it times only scan_in[0] and scan_in[5] and leaves the other 30 scan
+ports untimed (sdc_shift.reference in HANDOFF_DIR/work gives them an
+infinite slack). The models are Liberty cells with no gate inside, so a top
+timed in OpenSTA sees their arcs as written.
 
 2.5.3 Use at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +310,7 @@ functional budgets.
 Shift can also be timed flat, with the netlist (capers_cdr.v), the SPEF and
 capers_cdr_shift.sdc, in a timer that passes the clock through a gate whose
 test enable is held at 1, such as the layout tool or the sign-off command.
-In OpenSTA the scan ports are then untimed, as above.
+In OpenSTA all but two scan ports are then untimed, as above.
 
 3 Pins and budgets
 ==================
@@ -334,12 +349,13 @@ synchronized inside the block.
 Port delays count from the mean arrival of the clock at the block's
 registers, not from the clock port. The sign-off holds the clock arrival at
 every register on a port path within 5% of the clock's period of that mean
-(44.4 ps on core_clk and 125 ps on hclk in func). On the ECO's layout at SS
-the mean is 237.3 ps on core_clk and 165.1 ps on hclk, and the port
-registers lie within 15.6 ps and 4.1 ps of it. At the top, a port delay of
-the block's budget therefore starts at the clock port plus the block's mean
-insertion delay, which lies between the early and late clock tree delays of
-section 2.5.
+(44.4 ps on core_clk and 125 ps on hclk in func). On the base layout at SS
+the mean is 239.1 ps on core_clk and 166.5 ps on hclk, and the port
+registers lie within 28.2 ps and 4.0 ps of it. The ECO leaves the clock
+tree as it is, and its own sign-off run did not reach the timing checks
+(section 1). At the top, a port delay of the block's budget therefore
+starts at the clock port plus the block's mean insertion delay, which lies
+between the early and late clock tree delays of section 2.5.
 
 4 Clocks, resets and modes
 ==========================
@@ -406,8 +422,8 @@ chain  clock     flops  inverts
 2      core_clk  533    yes
 3      core_clk  532    no
 4      core_clk  533    yes
-5      core_clk  533    yes
-6      hclk      458    no
+5      hclk      458    no
+6      core_clk  533    yes
 7      core_clk  533    yes
 8      core_clk  532    no
 9      core_clk  533    yes
@@ -446,42 +462,45 @@ before global placement with the status FIRM, which DEF writes as FIXED,
 and are kept from repair, so the placer, the clock tree and repair work
 around them. They are on no scan chain and are left out of the leakage ECO,
 because a Vt swap would change a base layer. A spare is an LVT cell in both
-layouts of a grade.
+layouts of a grade. The timer does not carry the constant of a tie cell, so
+the constraints hold the spare flops' CLK pins at 0 by case analysis.
 
 The groups lie on a grid in each floorplan region, denser where control
 logic lives, and one group sits in each bank channel of the macro band. The
 table below gives the groups and the densities that the project's layout
-check (``make own_layout``) reported on each grade's final DEF of the first
-build with spares, which is not a release. Densities count spares with the
-function cells, and the spare share is the spares' part of the region's
-free area.
+check (``make own_layout``) reported on each grade's final DEF in the
+release 1.3 run. Densities count spares with the function cells, and the
+spare share is the spares' part of the region's free area.
 
 ==========  ========  ======  =====  ======  ==============  ===================
 region      pitch     groups  cells  share   capers_cdr      capers_cdr_fast
 ==========  ========  ======  =====  ======  ==============  ===================
-control     12 um     10      160    2.08%   60.2%           55.7%
-tone_loops  12 um     12      192    2.21%   56.9%           58.2%
-lanes       25 um     12      192    0.48%   63.9%           64.4%
-front_end   25 um     9       144    0.60%   61.5%           62.1%
-macro_band  channel   3       48     0.33%   53.6%           60.1%
+control     12 um     10      160    2.08%   53.0%           55.5%
+tone_loops  12 um     12      192    2.21%   55.1%           58.5%
+lanes       25 um     12      192    0.48%   63.8%           63.9%
+front_end   25 um     9       144    0.60%   61.9%           62.5%
+macro_band  channel   3       48     0.33%   53.6%           57.9%
 ==========  ========  ======  =====  ======  ==============  ===================
 
-The 736 spares take 90.5 um2 and are counted apart from the function cells.
-The same check counted 54,138 function cells (8,113.1 um2) in capers_cdr and
-57,180 (8,400.5 um2) in capers_cdr_fast, so the spares are 1.34% and 1.27%
-of the cells. With spares, the cells fill 57.9% and 60.0% of the area left
-free of the keep-out and the macros. Every region stays under the
-specification's 65%.
+The 46 groups hold 736 spares of 90.5 um2, counted apart from the function
+cells. The same check counted 54,695 function cells (8,160.7 um2) in
+capers_cdr and 57,146 (8,386.6 um2) in capers_cdr_fast, so the spares are
+1.33% and 1.27% of the cells. With spares, the cells fill 58.3% and 59.9%
+of the area left free of the keep-out and the macros. Every region stays
+under the specification's 65%.
 
-In that build the check found the CLK pin of every spare flop unconnected,
-while D, SE and SI were on the zero net. Every other spare check passed:
-groups by region and their mix against the flow settings, master and Vt,
-status, region, the place of every spare against the spare stage's listing
-(3_spares.txt), open outputs and the tie nets' drivers.
+Every spare item of the check passed in both grades: groups by region and
+their mix against the flow settings, master and Vt, status, region, the
+place of every spare against the spare stage's listing (3_spares.txt), the
+644 open outputs, and the 92 tie nets, each driven by its own tie cell with
+every spare input on it. That includes the CLK pin of each of the 46 spare
+flops, which the first build with spares had left unconnected and the spare
+stage has tied low since commit e5fff89.
 
 The pictures below are generated by scripts/spares_picture.py
-(``make spares_picture``) from the same final DEFs. They show every group
-framed in its region's colour over the function cells.
+(``make spares_picture``) from the final DEFs of the build named in section
+9.1, which equal the release run's. They show every group framed in its
+region's colour over the function cells.
 
 .. list-table::
    :header-rows: 1
@@ -520,16 +539,18 @@ The static drop of the block is judged against the specification's 3% per
 rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
-The sign-off's IR check gives the drops below on the ECO's layout, at the
-workload power of section 8.
+The sign-off's IR check gives the drops below on the base layout, at the
+workload power of section 8. The ECO's own sign-off run did not reach its
+IR check (section 1). In release 1.2.1 the ECO's drops equalled the base's
+to 0.01%.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
 ======  ==========  ===========  ==========================================
-VDD     5.73 mV     0.82%        clock buffer of u_accum_c.u_bank1, at
+VDD     5.80 mV     0.83%        clock buffer of u_accum_c.u_bank1, at
                                  (122.5, 104.0) um
-VSS     6.24 mV     0.89%        full adder _091489_ (FAx1), at
-                                 (35.4, 103.7) um
+VSS     6.38 mV     0.91%        clock buffer of u_accum_x.u_bank0, at
+                                 (35.5, 104.2) um
 ======  ==========  ===========  ==========================================
 
 6 Keep-out
@@ -560,27 +581,34 @@ The specification allows at most 35% SLVT throughout and asks for at least
 30% RVT after the leakage ECO.
 
 The ECO's report (reports/leak.rpt of build/capers_cdr_leak) gives the
-mixes below over 54,149 cells. The own check gives the same counts on
-build/capers_cdr_leak/final.def and passes both limits.
+mixes below over 54,695 function cells. The spares are LVT in both layouts
+and are not counted. The own check counts them with the function cells
+(55,431 cells) and gives SLVT 12.7%, LVT 24.7% and RVT 62.6% on the base
+layout, within the SLVT limit. Its run on the ECO's layout is left to the
+run record "Release 1.3".
 
 ==========  ==========  ==========  ==========
 layout      SLVT        LVT         RVT
 ==========  ==========  ==========  ==========
-ECO         4.0%        18.0%       78.0%
-base        6.8%        30.9%       62.3%
+ECO         3.7%        12.4%       83.9%
+base        12.9%       23.7%       63.5%
 ==========  ==========  ==========  ==========
 
-The ECO swapped 9,374 cells one or two Vt steps up by slack, with the clock
+The ECO swapped 13,573 cells one or two Vt steps up by slack, with the clock
 tree's cells left as they were (run record "Leakage ECO on the routed
-base"). In the report, the setup WNS at SS falls from +36.2 ps to +9.5 ps
-and the hold WNS at FF from +9.6 ps to +9.4 ps. The report
+base"). It kept the fan-in cones of the 66 endpoints that revision B
+lengthens (u_cdc.events_q[3], u_regs.ahb_hrdata[0] and the 64 bits of
+u_timing_loop.error_ki_s2 and error_kp_s2) at their base Vt. The least
+setup slack among them after the ECO is +156.5 ps at SS, against the 60 ps
+that they must keep. In the report, the setup WNS at SS falls from
++46.6 ps to +9.7 ps and the hold WNS at FF stays at +9.0 ps. The report
 gives the leakage below, macros included.
 
 ==========  ==========  ==========
 corner      base        ECO
 ==========  ==========  ==========
-SS          1.320 mW    1.220 mW
-TT          0.956 mW    0.942 mW
+SS          1.510 mW    1.220 mW
+TT          0.988 mW    0.942 mW
 ==========  ==========  ==========
 
 8 Power
@@ -600,10 +628,12 @@ These figures, and the workload power that rests on them, are estimates,
 because the macros are abstract views of the kit with typical timing only
 and no layout.
 
-The sign-off's power check gives the ECO's layout a workload power of
-77.48 mW at the typical corner, of which 63.33 mW is the macros' own views,
-and a leakage of 0.948 mW at TT. The bench runs core_clk at 888 ps for this
-workload, against the 888.889 ps signed off.
+The sign-off's power check gives the base layout a workload power of
+77.81 mW at the typical corner, of which 63.34 mW is the macros' own views,
+and a leakage of 1.005 mW at TT. The ECO's own sign-off run did not reach
+its power check (section 1), and its report gives 0.942 mW of leakage at TT
+(section 7). The bench runs core_clk at 888 ps for this workload, against
+the 888.889 ps signed off.
 
 9 Speed grade capers_cdr_fast
 =============================
@@ -629,10 +659,13 @@ obstructions::
 
 In the release 1.2.1 run it printed "PASS,
 build/handoff/capers_cdr_fast/capers_cdr.lef has the outline, 241 pins and
-keep-out on 23 layers of handoff/capers_cdr.lef". It was last seen to fail
-on a copy with phase_valid moved by one M4 track in release 1.2, and that
-bad input was not run again. The items below are therefore the same in both
-grades.
+keep-out on 23 layers of handoff/capers_cdr.lef". In the release 1.3 run the
+own checks stopped at the clock-slew check (section 10) before this one, so
+it did not run. The two LEFs that the run built differ only in that comment
+line, and each equals its committed copy byte for byte, both compared with
+diff and cmp after the run. The check was last seen to fail on a copy with
+phase_valid moved by one M4 track in release 1.2. The items below are
+therefore the same in both grades.
 
 ======================  ================================================  =======
 item                    value in both grades                              section
@@ -651,15 +684,17 @@ corners                 SS, TT and FF as in section 2.3                   2.3
 ======================  ================================================  =======
 
 The routed layouts of the two grades are shown below as ``make views`` and
-``make GRADE=capers_cdr_fast views`` draw them from the base layouts of
-release 1.2.1, which the leakage ECO changes only in cell Vt.
+``make GRADE=capers_cdr_fast views`` draw them from the base layouts, which
+the leakage ECO changes only in cell Vt. The pictures were drawn at commit
+f6381fb from a build of the same sources, whose final.def files equal those
+of the release 1.3 run byte for byte.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - capers_cdr, release 1.2.1
-     - capers_cdr_fast, release 1.2.1
+   * - capers_cdr, release 1.3
+     - capers_cdr_fast, release 1.3
    * - .. image:: img/capers_cdr_routed.png
           :width: 100%
      - .. image:: img/capers_cdr_fast_routed.png
@@ -674,21 +709,24 @@ report      result
 lef         239 signal pins and VDD, VSS as placed, inside the die and
             outside the keep-out, obstructions on 23 layers, none in the
             keep-out
-netlist     246,582 instances with physical cells and 57,107 without,
+netlist     245,430 instances with physical cells and 57,913 without,
             ports equal
 liberty     the LEF's 239 signal pins and 2 supply pins in every model,
             clock-to-output falling from SS to TT to FF, setup and hold
             arcs on the 16 scan_in pins of every shift model
 sdc_func    OpenSTA reads the written file back with every port within
             0.01 ps. The layout tool constrains the same ports, with slacks
-            up to 10.493 ps from those on the mode's files (16.823 ps in
-            the released grade).
-sdc_shift   The same, with slacks up to 22.902 ps from those on the mode's
-            files in the layout tool (12.729 ps in the released grade).
+            up to 0.031 ps from those on the mode's files (7.059 ps in the
+            released grade).
+sdc_shift   The same, with slacks up to 16.010 ps from those on the mode's
+            files in the layout tool (23.638 ps in the released grade).
 ==========  ==============================================================
 
-The hand-off SPEF equals the parasitics of each corner in the ECO's
-sign-off run (section 9.5) line for line, the header aside.
+The base layout's final.spef equals the parasitics of each corner in the
+base sign-off run line for line (62,396 nets). The comparison of the
+hand-off SPEF with the ECO's sign-off parasitics belongs to the own checks
+of the ECO layout, whose results are left to the run record "Release
+1.3".
 
 9.2 Differences
 ---------------
@@ -706,12 +744,12 @@ core_rst_n bound, func     888.889 ps                    800 ps
 core_clk crossing bounds   888.889 ps                    800 ps
 scan budget, func          177.8 ps on the core_clk      160 ps on the core_clk
                            chains                        chains
-hclk chains                6 and 12                      5 and 12
+hclk chains                5 and 12                      6 and 12
 macro power for IR         3 mW per fakeregfile_64x64,   3.34 mW per
                            5 mW for fakeram7_64x256      fakeregfile_64x64, 5.56 mW
                                                          for fakeram7_64x256
 macro power for IR, total  18 + 5 = 23 mW                20.04 + 5.56 = 25.60 mW
-placed cells               54,149                        57,076
+placed cells               54,695 and 736 spares         57,146 and 736 spares
 design description         design.json                   design_fast.json
 sign-off configurations    signoff/capers_cdr.toml,      signoff/capers_cdr_fast.toml,
                            signoff/capers_cdr_leak.toml  signoff/capers_cdr_fast_leak.toml
@@ -728,12 +766,12 @@ still hold 8,375 flops (capers_cdr_scan_chains.rpt of the fast build).
 =====  ===============================  ===============================
 chain  capers_cdr (released)            capers_cdr_fast
 =====  ===============================  ===============================
-5      core_clk, 533 flops, inverts     hclk, 458 flops, no inversion
-6      hclk, 458 flops, no inversion    core_clk, 533 flops, inverts
+5      hclk, 458 flops, no inversion    core_clk, 533 flops, inverts
+6      core_clk, 533 flops, inverts     hclk, 458 flops, no inversion
 =====  ===============================  ===============================
 
-In every model of the fast grade scan_in[5] and scan_out[5] therefore have
-their arcs on hclk, and scan_in[6] and scan_out[6] on core_clk. The top's
+In every model of the fast grade scan_in[6] and scan_out[6] therefore have
+their arcs on hclk, and scan_in[5] and scan_out[5] on core_clk. The top's
 test patterns must follow the fast grade's own chain report.
 
 9.3 Timing models
@@ -752,40 +790,40 @@ The functional models compare as below, in ps.
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-phase_* clock-to-output        released  533.3     363.8     270.0
-\                              fast      462.2     317.8     237.7
-ahb_* clock-to-output          released  470.4     319.0     233.1
-\                              fast      491.5     333.2     244.5
-scan_out clock-to-output       released  426.3     296.7     223.9
-\                              fast      428.5     297.4     223.2
-bin_* setup                    released  2.8       -7.9      -18.0
-\                              fast      15.7      -0.9      -14.0
-bin_* hold                     released  135.7     108.7     90.5
-\                              fast      121.8     98.0      83.7
-ahb_* setup                    released  667.7     441.7     314.5
-\                              fast      597.8     383.6     266.1
-core_clk tree, early           released  188.9     141.0     113.4
-\                              fast      187.1     139.2     110.5
-core_clk tree, late            released  239.0     176.2     142.5
-\                              fast      243.4     178.9     142.9
-hclk tree, early               released  139.4     102.3     81.5
-\                              fast      150.6     110.5     87.9
-hclk tree, late                released  172.0     123.5     97.3
-\                              fast      180.1     128.8     101.8
-core_clk minimum period        released  879.4     626.0     491.9
-\                              fast      790.7     565.1     447.9
-hclk minimum period            released  1191.1    824.9     617.7
-\                              fast      1225.4    842.7     624.8
+phase_* clock-to-output        released  540.0     364.7     268.1
+\                              fast      454.6     316.1     237.8
+ahb_* clock-to-output          released  449.1     305.1     222.8
+\                              fast      424.3     289.9     213.1
+scan_out clock-to-output       released  543.5     375.0     280.1
+\                              fast      419.0     292.4     220.2
+bin_* setup                    released  -3.1      -17.5     -24.6
+\                              fast      19.1      2.9       -10.5
+bin_* hold                     released  127.8     102.0     86.6
+\                              fast      113.8     93.0      81.1
+ahb_* setup                    released  546.4     354.9     251.1
+\                              fast      541.7     348.6     250.5
+core_clk tree, early           released  178.1     132.4     106.9
+\                              fast      160.7     122.4     100.9
+core_clk tree, late            released  262.7     191.4     151.2
+\                              fast      241.2     178.1     143.0
+hclk tree, early               released  143.6     104.0     81.3
+\                              fast      123.6     90.9      72.7
+hclk tree, late                released  174.8     125.2     98.0
+\                              fast      149.2     109.0     87.2
+core_clk minimum period        released  879.3     624.8     490.7
+\                              fast      790.3     567.1     450.6
+hclk minimum period            released  1231.9    846.9     632.0
+\                              fast      1245.9    851.3     636.6
 =============================  ========  ========  ========  ========
 
-The worst phase_* output is phase_y[10] in the released grade (phase_y[11]
-at FF) and phase_x[12] in the fast grade, and the worst bin_* setup is that
-of bin_valid in both. At 800 ps the phase_* budget leaves 89 ps less after
-the 445 ps output delay, and the worst phase_* clock-to-output at SS is
-71.1 ps shorter in the fast grade. The worst bin_* setup at SS grows by
-12.9 ps. In the functional models the resets' setup arcs at SS are -67.7 ps
-(core_rst_n) and -88.2 ps (hresetn), against -67.6 ps and -69.9 ps in the
-released grade.
+The worst phase_* output is phase_x[13] in the released grade and
+phase_y[10] in the fast grade (phase_x[9] at TT and FF), and the worst
+bin_* setup is that of bin_valid in both. At 800 ps the phase_* budget
+leaves 89 ps less after the 445 ps output delay, and the worst phase_*
+clock-to-output at SS is 85.4 ps shorter in the fast grade. The worst bin_*
+setup at SS grows by 22.2 ps. In the functional models the resets' setup
+arcs at SS are -62.8 ps (core_rst_n) and -70.4 ps (hresetn), against
+-53.6 ps and -85.4 ps in the released grade.
 
 The shift models compare as below, in ps. Their clock trees and
 clock-to-output arcs are those of the functional models.
@@ -793,70 +831,71 @@ clock-to-output arcs are those of the functional models.
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-scan_in setup                  released  12.5      -1.2      -10.8
-\                              fast      -0.1      -10.4     -17.6
-scan_in hold                   released  132.3     106.5     91.9
-\                              fast      127.6     100.3     87.1
-scan_out early time            released  311.2     215.9     162.1
-\                              fast      324.5     225.1     169.1
-core_rst_n setup               released  582.9     382.2     274.6
-\                              fast      492.5     314.0     213.5
-hresetn setup                  released  922.0     606.1     431.2
-\                              fast      931.3     610.7     428.8
-core_clk minimum period        released  898.8     626.0     491.9
-\                              fast      790.7     565.1     447.9
-hclk minimum period            released  1178.8    813.2     611.1
-\                              fast      1186.8    817.7     607.6
+scan_in setup                  released  -9.0      -15.9     -20.6
+\                              fast      9.8       -2.3      -10.2
+scan_in hold                   released  133.7     106.3     91.8
+\                              fast      134.6     104.8     89.2
+scan_out early time            released  334.5     232.4     174.2
+\                              fast      294.5     203.3     151.6
+core_rst_n setup               released  629.5     415.4     295.9
+\                              fast      562.5     359.7     249.2
+hresetn setup                  released  943.2     619.2     438.9
+\                              fast      989.4     646.1     460.4
+core_clk minimum period        released  896.7     624.8     490.7
+\                              fast      790.3     567.1     450.6
+hclk minimum period            released  1205.1    823.8     609.9
+\                              fast      1191.3    815.2     610.0
 =============================  ========  ========  ========  ========
 
 The hold at scan_in stays the binding figure at the top in shift. The top
-must hold each scan_in bit for up to 127.6 ps at SS and 87.1 ps at FF after
+must hold each scan_in bit for up to 134.6 ps at SS and 89.2 ps at FF after
 the clock edge at the block's clock port, plus its own hold uncertainty.
 The layout tool's timing of the shift constraints at SS
 (sdc_shift.layout_reference of the fast build) gives the scan ports setup
-slacks of 7,704 to 7,787 ps and hold slacks of 47.8 to 83.6 ps at scan_in
-and 99.0 to 157.4 ps at scan_out. OpenSTA on the fast grade's netlist in
+slacks of 7,703 to 7,807 ps and hold slacks of 36.3 to 82.4 ps at scan_in
+and 97.9 to 155.7 ps at scan_out. OpenSTA on the fast grade's netlist in
 shift (sdc_shift.reference) times scan_in[0] and leaves the other 31 scan
-ports untimed, where the released grade leaves all 32 untimed.
+ports untimed, where the released grade times scan_in[0] and scan_in[5].
 
 9.4 Vt mix and leakage
 ----------------------
 
 The fast grade's leakage ECO report (reports/leak.rpt of
-build/capers_cdr_fast_leak) gives the figures below over 57,076 cells. The
-ECO swapped 11,889 cells by slack, and the macros' leakage is unchanged.
+build/capers_cdr_fast_leak) gives the figures below over 57,146 function
+cells. The ECO swapped 11,883 cells by slack, and the macros' leakage is
+unchanged. It kept the cones of the same 66 endpoints as in the released
+grade (section 7), the least of them at +135.8 ps at SS.
 
 =========================  ==============  ==============
 figure                     base            ECO
 =========================  ==============  ==============
-SLVT / LVT / RVT           9.3 / 36.5 /    5.7 / 21.3 /
-                           54.2 %          72.9 %
-leakage SS                 1.490 mW        1.350 mW
-leakage TT                 0.981 mW        0.961 mW
-setup WNS, SS              +36.8 ps        +9.5 ps
-hold WNS, FF               +8.8 ps         +8.9 ps
+SLVT / LVT / RVT           11.4 / 33.2 /   6.6 / 20.1 /
+                           55.4 %          73.2 %
+leakage SS                 1.500 mW        1.340 mW
+leakage TT                 0.984 mW        0.960 mW
+setup WNS, SS              +41.9 ps        +9.7 ps
+hold WNS, FF               +10.0 ps        +10.0 ps
 =========================  ==============  ==============
 
-In this release the ECO met a failing path through the output phase_y[7].
-The port point of such a path names the top cell, which has no instance in
-the database to swap, so the ECO skips it (commit 796b5f9). The released
-grade's ECO met no port point.
+A failing path whose port point names the top cell has no instance to swap,
+so the ECO skips that point (commit 796b5f9). The fast grade's ECO met one
+in release 1.2.1, at the output phase_y[7].
 
-The project's own Vt-mix check (scripts/vt_mix.py, with the settings of
-``make own_vt_mix`` at OWN_STAGE=leak) gives the same counts on
-build/capers_cdr_fast_leak/final.def and passes both limits of section 7.
-After the ECO the fast grade leaks 0.130 mW more at SS than the released
-grade (1.350 against 1.220 mW), with 2,927 more cells.
+The project's own Vt-mix check counts the spares with the function cells
+and gives SLVT 11.3%, LVT 34.0% and RVT 54.7% over 57,882 cells of
+build/capers_cdr_fast/final.def. After the ECO the fast grade leaks
+0.120 mW more at SS than the released grade (1.340 against 1.220 mW), with
+2,451 more function cells.
 
 9.5 Sign-off runs, power and IR drop
 ------------------------------------
 
-All four sign-off configurations gave SIGNOFF PASS in the release 1.2.1
-run, the fast grade's base (capers_cdr_fast, 30 checks passed) and ECO
-(capers_cdr_fast_leak, 31 passed) among them. The bench, coverage, mutants
-and gate-level runs passed at 800 ps, as did every layout, equivalence,
-timing, power, drop, DRC, LVS and rebuilt check, and the ECO's frozen
-check.
+The fast grade's base (capers_cdr_fast, 30 checks passed) and ECO
+(capers_cdr_fast_leak, 31 passed) gave SIGNOFF PASS in the release 1.3
+run. The bench, coverage, mutants and gate-level runs passed at 800 ps, as
+did every layout, equivalence, timing, power, drop, DRC, LVS and rebuilt
+check, and the ECO's frozen check, which found no change in logic,
+placement, clock tree, pins, outline or any layer.
 
 The IR analysis adds the macro power of section 9.2 to each macro's own
 workload power, as in section 8, so these figures are estimates for the
@@ -866,21 +905,21 @@ power check reads and passes against the 0.8 ns signed off.
 
 The table gives the report keys power_mw, macro_power_mw, leakage_power_mw
 and ir_drop_pct, the drop of each rail and the slack items of the two runs,
-beside those of the released grade's leakage ECO in the same run (sections
-5 and 8).
+beside those of the released grade's base layout in the same run (sections
+3, 5 and 8).
 
 =========================  ===============  ===============  ===============
-figure                     released, ECO    fast, base       fast, ECO
+figure                     released, base   fast, base       fast, ECO
 =========================  ===============  ===============  ===============
-workload power, TT         77.48 mW         86.69 mW         86.52 mW
-of it the macros' views    63.33 mW         70.27 mW         70.27 mW
-leakage, TT                0.948 mW         0.995 mW         0.970 mW
-static drop, VDD           0.82% (5.73 mV)  0.94% (6.56 mV)  0.93% (6.54 mV)
-static drop, VSS           0.89% (6.24 mV)  0.97% (6.77 mV)  0.97% (6.76 mV)
-setup, func, SS            +9.7 ps          +36.9 ps         +9.6 ps
-output setup, func, SS     +62.1 ps         +131.0 ps        +47.1 ps
-hold, func, FF             +9.4 ps          +8.8 ps          +8.9 ps
-port registers, core_clk   15.6 ps          8.5 ps           8.6 ps
+workload power, TT         77.81 mW         86.24 mW         86.05 mW
+of it the macros' views    63.34 mW         70.27 mW         70.27 mW
+leakage, TT                1.005 mW         0.999 mW         0.970 mW
+static drop, VDD           0.83% (5.80 mV)  1.01% (7.04 mV)  1.01% (7.04 mV)
+static drop, VSS           0.91% (6.38 mV)  1.13% (7.92 mV)  1.13% (7.91 mV)
+setup, func, SS            +49.1 ps         +42.1 ps         +9.8 ps
+output setup, func, SS     +133.6 ps        +116.4 ps        +45.6 ps
+hold, func, FF             +8.9 ps          +9.0 ps          +9.0 ps
+port registers, core_clk   28.2 ps          12.0 ps          12.0 ps
 verdict                    SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =========================  ===============  ===============  ===============
 
@@ -888,12 +927,12 @@ Port registers gives the largest offset of a port register's clock arrival
 from the mean at SS, against 44.4 ps in the released grade and 40 ps in the
 fast one (section 3). The workload lasts 4,220 ns at 800 ps against
 4,684 ns at 888.9 ps, and its energy on the base layouts is about the same
-(365.8 nJ against 363.5 nJ), so the power rises about as the clock does.
-The worst VSS point of both fast runs is the clock buffer of
-u_accum_c.u_bank1, at (122.5, 103.7) um, and the worst VDD point that of
-u_accum_x.u_bank0, at (35.5, 104.0) um. Both rails stay under the
-specification's 3%. The fast grade's VSS drop was 1.79% in release 1.2,
-before the grid's added straps.
+(363.9 nJ against 364.5 nJ), so the power rises about as the clock does.
+The worst points of both fast runs are two inverters (INVx1) west of
+u_accum_x.u_bank0, _065566_ at (35.4, 104.5) um on VDD and _066257_ at
+(35.4, 104.8) um on VSS. Both rails stay under the specification's 3%. The
+fast grade's VSS drop was 0.97% in release 1.2.1, with its worst point at
+a macro's clock buffer.
 
 9.6 Not run or read
 -------------------
@@ -906,13 +945,28 @@ release 1.1.
 10 Open items
 =============
 
-No item of either grade's hand-off is open. The limits of the views are
-stated in their sections: the macros' power is the specification's
-estimate (section 8), and OpenSTA times the scan ports in shift only
-through the shift models (section 2.5).
+The limits of the views are stated in their sections: the macros' power is
+the specification's estimate (section 8), and OpenSTA times the scan ports
+in shift only through the shift models (section 2.5). The release 1.3 run
+left the items below open.
 
-The following were not run in release 1.2.1 for either grade:
+===============================  ==================================================
+item                             state after the release run
+===============================  ==================================================
+sign-off of capers_cdr_leak      killed for lack of memory after its placement
+                                 check, started again on the same build, verdict
+                                 in the run record "Release 1.3"
+own clock-slew check, both       failed at SS on the base layouts, because the 46
+grades                           spare flops' CLK pins lie on no clock network.
+                                 No pin was over 80 ps (worst at SS 62.8 ps in
+                                 capers_cdr and 67.3 ps in capers_cdr_fast).
+own checks after the slew        not run on the base layouts (the footprint check
+check                            among them), results on the ECO layouts in the run
+                                 record "Release 1.3"
+``signoff run --release``        verdicts in the run record "Release 1.3" and the
+                                 README
+===============================  ==================================================
+
+The following were not run in release 1.3 for either grade:
 ``make handoff-bad``, the own checks' bad inputs, and the comparison of the
-models' arcs with flat timing (section 2.5). The release bars of the
-sign-off command (``signoff run --release``) are recorded in the run record
-"Release 1.2.1".
+models' arcs with flat timing (section 2.5).
