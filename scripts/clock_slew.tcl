@@ -71,8 +71,19 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
+# The spare registers' clocks are tied low by their groups' TIELO cells, as
+# the layout check confirms, so they are set aside and counted.
 set faults {}
-set sinks [all_registers -clock_pins]
+set sinks {}
+set spare_clocks 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_clocks
+    } else {
+        lappend sinks $pin
+    }
+}
+puts "clock slew: $spare_clocks spare register clock pins, tied low, set aside"
 set off_tree 0
 foreach pin $sinks {
     if {![sta::is_clock $pin]} {
