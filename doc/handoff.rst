@@ -56,8 +56,9 @@ SIGNOFF PASS. The sign-off run of the released grade's leakage ECO
 placement check, and was started again on the same build. Its verdict is
 left to the run record "Release 1.3", so the released grade's sign-off
 figures below are those of its base layout, and the ECO's own figures come
-from the ECO's report. The project's own clock-slew check failed on both
-base layouts (section 10). This datasheet keeps the name "released grade"
+from the ECO's report and the own checks. The project's own clock-slew
+check failed on all four layouts (section 10), and every other own check
+that ran passed. This datasheet keeps the name "released grade"
 for capers_cdr.
 
 2 Views
@@ -468,9 +469,9 @@ the constraints hold the spare flops' CLK pins at 0 by case analysis.
 The groups lie on a grid in each floorplan region, denser where control
 logic lives, and one group sits in each bank channel of the macro band. The
 table below gives the groups and the densities that the project's layout
-check (``make own_layout``) reported on each grade's final DEF in the
-release 1.3 run. Densities count spares with the function cells, and the
-spare share is the spares' part of the region's free area.
+check (``make own_layout``) reported in the release 1.3 run, the same on
+each grade's base and ECO layouts. Densities count spares with the function
+cells, and the spare share is the spares' part of the region's free area.
 
 ==========  ========  ======  =====  ======  ==============  ===================
 region      pitch     groups  cells  share   capers_cdr      capers_cdr_fast
@@ -489,7 +490,7 @@ capers_cdr and 57,146 (8,386.6 um2) in capers_cdr_fast, so the spares are
 of the area left free of the keep-out and the macros. Every region stays
 under the specification's 65%.
 
-Every spare item of the check passed in both grades: groups by region and
+Every spare item of the check passed on all four layouts: groups by region and
 their mix against the flow settings, master and Vt, status, region, the
 place of every spare against the spare stage's listing (3_spares.txt), the
 644 open outputs, and the 92 tie nets, each driven by its own tie cell with
@@ -583,9 +584,9 @@ The specification allows at most 35% SLVT throughout and asks for at least
 The ECO's report (reports/leak.rpt of build/capers_cdr_leak) gives the
 mixes below over 54,695 function cells. The spares are LVT in both layouts
 and are not counted. The own check counts them with the function cells
-(55,431 cells) and gives SLVT 12.7%, LVT 24.7% and RVT 62.6% on the base
-layout, within the SLVT limit. Its run on the ECO's layout is left to the
-run record "Release 1.3".
+(55,431 cells) and gives SLVT 3.6%, LVT 13.6% and RVT 82.8% on
+build/capers_cdr_leak/final.def, which passes both limits, and SLVT 12.7%,
+LVT 24.7% and RVT 62.6% on the base layout.
 
 ==========  ==========  ==========  ==========
 layout      SLVT        LVT         RVT
@@ -722,11 +723,8 @@ sdc_shift   The same, with slacks up to 16.010 ps from those on the mode's
             files in the layout tool (23.638 ps in the released grade).
 ==========  ==============================================================
 
-The base layout's final.spef equals the parasitics of each corner in the
-base sign-off run line for line (62,396 nets). The comparison of the
-hand-off SPEF with the ECO's sign-off parasitics belongs to the own checks
-of the ECO layout, whose results are left to the run record "Release
-1.3".
+The hand-off SPEF equals the parasitics of each corner in the ECO's
+sign-off run (section 9.5) line for line, the header aside (62,396 nets).
 
 9.2 Differences
 ---------------
@@ -882,8 +880,9 @@ so the ECO skips that point (commit 796b5f9). The fast grade's ECO met one
 in release 1.2.1, at the output phase_y[7].
 
 The project's own Vt-mix check counts the spares with the function cells
-and gives SLVT 11.3%, LVT 34.0% and RVT 54.7% over 57,882 cells of
-build/capers_cdr_fast/final.def. After the ECO the fast grade leaks
+and gives SLVT 6.6%, LVT 21.1% and RVT 72.3% over 57,882 cells of
+build/capers_cdr_fast_leak/final.def, which passes both limits of section 7
+(11.3%, 34.0% and 54.7% on the base layout). After the ECO the fast grade leaks
 0.120 mW more at SS than the released grade (1.340 against 1.220 mW), with
 2,451 more function cells.
 
@@ -956,13 +955,12 @@ item                             state after the release run
 sign-off of capers_cdr_leak      killed for lack of memory after its placement
                                  check, started again on the same build, verdict
                                  in the run record "Release 1.3"
-own clock-slew check, both       failed at SS on the base layouts, because the 46
+own clock-slew check, both       failed on base and ECO layouts, because the 46
 grades                           spare flops' CLK pins lie on no clock network.
                                  No pin was over 80 ps (worst at SS 62.8 ps in
                                  capers_cdr and 67.3 ps in capers_cdr_fast).
-own checks after the slew        not run on the base layouts (the footprint check
-check                            among them), results on the ECO layouts in the run
-                                 record "Release 1.3"
+own footprint check              not run, because the own checks of each layout
+                                 stop at the failed clock-slew check
 ``signoff run --release``        verdicts in the run record "Release 1.3" and the
                                  README
 ===============================  ==================================================
