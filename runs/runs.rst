@@ -57,6 +57,11 @@ release 1.2.1, ECO       release_1_2_1             sign-off PASS   +9.7       0 
 release 1.2.1, fast      release_1_2_1             sign-off PASS   +36.9      0       +8.8       0         0 (S)    11,370
 release 1.2.1, fast ECO  release_1_2_1             sign-off PASS   +9.6       0       +8.9       0         0 (S)    11,370
 revision B trial ECO     revb_trial_eco            metal ECO       +9.5 (F)   0       +8.6 (F)   n/a       0 (R)    n/r
+1.3 first build, base    scan_exit_write           sign-off FAIL   n/r        n/r     n/r        n/r       n/r      n/r
+release 1.3, base        release_1_3               sign-off PASS   +49.1      0       +8.9       0         0 (S)    11,212
+release 1.3, ECO         release_1_3               sign-off PASS   +9.8       0       +8.9       0         0 (S)    11,212
+release 1.3, fast        release_1_3               sign-off PASS   +42.1      0       +9.0       0         0 (S)    11,438
+release 1.3, fast ECO    release_1_3               sign-off PASS   +9.8       0       +9.0       0         0 (S)    11,438
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -72,3 +77,6 @@ commit fc6fd2f, which gave SIGNOFF PASS on the base and failed the ECO only
 on its missing record. The rows marked 800 and fast are the 1.25 GHz grade,
 timed at 800 ps. Its verdict in release 1.2 was OPEN only on the locked
 testbench's items, which the corrected testbench closed for release 1.2.1.
+The first 1.3 build failed only the gate-level check (reset_both on the
+final netlists), and its figures were not kept. The release 1.3 rows count
+the 736 spare cells in the area.

@@ -4,74 +4,74 @@ capers_cdr,bench_loop_latency_cycles,155
 capers_cdr,bench_search_passes,2
 capers_cdr,bench_stream_end_ns,9211
 capers_cdr,bench_stream_start_ns,4527
-capers_cdr,cell_area_um2,8098.46
+capers_cdr,cell_area_um2,8251.22
 capers_cdr,core_area_um2,18020.7
 capers_cdr,die_area_um2,18020.7
-capers_cdr,excepted_endpoints,6894
-capers_cdr,exceptions,18
-capers_cdr,hold_slack_ns,0.009609
+capers_cdr,excepted_endpoints,6898
+capers_cdr,exceptions,19
+capers_cdr,hold_slack_ns,0.008932
 capers_cdr,loop_latency_over_passes,27
 capers_cdr,max_delays_ns,13.3889
 capers_cdr,period_ns,0.888889
-capers_cdr,power_mw,77.6053
-capers_cdr,setup_slack_ns,0.036433
-capers_cdr,synth_cells,48940
-capers_cdr,timed_endpoints,35151
-capers_cdr,wire_length_um,280519
+capers_cdr,power_mw,77.8093
+capers_cdr,setup_slack_ns,0.04912
+capers_cdr,synth_cells,49098
+capers_cdr,timed_endpoints,35153
+capers_cdr,wire_length_um,277832
 capers_cdr_fast,bench_block_cycles,64
 capers_cdr_fast,bench_loop_latency_cycles,155
 capers_cdr_fast,bench_search_passes,2
 capers_cdr_fast,bench_stream_end_ns,8302
 capers_cdr_fast,bench_stream_start_ns,4082
-capers_cdr_fast,cell_area_um2,8409.83
+capers_cdr_fast,cell_area_um2,8477.19
 capers_cdr_fast,core_area_um2,18020.7
 capers_cdr_fast,die_area_um2,18020.7
-capers_cdr_fast,excepted_endpoints,6894
-capers_cdr_fast,exceptions,18
-capers_cdr_fast,hold_slack_ns,0.008752
+capers_cdr_fast,excepted_endpoints,6896
+capers_cdr_fast,exceptions,19
+capers_cdr_fast,hold_slack_ns,0.008968
 capers_cdr_fast,loop_latency_over_passes,27
 capers_cdr_fast,max_delays_ns,13.3
 capers_cdr_fast,period_ns,0.8
-capers_cdr_fast,power_mw,86.6896
-capers_cdr_fast,setup_slack_ns,0.036927
-capers_cdr_fast,synth_cells,52114
-capers_cdr_fast,timed_endpoints,35151
-capers_cdr_fast,wire_length_um,286282
+capers_cdr_fast,power_mw,86.2359
+capers_cdr_fast,setup_slack_ns,0.04215
+capers_cdr_fast,synth_cells,52247
+capers_cdr_fast,timed_endpoints,35152
+capers_cdr_fast,wire_length_um,285255
 capers_cdr_fast_leak,bench_block_cycles,64
 capers_cdr_fast_leak,bench_loop_latency_cycles,155
 capers_cdr_fast_leak,bench_search_passes,2
 capers_cdr_fast_leak,bench_stream_end_ns,8302
 capers_cdr_fast_leak,bench_stream_start_ns,4082
-capers_cdr_fast_leak,cell_area_um2,8409.83
+capers_cdr_fast_leak,cell_area_um2,8477.19
 capers_cdr_fast_leak,core_area_um2,18020.7
 capers_cdr_fast_leak,die_area_um2,18020.7
-capers_cdr_fast_leak,excepted_endpoints,6894
-capers_cdr_fast_leak,exceptions,18
-capers_cdr_fast_leak,hold_slack_ns,0.008938
+capers_cdr_fast_leak,excepted_endpoints,6896
+capers_cdr_fast_leak,exceptions,19
+capers_cdr_fast_leak,hold_slack_ns,0.008968
 capers_cdr_fast_leak,loop_latency_over_passes,27
 capers_cdr_fast_leak,max_delays_ns,13.3
 capers_cdr_fast_leak,period_ns,0.8
-capers_cdr_fast_leak,power_mw,86.5233
-capers_cdr_fast_leak,setup_slack_ns,0.009646
-capers_cdr_fast_leak,synth_cells,52114
-capers_cdr_fast_leak,timed_endpoints,35151
-capers_cdr_fast_leak,wire_length_um,286282
+capers_cdr_fast_leak,power_mw,86.0538
+capers_cdr_fast_leak,setup_slack_ns,0.009803
+capers_cdr_fast_leak,synth_cells,52247
+capers_cdr_fast_leak,timed_endpoints,35152
+capers_cdr_fast_leak,wire_length_um,285255
 capers_cdr_leak,bench_block_cycles,64
 capers_cdr_leak,bench_loop_latency_cycles,155
 capers_cdr_leak,bench_search_passes,2
 capers_cdr_leak,bench_stream_end_ns,9211
 capers_cdr_leak,bench_stream_start_ns,4527
-capers_cdr_leak,cell_area_um2,8098.46
+capers_cdr_leak,cell_area_um2,8251.22
 capers_cdr_leak,core_area_um2,18020.7
 capers_cdr_leak,die_area_um2,18020.7
-capers_cdr_leak,excepted_endpoints,6894
-capers_cdr_leak,exceptions,18
-capers_cdr_leak,hold_slack_ns,0.009436
+capers_cdr_leak,excepted_endpoints,6898
+capers_cdr_leak,exceptions,19
+capers_cdr_leak,hold_slack_ns,0.008932
 capers_cdr_leak,loop_latency_over_passes,27
 capers_cdr_leak,max_delays_ns,13.3889
 capers_cdr_leak,period_ns,0.888889
-capers_cdr_leak,power_mw,77.4824
-capers_cdr_leak,setup_slack_ns,0.009723
-capers_cdr_leak,synth_cells,48940
-capers_cdr_leak,timed_endpoints,35151
-capers_cdr_leak,wire_length_um,280519
+capers_cdr_leak,power_mw,77.5359
+capers_cdr_leak,setup_slack_ns,0.009829
+capers_cdr_leak,synth_cells,49098
+capers_cdr_leak,timed_endpoints,35153
+capers_cdr_leak,wire_length_um,277832
