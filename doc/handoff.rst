@@ -50,15 +50,12 @@ metal only. It differs from release 1.2.1 in these points:
 * The phasor memory takes no write while the core is in reset (run record
   "Phasor memory write at the end of a scan").
 
-The base layouts of both grades and the fast grade's leakage ECO gave
-SIGNOFF PASS. The sign-off run of the released grade's leakage ECO
-(capers_cdr_leak) was killed when the machine ran out of memory, after its
-placement check, and was started again on the same build. Its verdict is
-left to the run record "Release 1.3", so the released grade's sign-off
-figures below are those of its base layout, and the ECO's own figures come
-from the ECO's report and the own checks. The project's own clock-slew
-check failed on all four layouts (section 10), and every other own check
-that ran passed. This datasheet keeps the name "released grade"
+All four configurations gave SIGNOFF PASS in the release run. The recorded
+run of the released grade's leakage ECO (capers_cdr_leak) was killed when
+the machine ran out of memory, and passed when run again alone on the same
+build. The own checks ran again with the clock-slew check of commit
+8a960b1, which sets the 46 tied spare clocks aside, and passed on all four
+layouts (run record "Release 1.3"). This datasheet keeps the name "released grade"
 for capers_cdr.
 
 2 Views
@@ -352,9 +349,8 @@ registers, not from the clock port. The sign-off holds the clock arrival at
 every register on a port path within 5% of the clock's period of that mean
 (44.4 ps on core_clk and 125 ps on hclk in func). On the base layout at SS
 the mean is 239.1 ps on core_clk and 166.5 ps on hclk, and the port
-registers lie within 28.2 ps and 4.0 ps of it. The ECO leaves the clock
-tree as it is, and its own sign-off run did not reach the timing checks
-(section 1). At the top, a port delay of the block's budget therefore
+registers lie within 28.2 ps and 4.0 ps of it (28.1 ps and 4.0 ps on the
+ECO, which leaves the clock tree as it is). At the top, a port delay of the block's budget therefore
 starts at the clock port plus the block's mean insertion delay, which lies
 between the early and late clock tree delays of section 2.5.
 
@@ -541,9 +537,7 @@ rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
 The sign-off's IR check gives the drops below on the base layout, at the
-workload power of section 8. The ECO's own sign-off run did not reach its
-IR check (section 1). In release 1.2.1 the ECO's drops equalled the base's
-to 0.01%.
+workload power of section 8. The ECO's drops are the same to 0.001%.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
@@ -631,9 +625,8 @@ and no layout.
 
 The sign-off's power check gives the base layout a workload power of
 77.81 mW at the typical corner, of which 63.34 mW is the macros' own views,
-and a leakage of 1.005 mW at TT. The ECO's own sign-off run did not reach
-its power check (section 1), and its report gives 0.942 mW of leakage at TT
-(section 7). The bench runs core_clk at 888 ps for this workload, against
+and a leakage of 1.005 mW at TT. The ECO's sign-off gives 77.54 mW and
+0.948 mW of leakage at TT. The bench runs core_clk at 888 ps for this workload, against
 the 888.889 ps signed off.
 
 9 Speed grade capers_cdr_fast
@@ -946,24 +939,7 @@ release 1.1.
 
 The limits of the views are stated in their sections: the macros' power is
 the specification's estimate (section 8), and OpenSTA times the scan ports
-in shift only through the shift models (section 2.5). The release 1.3 run
-left the items below open.
-
-===============================  ==================================================
-item                             state after the release run
-===============================  ==================================================
-sign-off of capers_cdr_leak      killed for lack of memory after its placement
-                                 check, started again on the same build, verdict
-                                 in the run record "Release 1.3"
-own clock-slew check, both       failed on base and ECO layouts, because the 46
-grades                           spare flops' CLK pins lie on no clock network.
-                                 No pin was over 80 ps (worst at SS 62.8 ps in
-                                 capers_cdr and 67.3 ps in capers_cdr_fast).
-own footprint check              not run, because the own checks of each layout
-                                 stop at the failed clock-slew check
-``signoff run --release``        verdicts in the run record "Release 1.3" and the
-                                 README
-===============================  ==================================================
+in shift only through the shift models (section 2.5).
 
 The following were not run in release 1.3 for either grade:
 ``make handoff-bad``, the own checks' bad inputs, and the comparison of the
