@@ -218,8 +218,8 @@ B3     The ECO's timing was planned on the new     medium    The clamp joins in 
        lengthens. loop_sat's input ends in a                 input. The leakage ECO keeps the cones of the     over 100 ps at SS after the ECO (run
        32-bit carry, and a metal-only ECO can                endpoints that the trial found lengthened         record "Revision B trial ECO"). The
        neither resize nor swap a cell.                       (events_q[3], ahb_hrdata[0] and the gain shift    leakage ECO report lists the 66 kept
-                                                             registers, which the taps of error_sum_s1         endpoints (at least 129.5 ps at
-                                                             load) at their base Vt, at 60 ps or more.         1.125 GHz and 143.1 ps at 1.25 GHz).
+                                                             registers, which the taps of error_sum_s1         endpoints (at least 156.5 ps at
+                                                             load) at their base Vt, at 60 ps or more.         1.125 GHz and 135.8 ps at 1.25 GHz).
                                                                                                                Revision B's sign-off slack is for its
                                                                                                                own release.
 B4     The spare register was not a scan flop,     low       Each group's register is SDFHx1_ASAP7_75t_L,      The own layout check lists every spare's
