@@ -22,7 +22,9 @@ same build, without rebuilding anything:
   file of the checkout changed, and no layout stage ran again.
 
 ``signoff run --release -j 3`` ran on each configuration once its recorded
-run had passed, on the same build.
+run had passed, on the same build, and passed on all four (exit 0). Its
+record check compared the figures with the rows that the recorded runs
+wrote to runs/signoff.csv.
 
 Release 1.3 is revision A with spare cells in both grades. Against release
 1.2.1 it has the spare stage (flow/spares.tcl, specification section 9.3),
@@ -55,8 +57,8 @@ All four configurations gave SIGNOFF PASS in their recorded runs.
                 frozen, antenna, levels
    release: SIGNOFF PASS capers_cdr_fast_leak: 32 passed; not applicable:
                 antenna, levels
-   release: capers_cdr_leak running, 26 checks passed and none failed
-                when this record was written
+   release: SIGNOFF PASS capers_cdr_leak: 32 passed; not applicable:
+                antenna, levels
 
 
 The killed run had passed lock, rebuilt, size, design, structure and
