@@ -19,6 +19,24 @@ def   = "build/capers_cdr_revb/final.def"
 gds   = "build/capers_cdr_revb/final.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The ECO moves no pin, so revision B keeps revision A's committed LEF and the
+# one built from its layout must equal it. The timing models of revision B
+# are committed by make handoff_revb-commit.
+[[rebuilt]]
+committed = "handoff/capers_cdr.lef"
+built     = "build/handoff/capers_cdr_revb/capers_cdr.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/capers_cdr_??.lib"
+built     = "build/handoff/capers_cdr_revb/capers_cdr_??.lib"
+
+[[rebuilt]]
+committed = "handoff/revb/capers_cdr_shift_*.lib"
+built     = "build/handoff/capers_cdr_revb/capers_cdr_shift_*.lib"
+
+# ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 # The ECO rewires spare cells that the base already holds, so no cell moves
