@@ -250,10 +250,11 @@ picture:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every grade is rebuilt from nothing, the sign-off command judges its base
-# and leakage ECO layouts, and the project's own sign-off scripts run behind
-# it under own_checks. GRADE picks the configurations of the targets below
-# that sign off or check one grade.
+# Every grade is rebuilt from nothing, revision B's metal-only ECO is made on
+# its leakage ECO layout, the sign-off command judges the base, leakage ECO
+# and revision B layouts, and the project's own checks run behind each run.
+# GRADE picks the configurations of the targets below that sign off or check
+# one grade.
 SIGNOFF_CONFIG      ?= signoff/$(GRADE).toml
 SIGNOFF_OUT         ?= build/signoff/$(GRADE)
 SIGNOFF_LEAK_CONFIG ?= signoff/$(GRADE)_leak.toml
@@ -262,15 +263,26 @@ SIGNOFF_JOBS        ?= 6
 # --record, given by hand after a run that moves the main figures
 SIGNOFF_FLAGS       ?=
 
-# The hand-off views are built first, since every run holds the committed
-# ones equal to them. The grades build side by side, and two sign-off runs
-# go at a time, which keeps memory within the machine's. Every run goes on
-# when one before it fails, and any failure fails the target.
-SIGNOFF_FAILED      ?= build/signoff.failed
-SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak)
+# Sign-off runs at once. Each run of -j 6 peaked at the figure that
+# tools/README.rst gives, so three fit the machine's 47 GB with the own
+# checks beside them.
+SIGNOFF_PARALLEL    ?= 3
 
-.PHONY: grade_designs grade_designs_check $(addprefix grade_build_,$(GRADES)) \
-        $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)) $(addprefix grade_own_checks_,$(GRADES))
+# The hand-off views are built first, since every run holds the committed
+# ones equal to them. The grades build side by side. Every run goes on when
+# one before it fails, and any failure fails the target.
+SIGNOFF_FAILED      ?= build/signoff.failed
+SIGNOFF_STAGES      := final leak revb
+SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb)
+
+# Grade and own-check stage of each configuration
+$(foreach grade,$(GRADES),\
+    $(eval CONFIG_GRADE_$(grade) := $(grade))$(eval CONFIG_STAGE_$(grade) := final)\
+    $(eval CONFIG_GRADE_$(grade)_leak := $(grade))$(eval CONFIG_STAGE_$(grade)_leak := leak)\
+    $(eval CONFIG_GRADE_$(grade)_revb := $(grade))$(eval CONFIG_STAGE_$(grade)_revb := revb))
+
+.PHONY: grade_designs grade_designs_check $(addprefix grade_build_,$(GRADES)) $(addprefix grade_checks_,$(GRADES)) \
+        $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)) $(addprefix signoff_config_,$(SIGNOFF_CONFIGS))
 
 grade_designs:
 	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(GRADE_DESIGN_capers_cdr_fast)
@@ -316,10 +328,23 @@ cases_check_bad: cases_check
 	        --out $(CASES_BAD)/resets_12,cases_reset_bad,FAIL resets .*hclk 2500/800.*under 12 core and 4 hclk)
 
 # The grades go side by side, and each grade's own steps one at a time.
+# Revision B starts from the rebuilt leakage ECO layout, whose digest the
+# metal stage holds to the committed one.
 $(addprefix grade_build_,$(GRADES)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* clean_layout
 	$(MAKE) -j 1 GRADE=$* image leak_gds
 	$(MAKE) -j 1 GRADE=$* handoff
+	$(MAKE) -j 1 GRADE=$* metal metal_synth
+	$(MAKE) -j 1 GRADE=$* handoff_revb
+
+# Checks of the grade's stages that need no sign-off run: each own check's
+# bad input, the hand-off views' bad copies, the start digest, the proof of
+# revision B's netlist and the ECO's shapes
+$(addprefix grade_checks_,$(GRADES)): grade_checks_%:
+	$(MAKE) -j 1 GRADE=$* handoff-bad || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$* handoff_revb-bad revb_lef_equal revb_lef_equal_bad || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$* metal_digest_bad metal_equivalence_bad || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$* metal_drc metal_drc_bad || touch $(SIGNOFF_FAILED)
 
 # The configuration sets the grade's period in its modes, so none is
 # inherited from this make's environment.
@@ -329,16 +354,17 @@ $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)): signoff_run_%:
 	    > build/signoff/$*.log 2>&1 || touch $(SIGNOFF_FAILED)
 	@tail -n 60 build/signoff/$*.log
 
-$(addprefix grade_own_checks_,$(GRADES)): grade_own_checks_%:
-	$(MAKE) -j 1 GRADE=$* own_checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) -j 1 GRADE=$* own_checks OWN_STAGE=leak || touch $(SIGNOFF_FAILED)
+# Each run, then the own checks that read its parasitics, and their bad inputs
+$(addprefix signoff_config_,$(SIGNOFF_CONFIGS)): signoff_config_%:
+	$(MAKE) signoff_run_$*
+	$(MAKE) -j 1 GRADE=$(CONFIG_GRADE_$*) OWN_STAGE=$(CONFIG_STAGE_$*) own_checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 1 GRADE=$(CONFIG_GRADE_$*) OWN_STAGE=$(CONFIG_STAGE_$*) own_checks_bad || touch $(SIGNOFF_FAILED)
 
 signoff:
 	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) revb
 	$(MAKE) -j 2 $(addprefix grade_build_,$(GRADES))
-	$(MAKE) -j 2 $(addprefix signoff_run_,$(GRADES))
-	$(MAKE) -j 2 $(addprefix signoff_run_,$(addsuffix _leak,$(GRADES)))
-	$(MAKE) -j 2 $(addprefix grade_own_checks_,$(GRADES))
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff_config_,$(SIGNOFF_CONFIGS)) $(addprefix grade_checks_,$(GRADES))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

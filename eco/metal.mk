@@ -5,7 +5,7 @@
 .PHONY: metal metal_digest metal_digest_bad metal_synth metal_equivalence metal_equivalence_bad
 
 METAL_START    ?= build/$(GRADE)_leak
-METAL_DIR      := build/$(GRADE)_revb
+METAL_DIR      ?= build/$(GRADE)_revb
 METAL_WORK     := $(METAL_DIR)/eco
 METAL_LOGS     := $(METAL_DIR)/logs
 METAL_DIGEST   := eco/digest/$(GRADE).json

@@ -4,12 +4,21 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source eco/settings.tcl
 source eco/metal_edit.tcl
 
 set work $::env(METAL_WORK)
 
 read_corner_stage $::env(METAL_START)/final.odb
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# The global route of the touched nets stays at or below metal_top_layer, so
+# that the layers above keep their masks. The detailed router keeps the
+# design's range: limited below the layers of the existing wires, it counts
+# their stacked vias as fixed shapes and fails their spacing.
+set metal_top [expr {[info exists ::env(METAL_TOP_LAYER)] ? $::env(METAL_TOP_LAYER) : $metal_top_layer}]
+set metal_keep [expr {[info exists ::env(METAL_KEEP_WIRES)] ? $::env(METAL_KEEP_WIRES) : $metal_keep_wires}]
+set_routing_layers -signal $route_bottom_layer-$metal_top -clock $route_clock_layers
+puts "metal: routing on $route_bottom_layer to $metal_top, wires of nets that only gain pins kept: $metal_keep"
 
 set block [ord::get_db_block]
 
@@ -29,17 +38,36 @@ set places_before [placements]
 global_route -start_incremental
 source $work/edits.tcl
 
-# The wires of every net whose pins changed go, the tie nets of the used
-# groups included, and only those.
+# A net that lost a pin, such as a tie net of a used group or the net that a
+# join point leaves, has its wire removed and is routed again whole, since
+# its old wire still reaches that pin. A net that only gained pins keeps its
+# wire when metal_keep_wires is set, and the router adds the new branches.
 set touched [lsort -unique $::metal_touched_nets]
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set left {}
+foreach edit $::metal_undo {
+    if {[lindex $edit 0] eq "pin" && [lindex $edit 3] ne ""} {
+        lappend left [lindex $edit 3]
     }
 }
+set left [lsort -unique $left]
+set rerouted {}
+set kept {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    if {$metal_keep && [lsearch -exact $left $name] < 0} {
+        lappend kept $name
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $name
+}
 global_route -end_incremental
-puts "metal: [llength $touched] nets to route again: [join $touched {, }]"
+puts "metal: [llength $touched] touched nets"
+puts "metal: [llength $rerouted] routed again whole: [join $rerouted {, }]"
+puts "metal: [llength $kept] keep their wires and gain branches: [join $kept {, }]"
 
 # ----------------------------------------------------------------------------
 # Detailed routing

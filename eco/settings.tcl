@@ -17,3 +17,12 @@ set eco_max_checks         12
 set eco_guard_registers    {{u_cdc.events_q[3]} {u_regs.ahb_hrdata[0]}
                             {u_timing_loop.error_ki_s2[} {u_timing_loop.error_kp_s2[}}
 set eco_guard_margin       60
+
+# ----------------------------------------------------------------------------
+# Revision B routing
+# ----------------------------------------------------------------------------
+# The ECO's global route stays on M2 to metal_top_layer, and with
+# metal_keep_wires a net that only gains pins keeps its wire (run record
+# "Release 1.4", section 3).
+set metal_top_layer        M7
+set metal_keep_wires       0

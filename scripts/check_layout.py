@@ -5,7 +5,7 @@
 
     openroad -python -exit scripts/check_layout.py --def PLACED.def --plan PLAN.tcl
         --sync SYNC_LIST --lefs "TECH.lef CELLS.lef ..." [--settings flow/settings.tcl]
-        [--spares 3_SPARES.txt] [--report FILE]
+        [--spares 3_SPARES.txt] [--spares-used USED.txt] [--report FILE]
 
 Exits 1 when any target is missed, or when the layout or a file cannot be
 read.
@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--spares", help="the spare stage's listing of every spare and its place")
+    parser.add_argument("--spares-used", help="spares that a metal-only ECO wired in, one a line")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -622,6 +623,40 @@ def main():
     output_faults = []
     tie_nets = 0
     open_outputs = 0
+
+    # Spares that a metal-only ECO has wired in are held to their use: each
+    # input on a net, at least one off its tie net, and the output driving.
+    used = set()
+    used_faults = []
+    if args.spares_used:
+        if not os.path.isfile(args.spares_used):
+            sys.exit(f"check_layout: the list of used spares {args.spares_used} is missing")
+        with open(args.spares_used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+        if not used:
+            sys.exit(f"check_layout: {args.spares_used} lists no spare")
+        known = {inst.getName() for inst in spares}
+        used_faults.extend(f"{name} of the list is not a spare of the layout" for name in sorted(used - known))
+
+    def used_spare_faults(inst, tie_name):
+        faults = []
+        inputs_used = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = f"{inst.getName()} {iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                loads = [] if net is None else [other for other in net.getITerms() if other != iterm]
+                if not loads and (net is None or not net.getBTerms()):
+                    faults.append(f"{pin} drives nothing")
+            elif net is None:
+                faults.append(f"{pin} is unconnected")
+            elif net.getName() != tie_name:
+                inputs_used += 1
+        if inputs_used == 0:
+            faults.append(f"{inst.getName()} has every input on its tie net")
+        return faults
     for group, members in sorted(groups.items()):
         nets = {level: block.findNet(f"{group}_{level}") for level in ("one", "zero")}
         drivers = {"one": members.get("tiehi"), "zero": members.get("tielo")}
@@ -641,6 +676,9 @@ def main():
                 tie_faults.append(f"{group}_{level} reaches {strangers[0]} outside the group")
         for kind, inst in sorted(members.items()):
             level = "one" if re.sub(r"_\d+$", "", kind) in tied_high else "zero"
+            if inst.getName() in used:
+                used_faults.extend(used_spare_faults(inst, f"{group}_{level}"))
+                continue
             for iterm in inst.getITerms():
                 if iterm.getSigType() in ("POWER", "GROUND"):
                     continue
@@ -661,6 +699,10 @@ def main():
     checks.add("spare ties", not tie_faults and groups,
                f"{counted(len(tie_faults), 'fault')}, such as {tie_faults[0]}" if tie_faults else
                f"every input on its group's tie net, {tie_nets} tie nets each driven by its own tie cell", tie_faults)
+    if args.spares_used:
+        checks.add("spares used by the ECO", not used_faults,
+                   f"{counted(len(used_faults), 'fault')}, such as {used_faults[0]}" if used_faults
+                   else f"{len(used)} spares wired in as listed in {args.spares_used}", used_faults)
     checks.add("spare outputs open", not output_faults,
                f"{len(output_faults)} connected, such as {output_faults[0]}" if output_faults
                else f"{open_outputs} outputs open", output_faults)

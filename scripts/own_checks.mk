@@ -10,8 +10,9 @@
 # ----------------------------------------------------------------------------
 # Design under check
 # ----------------------------------------------------------------------------
-# OWN_STAGE final reads the routed layout, and OWN_STAGE leak the layout of
-# the leakage ECO, which must also hold the RVT floor. Both take the
+# OWN_STAGE final reads the routed layout, OWN_STAGE leak the layout of the
+# leakage ECO, which must also hold the RVT floor, and OWN_STAGE revb the
+# metal-only ECO of revision B on it, whose used spares are checked as wired. Both take the
 # parasitics that the sign-off run of the same layout timed with, and show
 # the flow's own extraction equal to them. OWN_STAGE place reads the stitched
 # and placed design, which has no clock tree, so its slews show only that the
@@ -29,6 +30,14 @@ OWN_NETLIST       ?= $(LEAK_DIR)/final.v
 OWN_DEF           ?= $(LEAK_DIR)/final.def
 OWN_SIGNOFF       ?= $(SIGNOFF_LEAK_OUT)
 OWN_RC_SPEFS      ?= $(LEAK_DIR)/final.spef $(HANDOFF_SPEF)
+RVT_MIN           ?= 0.30
+else ifeq ($(OWN_STAGE),revb)
+OWN_NETLIST       ?= $(METAL_DIR)/final.v
+OWN_DEF           ?= $(METAL_DIR)/final.def
+OWN_SIGNOFF       ?= build/signoff/$(GRADE)_revb
+OWN_RC_SPEFS      ?= $(METAL_DIR)/final.spef
+OWN_SPARES_USED   ?= $(METAL_WORK)/spares_used.txt
+OWN_SCAN_SAME     ?= $(LEAK_DIR)/final.v
 RVT_MIN           ?= 0.30
 else
 OWN_NETLIST       ?= $(RESULTS_DIR)/5_scan.v
@@ -111,16 +120,25 @@ $(CELL_MODEL_DIR)/cells.f: $(KIT_MODELS) scripts/own_checks.mk
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
-# $(1) netlist, $(2) output folder
+# A metal-only ECO must keep the chains of its start: OWN_SCAN_SAME names the
+# start's netlist, whose flop order each chain must repeat.
+# $(1) netlist, $(2) output folder, $(3) order file to repeat or nothing
 scan_shift_run = $(PYTHON) scripts/scan_chains.py --netlist $(1) --lefs "$(LAYOUT_LEFS)" \
-                     --out $(2)/scan_chains.svh $(if $(SCAN_CHAIN_REPORT),--report $(SCAN_CHAIN_REPORT)) && \
+                     --out $(2)/scan_chains.svh $(if $(SCAN_CHAIN_REPORT),--report $(SCAN_CHAIN_REPORT)) \
+                     --order-out $(2)/scan_order.txt $(if $(3),--same-as $(3)) && \
                  { cat $(CELL_MODEL_DIR)/cells.f; echo $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv | tr ' ' '\n'; } \
                      > $(2)/sources.f && \
                  $(call GATE_SIM_RUN,scan_shift_tb,$(2),$(2)/sources.f)
 
+SCAN_SAME_ORDER   := $(OWN_OUT)/scan_start/scan_order.txt
+
 own_scan_shift: $(CELL_MODEL_DIR)/cells.f
 	$(call need_file,$(OWN_NETLIST))
-	$(call run_logged,$(OWN_OUT)/scan/scan_shift.log,$(call scan_shift_run,$(OWN_NETLIST),$(OWN_OUT)/scan),^chain +[0-9]|^scan)
+	$(if $(OWN_SCAN_SAME),$(call run_logged,$(OWN_OUT)/scan_start/scan_chains.log,\
+	    $(PYTHON) scripts/scan_chains.py --netlist $(OWN_SCAN_SAME) --lefs "$(LAYOUT_LEFS)" \
+	        --out $(OWN_OUT)/scan_start/scan_chains.svh --order-out $(SCAN_SAME_ORDER),^scan_chains))
+	$(call run_logged,$(OWN_OUT)/scan/scan_shift.log,\
+	    $(call scan_shift_run,$(OWN_NETLIST),$(OWN_OUT)/scan,$(if $(OWN_SCAN_SAME),$(SCAN_SAME_ORDER))),^chain +[0-9]|^scan)
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset from X
@@ -207,37 +225,47 @@ own_vt_mix:
 
 # The floorplan, scan and spare check of the layout under check. The spares
 # of every stage are held to the spare stage's listing of the base layout.
-# $(1) DEF, $(2) plan, $(3) synchronizer list, $(4) spare listing, $(5) report
-layout_check_run = $(CHECK_RUN) --def $(1) --plan $(2) --sync $(3) --lefs "$(LAYOUT_LEFS)" --spares $(4) --report $(5)
+# $(1) DEF, $(2) plan, $(3) synchronizer list, $(4) spare listing, $(5) report,
+# $(6) the ECO's list of used spares or nothing
+layout_check_run = $(CHECK_RUN) --def $(1) --plan $(2) --sync $(3) --lefs "$(LAYOUT_LEFS)" --spares $(4) --report $(5) \
+                       $(if $(6),--spares-used $(6))
 
 own_layout:
 	$(call need_file,$(OWN_DEF))
 	$(call need_file,$(OWN_SPARES))
+	$(if $(OWN_SPARES_USED),$(PYTHON) eco/metal_eco.py used --work $(METAL_WORK) --out $(OWN_SPARES_USED))
 	$(call run_logged,$(OWN_OUT)/check_layout.log,\
-	    $(call layout_check_run,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(OWN_OUT)/check_layout.rpt),^(function cells|utilization|density|keep-out|spare|check_layout))
+	    $(call layout_check_run,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(OWN_OUT)/check_layout.rpt,$(OWN_SPARES_USED)),^(function cells|utilization|density|keep-out|spare|check_layout))
 
 # Each bad layout must be refused for its own fault: $(1) DEF, $(2) plan,
-# $(3) synchronizer list, $(4) spare listing, $(5) output folder
+# $(3) synchronizer list, $(4) spare listing, $(5) output folder, $(6) the
+# ECO's list of used spares or nothing. With a list, an unused spare added
+# to it must be refused too.
 define layout_bad_cases
 	@mkdir -p $(5)
 	@$(PYTHON) scripts/make_bad_def.py $(1) $(2) $(5)/keepout_cell.def
 	$(call expect_failure,$(5)/keepout_cell.log,\
-	    $(call layout_check_run,$(5)/keepout_cell.def,$(2),$(3),$(4),$(5)/keepout_cell.rpt),layout keep-out cell,^keep-out cells +FAIL)
+	    $(call layout_check_run,$(5)/keepout_cell.def,$(2),$(3),$(4),$(5)/keepout_cell.rpt,$(6)),layout keep-out cell,^keep-out cells +FAIL)
 	@$(PYTHON) scripts/make_bad_inputs.py spare-moved $(1) $(5)/spare_moved.def
 	$(call expect_failure,$(5)/spare_moved.log,\
-	    $(call layout_check_run,$(5)/spare_moved.def,$(2),$(3),$(4),$(5)/spare_moved.rpt),layout spare moved,^spare places: spare_.* moved)
+	    $(call layout_check_run,$(5)/spare_moved.def,$(2),$(3),$(4),$(5)/spare_moved.rpt,$(6)),layout spare moved,^spare places: spare_.* moved)
 	@$(PYTHON) scripts/make_bad_inputs.py spare-untied $(1) $(5)/spare_untied.def
 	$(call expect_failure,$(5)/spare_untied.log,\
-	    $(call layout_check_run,$(5)/spare_untied.def,$(2),$(3),$(4),$(5)/spare_untied.rpt),layout spare untied,^spare ties: spare_.*_nand2_0 A is unconnected)
+	    $(call layout_check_run,$(5)/spare_untied.def,$(2),$(3),$(4),$(5)/spare_untied.rpt,$(6)),layout spare untied,^spare ties: spare_.*_nand2_0 A is unconnected)
 	@$(PYTHON) scripts/make_bad_inputs.py spare-net $(1) $(5)/spare_net.def
 	$(call expect_failure,$(5)/spare_net.log,\
-	    $(call layout_check_run,$(5)/spare_net.def,$(2),$(3),$(4),$(5)/spare_net.rpt),layout spare on a function net,^spare ties: spare_.*_nor2_0 A is on .* not spare_.*_zero)
+	    $(call layout_check_run,$(5)/spare_net.def,$(2),$(3),$(4),$(5)/spare_net.rpt,$(6)),layout spare on a function net,^spare ties: spare_.*_nor2_0 A is on .* not spare_.*_zero)
+$(if $(6),
+	@{ cat $(6); echo spare_front_end_00_nand2_0; } > $(5)/spares_used.txt
+	$(call expect_failure,$(5)/spare_unused.log,\
+	    $(call layout_check_run,$(1),$(2),$(3),$(4),$(5)/spare_unused.rpt,$(5)/spares_used.txt),layout spare listed as used,^spares used by the ECO: .*spare_front_end_00_nand2_0 has every input on its tie net))
 endef
 
 own_layout_bad:
 	$(call need_file,$(OWN_DEF))
 	$(call need_file,$(OWN_SPARES))
-	$(call layout_bad_cases,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(BAD_DIR)/layout)
+	$(if $(OWN_SPARES_USED),$(PYTHON) eco/metal_eco.py used --work $(METAL_WORK) --out $(OWN_SPARES_USED))
+	$(call layout_bad_cases,$(OWN_DEF),$(OWN_PLAN),$(OWN_SYNC),$(OWN_SPARES),$(BAD_DIR)/layout,$(OWN_SPARES_USED))
 
 # ----------------------------------------------------------------------------
 # Footprint of the hand-off LEF
@@ -267,6 +295,11 @@ own_checks_bad: $(CELL_MODEL_DIR)/cells.f own_layout_bad
 	@$(PYTHON) scripts/make_bad_inputs.py scan-enable $(OWN_NETLIST) $(BAD_DIR)/scan_enable.v --lefs "$(LAYOUT_LEFS)"
 	$(call expect_failure,$(BAD_DIR)/scan/scan_shift.log,\
 	    $(call scan_shift_run,$(BAD_DIR)/scan_enable.v,$(BAD_DIR)/scan),scan shift,chains failed)
+	$(if $(OWN_SCAN_SAME),$(call need_file,$(SCAN_SAME_ORDER)))
+	$(if $(OWN_SCAN_SAME),@awk '$$2 == 0 { tmp = $$3; $$3 = $$4; $$4 = tmp } { print }' $(SCAN_SAME_ORDER) > $(BAD_DIR)/scan_order.txt)
+	$(if $(OWN_SCAN_SAME),$(call expect_failure,$(BAD_DIR)/scan/scan_order.log,\
+	    $(PYTHON) scripts/scan_chains.py --netlist $(OWN_NETLIST) --lefs "$(LAYOUT_LEFS)" \
+	        --out $(BAD_DIR)/scan/order.svh --same-as $(BAD_DIR)/scan_order.txt,scan order,chain 0 differs from .* at flop 0))
 	@$(PYTHON) scripts/make_bad_inputs.py reset-loop $(OWN_NETLIST) $(BAD_DIR)/reset_loop.v --lefs "$(LAYOUT_LEFS)"
 	$(call expect_failure,$(BAD_DIR)/reset_x/interconnect.log,\
 	    $(call reset_x_run,$(BAD_DIR)/reset_loop.v,$(BAD_DIR)/reset_x,interconnect),reset x,phase_valid is)

@@ -4,13 +4,16 @@
 # ============================================================================
 """usage: scan_chains.py --netlist NETLIST.v --lefs "A.lef B.lef ..." --out CHAINS.svh
                       [--top capers_cdr] [--chains 16] [--report CHAIN_REPORT]
+                      [--order-out ORDER.txt] [--same-as ORDER.txt]
 
 Follows each chain from scan_in[i] through the scan flops' SI and QN pins and
 any buffers or inverters to scan_out[i], and writes the length and the
 inversion of every chain as SystemVerilog constants for the shift testbench.
-With --report the lengths must also match the stitching report. Exits 1 when
-a chain branches, breaks, meets a cell of another kind, or disagrees with the
-report.
+With --report the lengths must also match the stitching report. --order-out
+writes every chain's flops in shift order, and with --same-as each chain must
+hold the same flops in the same order as such a file, as a metal-only ECO
+must keep them. Exits 1 when a chain branches, breaks, meets a cell of
+another kind, or disagrees with the report or the order.
 """
 
 import argparse
@@ -68,10 +71,11 @@ def trace(netlist, chain):
     """Length, inversion and first and last flop of one chain."""
     net, inverted, length, visited = netlist.net(f"scan_in[{chain}]"), 0, 0, set()
     first = last = None
+    order = []
     while True:
         flops, ends = successors(netlist, net, chain)
         if ends and not flops:
-            return length, (inverted ^ ends[0]) & 1, first, last
+            return length, (inverted ^ ends[0]) & 1, first, last, order
         if len(flops) != 1 or ends:
             raise ValueError(f"chain {chain} branches after {length} flops "
                              f"({len(flops)} scan inputs, {len(ends)} outputs)")
@@ -81,12 +85,25 @@ def trace(netlist, chain):
         if flop.pins.get("SE") is None or "QN" not in flop.pins:
             raise ValueError(f"chain {chain}: {flop.name} has no SE or QN connection")
         visited.add(flop.name)
+        order.append(flop.name)
         first = first or flop.name
         last = flop.name
         length += 1
         # SDFH stores the selected input and drives its complement on QN.
         inverted ^= on_way ^ 1
         net = flop.pins["QN"]
+
+
+def read_order(path):
+    if not os.path.isfile(path):
+        sys.exit(f"scan_chains: {path} is missing")
+    order = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) < 2 or words[0] != "chain" or not words[1].isdigit():
+            sys.exit(f"scan_chains: {path}: unparsed line: {line.rstrip()}")
+        order[int(words[1])] = words[2:]
+    return order
 
 
 def report_lengths(path):
@@ -106,6 +123,8 @@ def main():
     parser.add_argument("--top", default="capers_cdr")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--report")
+    parser.add_argument("--order-out")
+    parser.add_argument("--same-as")
     args = parser.parse_args()
 
     outputs = lef_outputs(args.lefs.split())
@@ -131,8 +150,21 @@ def main():
             if expected.get(chain) != length:
                 faults.append(f"chain {chain} has {length} flops, the stitching report {expected.get(chain)}")
 
+    if args.same_as:
+        reference = read_order(args.same_as)
+        if sorted(reference) != [chain for chain, *_ in chains]:
+            faults.append(f"chains {sorted(reference)} in {args.same_as}, traced {[chain for chain, *_ in chains]}")
+        for chain, *_, order in chains:
+            other = reference.get(chain, [])
+            for place, (here, there) in enumerate(zip(order + [None] * len(other), other + [None] * len(order))):
+                if here != there:
+                    faults.append(f"chain {chain} differs from {args.same_as} at flop {place}: {here} against {there}")
+                    break
+        if not faults:
+            print(f"scan_chains: every chain holds the flops of {args.same_as} in its order")
+
     print(f"{'chain':>5} {'flops':>6} {'inverts':>8}  first and last flop")
-    for chain, length, inverts, first, last in chains:
+    for chain, length, inverts, first, last, _ in chains:
         print(f"{chain:>5} {length:>6} {inverts:>8}  {first} ... {last}")
     if faults:
         for fault in faults:
@@ -140,6 +172,10 @@ def main():
         sys.exit(1)
 
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    if args.order_out:
+        with open(args.order_out, "w") as out:
+            for chain, *_, order in chains:
+                out.write(f"chain {chain} " + " ".join(order) + "\n")
     lengths = ", ".join(str(length) for _, length, *_ in chains)
     inversions = ", ".join(str(inverts) for _, _, inverts, *_ in chains)
     with open(args.out, "w") as out:
