@@ -25,4 +25,4 @@ set eco_guard_margin       60
 # metal_keep_wires a net that only gains pins keeps its wire (run record
 # "Release 1.4", section 3).
 set metal_top_layer        M7
-set metal_keep_wires       0
+set metal_keep_wires       1
