@@ -263,10 +263,11 @@ SIGNOFF_JOBS        ?= 6
 # --record, given by hand after a run that moves the main figures
 SIGNOFF_FLAGS       ?=
 
-# Sign-off runs at once. Each run of -j 6 peaked at the figure that
-# tools/README.rst gives, so three fit the machine's 47 GB with the own
-# checks beside them.
-SIGNOFF_PARALLEL    ?= 3
+# Sign-off runs at once. A revision B run of -j 6 peaked at 16.4 GB of
+# summed memory, seven minutes in, when its first checks run side by side,
+# so two fit the machine's 47 GB with the own checks beside them and a third
+# would not. Each run's peak is written beside its log.
+SIGNOFF_PARALLEL    ?= 2
 
 # The hand-off views are built first, since every run holds the committed
 # ones equal to them. The grades build side by side. Every run goes on when
@@ -350,8 +351,10 @@ $(addprefix grade_checks_,$(GRADES)): grade_checks_%:
 # inherited from this make's environment.
 $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)): signoff_run_%:
 	@mkdir -p build/signoff
-	env -u CORE_CLK_PERIOD_PS signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
+	env -u CORE_CLK_PERIOD_PS $(PYTHON) scripts/peak_memory.py --out build/signoff/$*.peak --series build/signoff/$*.memory.csv -- \
+	    signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
 	    > build/signoff/$*.log 2>&1 || touch $(SIGNOFF_FAILED)
+	@cat build/signoff/$*.peak
 	@tail -n 60 build/signoff/$*.log
 
 # Each run, then the own checks that read its parasitics, and their bad inputs
