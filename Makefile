@@ -338,10 +338,11 @@ $(addprefix grade_build_,$(GRADES)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* metal metal_synth
 	$(MAKE) -j 1 GRADE=$* handoff_revb
 
-# Checks of the grade's stages that need no sign-off run: each own check's
-# bad input, the hand-off views' bad copies, the start digest, the proof of
-# revision B's netlist and the ECO's shapes
-$(addprefix grade_checks_,$(GRADES)): grade_checks_%:
+# Checks of the grade's hand-off and ECO: the hand-off views' bad copies,
+# revision B's LEF, the start digest, the proof of revision B's netlist and
+# the ECO's shapes, whose DRC reads the windows that the leakage ECO's
+# sign-off run judged
+$(addprefix grade_checks_,$(GRADES)): grade_checks_%: signoff_config_%_leak
 	$(MAKE) -j 1 GRADE=$* handoff-bad || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 1 GRADE=$* handoff_revb-bad revb_lef_equal revb_lef_equal_bad || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j 1 GRADE=$* metal_digest_bad metal_equivalence_bad || touch $(SIGNOFF_FAILED)
