@@ -56,6 +56,25 @@ capers_cdr_fast_leak,setup_slack_ns,0.009803
 capers_cdr_fast_leak,synth_cells,52247
 capers_cdr_fast_leak,timed_endpoints,35152
 capers_cdr_fast_leak,wire_length_um,285255
+capers_cdr_fast_revb,bench_block_cycles,64
+capers_cdr_fast_revb,bench_loop_latency_cycles,155
+capers_cdr_fast_revb,bench_search_passes,2
+capers_cdr_fast_revb,bench_stream_end_ns,8302
+capers_cdr_fast_revb,bench_stream_start_ns,4082
+capers_cdr_fast_revb,cell_area_um2,8477.19
+capers_cdr_fast_revb,core_area_um2,18020.7
+capers_cdr_fast_revb,die_area_um2,18020.7
+capers_cdr_fast_revb,excepted_endpoints,6896
+capers_cdr_fast_revb,exceptions,19
+capers_cdr_fast_revb,hold_slack_ns,0.008787
+capers_cdr_fast_revb,loop_latency_over_passes,27
+capers_cdr_fast_revb,max_delays_ns,13.3
+capers_cdr_fast_revb,period_ns,0.8
+capers_cdr_fast_revb,power_mw,86.0539
+capers_cdr_fast_revb,setup_slack_ns,0.009803
+capers_cdr_fast_revb,synth_cells,51873
+capers_cdr_fast_revb,timed_endpoints,35152
+capers_cdr_fast_revb,wire_length_um,285472
 capers_cdr_leak,bench_block_cycles,64
 capers_cdr_leak,bench_loop_latency_cycles,155
 capers_cdr_leak,bench_search_passes,2
@@ -75,3 +94,22 @@ capers_cdr_leak,setup_slack_ns,0.009829
 capers_cdr_leak,synth_cells,49098
 capers_cdr_leak,timed_endpoints,35153
 capers_cdr_leak,wire_length_um,277832
+capers_cdr_revb,bench_block_cycles,64
+capers_cdr_revb,bench_loop_latency_cycles,155
+capers_cdr_revb,bench_search_passes,2
+capers_cdr_revb,bench_stream_end_ns,9211
+capers_cdr_revb,bench_stream_start_ns,4527
+capers_cdr_revb,cell_area_um2,8251.22
+capers_cdr_revb,core_area_um2,18020.7
+capers_cdr_revb,die_area_um2,18020.7
+capers_cdr_revb,excepted_endpoints,6898
+capers_cdr_revb,exceptions,19
+capers_cdr_revb,hold_slack_ns,0.008932
+capers_cdr_revb,loop_latency_over_passes,27
+capers_cdr_revb,max_delays_ns,13.3889
+capers_cdr_revb,period_ns,0.888889
+capers_cdr_revb,power_mw,77.536
+capers_cdr_revb,setup_slack_ns,0.009829
+capers_cdr_revb,synth_cells,48893
+capers_cdr_revb,timed_endpoints,35153
+capers_cdr_revb,wire_length_um,277922
