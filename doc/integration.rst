@@ -50,11 +50,11 @@ with scan_en and test_mode at 1.
 Both grades carry 736 spare cells in 46 groups, for a later change that
 reuses the base layers and changes only metal. They are fixed in place,
 every input is tied through its group's TIEHIx1 or TIELOx1, and every other
-output is left open. The spare flops are scan flops with D, SE, SI and CLK
-tied low, and they are on no scan chain, so the 16 chains of section 4 are
-unchanged by them. In the first build with spares the flops' CLK pins are
-still unconnected (hand-off datasheet, section 4.5). The spares are LVT and keep their Vt through the leakage
-ECO.
+output is left open. The spare flops are scan flops with every input tied
+low, CLK included, as in every build since release 1.3. They are on no scan
+chain, so the 16 chains of section 4 are unchanged by them. The spares are
+LVT and keep their Vt through the leakage ECO. Revision B takes some of them
+into its logic (section 6).
 
 The spares are instances of the hand-off netlist named
 ``spare_<region>_<NN>_<kind>``, with tie nets ``spare_<region>_<NN>_one`` and
@@ -62,3 +62,66 @@ The spares are instances of the hand-off netlist named
 connect their open outputs. Cell counts of the block should give the spares
 apart from the function cells. The hand-off datasheet, section 4.5, lists the
 groups by region with their share of each region's density.
+
+6 Revision B
+============
+
+Revision B is a metal-only change of both grades. It adds the REVISION
+register and lets a clamp of the timing error e set ERRORS.LOOP_SAT. The
+base layers, the pins and the footprint are those of revision A, so either
+revision drops into the same place. The hand-off datasheet, section 11,
+gives its views and sign-off figures.
+
+6.1 Telling the revisions apart
+-------------------------------
+
+Software reads REVISION at 0x064 (interface description, section 2). It
+reads 1 in revision B. Revision A has no register at that address and
+reads 0, as at every empty address below 0x800, with an OKAY response in
+both revisions. No other register, field or reset value differs.
+
+LOOP_SAT keeps its bit (ERRORS bit 3) and its write-one clear. In revision
+B it is also set by a clamp of e in a searched window whose set has
+TIMING_EN, once for that window, as the interface description, section 2.1,
+and the specification, section 2.7, give it. Software written for revision
+A needs no change, but on revision B it also sees LOOP_SAT in the windows
+where only e saturates.
+
+6.2 Changes at the top
+----------------------
+
+Nothing changes at the pins. Revision B's LEF equals revision A's byte for
+byte, so both revisions have the same 239 signal pins, supply pins,
+obstructions and keep-out. Revision B's timing models have the pins,
+directions and arcs of revision A's, in every mode and corner, and differ
+only in their values. Revision B's models are committed in handoff/revb and
+handoff/capers_cdr_fast/revb, beside revision A's.
+
+The committed models of the two revisions, which the release 1.4 sign-off
+run built again byte for byte, were compared table by table at every index
+point of either table. The table below gives the largest difference,
+revision B less revision A, among the arcs of each kind over the six models
+of each grade. The setup arcs that grow are those of the AHB address bits,
+which load the REVISION decode, and of ahb_hwdata[0], whose path reaches
+the read value of bit 0 through the new gates.
+
+=====================================  =========================  =========================
+arcs                                   capers_cdr                 capers_cdr_fast
+=====================================  =========================  =========================
+ahb_haddr and ahb_hwdata setup         +43.1 ps, ahb_hwdata[0]    +69.8 ps, ahb_haddr[5]
+                                       at SS                      at SS
+core_rst_n and hresetn setup           +0.1 ps                    +46.2 ps, hresetn in
+                                                                  shift at SS
+hclk minimum period                    +5.8 ps                    +4.7 ps
+clock-to-output                        -0.1 ps                    +1.6 ps
+hold                                   under 0.1 ps               -0.5 ps
+clock tree delays                      under 0.1 ps               +0.15 ps
+=====================================  =========================  =========================
+
+Read as in the hand-off datasheet, section 2.5, at an ideal clock edge with
+0 ps input slews, the setup of ahb_hwdata[0] at SS grows from 424.8 to
+467.8 ps and that of ahb_haddr[5] in the fast grade from 452.0 to 521.8 ps.
+The worst ahb_* setup of the functional models at SS grows from 546.4 ps
+(ahb_haddr[4]) to 558.6 ps (ahb_haddr[5]) in the released grade and stays
+at 541.7 ps (ahb_hsize[1]) in the fast grade. The top must time each
+revision with its own models.
