@@ -62,6 +62,16 @@ release 1.3, base        release_1_3               sign-off PASS   +49.1      0 
 release 1.3, ECO         release_1_3               sign-off PASS   +9.8       0       +8.9       0         0 (S)    11,212
 release 1.3, fast        release_1_3               sign-off PASS   +42.1      0       +9.0       0         0 (S)    11,438
 release 1.3, fast ECO    release_1_3               sign-off PASS   +9.8       0       +9.0       0         0 (S)    11,438
+1.3 ports and drop       base_findings_1_3         timer reading   n/a        n/a     n/a        n/a       n/a      n/a
+rev B, M2-M5 route       release_1_4               metal ECO       n/r        n/r     n/r        n/a       n/r      n/r
+rev B, kept wires        release_1_4               metal ECO       +134 (E)   n/a     +18.9 (E)  n/a       0 (R)    n/r
+rev B, kept wires, fast  release_1_4               metal ECO       +109 (E)   n/a     +23.9 (E)  n/a       0 (R)    n/r
+release 1.4, base        release_1_4               sign-off PASS   +49.1      0       +8.9       0         0 (S)    11,212
+release 1.4, ECO         release_1_4               sign-off PASS   +9.8       0       +8.9       0         0 (S)    11,212
+release 1.4, rev B       release_1_4               sign-off PASS   +9.8       0       +8.9       0         0 (S)    11,212
+release 1.4, fast        release_1_4               sign-off PASS   +42.1      0       +9.0       0         0 (S)    11,438
+release 1.4, fast ECO    release_1_4               sign-off PASS   +9.8       0       +9.0       0         0 (S)    11,438
+release 1.4, fast rev B  release_1_4               sign-off PASS   +9.8       0       +8.8       0         0 (S)    11,438
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -79,4 +89,7 @@ timed at 800 ps. Its verdict in release 1.2 was OPEN only on the locked
 testbench's items, which the corrected testbench closed for release 1.2.1.
 The first 1.3 build failed only the gate-level check (reset_both on the
 final netlists), and its figures were not kept. The release 1.3 rows count
-the 736 spare cells in the area.
+the 736 spare cells in the area. The rev B rows marked (E) give the
+metal stage's own worst lengthened endpoint and its hold on the ECO's paths,
+and (R) the router's violations. The M2 to M5 route moved over 3,500
+untouched nets on each grade and was not carried further.
