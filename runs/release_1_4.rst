@@ -147,14 +147,18 @@ grade        trial                   kept wires              worst lengthened   
 1.25 GHz     M2-M7, V1-V6 (12)       M2-M7, V1-V6 (12)       +109.1 -> +109.3 ps   +24.2 -> +23.9 ps
 ===========  ======================  ======================  ====================  ====================
 
-At 1.25 GHz the decode AND revb_revision_and_2_0, 46.8 um from the control
-spares to the revision term, still climbs to M7, and M6 changes for it, for
-revb_revision_and_1_0 and for the new branches of the kept nets _009965_
-and net1418. Every lengthened endpoint keeps more than 60 ps at SS and hold
-is met, so the kept-wire plan is the stage's setting (eco/settings.tcl,
-metal_keep_wires 1, metal_top_layer M7). It saves two masks at 1.125 GHz and none at
-1.25 GHz. The release run's revision B DEFs are byte for byte those of the
-trial of this plan.
+At 1.25 GHz the decode AND revb_revision_and_2_0, 47.1 um from the control
+spares to the revision term, still runs 20.4 um on M6 and 0.13 um on M7.
+M6 changes for it, for revb_revision_and_1_0 and for the new branches of
+the kept nets _009965_ and net1418, and M7 and V6 for that 0.13 um alone.
+Every lengthened endpoint keeps more than 60 ps at SS and hold is met, so
+the kept-wire plan is the stage's setting (eco/settings.tcl,
+metal_keep_wires 1, metal_top_layer M7). It saves two masks at 1.125 GHz
+and none at 1.25 GHz. The release run's revision B DEFs are byte for byte
+those of the trial of this plan. Two more masks at 1.25 GHz hang on the
+0.13 um piece of M7, which a layer limit on that one net would take off;
+the router's incremental route gives none, and routing the net by hand was
+not tried.
 
 4 DRC over the ECO's shapes
 ---------------------------
