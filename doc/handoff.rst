@@ -942,9 +942,11 @@ The limits of the views are stated in their sections: the macros' power is
 the specification's estimate (section 8), and OpenSTA times the scan ports
 in shift only through the shift models (section 2.5).
 
-The following were not run in release 1.3 for either grade:
-``make handoff-bad``, the own checks' bad inputs, and the comparison of the
-models' arcs with flat timing (section 2.5).
+The comparison of the models' arcs with flat timing (section 2.5) was not
+run in release 1.3 or 1.4, for either grade or revision. In release 1.4
+``make handoff-bad`` and the own checks' bad inputs ran on both grades and
+both revisions, and every damaged copy was refused (run record "Release
+1.4", section 6).
 
 11 Revision B
 =============
