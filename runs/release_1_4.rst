@@ -14,7 +14,7 @@ revision B's metal-only ECO on each grade's rebuilt leakage ECO layout, and
 signed off six configurations two at a time (``SIGNOFF_PARALLEL`` 2,
 ``SIGNOFF_JOBS`` 6), each followed by the own checks and their bad inputs
 on its layout. ``signoff run --release -j 3`` ran on each configuration once
-its recorded run had ended, on the same build. Both rebuilt start layouts
+its recorded run had ended, on the same build, and passed on all six. Both rebuilt start layouts
 passed the revision B stage's digest check against eco/digest, so the base
 layers are those of release 1.3.
 
@@ -54,10 +54,12 @@ All six configurations gave SIGNOFF PASS in their recorded runs.
    release: SIGNOFF PASS capers_cdr: 31 passed; not applicable: frozen, antenna, levels
    release: SIGNOFF PASS capers_cdr_leak: 32 passed; not applicable: antenna, levels
    release: SIGNOFF PASS capers_cdr_revb: 32 passed; not applicable: antenna, levels
+   release: SIGNOFF PASS capers_cdr_fast: 31 passed; not applicable: frozen, antenna, levels
+   release: SIGNOFF PASS capers_cdr_fast_leak: 32 passed; not applicable: antenna, levels
+   release: SIGNOFF PASS capers_cdr_fast_revb: 32 passed; not applicable: antenna, levels
 
-The release runs of capers_cdr_fast, capers_cdr_fast_leak and
-capers_cdr_fast_revb started at 16:32, 16:35 and 16:36 and had not ended
-when this record was first written.
+Every release run exited 0, the last at 17:36. Their record check compared
+the figures with the rows that the recorded runs wrote to runs/signoff.csv.
 
 The revision B runs judge the ECO layouts in full: gate-level runs of the
 patched testbench on the ECO's synthesized and final netlists (24 of 24,
@@ -247,6 +249,9 @@ capers_cdr_fast_revb              15.25 GB     507 s       2,695 s
 capers_cdr --release              10.88 GB     478 s       4,668 s
 capers_cdr_leak --release         13.30 GB     1,625 s     4,785 s
 capers_cdr_revb --release         13.05 GB     1,762 s     4,455 s
+capers_cdr_fast --release         11.92 GB     1,945 s     3,529 s
+capers_cdr_fast_leak --release    14.53 GB     1,292 s     3,540 s
+capers_cdr_fast_revb --release    12.80 GB     1,403 s     3,621 s
 ================================  ===========  ==========  ============
 
 The release runs ran at ``-j 3`` and peaked later and lower.
@@ -259,7 +264,9 @@ at ``-j 3`` ran beside it, which make signoff does not do. At 14:11, with
 two recorded runs five minutes in and two release runs going, free memory
 fell to 1.2 GB for about 20 s; nothing was killed (the kernel log holds no
 kill of this run). From then on a release run started only while no other
-release run was going and no run was younger than 12 minutes. CI passed in
+release run was going and no run was younger than 12 minutes. Once make
+signoff had ended, the 1.25 GHz grade's three release runs went together
+from 16:32 to 16:36, and free memory stayed at 17.0 GB or more. CI passed in
 1697 s beside the build, against 1274 s alone in release 1.3; revision B's
 full sign-off stays out of it.
 
