@@ -4,11 +4,12 @@
 """Run in OpenROAD's Python:
 
     openroad -python -exit scripts/check_layout.py --def PLACED.def --plan PLAN.tcl
-        --sync SYNC_LIST --lefs "TECH.lef CELLS.lef ..." [--settings flow/settings.tcl]
-        [--spares 3_SPARES.txt] [--spares-used USED.txt] [--report FILE]
+        --sync SYNC_LIST --lefs "TECH.lef CELLS.lef ..." [--settings flow/settings.tcl ...]
+        [--targets released|compact] [--spares 3_SPARES.txt] [--spares-used USED.txt] [--report FILE]
 
-Exits 1 when any target is missed, or when the layout or a file cannot be
-read.
+Each --settings file is read over the ones before it, and --targets compact
+holds the layout to the compact derivative's targets. Exits 1 when any
+target is missed, or when the layout or a file cannot be read.
 """
 
 import argparse
@@ -62,6 +63,23 @@ SPARE_STATUSES     = ("FIRM", "FIXED")
 SPARE_PLACE_SLACK  = 0.0005    # um, the stage's listing has three decimals
 SPARE_PREFIX       = "spare_"
 SPARE_NAME         = re.compile(r"^(spare_([a-z_]+?)_(\d{2}))_(\w+)$")
+
+# ----------------------------------------------------------------------------
+# Targets of the compact derivative
+# ----------------------------------------------------------------------------
+# These replace the released values above under --targets compact. The
+# keep-out keeps the released size in sites and rows, or 0.2 W by 0.25 H of
+# the compact outline where that is larger, and every region keeps the
+# released count of spare groups.
+COMPACT_TARGETS = {
+    "UTILIZATION":        0.62,
+    "REGION_DENSITY_MAX": 0.73,
+    "SPARE_PITCHES":      {"control": 12.0, "tone_loops": 11.0, "lanes": 25.0, "front_end": 24.0},
+}
+KEEPOUT_SITES      = 629
+KEEPOUT_ROWS       = 99
+SITE_WIDTH         = 0.054     # um
+SPARE_GROUPS       = {"control": 10, "tone_loops": 12, "lanes": 12, "front_end": 9, "macro_band": 3}
 
 
 class Checks:
@@ -231,7 +249,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--sync", required=True)
     parser.add_argument("--lefs", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings file, read over the ones before it")
+    parser.add_argument("--targets", choices=("released", "compact"), default="released")
     parser.add_argument("--spares", help="the spare stage's listing of every spare and its place")
     parser.add_argument("--spares-used", help="spares that a metal-only ECO wired in, one a line")
     parser.add_argument("--report")
@@ -245,13 +264,24 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     regions = read_plan(args.plan)
-    settings = read_settings(args.settings)
+    compact = args.targets == "compact"
+    if compact:
+        globals().update(COMPACT_TARGETS)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        if not os.path.isfile(path):
+            sys.exit(f"check_layout: cannot read {path}")
+        settings.update(read_settings(path))
     sync_paths = read_sync_list(args.sync)
     checks = Checks()
 
     die = box_um(block.getDieArea(), dbu)
     width, height = die[2] - die[0], die[3] - die[1]
-    keepout = (die[2] - KEEPOUT_WIDTH * width, die[3] - KEEPOUT_HEIGHT * height, die[2], die[3])
+    keep_width, keep_height = KEEPOUT_WIDTH * width, KEEPOUT_HEIGHT * height
+    if compact:
+        keep_width = max(keep_width, KEEPOUT_SITES * SITE_WIDTH)
+        keep_height = max(keep_height, KEEPOUT_ROWS * ROW_HEIGHT)
+    keepout = (die[2] - keep_width, die[3] - keep_height, die[2], die[3])
 
     # ------------------------------------------------------------------------
     # Flow settings
@@ -261,6 +291,8 @@ def main():
         "fp_keepout_height": KEEPOUT_HEIGHT, "fp_band_west": BAND_WEST, "fp_band_east": BAND_EAST,
         "fp_channel_min": CHANNEL_MIN, "scan_chains": SCAN_CHAINS, "scan_max_length": SCAN_LENGTH_MAX,
     }
+    if compact:
+        wanted.update(fp_keepout_sites=KEEPOUT_SITES, fp_keepout_rows=KEEPOUT_ROWS)
     for name, value in wanted.items():
         given = settings.get(name)
         checks.add(f"setting {name}", given is not None and abs(float(given) - value) < 1e-9,
@@ -554,6 +586,9 @@ def main():
         found[region] = found.get(region, 0) + 1
     count_faults = [f"{region} {found.get(region, 0)} of {count}" for region, count in wanted.items()
                     if found.get(region, 0) != count]
+    if compact:
+        count_faults += [f"{region} {wanted.get(region, 0)} groups by the settings, {count} released"
+                         for region, count in SPARE_GROUPS.items() if wanted.get(region, 0) != count]
     if name_faults:
         count_faults.append(f"{len(name_faults)} spares of unknown name, such as {name_faults[0]}")
     checks.add("spare groups by region", groups and not count_faults,

@@ -59,8 +59,9 @@ own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_parasitics own_
 	@echo "own checks: all passed on $(OWN_STAGE)"
 
 # The released grade's LEF is held to the committed one by the sign-off's
-# [[rebuilt]] check, so the footprint is checked here for the other grades only.
-ifneq ($(GRADE),capers_cdr)
+# [[rebuilt]] check, and the compact derivative's footprint by its own check
+# in scripts/footprint.mk, so the LEF is compared here for the other grades only.
+ifeq ($(filter $(GRADE),capers_cdr capers_cdr_compact),)
 own_checks: own_footprint
 endif
 
@@ -225,10 +226,15 @@ own_vt_mix:
 
 # The floorplan, scan and spare check of the layout under check. The spares
 # of every stage are held to the spare stage's listing of the base layout.
+# The compact derivative is held to its own targets, with its settings read
+# over the released ones.
 # $(1) DEF, $(2) plan, $(3) synchronizer list, $(4) spare listing, $(5) report,
 # $(6) the ECO's list of used spares or nothing
+ifeq ($(GRADE),capers_cdr_compact)
+LAYOUT_CHECK_TARGETS ?= --targets compact --settings flow/settings.tcl --settings flow/compact/settings.tcl
+endif
 layout_check_run = $(CHECK_RUN) --def $(1) --plan $(2) --sync $(3) --lefs "$(LAYOUT_LEFS)" --spares $(4) --report $(5) \
-                       $(if $(6),--spares-used $(6))
+                       $(if $(6),--spares-used $(6)) $(LAYOUT_CHECK_TARGETS)
 
 own_layout:
 	$(call need_file,$(OWN_DEF))
