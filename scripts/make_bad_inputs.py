@@ -14,11 +14,15 @@ KIND is one of:
   spare-moved   DEF with the first spare cell moved four sites east
   spare-untied  DEF with input A of the first group's nand2_0 on no net
   spare-net     DEF with input A of the first group's nor2_0 on a function net
+  def-keepout   DEF whose northeast blockages are shrunk to 0.2 W by 0.25 H
+  def-pin       DEF with phase_valid moved one track along its edge
+  def-swap      DEF with bin_data[0] and bin_data[2] swapped
 
 Each copy holds one fault that one of the own checks must refuse.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -27,12 +31,14 @@ from decimal import Decimal
 from gate_netlist import Netlist
 from scan_chains import lef_outputs, successors
 
-WEAK_BUFFER  = "BUFx2_ASAP7_75t_R"
-SLVT_SHARE   = 0.40
-PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
-MOVED_PIN    = "phase_valid"
-SPARE_SHIFT  = 4              # sites
-SITE_WIDTH   = 0.054          # um
+WEAK_BUFFER   = "BUFx2_ASAP7_75t_R"
+SLVT_SHARE    = 0.40
+PHYSICAL      = ("TAPCELL", "FILLER", "DECAP")
+MOVED_PIN     = "phase_valid"
+SPARE_SHIFT   = 4             # sites
+SITE_WIDTH    = 0.054         # um
+KEEPOUT_SHARE = (0.20, 0.25)  # of W and H
+SWAPPED_PINS  = ("bin_data[0]", "bin_data[2]")
 
 
 def write(out, text, note):
@@ -267,10 +273,71 @@ def lef_pin(source, out, lefs):
     write(out, text, f"{MOVED_PIN} on {layer} moved {step} um to {moved}")
 
 
+# ----------------------------------------------------------------------------
+# Footprint of a layout
+# ----------------------------------------------------------------------------
+def def_pins(text):
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if not section:
+        sys.exit("make_bad_inputs: no PINS section")
+    return section
+
+
+def def_keepout(source, out, lefs):
+    text = open(source).read()
+    die = re.search(r"\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    if not die or not section:
+        sys.exit(f"make_bad_inputs: no DIEAREA rectangle or BLOCKAGES in {source}")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    left = x1 - math.ceil(KEEPOUT_SHARE[0] * (x1 - x0) - 1e-6)
+    bottom = y1 - math.ceil(KEEPOUT_SHARE[1] * (y1 - y0) - 1e-6)
+    corner = re.compile(r"RECT \( -?\d+ -?\d+ \) \( " + f"{x1} {y1}" + r" \)")
+    body, count = corner.subn(f"RECT ( {left} {bottom} ) ( {x1} {y1} )", section.group(1))
+    if count == 0:
+        sys.exit(f"make_bad_inputs: no blockage at the northeast corner of {source}")
+    text = text[:section.start(1)] + body + text[section.end(1):]
+    write(out, text, f"{count} blockages shrunk to ({left} {bottom}) ({x1} {y1})")
+
+
+def def_pin(source, out, lefs):
+    text = open(source).read()
+    section = def_pins(text)
+    entry = re.search(r"\n\s*- " + re.escape(MOVED_PIN) + r" [^;]*?\+ LAYER (\S+) [^;]*?\+ FIXED \( (-?\d+) (-?\d+) \)",
+                      section.group(1))
+    if not entry:
+        sys.exit(f"make_bad_inputs: no fixed pin {MOVED_PIN} in {source}")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    direction, pitch = routing_layer(lefs.split(), entry.group(1))
+    x, y = int(entry.group(2)), int(entry.group(3))
+    if direction == "HORIZONTAL":
+        y += int(pitch[-1] * units)
+    else:
+        x += int(pitch[0] * units)
+    start, end = section.start(1) + entry.start(2), section.start(1) + entry.end(3)
+    text = text[:start] + f"{x} {y}" + text[end:]
+    write(out, text, f"{MOVED_PIN} on {entry.group(1)} moved one track to ({x} {y})")
+
+
+def def_swap(source, out, lefs):
+    text = open(source).read()
+    section = def_pins(text)
+    body = section.group(1)
+    heads = [re.escape(f"- {name} + NET {name} ") for name in SWAPPED_PINS]
+    if any(len(re.findall(head, body)) != 1 for head in heads):
+        sys.exit(f"make_bad_inputs: pins {' and '.join(SWAPPED_PINS)} are not each given once in {source}")
+    first, second = SWAPPED_PINS
+    body = re.sub("|".join(heads), lambda match: f"- {second} + NET {second} " if first in match.group(0)
+                  else f"- {first} + NET {first} ", body)
+    text = text[:section.start(1)] + body + text[section.end(1):]
+    write(out, text, f"{first} and {second} swapped")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net", "lef-pin",
-                                         "spare-moved", "spare-untied", "spare-net"))
+                                         "spare-moved", "spare-untied", "spare-net", "def-keepout", "def-pin",
+                                         "def-swap"))
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--lefs", default="")
@@ -278,7 +345,8 @@ def main():
     {"scan-enable": scan_enable, "reset-loop": reset_loop,
      "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net,
      "lef-pin": lef_pin, "spare-moved": spare_moved, "spare-untied": spare_untied,
-     "spare-net": spare_net}[args.kind](args.source, args.out, args.lefs)
+     "spare-net": spare_net, "def-keepout": def_keepout, "def-pin": def_pin,
+     "def-swap": def_swap}[args.kind](args.source, args.out, args.lefs)
 
 
 if __name__ == "__main__":
