@@ -31,8 +31,22 @@ GRADE_PERIOD_NS_capers_cdr_fast   := 0.8
 GRADE_HANDOFF_capers_cdr          := handoff
 GRADE_HANDOFF_capers_cdr_fast     := handoff/capers_cdr_fast
 
-GRADE_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE=$(GRADE) is not one of $(GRADES)))
-CORE_CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print("%g" % round(1000 * json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"], 3))')
+# The compact derivative builds revision B's patched copy, which make revb
+# writes with the derivative's design description. That description names
+# the derivative's own settings, and a stage script in their folder takes the
+# place of the one in flow/.
+COMPACT                           := capers_cdr_compact
+GRADE_DESIGN_capers_cdr_compact   := build/revb/design_compact.json
+GRADE_HANDOFF_capers_cdr_compact  := handoff/capers_cdr_compact
+FLOOR_EXTRA_capers_cdr_compact    := flow/floorplan.py flow/pins.py flow/compact/pin_table.py flow/compact/pin_table.csv handoff/capers_cdr.lef
+
+GRADE_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE=$(GRADE) is not one of $(GRADES) $(COMPACT)))
+comma        := ,
+design_key    = $(if $(wildcard $(GRADE_DESIGN)),$(shell $(PYTHON) -c 'import json; design = json.load(open("$(GRADE_DESIGN)")); print($(1))'))
+CORE_CLK_PERIOD_PS := $(call design_key,"%g" % round(1000 * design["clocks"][0]["period_ns"]$(comma) 3))
+FLOW_CONFIG  := $(or $(call design_key,design["flow"]["config"]),flow/settings.tcl)
+FLOW_STAGES  := $(dir $(FLOW_CONFIG))
+stage_file    = $(firstword $(wildcard $(FLOW_STAGES)$(1)) flow/$(1))
 
 BUILD_DIR    := build/$(GRADE)
 RESULTS_DIR  := $(BUILD_DIR)
@@ -46,7 +60,7 @@ include tools/tools.mk
 # Sources and constraints
 # ----------------------------------------------------------------------------
 # The RTL list is the one that sign-off reads, in its order.
-RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    ?= $(call design_key," ".join(design["files"]))
 SDC_FUNC     ?= constraints/capers_cdr_func.sdc
 SDC_SHIFT    ?= constraints/capers_cdr_shift.sdc
 SDC_FILES    := $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
@@ -77,7 +91,7 @@ SYNTH_DONT_USE  := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDF*
 LAYOUT_DONT_USE := $(CONGESTED_CELLS) $(UNSCANNED_FLOPS) SDFL* ICG*
 
 export DESIGN_TOP GRADE LANES THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SDC_FUNC EXTRACT_RUN
-export CORE_CLK_PERIOD_PS
+export CORE_CLK_PERIOD_PS FLOW_CONFIG
 export PYTHONDONTWRITEBYTECODE = 1
 export LAYOUT_LEFS LAYOUT_LIBS LAYOUT_DONT_USE
 export SYNTH_RTL = $(RTL_FILES)
@@ -92,19 +106,19 @@ export SYNTH_REPORTS = $(REPORTS_DIR)
 # Stage inputs
 # ----------------------------------------------------------------------------
 STAMP        := $(PYTHON) flow/stamp.py
-SETTINGS     := flow/settings.tcl flow/common.tcl flow/checks.tcl
+SETTINGS     := $(sort flow/settings.tcl $(FLOW_CONFIG)) flow/common.tcl flow/checks.tcl
 PLAN         := $(RESULTS_DIR)/2_floorplan_plan.tcl
 
 SYNTH_IN     := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/sync_list.py
 SYNTH_VARS   := LANES=$(LANES) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) EFFORT=$(SYNTH_EFFORT) "LIBS=$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
                 "DONT_USE=$(SYNTH_DONT_USE)"
 FLOOR_IN     := $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) \
-                flow/floorplan.py flow/pins.py flow/flowlib.py flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
-PDN_IN       := $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) $(SETTINGS) flow/pdn.tcl
-SPARES_IN    := $(RESULTS_DIR)/3_pdn.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/spares.tcl
-GPL_IN       := $(RESULTS_DIR)/3_spares.odb $(SDC_FILES) $(SETTINGS) flow/gpl.tcl
-SCAN_IN      := $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) flow/scan.tcl
-DPL_IN       := $(RESULTS_DIR)/5_scan.odb $(PLAN) $(SDC_FILES) $(SETTINGS) flow/dpl.tcl flow/reports.tcl
+                $(call stage_file,floorplan.py) $(call stage_file,pins.py) flow/flowlib.py $(FLOOR_EXTRA_$(GRADE)) $(call stage_file,floorplan.tcl) $(call stage_file,pins.tcl) $(call stage_file,scan_swap.tcl)
+PDN_IN       := $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) $(SETTINGS) $(call stage_file,pdn.tcl)
+SPARES_IN    := $(RESULTS_DIR)/3_pdn.odb $(PLAN) $(SDC_FILES) $(SETTINGS) $(call stage_file,spares.tcl)
+GPL_IN       := $(RESULTS_DIR)/3_spares.odb $(SDC_FILES) $(SETTINGS) $(call stage_file,gpl.tcl)
+SCAN_IN      := $(RESULTS_DIR)/4_gpl.odb $(RESULTS_DIR)/1_synth.sync $(SDC_FILES) $(SETTINGS) $(call stage_file,scan.tcl)
+DPL_IN       := $(RESULTS_DIR)/5_scan.odb $(PLAN) $(SDC_FILES) $(SETTINGS) $(call stage_file,dpl.tcl) $(call stage_file,reports.tcl)
 LAYOUT_VARS  := THREADS=$(THREADS) GRADE=$(GRADE) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) "LIBS=$(LAYOUT_LIBS)" "DONT_USE=$(LAYOUT_DONT_USE)"
 
 # Runs a stage unless its stamp matches: $(1) output, $(2) stamp words,
@@ -136,26 +150,26 @@ synth:
 
 floorplan pins: synth
 	$(call run_stage,$(RESULTS_DIR)/2_floorplan.odb,$(LAYOUT_VARS) -- $(FLOOR_IN),2_floorplan,\
-	    $(PYTHON) flow/floorplan.py flow/settings.tcl $(RESULTS_DIR)/1_synth.v $(PLAN) \
+	    $(PYTHON) $(call stage_file,floorplan.py) $(FLOW_CONFIG) $(RESULTS_DIR)/1_synth.v $(PLAN) \
 	        $(REPORTS_DIR)/2_floorplan.rpt $(CELL_LEFS) $(MACRO_LEFS) && \
-	    $(PYTHON) flow/pins.py flow/settings.tcl $(RESULTS_DIR)/1_synth.v $(PLAN) \
+	    $(PYTHON) $(call stage_file,pins.py) $(FLOW_CONFIG) $(RESULTS_DIR)/1_synth.v $(PLAN) \
 	        $(RESULTS_DIR)/2_floorplan_pins.tcl && \
-	    $(LAYOUT_RUN) flow/floorplan.tcl)
+	    $(LAYOUT_RUN) $(call stage_file,floorplan.tcl))
 
 pdn: floorplan
-	$(call run_stage,$(RESULTS_DIR)/3_pdn.odb,$(LAYOUT_VARS) -- $(PDN_IN),3_pdn,$(LAYOUT_RUN) flow/pdn.tcl)
+	$(call run_stage,$(RESULTS_DIR)/3_pdn.odb,$(LAYOUT_VARS) -- $(PDN_IN),3_pdn,$(LAYOUT_RUN) $(call stage_file,pdn.tcl))
 
 spares: pdn
-	$(call run_stage,$(RESULTS_DIR)/3_spares.odb,$(LAYOUT_VARS) -- $(SPARES_IN),3_spares,$(LAYOUT_RUN) flow/spares.tcl)
+	$(call run_stage,$(RESULTS_DIR)/3_spares.odb,$(LAYOUT_VARS) -- $(SPARES_IN),3_spares,$(LAYOUT_RUN) $(call stage_file,spares.tcl))
 
 gpl: spares
-	$(call run_stage,$(RESULTS_DIR)/4_gpl.odb,$(LAYOUT_VARS) -- $(GPL_IN),4_gpl,$(LAYOUT_RUN) flow/gpl.tcl)
+	$(call run_stage,$(RESULTS_DIR)/4_gpl.odb,$(LAYOUT_VARS) -- $(GPL_IN),4_gpl,$(LAYOUT_RUN) $(call stage_file,gpl.tcl))
 
 scan: gpl
-	$(call run_stage,$(RESULTS_DIR)/5_scan.odb,$(LAYOUT_VARS) -- $(SCAN_IN),5_scan,$(LAYOUT_RUN) flow/scan.tcl)
+	$(call run_stage,$(RESULTS_DIR)/5_scan.odb,$(LAYOUT_VARS) -- $(SCAN_IN),5_scan,$(LAYOUT_RUN) $(call stage_file,scan.tcl))
 
 place dpl: scan
-	$(call run_stage,$(RESULTS_DIR)/6_dpl.odb,$(LAYOUT_VARS) -- $(DPL_IN),6_dpl,$(LAYOUT_RUN) flow/dpl.tcl)
+	$(call run_stage,$(RESULTS_DIR)/6_dpl.odb,$(LAYOUT_VARS) -- $(DPL_IN),6_dpl,$(LAYOUT_RUN) $(call stage_file,dpl.tcl))
 	@cat $(REPORTS_DIR)/6_dpl_clocks.rpt
 
 # ----------------------------------------------------------------------------
@@ -165,7 +179,8 @@ CHECK_RUN = $(OPENROAD) -python -exit scripts/check_layout.py
 
 check: place
 	$(CHECK_RUN) --def $(RESULTS_DIR)/6_dpl.def --plan $(PLAN) --sync $(RESULTS_DIR)/1_synth.sync \
-	    --lefs "$(LAYOUT_LEFS)" --spares $(RESULTS_DIR)/3_spares.txt --report $(REPORTS_DIR)/check_layout.rpt
+	    --lefs "$(LAYOUT_LEFS)" --spares $(RESULTS_DIR)/3_spares.txt --report $(REPORTS_DIR)/check_layout.rpt \
+	    $(LAYOUT_CHECK_TARGETS)
 
 # The check must refuse a placed design with a cell moved into the keep-out,
 # a spare moved, a spare input untied and one on a function net.
@@ -197,39 +212,39 @@ GDS_ALLOW_EMPTY  := fake.*
 
 export LAYOUT_FAST_LIBS
 
-BACK_SETTINGS := $(SETTINGS) flow/corners.tcl flow/clocks.tcl flow/reports.tcl
+BACK_SETTINGS := $(SETTINGS) flow/corners.tcl flow/clocks.tcl $(call stage_file,reports.tcl)
 BACK_VARS     := $(LAYOUT_VARS) "FAST_LIBS=$(LAYOUT_FAST_LIBS)"
-CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) flow/cts.tcl
-REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) flow/repair.tcl
-GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) flow/grt.tcl
-ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) flow/route.tcl
-FILL_IN       := $(RESULTS_DIR)/10_route.odb $(SDC_FILES) $(BACK_SETTINGS) flow/fill.tcl
-FINAL_IN      := $(RESULTS_DIR)/11_fill.odb $(SDC_FILES) $(BACK_SETTINGS) flow/final.tcl flow/extract.tcl
+CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,cts.tcl)
+REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,repair.tcl)
+GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,grt.tcl)
+ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,route.tcl)
+FILL_IN       := $(RESULTS_DIR)/10_route.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,fill.tcl)
+FINAL_IN      := $(RESULTS_DIR)/11_fill.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,final.tcl) $(call stage_file,extract.tcl)
 GDS_IN        := $(RESULTS_DIR)/final.def flow/gds.py
 IMAGE_IN      := $(RESULTS_DIR)/final.gds flow/image.py
 
 .PHONY: cts repair grt route fill final gds image signoff
 
 cts: place
-	$(call run_stage,$(RESULTS_DIR)/7_cts.odb,$(BACK_VARS) -- $(CTS_IN),7_cts,$(LAYOUT_RUN) flow/cts.tcl)
+	$(call run_stage,$(RESULTS_DIR)/7_cts.odb,$(BACK_VARS) -- $(CTS_IN),7_cts,$(LAYOUT_RUN) $(call stage_file,cts.tcl))
 	@cat $(REPORTS_DIR)/7_cts_arrivals.rpt
 
 repair: cts
-	$(call run_stage,$(RESULTS_DIR)/8_repair.odb,$(BACK_VARS) -- $(REPAIR_IN),8_repair,$(LAYOUT_RUN) flow/repair.tcl)
+	$(call run_stage,$(RESULTS_DIR)/8_repair.odb,$(BACK_VARS) -- $(REPAIR_IN),8_repair,$(LAYOUT_RUN) $(call stage_file,repair.tcl))
 	@cat $(REPORTS_DIR)/8_repair_corners.rpt
 
 grt: repair
-	$(call run_stage,$(RESULTS_DIR)/9_grt.odb,$(BACK_VARS) -- $(GRT_IN),9_grt,$(LAYOUT_RUN) flow/grt.tcl)
+	$(call run_stage,$(RESULTS_DIR)/9_grt.odb,$(BACK_VARS) -- $(GRT_IN),9_grt,$(LAYOUT_RUN) $(call stage_file,grt.tcl))
 	@cat $(REPORTS_DIR)/9_grt_corners.rpt
 
 route: grt
-	$(call run_stage,$(RESULTS_DIR)/10_route.odb,$(BACK_VARS) -- $(ROUTE_IN),10_route,$(LAYOUT_RUN) flow/route.tcl)
+	$(call run_stage,$(RESULTS_DIR)/10_route.odb,$(BACK_VARS) -- $(ROUTE_IN),10_route,$(LAYOUT_RUN) $(call stage_file,route.tcl))
 
 fill: route
-	$(call run_stage,$(RESULTS_DIR)/11_fill.odb,$(BACK_VARS) -- $(FILL_IN),11_fill,$(LAYOUT_RUN) flow/fill.tcl)
+	$(call run_stage,$(RESULTS_DIR)/11_fill.odb,$(BACK_VARS) -- $(FILL_IN),11_fill,$(LAYOUT_RUN) $(call stage_file,fill.tcl))
 
 final: fill
-	$(call run_stage,$(RESULTS_DIR)/final.odb,$(BACK_VARS) -- $(FINAL_IN),final,$(LAYOUT_RUN) flow/final.tcl)
+	$(call run_stage,$(RESULTS_DIR)/final.odb,$(BACK_VARS) -- $(FINAL_IN),final,$(LAYOUT_RUN) $(call stage_file,final.tcl))
 	@cat $(REPORTS_DIR)/final_corners.rpt $(REPORTS_DIR)/final_clock_slew.rpt
 
 gds: final
@@ -274,15 +289,27 @@ SIGNOFF_PARALLEL    ?= 2
 # one before it fails, and any failure fails the target.
 SIGNOFF_FAILED      ?= build/signoff.failed
 SIGNOFF_STAGES      := final leak revb
-SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb)
+SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb) $(COMPACT) $(COMPACT)_leak
+BUILT_GRADES        := $(GRADES) $(COMPACT)
 
 # Grade and own-check stage of each configuration
 $(foreach grade,$(GRADES),\
     $(eval CONFIG_GRADE_$(grade) := $(grade))$(eval CONFIG_STAGE_$(grade) := final)\
     $(eval CONFIG_GRADE_$(grade)_leak := $(grade))$(eval CONFIG_STAGE_$(grade)_leak := leak)\
     $(eval CONFIG_GRADE_$(grade)_revb := $(grade))$(eval CONFIG_STAGE_$(grade)_revb := revb))
+CONFIG_GRADE_$(COMPACT)      := $(COMPACT)
+CONFIG_STAGE_$(COMPACT)      := final
+CONFIG_GRADE_$(COMPACT)_leak := $(COMPACT)
+CONFIG_STAGE_$(COMPACT)_leak := leak
 
-.PHONY: grade_designs grade_designs_check $(addprefix grade_build_,$(GRADES)) $(addprefix grade_checks_,$(GRADES)) \
+# make signoff judges the configurations of SIGNOFF_LIST, all eight unless
+# given. Every grade is rebuilt all the same, and the six released layouts
+# are held to their digests.
+SIGNOFF_LIST        ?= $(SIGNOFF_CONFIGS)
+SIGNOFF_UNKNOWN     := $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_LIST))
+SIGNOFF_GRADES      := $(sort $(foreach config,$(SIGNOFF_LIST),$(CONFIG_GRADE_$(config))))
+
+.PHONY: grade_designs grade_designs_check $(addprefix grade_build_,$(BUILT_GRADES)) $(addprefix grade_checks_,$(BUILT_GRADES)) \
         $(addprefix signoff_run_,$(SIGNOFF_CONFIGS)) $(addprefix signoff_config_,$(SIGNOFF_CONFIGS))
 
 grade_designs:
@@ -338,6 +365,16 @@ $(addprefix grade_build_,$(GRADES)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* metal metal_synth
 	$(MAKE) -j 1 GRADE=$* handoff_revb
 
+# The compact derivative has no revision B stage, since revision B is in its
+# RTL.
+grade_build_$(COMPACT):
+	$(MAKE) -j 1 GRADE=$(COMPACT) clean_layout
+	$(MAKE) -j 1 GRADE=$(COMPACT) image leak_gds
+	$(MAKE) -j 1 GRADE=$(COMPACT) handoff
+
+grade_checks_$(COMPACT): signoff_config_$(COMPACT)_leak
+	$(MAKE) -j 1 GRADE=$(COMPACT) handoff-bad || touch $(SIGNOFF_FAILED)
+
 # Checks of the grade's hand-off and ECO: the hand-off views' bad copies,
 # revision B's LEF, the start digest, the proof of revision B's netlist and
 # the ECO's shapes, whose DRC reads the windows that the leakage ECO's
@@ -365,16 +402,19 @@ $(addprefix signoff_config_,$(SIGNOFF_CONFIGS)): signoff_config_%:
 	$(MAKE) -j 1 GRADE=$(CONFIG_GRADE_$*) OWN_STAGE=$(CONFIG_STAGE_$*) own_checks_bad || touch $(SIGNOFF_FAILED)
 
 signoff:
+	@test -z "$(SIGNOFF_UNKNOWN)" || { echo "signoff: $(SIGNOFF_UNKNOWN) is not one of $(SIGNOFF_CONFIGS)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) revb
-	$(MAKE) -j 2 $(addprefix grade_build_,$(GRADES))
-	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff_config_,$(SIGNOFF_CONFIGS)) $(addprefix grade_checks_,$(GRADES))
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
+	$(MAKE) -j 3 $(addprefix grade_build_,$(BUILT_GRADES))
+	$(MAKE) layout_digest_check || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff_config_,$(SIGNOFF_LIST)) $(addprefix grade_checks_,$(SIGNOFF_GRADES))
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a sign-off run, an own check or the released digests failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Own checks, Vt pool and CI
 # ----------------------------------------------------------------------------
 include scripts/own_checks.mk
+include scripts/footprint.mk
 include scripts/worst_paths.mk
 include scripts/vt.mk
 include $(sort $(wildcard eco/*.mk))

@@ -11,15 +11,17 @@ SCAN_OUTPUTS   := scan_out
 CI_MUTANTS     ?= 1
 
 CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) revb scan place equivalence early check \
-                  grades fast_place fast_equivalence fast_early fast_check
+                  grades fast_place fast_equivalence fast_early fast_check compact_place compact_early compact_check
 
 # The other configurations' limits are held to the lock, and the fast grade
 # is placed, checked and proved like the released one.
-CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb
+CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb \
+                  capers_cdr_compact capers_cdr_compact_leak
 CI_FAST        := capers_cdr_fast
 
 .PHONY: ci ci_function ci_mutants ci_scan ci_place ci_equivalence ci_early ci_check \
         ci_grades ci_fast_place ci_fast_equivalence ci_fast_early ci_fast_check ci_revb \
+        ci_compact_place ci_compact_early ci_compact_check \
         equivalence equivalence_bad_input grade_designs_bad
 
 # ----------------------------------------------------------------------------
@@ -118,6 +120,12 @@ grade_designs_bad:
 
 $(addprefix ci_fast_,place equivalence early check): ci_fast_%:
 	+@$(MAKE) --no-print-directory GRADE=$(CI_FAST) ci_$*
+
+# The compact derivative builds revision B's copy, which ci_revb writes. Its
+# placed design is also held to its footprint.
+$(addprefix ci_compact_,place early check): ci_compact_%: revb
+	+@$(MAKE) --no-print-directory GRADE=$(COMPACT) ci_$*
+	+@$(if $(filter check,$*),$(MAKE) --no-print-directory GRADE=$(COMPACT) OWN_STAGE=place footprint_check footprint_check_bad)
 
 # ----------------------------------------------------------------------------
 # Flow and layout check

@@ -6,6 +6,11 @@ source flow/common.tcl
 source flow/reports.tcl
 source eco/settings.tcl
 
+# A derivative's settings are read over the ECO's
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne "flow/settings.tcl"} {
+    source $::env(FLOW_CONFIG)
+}
+
 set base_dir     $::env(ECO_BASE)
 set units        $::env(ECO_UNITS)
 set report_file  $reports_dir/leak.rpt
@@ -351,7 +356,7 @@ foreach prefix $eco_guard_registers {
         }
     }
 }
-foreach cell [get_fanin -to $guard_pins -only_cells] {
+foreach cell [expr {[llength $guard_pins] > 0 ? [get_fanin -to $guard_pins -only_cells] : {}}] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
         set guard_cell($inst) 1

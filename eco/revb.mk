@@ -11,6 +11,7 @@ REVB_CHECK    := $(REVB_DIR)/check
 REVB_SOURCES  := rtl tb model tests/cases
 REVB_PATCHES  := $(addprefix eco/revb/,rtl.patch model.patch cases.patch bench.patch)
 REVB_CASES    := wrap_sat window_limits
+COMPACT_SETTINGS := flow/compact/settings.tcl
 
 .PHONY: revb revb_cases_check revb_bad revb_cases_bad
 
@@ -28,6 +29,8 @@ revb:
 	$(PYTHON) $(REVB_DIR)/model/gen_cases.py --lanes $(LANES) $(addprefix --case ,$(REVB_CASES)) \
 	    --out $(REVB_DIR)/tests/cases
 	$(PYTHON) eco/revb/design.py --copy $(REVB_DIR) --out $(REVB_DIR)/design.json
+	$(PYTHON) eco/revb/design.py --copy $(REVB_DIR) --flow-config $(COMPACT_SETTINGS) \
+	    --out $(REVB_DIR)/design_compact.json
 	$(PYTHON) scripts/grade_design.py --base $(REVB_DIR)/design.json \
 	    --period-ns $(GRADE_PERIOD_NS_capers_cdr_fast) --out $(REVB_DIR)/design_fast.json
 

@@ -5,6 +5,11 @@
 source flow/settings.tcl
 source flow/checks.tcl
 
+# A derivative's settings are read over the released ones
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne "flow/settings.tcl"} {
+    source $::env(FLOW_CONFIG)
+}
+
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir  $::env(RESULTS_DIR)
 set reports_dir  $::env(REPORTS_DIR)

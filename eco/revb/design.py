@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--base", default="design.json")
     parser.add_argument("--copy", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--flow-config", help="layout settings of a derivative built from the copy")
     args = parser.parse_args()
 
     with open(args.base) as handle:
@@ -36,7 +37,10 @@ def main():
     for key in ("files", "data"):
         bench[key] = [in_copy(path, args.copy) for path in bench[key]]
 
-    missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+
+    missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"], design["flow"]["config"]]
                if not os.path.exists(path)]
     if missing:
         sys.exit(f"design.py: the copy lacks {', '.join(missing)}")
