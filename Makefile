@@ -214,7 +214,7 @@ export LAYOUT_FAST_LIBS
 
 BACK_SETTINGS := $(SETTINGS) flow/corners.tcl flow/clocks.tcl $(call stage_file,reports.tcl)
 BACK_VARS     := $(LAYOUT_VARS) "FAST_LIBS=$(LAYOUT_FAST_LIBS)"
-CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,cts.tcl)
+CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,cts.tcl) $(wildcard $(FLOW_STAGES)taps.tcl)
 REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,repair.tcl)
 GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,grt.tcl)
 ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,route.tcl)

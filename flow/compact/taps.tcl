@@ -108,9 +108,6 @@ proc tap_macro_buffer_ports {buffer pin taps masters mean slew_limit ports port_
             set port_after [worst_offset $below $mean]
             set over  [expr {$port_after > $port_aim && $port_after > $port_before + 0.5}]
             set cost  [expr {abs($arrival - $mean) + $shift + 2.0 * max(0.0, $port_after - $port_before) + ($over ? 1000.0 : 0.0)}]
-            if {[info exists ::env(TAP_DEBUG)]} {
-                puts [format "tap %s %s arr %.1f slew %.1f tapslew %.1f shift %.1f below %d port %.1f>%.1f cost %.1f" [$tap getName] $master $arrival $slew $tap_slew $shift [llength $below] $port_before $port_after $cost]
-            }
             if {$slew <= $slew_limit && $tap_slew <= $slew_limit && ($best eq "" || $cost < [lindex $best 2])} {
                 set best [list $tap $master $cost $arrival $tap_slew $shift [llength $below] $port_before $port_after]
             }
