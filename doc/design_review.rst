@@ -187,8 +187,8 @@ seen to fail on a release one cycle early or late at both.
 7 Review of the spare cells and revision B
 ==========================================
 
-Section 13 of the plan, spare cells in the base layers and revision B as a
-metal-only ECO, was reviewed against the requirements for faults in
+The plan of the spare cells in the base layers and of revision B as a
+metal-only ECO was reviewed against the requirements for faults in
 operation, at limits and mode changes, and against the budgets. Five
 findings came back, B1 to B5. Four changed the plan, and the fifth was
 partly taken.
@@ -236,3 +236,58 @@ B5     The planned case could not show the         n/a       Shifts of 31 keep I
 
 The first part of B5 rested on reading KI and KP as signed gains. They are
 right shifts (specification 2.7), so that part is not a fault.
+
+8 Review of the compact derivative
+==================================
+
+The plan of the compact derivative (specification section 13) was reviewed
+against the requirements and the measured figures of release 1.4 by a
+reviewer with no part in it, for faults in operation, at limits and mode
+changes, and against the budgets. Three findings came back, C1 to C3, and
+all three changed the plan. The reviewer recomputed the outline (372 rows by
+2,976 sites, 16,141 um2) and the bank channels (17.0 um) and found them
+right. The review also raised the estimate of the lanes' density to about
+71%, because the regions shrink with the outline. The first layout run
+measured 65.8% at detailed placement. Where the review worked from
+estimates, the cases below give the figures of the released LEF and of that
+run.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+C1     The release run could not show that the     high      The compact's floorplan, pins, tree and taps are  make layout_digest_check in make signoff
+       six released layouts are unchanged. The               stage scripts and settings of its own in          on all six layouts. A layout with one wire
+       committed digests of release 1.3 hold                 flow/compact, selected by its design              moved was refused (make
+       instances and base layers, which a                    description. scripts/layout_digest.py writes a    layout_digest_check_bad).
+       metal-only ECO leaves equal, and the base             digest of every GDS layer and every routed net
+       layouts had no digest at all. If a rebuild            of each of the six release 1.4 layouts, base
+       routed one net of capers_cdr along another            layouts included. make signoff rebuilds the six
+       path, the wire would carry into                       and checks them against the committed digests of
+       capers_cdr_leak and capers_cdr_revb, every            release 1.4. It covers all eight configurations,
+       digest would still match, and the verdicts            or those in SIGNOFF_LIST.
+       of release 1.4 would rest on wires that
+       are no longer there. Tree or buffer
+       changes made in the shared stage scripts
+       would do the same.
+C2     Pins scaled with the outline break the      medium    Every pin keeps its released edge, layer, order   The footprint check holds the offsets to
+       abutment with the equalizer. Scaling by               and offset from the southwest corner where that   the pin table to the nm, and the names,
+       100.44 / 106.11 moves bin_data[0] from                offset lies at least 1.0 um inside the end of     edges, layers and order to the released
+       21.840 um to 20.673 um and bin_data[79]               its edge (specification 13.5). 237 of 239 do.     LEF. On the placed design of the first
+       from 70.044 um to 66.301 um, so every bin             scan_in[15] and scan_out[15] move in order along  layout run it refused one pin off its
+       pin misses the equalizer's unchanged pin              the south edge. The pin table is generated from   table offset (phase_valid 48 nm out) and
+       by 1.1 to 3.7 um. The fix would be a                  the released LEF and the compact floorplan and    two pins swapped (bin_data[0] and
+       re-pin of the other block or a routing                committed with its generator.                     bin_data[2]).
+       channel outside the 400 ps input delay.
+C3     The footprint check would compare the       medium    The specification states the compact's own        make footprint_check on both compact
+       compact with itself, and its outline                  targets (section 13.7) and the die ceiling of     layouts in make signoff and on the placed
+       targets were unstated. With the compact's             16,150 um2 is in its limits.                      design in CI. On the placed design of the
+       own LEF as the footprint, a floorplan that            scripts/footprint_check.py derives the outline    first layout run it passed its nine checks
+       kept the rule of 0.2 W by 0.25 H would                again from the netlist and the cell and macro     and refused a keep-out of 0.2 W by 0.25 H
+       give a 32.141 x 25.110 um keep-out, 1.83              LEFs, holds the keep-out to the released LEF's    (32.141 x 25.110 um).
+       um and 1.62 um short of the monitor's                 and to 0.2 W by 0.25 H, the pin names, edges and
+       space, and every listed check would pass.             order to the released LEF and the offsets to the
+       Held to the released targets instead, the             pin table. The released layout check takes the
+       layout check fails the compact's front end            compact's targets with --targets compact.
+       (66.4%) and lanes (65.8%) on the 65%
+       ceiling.
+=====  ==========================================  ========  ================================================  ==========================================

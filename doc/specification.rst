@@ -21,7 +21,9 @@ status.
 
 The block is one flat level, capers_cdr, with seven SRAM macros. It is closed
 at 1.125 GHz (888.889 ps) at the slow corner and placed once per carrier. A
-second speed grade of the same design closes at 1.25 GHz (section 12).
+second speed grade of the same design closes at 1.25 GHz (section 12), and a
+compact derivative of the 1.125 GHz grade takes about 10% less area
+(section 13).
 
 1.1 Data flow
 -------------
@@ -782,3 +784,214 @@ The squarer stage of cdr_tone exceeds both budgets, as it does at 888.9 ps.
 Synthesized for 800 ps and repaired, it holds 669 ps from clock to the
 capturing pin in a mix of SLVT, LVT and RVT cells and meets the period with
 36 ps to spare (run record "First layout of the 1.25 GHz grade at 800 ps").
+
+13 Compact derivative
+=====================
+
+capers_cdr_compact carries the function of the 1.125 GHz grade in about 10%
+less area. Its clocks, pins, modes, constraints and limits are those of the
+released grade, except the die area, which has a ceiling of 16,150 um2. Its
+function is that of revision B. It is built from the patched RTL copy that
+make revb writes to build/revb, with LANES = 5, so REVISION reads 1 and no
+frozen source changes. Its leakage ECO is capers_cdr_compact_leak.
+
+13.1 Configuration
+------------------
+
+The derivative differs from the released grade in the items below. All
+other figures are those of the 1.125 GHz column of section 12.
+
+====================  ==============================  ==============================
+item                  capers_cdr (released)           capers_cdr_compact
+====================  ==============================  ==============================
+RTL                   frozen RTL, revision B by a     revision B's patched copy
+                      metal-only ECO
+leakage ECO           capers_cdr_leak                 capers_cdr_compact_leak
+design description    design.json                     design_compact.json
+starting utilization  53.8% of the free area          62% of the free area
+outline               169.830 x 106.110 um            160.704 x 100.440 um
+die area              18,020.7 um2                    16,141.1 um2
+keep-out              33.966 x 26.730 um              33.966 x 26.730 um
+region density        under 65%                       under 73%
+pin places            section 9.2                     section 13.5
+spare pitches         section 9.3                     section 13.4
+====================  ==============================  ==============================
+
+design_compact.json is written by make revb. It names the settings
+flow/compact/settings.tcl, which are read over flow/settings.tcl, and the
+stage scripts in flow/compact for the floorplan, the pins and their table,
+the clock tree and the macro taps. These take the place of the released
+stage scripts for this design only, so the six released configurations
+build exactly as before. The leakage ECO keeps no cone at its base Vt,
+because revision B is already in the RTL.
+
+13.2 Outline
+------------
+
+The outline is derived as in section 9.1, from the revision B netlist after
+the scan swap, at 62% of the free area. The keep-out keeps its released
+size, because the monitor and its analog routing do not shrink with the
+block. It is therefore counted at its own area instead of the 5% allowance
+of section 9.1. The figures below are from stage report 2_floorplan.rpt of
+the first layout run of capers_cdr_compact.
+
+=====================================  ===============  =====================================
+quantity                               value            derivation
+=====================================  ===============  =====================================
+standard-cell area A_cell              7,609.1 um2      48,893 cells after the scan swap
+macro area A_macro                     2,960.6 um2      6 x 8.36 x 28.0 + 33.25 x 46.8
+keep-out area A_keep                   907.9 um2        629 sites x 99 rows, 33.966 x 26.730
+free area A_free                       12,272.7 um2     A_cell / 0.62
+die area A_die                         16,141.2 um2     A_free + A_macro + A_keep
+height H                               100.44 um        sqrt(A_die / 1.6), 372 rows
+width W                                160.70 um        1.6 H, 2,976 sites
+outline on the placement grid          160.704 x        16,141.1 um2
+                                       100.440
+=====================================  ===============  =====================================
+
+The released keep-out is 629 sites by 99 rows. The 33.97 x 26.53 um of
+section 9.1 is 0.2 W by 0.25 H of the released outline before the height is
+rounded up to whole rows.
+
+The outline is 89.6% of the released 18,020.7 um2, which saves 1,879.6 um2
+(10.4%). The cells take 62.00% of its free area. The macro band keeps x 0.15
+to 0.78, so the channels between the banks of a pair narrow from 18.92 um to
+17.03 um. A channel that is open to cells must be at least 14 um wide. The
+phasor macro stays under the keep-out with its pins facing west, and its
+south edge is at y = 26.88 um instead of 32.8 um.
+
+13.3 Regions
+------------
+
+The regions keep the shares of the outline given in section 9.2, so they
+shrink with it. x and y are fractions of W and H from the southwest corner.
+Each region must stay under 73% after the clock tree and repair, with the
+spares counted. The table gives each region's free area and density at
+detailed placement (stage report 6_dpl_regions.rpt, first layout run) and
+on the final layout.
+
+==============  ============  ============  ============  ========  ==========  ========
+region          x             y             contents      free um2  detailed    final
+                                                                    placement   layout
+==============  ============  ============  ============  ========  ==========  ========
+front end       0 to 0.30     0.15 to 0.70  TBD           2,663.3   66.4%       TBD
+lanes           0.30 to 0.78  0.15 to 0.72  TBD           4,416.2   65.8%       TBD
+tone and loops  0.78 to 1.00  0 to 0.27     TBD           950.8     64.4%       TBD
+control         0.25 to 0.60  0 to 0.15     TBD           847.4     59.6%       TBD
+macro band      0.15 to 0.78  0.72 to 1.00  TBD           1,443.0   59.7%       TBD
+==============  ============  ============  ============  ========  ==========  ========
+
+The contents column gives what the placer put in each region, which is not
+always what the region is named for. The regions are boxes for the density
+reports and the spare grid, not fences. In the released placement and in
+the compact's, the placer put the registers of u_tone in the front end and
+the western lanes, and spread the lanes of u_search across the lanes and
+the tone-and-loops box. TBD: wire length and timing at placement.
+
+13.4 Spare cells
+----------------
+
+The derivative carries the 46 spare groups of section 9.3, with the same
+count in each region. The tone-and-loops and front-end regions shrink with
+the outline, so their pitches shrink too, to keep their counts. The counts
+are as below (stage report 3_spares.rpt, first layout run).
+
+==================  ========  ========  ========
+region              pitch     groups    cells
+==================  ========  ========  ========
+control             12 um     10        160
+tone and loops      11 um     12        192
+lanes               25 um     12        192
+front end           24 um     9         144
+macro band          channel   3         48
+total                         46        736
+==================  ========  ========  ========
+
+13.5 Pins
+---------
+
+Every signal pin keeps its released edge, layer and order along its edge.
+It also keeps its released offset from the southwest corner wherever that
+offset lies at least 1.0 um inside the end of its edge, so that the
+equalizer and the interpolator routes meet it where they met the released
+block. On the east edge the end is the south edge of the phasor macro. A pin
+that does not fit moves towards the corner, in its released order, to the
+nearest track that leaves at least 1.0 um to the next pin, or its released
+distance from that pin where that is less.
+
+237 of the 239 signal pins keep their offsets. The bin pins reach 70.044 um
+of the 100.44 um west edge, and the phase pins on the east edge stay below
+25.452 um. The two pins below move along the south edge, which ends at
+160.704 um.
+
+==============  ========  ==============  ==============
+pin             layer     released um     compact um
+==============  ========  ==============  ==============
+scan_in[15]     M5        161.100         158.652
+scan_out[15]    M7        164.752         159.696
+==============  ========  ==============  ==============
+
+The place of every pin is given in flow/compact/pin_table.csv. The table is
+generated by flow/compact/pin_table.py from the released LEF and the compact
+floorplan, and is committed with it. The pin stage stops when the committed
+table differs from the one that the generator gives for the floorplan.
+
+13.6 Clock tree and power grid
+------------------------------
+
+The clock tree is built as in the released grade, except for the taps and
+the places of the seven macro clock buffers. Each macro tap is priced by
+three terms:
+
+* the macro's own offset from the mean register arrival,
+* the delay that the tap adds to the loads of the tapped net, and
+* twice the growth of the worst offset among the port registers below the
+  tapped net, reached through buffers and clock gates.
+
+A choice that leaves one of those port registers more than 22 ps from the
+mean on the placement estimate is taken only when no other is left. A tap
+delays every register below its net, including the macros tapped before it,
+so the taps are chosen a second time with all macros tapped. The stage
+fails when a core_clk port register ends more than 30 ps from the mean
+arrival.
+
+Each macro clock buffer is placed at the VDD and VSS M5 strap pair nearest
+its macro's clock pins that crosses its row outside the macro halos. The
+buffer then draws its current from that strap stack, not along a rail from
+a row end that is fed from one side. Stage report 7_cts_macro_buffers.rpt
+gives each buffer's distance to the nearest VDD and VSS strap. In the first
+layout run every buffer lies within 0.81 um of a VDD strap and 1.0 um of a
+VSS strap. The clock-path slew limit of 80 ps holds at every corner and
+mode, as for the released grade.
+
+The power grid keeps the layers, pitches and split-halo straps of section
+9.2. The static drop must stay under 3% on each rail.
+
+13.7 Footprint targets
+----------------------
+
+The derivative is held to the targets below, in place of the released
+outline.
+
+=====================  ===================================  =======================
+target                 value                                checked by
+=====================  ===================================  =======================
+outline                derived from the netlist as in       footprint check
+                       section 13.2
+die area               16,150 um2 or less                   footprint check,
+                                                            sign-off limits
+keep-out               at least 33.966 x 26.730 um, and at  footprint check
+                       least 0.2 W by 0.25 H (32.141 x
+                       25.110 um)
+pin names, edges,      those of the released LEF            footprint check
+layers and order
+pin offsets            those of the pin table, to the nm    footprint check
+region density         under 73% after the tree and         layout check
+                       repair, spares counted
+=====================  ===================================  =======================
+
+The footprint check (scripts/footprint_check.py) derives the outline again
+from the synthesized netlist and the cell and macro LEFs, so it never
+compares the derivative with a view written from itself. It runs on both
+compact layouts in make signoff and on the placed design in CI. The layout
+check of the released grade runs on both layouts with the compact's targets.
