@@ -420,5 +420,6 @@ include scripts/vt.mk
 include $(sort $(wildcard eco/*.mk))
 include flow/views.mk
 include flow/handoff.mk
+include scripts/arc_compare.mk
 include tools/mutant_proofs.mk
 include ci.mk

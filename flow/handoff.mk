@@ -45,6 +45,13 @@ HANDOFF_VIEWS    := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HAN
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
                     $(HANDOFF_MODELS) $(HANDOFF_SHIFT_MODELS) $(HANDOFF_TOP)_scan_chains.rpt
+# The compact derivative also hands off its Vt mix and the SRAM power figures
+# that its IR analysis adds to the macros, since both differ from the
+# released grade's.
+HANDOFF_EXTRA_capers_cdr_compact := $(HANDOFF_TOP)_vt_mix.rpt $(HANDOFF_TOP)_sram_power.rpt
+HANDOFF_VIEWS    += $(HANDOFF_EXTRA_$(GRADE))
+HANDOFF_LIMITS   ?= signoff/$(GRADE).limits.toml
+
 HANDOFF_REPORTS  := $(HANDOFF_WORK)/lef.rpt $(HANDOFF_WORK)/netlist.rpt \
                     $(HANDOFF_WORK)/liberty.rpt $(HANDOFF_WORK)/liberty_shift.rpt \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).rpt)
@@ -120,6 +127,15 @@ $(HANDOFF_TOP)_scan_chains.rpt: $(HANDOFF_TOP).v scripts/scan_chains.py
 # ----------------------------------------------------------------------------
 # LEF abstract
 # ----------------------------------------------------------------------------
+$(HANDOFF_TOP)_vt_mix.rpt: $(HANDOFF_SRC)/final.def scripts/vt_mix.py
+	$(call run_logged,$(HANDOFF_WORK)/logs/vt_mix.log,\
+	    $(OPENROAD) -python -exit scripts/vt_mix.py --def $< --lefs "$(LAYOUT_LEFS)" --slvt-max 0.35 --rvt-min 0.30 \
+	        --report $@,^(Vt|SLVT|LVT|RVT|total|vt_mix))
+
+$(HANDOFF_TOP)_sram_power.rpt: $(HANDOFF_LIMITS) $(HANDOFF_SRC)/final.def scripts/sram_power.py
+	$(call run_logged,$(HANDOFF_WORK)/logs/sram_power.log,\
+	    $(PYTHON) scripts/sram_power.py --limits $(HANDOFF_LIMITS) --def $(HANDOFF_SRC)/final.def --out $@ && cat $@,.)
+
 $(HANDOFF_TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_PLAN) flow/handoff_lef.py
 	$(PYTHON) flow/handoff_lef.py --raw $< --tech $(TECH_LEF) --plan $(HANDOFF_PLAN) --source $(HANDOFF_SRC) --out $@
 

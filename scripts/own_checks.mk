@@ -344,3 +344,28 @@ spares_picture_bad:
 	grep -v -E '^ +- spare_' $(SPARES_PICTURE_DEF) > $(SPARES_PICTURE_BAD)/no_spares.def
 	$(call expect_failure,$(SPARES_PICTURE_BAD)/no_spares.log,\
 	    $(call spares_picture_run,$(SPARES_PICTURE_BAD)/no_spares.def,$(SPARES_PICTURE_BAD)/no_spares.png),spares picture,holds no spare group)
+
+# ----------------------------------------------------------------------------
+# IR drop at the macro clock buffers
+# ----------------------------------------------------------------------------
+# The compact derivative places its macro clock buffers at strap stacks, so
+# their drop is listed from the sign-off run's voltage files of both rails.
+# The list must refuse voltage files that have lost the buffers.
+.PHONY: own_buffer_drop own_buffer_drop_bad
+
+buffer_drop_run = $(PYTHON) scripts/buffer_drop.py --ir $(1)
+
+own_buffer_drop:
+	$(call run_logged,$(OWN_OUT)/buffer_drop.rpt,$(call buffer_drop_run,$(OWN_SIGNOFF)/ir),.)
+
+own_buffer_drop_bad:
+	@mkdir -p $(BAD_DIR)/ir
+	@for rail in VDD VSS; do grep -v 'clkbuf_.*_u_macro' $(OWN_SIGNOFF)/ir/$$rail.voltage.csv > $(BAD_DIR)/ir/$$rail.voltage.csv; done
+	$(call expect_failure,$(BAD_DIR)/buffer_drop.log,$(call buffer_drop_run,$(BAD_DIR)/ir),buffer drop,0 VDD and 0 VSS instances match)
+
+ifeq ($(GRADE),capers_cdr_compact)
+ifneq ($(OWN_STAGE),place)
+own_checks: own_buffer_drop
+own_checks_bad: own_buffer_drop_bad
+endif
+endif
