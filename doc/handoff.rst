@@ -204,19 +204,50 @@ The setup and hold arcs hold the constraints' 5% derate but no clock
 uncertainty. The clock-to-output arcs, early and late, are written without
 the derate. The top must therefore add its own uncertainty to every arc and
 derate the block's cell delays as its own, which OpenSTA does with
-set_timing_derate -cell_delay. In release 1.1 the arcs were compared at SS
-with the layout tool's flat timing of the routed database, on five ports in
-func and on the scan ports of chains 0, 3, 6, 11, 12 and 15 in shift. With
-the uncertainty set to 0, every setup and hold arc agreed to 0.005 ps. The
-flat clock-to-output times of both modes were 5% above the arcs, and the
-shift arcs agreed with the flat times to 0.5 ps when the derate was
-removed. This comparison was not repeated on the models of release 1.3,
-which the same flow writes.
+set_timing_derate -cell_delay.
+
+In release 1.5 the arcs were compared with the layout tool's flat timing of
+the routed layout (``make arc_compare``, scripts/arc_compare.tcl), on every
+port of both modes at SS, TT and FF, for revision B's release 1.4 models of
+the released grade and for the compact derivative's models. Each flat run
+reads its corner's libraries alone, the hand-off SPEF and the mode's
+hand-off constraints without their port delays, loads, driving cells and
+clock uncertainty, and times each port at an ideal clock edge with 0 ps
+input slew and 5 fF. Setup and hold are timed with the constraints' derate
+and clock-to-output without it, as the models are written. Every arc agreed
+within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
+that were set after the first run's figures were seen. The table gives the
+worst difference, model less flat, of each kind over both modes.
+
+=========================  =====  =====  ===========================  ===========================
+arcs                       ports  arcs   capers_cdr_revb SS / TT / FF  capers_cdr_compact SS / TT / FF
+=========================  =====  =====  ===========================  ===========================
+setup                      151    304    +0.114 / +0.071 / +0.058 ps  +0.118 / +0.066 / +0.073 ps
+hold                       149    298    +0.005 / +0.005 / -0.005 ps  -0.005 / -0.005 / -0.005 ps
+clock-to-output, late      83     166    +0.612 / +0.478 / +0.432 ps  +0.525 / +0.483 / +0.352 ps
+clock-to-output, early     83     166    -0.602 / -0.402 / -0.265 ps  -0.651 / -0.431 / -0.302 ps
+=========================  =====  =====  ===========================  ===========================
+
+The flat clock-to-output times with the derate are 1.048 to 1.051 times the
+late arcs and 0.950 to 0.952 times the early ones. ahb_htrans[0], scan_en
+and test_mode have no arc in the models and no flat path. The setup arcs of
+the hclk inputs, which pass through the AHB decode, are up to 0.118 ps above
+the flat figure, and the cause was not found. The comparison refused a model
+with 10 ps added to one setup arc and flat figures that had lost one output.
+
+The reset ports are the exception to the models' agreement with the
+constraints. Every path from core_rst_n and hresetn is bounded by
+set_max_delay -ignore_clock_latency, which the models leave out, so their
+setup arcs hold the register setup with the clock tree counted. They agree
+with flat timing with that bound lifted, within 0.005 ps. Against the bound
+they are 82 to 196 ps optimistic, and core_rst_n to hclk in func 1,695 to
+1,752 ps, in revision B's models. The top must bound these paths itself.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
 -through or -to, which in these constraints all end at registers inside the
-block, so no port arc loses one. scan_en and test_mode are held by case
+block, and the max-delay bound of the reset ports, which the top must give
+(below). scan_en and test_mode are held by case
 analysis in both modes, so they have pin loads and no arcs.
 
 The figures in this section are read at an ideal clock edge, with inputs
