@@ -219,14 +219,14 @@ within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
 that were set after the first run's figures were seen. The table gives the
 worst difference, model less flat, of each kind over both modes.
 
-=========================  =====  =====  ===========================  ===========================
-arcs                       ports  arcs   capers_cdr_revb SS / TT / FF  capers_cdr_compact SS / TT / FF
-=========================  =====  =====  ===========================  ===========================
-setup                      151    304    +0.114 / +0.071 / +0.058 ps  +0.118 / +0.066 / +0.073 ps
-hold                       149    298    +0.005 / +0.005 / -0.005 ps  -0.005 / -0.005 / -0.005 ps
-clock-to-output, late      83     166    +0.612 / +0.478 / +0.432 ps  +0.525 / +0.483 / +0.352 ps
-clock-to-output, early     83     166    -0.602 / -0.402 / -0.265 ps  -0.651 / -0.431 / -0.302 ps
-=========================  =====  =====  ===========================  ===========================
+=========================  =====  =====  ==============================  ==============================
+arcs                       ports  arcs   capers_cdr_revb, SS / TT / FF   capers_cdr_compact, SS / TT / FF
+=========================  =====  =====  ==============================  ==============================
+setup                      151    304    +0.114 / +0.071 / +0.058 ps     +0.118 / +0.066 / +0.073 ps
+hold                       149    298    +0.005 / +0.005 / -0.005 ps     -0.005 / -0.005 / -0.005 ps
+clock-to-output, late      83     166    +0.612 / +0.478 / +0.432 ps     +0.525 / +0.483 / +0.352 ps
+clock-to-output, early     83     166    -0.602 / -0.402 / -0.265 ps     -0.651 / -0.431 / -0.302 ps
+=========================  =====  =====  ==============================  ==============================
 
 The flat clock-to-output times with the derate are 1.048 to 1.051 times the
 late arcs and 0.950 to 0.952 times the early ones. ahb_htrans[0], scan_en

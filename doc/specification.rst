@@ -870,23 +870,35 @@ spares counted. The table gives each region's free area and density at
 detailed placement (stage report 6_dpl_regions.rpt, first layout run) and
 on the final layout.
 
-==============  ============  ============  ============  ========  ==========  ========
-region          x             y             contents      free um2  detailed    final
-                                                                    placement   layout
-==============  ============  ============  ============  ========  ==========  ========
-front end       0 to 0.30     0.15 to 0.70  TBD           2,663.3   66.4%       TBD
-lanes           0.30 to 0.78  0.15 to 0.72  TBD           4,416.2   65.8%       TBD
-tone and loops  0.78 to 1.00  0 to 0.27     TBD           950.8     64.4%       TBD
-control         0.25 to 0.60  0 to 0.15     TBD           847.4     59.6%       TBD
-macro band      0.15 to 0.78  0.72 to 1.00  TBD           1,443.0   59.7%       TBD
-==============  ============  ============  ============  ========  ==========  ========
+==============  ============  ============  ===========================  ========  ==========  ========
+region          x             y             contents                     free um2  detailed    final
+                                                                                   placement   layout
+==============  ============  ============  ===========================  ========  ==========  ========
+front end       0 to 0.30     0.15 to 0.70  input register, rotator,     2,663.3   66.4%       69.4%
+                                            products, cdr_tone,
+                                            polarization loop
+lanes           0.30 to 0.78  0.15 to 0.72  search lanes, timing loop    4,416.2   65.8%       68.2%
+                                            and phase words, phasor
+                                            read and commit registers
+tone and loops  0.78 to 1.00  0 to 0.27     search lanes                 950.8     64.4%       65.8%
+control         0.25 to 0.60  0 to 0.15     AHB slave, register file,    847.4     59.6%       63.3%
+                                            crossings
+macro band      0.15 to 0.78  0.72 to 1.00  bank pairs X, Y and C, the   1,443.0   59.7%       67.3%
+                                            accumulators in channels
+==============  ============  ============  ===========================  ========  ==========  ========
 
-The contents column gives what the placer put in each region, which is not
-always what the region is named for. The regions are boxes for the density
-reports and the spare grid, not fences. In the released placement and in
-the compact's, the placer put the registers of u_tone in the front end and
-the western lanes, and spread the lanes of u_search across the lanes and
-the tone-and-loops box. TBD: wire length and timing at placement.
+The contents column gives what the placer put in each region, and the
+final densities are those of the own layout check on both compact layouts
+(release 1.5 run), spares counted. The regions are boxes for the density
+reports and the spare grid, not fences, and keep their released names. In
+the released placement and in the compact's, the placer put the registers
+of u_tone in the front end and the western lanes, the timing loop west of the
+centre, the polarization loop in the southwest, and the lanes of u_search across the lanes and
+the tone-and-loops box. Fencing tone and both loops into the southeast
+lengthened the wires at detailed placement by 4.3% to 27% over four seeds
+and gave no better setup than the unguided placement's own spread over the
+seeds, so the table follows the placer (run record "Compact derivative
+floorplan", section 3).
 
 13.4 Spare cells
 ----------------

@@ -65,15 +65,15 @@ setup at placement ranges from -43.1 to +1.8 ps over seeds 1 to 4, so every
 trial ran with seeds 1 to 4. The table gives the means over the four seeds
 at detailed placement.
 
-====================================  ===============  =================  ==========  ==========
-trial                                 wire (HPWL) um   setup WNS ps       TNS ps      hold ps
-====================================  ===============  =================  ==========  ==========
-unguided                              233,839          -21.4 (-43 to +2)  -48         -9.4 to -10.0
-named registers, x 0.60 to 1.00 W     297,096 (+27%)   -24.0 (-44 to -9)  -269        -9.2 to -9.7
-cones, x 0.60 to 1.00 W               249,978 (+6.9%)  -27.0 (-45 to -18) -70         -8.0 to -9.3
-cones, x 0.45 to 1.00 W               244,007 (+4.3%)  -25.7 (-42 to -17) -91         -9.1 to -10.3
-loops only, planned box               248,238 (+6.2%)  -81.7 (-94 to -73) -355        -9.0 to -10.2
-====================================  ===============  =================  ==========  ==========
+====================================  ===============  ==================  ======  ==============
+trial                                 wire (HPWL) um   setup WNS ps        TNS ps  hold ps
+====================================  ===============  ==================  ======  ==============
+unguided                              233,839          -21.4 (-43 to +2)   -48     -9.4 to -10.0
+named registers, x 0.60 to 1.00 W     297,096 (+27%)   -24.0 (-44 to -9)   -269    -9.2 to -9.7
+cones, x 0.60 to 1.00 W               249,978 (+6.9%)  -27.0 (-45 to -18)  -70     -8.0 to -9.3
+cones, x 0.45 to 1.00 W               244,007 (+4.3%)  -25.7 (-42 to -17)  -91     -9.1 to -10.3
+loops only, planned box               248,238 (+6.2%)  -81.7 (-94 to -73)  -355    -9.0 to -10.2
+====================================  ===============  ==================  ======  ==============
 
 Every fence lengthens the wires and none improves setup beyond the seed's
 own spread. Fencing the named registers alone stretches their unnamed logic
