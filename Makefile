@@ -415,6 +415,7 @@ signoff:
 # ----------------------------------------------------------------------------
 include scripts/own_checks.mk
 include scripts/footprint.mk
+include scripts/layout_digest.mk
 include scripts/worst_paths.mk
 include scripts/vt.mk
 include $(sort $(wildcard eco/*.mk))
