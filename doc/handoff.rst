@@ -17,8 +17,9 @@ macros. It comes in two speed grades with the same footprint, so that either
 drops into the same place. The released grade (capers_cdr) is timed at
 1.125 GHz on core_clk and the fast grade (capers_cdr_fast) at 1.25 GHz, both
 with hclk at 400 MHz. Sections 2 to 8 describe the released grade,
-section 9 gives the fast grade where it differs, and section 11 gives
-revision B of both grades.
+section 9 gives the fast grade where it differs, section 11 gives
+revision B of both grades, and section 12 the compact derivative of the
+released grade, capers_cdr_compact.
 
 Both grades are handed off from release 1.3. The views of each grade are
 built from its leakage ECO's routed database (build/capers_cdr_leak and
@@ -963,8 +964,8 @@ a macro's clock buffer.
 
 The fast grade's GDS was not read, and its netlists only through the
 hand-off checks. The arcs of its models were not compared with flat timing
-of its routed database, as section 2.5 did for the released grade in
-release 1.1.
+of its routed database, as section 2.5 does for the released grade's
+revision B and the compact derivative.
 
 10 Open items
 =============
@@ -973,8 +974,9 @@ The limits of the views are stated in their sections: the macros' power is
 the specification's estimate (section 8), and OpenSTA times the scan ports
 in shift only through the shift models (section 2.5).
 
-The comparison of the models' arcs with flat timing (section 2.5) was not
-run in release 1.3 or 1.4, for either grade or revision. In release 1.4
+The comparison of the models' arcs with flat timing (section 2.5) ran in
+release 1.5 on revision B's models of the released grade and on the compact
+derivative's, and not on the fast grade's or on revision A's. In release 1.4
 ``make handoff-bad`` and the own checks' bad inputs ran on both grades and
 both revisions, and every damaged copy was refused (run record "Release
 1.4", section 6).
@@ -1172,5 +1174,107 @@ rules of the fast grade's new markers among those that stock blocks break,
 and does not judge them. Its own DRC and LVS passed on both revision B
 layouts.
 
-The arcs of revision B's models were not compared with flat timing of its
-routed database, as for revision A (section 2.5).
+The arcs of revision B's models of the released grade were compared with
+flat timing of its routed layout in release 1.5 (section 2.5). Those of the
+fast grade's revision B were not.
+
+12 Compact derivative capers_cdr_compact
+========================================
+
+capers_cdr_compact is the released grade's function with revision B in its
+RTL, in an outline of 160.704 x 100.440 um (16,141.1 um2) instead of
+169.830 x 106.110 um (specification, section 13). It is handed off from its
+leakage ECO, capers_cdr_compact_leak. Its views are built from
+build/capers_cdr_compact_leak by ``make GRADE=capers_cdr_compact handoff``,
+which the release 1.5 run (run record "Release 1.5", commit eb46c16) called
+after rebuilding the derivative from synthesis to GDS. Its LEF and timing
+models are committed in handoff/capers_cdr_compact, and the sign-off's
+rebuilt check holds them equal to the built ones. The figures of this
+section come from that run.
+
+12.1 Views
+----------
+
+The derivative hands off the views of section 2.1 and two reports that the
+released grade does not, under build/handoff/capers_cdr_compact.
+
+==========================  ==============================================================
+view                        contents
+==========================  ==============================================================
+capers_cdr.gds              the layout
+capers_cdr.lef              outline, 239 signal pins, supply pins, obstructions, keep-out
+capers_cdr.v                final netlist without physical cells
+capers_cdr_phys.v           final netlist with fillers, taps and decaps
+capers_cdr_func.sdc,        constraints of both modes, as in section 2.4
+capers_cdr_shift.sdc
+capers_cdr_ss/tt/ff.spef    parasitics at SS, TT and FF
+capers_cdr_ss/tt/ff.lib,    timing models of func and shift, as in section 2.5
+capers_cdr_shift_*.lib
+capers_cdr_scan_chains.rpt  the 16 chains, 8,375 flops
+capers_cdr_vt_mix.rpt       Vt mix of the handed-off layout
+capers_cdr_sram_power.rpt   the SRAM power that the IR analysis adds to each macro
+==========================  ==============================================================
+
+The SRAM power figures are the estimates of section 8: 3.0 mW for each of
+the six register files and 5.0 mW for the phasor memory, 23.0 mW in all.
+Every check of ``make handoff`` passed, and ``make handoff-bad`` refused
+every damaged copy. The LEF's keep-out is x 126.738 to 160.704 um and y
+73.710 to 100.440 um, the released size. The integration notes, section 7,
+list what differs at the top, and section 2.5 compares the timing models
+with flat timing.
+
+12.2 Sign-off runs
+------------------
+
+Both configurations gave SIGNOFF PASS in the recorded release run, and
+``signoff run --release`` passed on both. The table gives their report
+figures beside those of the released grade's leakage ECO and revision B in
+the release 1.4 run (section 11.4).
+
+=====================  ===============  ===============  ===============  ===============
+figure                 capers_cdr       capers_cdr       capers_cdr       capers_cdr
+                       leakage ECO      revision B       _compact         _compact_leak
+=====================  ===============  ===============  ===============  ===============
+setup, func, SS        +9.8 ps          +9.8 ps          +45.2 ps         +9.6 ps
+hold, func, FF         +8.9 ps          +8.9 ps          +7.4 ps          +7.4 ps
+workload power, TT     77.54 mW         77.54 mW         77.77 mW         77.61 mW
+leakage, TT            0.948 mW         0.948 mW         0.981 mW         0.955 mW
+static drop, VDD       0.83% (5.80 mV)  0.83% (5.80 mV)  0.84% (5.84 mV)  0.83% (5.83 mV)
+static drop, VSS       0.91% (6.38 mV)  0.91% (6.38 mV)  0.90% (6.33 mV)  0.90% (6.32 mV)
+port skew, core_clk    28.1 ps          28.1 ps          4.1 ps           4.1 ps
+clock skew             54.0 ps          53.9 ps          38.7 ps          38.7 ps
+cells                  55,431           55,431           55,094           55,094
+verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+=====================  ===============  ===============  ===============  ===============
+
+The worst points of the drop are no longer the macro clock buffers, which
+stand at strap stacks. The table gives the drop at each of them in the
+compact leakage ECO's run (own list, scripts/buffer_drop.py, from the
+sign-off's voltage files) against the same buffers of the released grade's
+revision B in release 1.4.
+
+================================  ==================  ==================
+macro clock buffer                released, VDD/VSS   compact, VDD/VSS
+================================  ==================  ==================
+clkbuf_u_accum_c_u_bank0_u_macro  3.82 / 3.45 mV      1.90 / 2.05 mV
+clkbuf_u_accum_c_u_bank1_u_macro  5.80 / 6.05 mV      1.51 / 1.79 mV
+clkbuf_u_accum_x_u_bank0_u_macro  4.89 / 6.38 mV      3.44 / 3.40 mV
+clkbuf_u_accum_x_u_bank1_u_macro  3.80 / 4.31 mV      3.62 / 4.01 mV
+clkbuf_u_accum_y_u_bank0_u_macro  2.81 / 2.25 mV      3.14 / 4.46 mV
+clkbuf_u_accum_y_u_bank1_u_macro  2.39 / 2.45 mV      2.03 / 2.95 mV
+clkbuf_u_search_u_phasor_u_macro  1.05 / 0.85 mV      1.02 / 1.25 mV
+worst                             5.80 / 6.38 mV      3.62 / 4.46 mV
+================================  ==================  ==================
+
+12.3 Own checks
+---------------
+
+Every own check of the released grade ran on both compact layouts and
+passed, and each refused its bad input: the scan shift through all 16
+chains, the four-state run, clock slew (65.0 ps worst at SS, 0 of 10,222
+pins over 80 ps in any mode or corner), the Vt mix (SLVT 9.4% on the base,
+4.9% and RVT 76.8% after the ECO), the layout check with the compact's
+targets (regions 63.3% to 69.4% with spares, 46 spare groups in their
+regions) and the footprint check (outline as derived, keep-out, pin names,
+edges, order and offsets). The footprint check refused a keep-out of 0.2 W
+by 0.25 H, a pin one track off its table place and two pins swapped.

@@ -892,9 +892,9 @@ final densities are those of the own layout check on both compact layouts
 (release 1.5 run), spares counted. The regions are boxes for the density
 reports and the spare grid, not fences, and keep their released names. In
 the released placement and in the compact's, the placer put the registers
-of u_tone in the front end and the western lanes, the timing loop west of the
-centre, the polarization loop in the southwest, and the lanes of u_search across the lanes and
-the tone-and-loops box. Fencing tone and both loops into the southeast
+of u_tone in the front end and the western lanes, the timing loop west of
+the centre, the polarization loop in the southwest, and the lanes of
+u_search across the lanes and the tone-and-loops box. Fencing tone and both loops into the southeast
 lengthened the wires at detailed placement by 4.3% to 27% over four seeds
 and gave no better setup than the unguided placement's own spread over the
 seeds, so the table follows the placer (run record "Compact derivative

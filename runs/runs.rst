@@ -72,6 +72,12 @@ release 1.4, rev B       release_1_4               sign-off PASS   +9.8       0 
 release 1.4, fast        release_1_4               sign-off PASS   +42.1      0       +9.0       0         0 (S)    11,438
 release 1.4, fast ECO    release_1_4               sign-off PASS   +9.8       0       +9.0       0         0 (S)    11,438
 release 1.4, fast rev B  release_1_4               sign-off PASS   +9.8       0       +8.8       0         0 (S)    11,438
+compact, unguided        compact_floorplan         6_dpl           -43.1      -108.0  -9.5       n/a       n/a      n/r
+compact, fences (4)      compact_floorplan         6_dpl           -24/-82    n/r     n/r        n/a       n/a      n/r
+compact, released tree   compact_floorplan         9_grt           +36.8      0       +10.1      0         n/a      n/r
+compact, priced taps     compact_floorplan         GDS             +45.0 (F)  0       +7.4 (F)   0         0 (R)    11,219
+compact, dev sign-off    compact_floorplan         sign-off        +45.2      0       +7.4       0         0 (S)    11,158
+compact ECO, dev         compact_floorplan         sign-off        +9.6       0       +7.4       0         0 (S)    11,158
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -92,4 +98,8 @@ final netlists), and its figures were not kept. The release 1.3 rows count
 the 736 spare cells in the area. The rev B rows marked (E) give the
 metal stage's own worst lengthened endpoint and its hold on the ECO's paths,
 and (R) the router's violations. The M2 to M5 route moved over 3,500
-untouched nets on each grade and was not carried further.
+untouched nets on each grade and was not carried further. The compact rows
+are the compact derivative in its 16,141.1 um2 outline. Its fence trials
+give the mean setup of each fence over four seeds, and its development
+sign-off runs failed only the record check, which had no rows for the new
+configurations yet.
