@@ -18,6 +18,44 @@ capers_cdr,setup_slack_ns,0.04912
 capers_cdr,synth_cells,49098
 capers_cdr,timed_endpoints,35153
 capers_cdr,wire_length_um,277832
+capers_cdr_compact,bench_block_cycles,64
+capers_cdr_compact,bench_loop_latency_cycles,155
+capers_cdr_compact,bench_search_passes,2
+capers_cdr_compact,bench_stream_end_ns,9211
+capers_cdr_compact,bench_stream_start_ns,4527
+capers_cdr_compact,cell_area_um2,8197.09
+capers_cdr_compact,core_area_um2,16141.1
+capers_cdr_compact,die_area_um2,16141.1
+capers_cdr_compact,excepted_endpoints,6896
+capers_cdr_compact,exceptions,19
+capers_cdr_compact,hold_slack_ns,0.007428
+capers_cdr_compact,loop_latency_over_passes,27
+capers_cdr_compact,max_delays_ns,13.3889
+capers_cdr_compact,period_ns,0.888889
+capers_cdr_compact,power_mw,77.7652
+capers_cdr_compact,setup_slack_ns,0.045248
+capers_cdr_compact,synth_cells,48893
+capers_cdr_compact,timed_endpoints,35152
+capers_cdr_compact,wire_length_um,276931
+capers_cdr_compact_leak,bench_block_cycles,64
+capers_cdr_compact_leak,bench_loop_latency_cycles,155
+capers_cdr_compact_leak,bench_search_passes,2
+capers_cdr_compact_leak,bench_stream_end_ns,9211
+capers_cdr_compact_leak,bench_stream_start_ns,4527
+capers_cdr_compact_leak,cell_area_um2,8197.09
+capers_cdr_compact_leak,core_area_um2,16141.1
+capers_cdr_compact_leak,die_area_um2,16141.1
+capers_cdr_compact_leak,excepted_endpoints,6896
+capers_cdr_compact_leak,exceptions,19
+capers_cdr_compact_leak,hold_slack_ns,0.007428
+capers_cdr_compact_leak,loop_latency_over_passes,27
+capers_cdr_compact_leak,max_delays_ns,13.3889
+capers_cdr_compact_leak,period_ns,0.888889
+capers_cdr_compact_leak,power_mw,77.6065
+capers_cdr_compact_leak,setup_slack_ns,0.009578
+capers_cdr_compact_leak,synth_cells,48893
+capers_cdr_compact_leak,timed_endpoints,35152
+capers_cdr_compact_leak,wire_length_um,276931
 capers_cdr_fast,bench_block_cycles,64
 capers_cdr_fast,bench_loop_latency_cycles,155
 capers_cdr_fast,bench_search_passes,2
