@@ -78,6 +78,8 @@ compact, released tree   compact_floorplan         9_grt           +36.8      0 
 compact, priced taps     compact_floorplan         GDS             +45.0 (F)  0       +7.4 (F)   0         0 (R)    11,219
 compact, dev sign-off    compact_floorplan         sign-off        +45.2      0       +7.4       0         0 (S)    11,158
 compact ECO, dev         compact_floorplan         sign-off        +9.6       0       +7.4       0         0 (S)    11,158
+rel. 1.5, compact        release_1_5               sign-off PASS   +45.2      0       +7.4       0         0 (S)    11,158
+rel. 1.5, compact ECO    release_1_5               sign-off PASS   +9.6       0       +7.4       0         0 (S)    11,158
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
