@@ -9,7 +9,7 @@ Run record: Release 1.5
 ``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_LIST="capers_cdr_compact
 capers_cdr_compact_leak"`` ran on a fresh clone of commit eb46c16, with an
 empty build folder, an empty HOME and only PATH, FLOW_HOME, PDK_ROOT, PDK and
-PYTHON_EXE set. It started at 20:38 and ended at MAKE_END with exit 0. It
+PYTHON_EXE set. It started at 20:38 and ended at 22:04 with exit 0 (5,177 s). It
 wrote revision B's sources, rebuilt both released grades and the compact
 derivative from the RTL side by side, made revision B's metal-only ECO on
 each grade, held the six released layouts to the digests of release 1.4,
@@ -40,12 +40,14 @@ release runs.
 
    SIGNOFF PASS capers_cdr_compact: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS capers_cdr_compact_leak: 31 passed; not applicable: antenna, levels, record
-   RELEASE_LINES
+   release: SIGNOFF PASS capers_cdr_compact: 31 passed; not applicable: frozen, antenna, levels
+   release: SIGNOFF PASS capers_cdr_compact_leak: 32 passed; not applicable: antenna, levels
 
 The recorded runs took 1,833 and 1,855 s and peaked at 14.54 and 14.60 GB
 of summed memory, 4 minutes in (scripts/peak_memory.py). They wrote the
 compact rows of runs/signoff.csv, which the release runs' record check
-compared with.
+compared with. The release runs took 3,468 and 3,510 s side by side and
+exited 0 at 23:03.
 
 2 The six released layouts
 --------------------------
