@@ -1278,3 +1278,29 @@ targets (regions 63.3% to 69.4% with spares, 46 spare groups in their
 regions) and the footprint check (outline as derived, keep-out, pin names,
 edges, order and offsets). The footprint check refused a keep-out of 0.2 W
 by 0.25 H, a pin one track off its table place and two pins swapped.
+
+12.4 Pictures
+-------------
+
+The pictures below are drawn by ``make GRADE=capers_cdr_compact views``
+from the development build of commit 538fde1, whose final DEFs equal those
+of the release 1.5 run byte for byte: the placement by unit with the
+regions, the routed layout, the congestion of the first global route and
+the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - placement by unit and regions
+     - routed
+   * - .. image:: img/capers_cdr_compact_placement.png
+          :width: 100%
+     - .. image:: img/capers_cdr_compact_routed.png
+          :width: 100%
+   * - global-route congestion
+     - clock tree
+   * - .. image:: img/capers_cdr_compact_congestion.png
+          :width: 100%
+     - .. image:: img/capers_cdr_compact_clock_tree.png
+          :width: 100%
