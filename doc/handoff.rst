@@ -1283,7 +1283,7 @@ by 0.25 H, a pin one track off its table place and two pins swapped.
 -------------
 
 The pictures below are drawn by ``make GRADE=capers_cdr_compact views``
-from the development build of commit 538fde1, whose final DEFs equal those
+from the development build, whose final DEFs equal those
 of the release 1.5 run byte for byte: the placement by unit with the
 regions, the routed layout, the congestion of the first global route and
 the clock tree.
