@@ -137,7 +137,10 @@ build (hand-off datasheet, section 2.5).
 ``.ci/run`` passed on a clean clone of eb46c16 with an empty HOME: 17
 steps, 1,853 s, beside the release build's grade builds. The compact's
 steps took 91 s (placement), 313 s (early sign-off) and 41 s (layout and
-footprint checks). CI_ALONE
+footprint checks). Alone on a clean clone of 359e083, whose commits
+after eb46c16 change documents and runs/signoff.csv only, it passed in
+1,489 s, with 64, 253 and 50 s for the compact's three steps, within the
+30 minutes that CI is allowed with the compact added.
 
 6 Not run
 ---------
