@@ -40,13 +40,23 @@ GRADE_DESIGN_capers_cdr_compact   := build/revb/design_compact.json
 GRADE_HANDOFF_capers_cdr_compact  := handoff/capers_cdr_compact
 FLOOR_EXTRA_capers_cdr_compact    := flow/floorplan.py flow/pins.py flow/compact/pin_table.py flow/compact/pin_table.csv handoff/capers_cdr.lef
 
-GRADE_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE=$(GRADE) is not one of $(GRADES) $(COMPACT)))
+# The low-power derivative builds the copy that make lp writes, revision B's
+# with the macro clock gating patch. It takes the compact's settings and
+# stage files, and a stage script in flow/lp takes the place of both.
+LP                                := capers_cdr_lp
+GRADE_DESIGN_capers_cdr_lp        := build/lp/design_lp.json
+GRADE_HANDOFF_capers_cdr_lp       := handoff/capers_cdr_lp
+FLOOR_EXTRA_capers_cdr_lp         := $(FLOOR_EXTRA_capers_cdr_compact)
+STAGE_DIRS_capers_cdr_lp          := flow/lp/ flow/compact/
+COMPACT_FAMILY                    := $(COMPACT) $(LP)
+
+GRADE_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE=$(GRADE) is not one of $(GRADES) $(COMPACT) $(LP)))
 comma        := ,
 design_key    = $(if $(wildcard $(GRADE_DESIGN)),$(shell $(PYTHON) -c 'import json; design = json.load(open("$(GRADE_DESIGN)")); print($(1))'))
 CORE_CLK_PERIOD_PS := $(call design_key,"%g" % round(1000 * design["clocks"][0]["period_ns"]$(comma) 3))
 FLOW_CONFIG  := $(or $(call design_key,design["flow"]["config"]),flow/settings.tcl)
-FLOW_STAGES  := $(dir $(FLOW_CONFIG))
-stage_file    = $(firstword $(wildcard $(FLOW_STAGES)$(1)) flow/$(1))
+FLOW_STAGES  := $(or $(STAGE_DIRS_$(GRADE)),$(dir $(FLOW_CONFIG)))
+stage_file    = $(firstword $(wildcard $(addsuffix $(1),$(FLOW_STAGES))) flow/$(1))
 
 BUILD_DIR    := build/$(GRADE)
 RESULTS_DIR  := $(BUILD_DIR)
@@ -214,7 +224,7 @@ export LAYOUT_FAST_LIBS
 
 BACK_SETTINGS := $(SETTINGS) flow/corners.tcl flow/clocks.tcl $(call stage_file,reports.tcl)
 BACK_VARS     := $(LAYOUT_VARS) "FAST_LIBS=$(LAYOUT_FAST_LIBS)"
-CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,cts.tcl) $(wildcard $(FLOW_STAGES)taps.tcl)
+CTS_IN        := $(RESULTS_DIR)/6_dpl.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,cts.tcl) $(wildcard $(addsuffix taps.tcl,$(FLOW_STAGES)))
 REPAIR_IN     := $(RESULTS_DIR)/7_cts.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,repair.tcl)
 GRT_IN        := $(RESULTS_DIR)/8_repair.odb $(PLAN) $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,grt.tcl)
 ROUTE_IN      := $(RESULTS_DIR)/9_grt.odb $(SDC_FILES) $(BACK_SETTINGS) $(call stage_file,route.tcl)
@@ -289,8 +299,8 @@ SIGNOFF_PARALLEL    ?= 2
 # one before it fails, and any failure fails the target.
 SIGNOFF_FAILED      ?= build/signoff.failed
 SIGNOFF_STAGES      := final leak revb
-SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb) $(COMPACT) $(COMPACT)_leak
-BUILT_GRADES        := $(GRADES) $(COMPACT)
+SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb) $(COMPACT) $(COMPACT)_leak $(LP) $(LP)_leak
+BUILT_GRADES        := $(GRADES) $(COMPACT) $(LP)
 
 # Grade and own-check stage of each configuration
 $(foreach grade,$(GRADES),\
@@ -301,8 +311,12 @@ CONFIG_GRADE_$(COMPACT)      := $(COMPACT)
 CONFIG_STAGE_$(COMPACT)      := final
 CONFIG_GRADE_$(COMPACT)_leak := $(COMPACT)
 CONFIG_STAGE_$(COMPACT)_leak := leak
+CONFIG_GRADE_$(LP)           := $(LP)
+CONFIG_STAGE_$(LP)           := final
+CONFIG_GRADE_$(LP)_leak      := $(LP)
+CONFIG_STAGE_$(LP)_leak      := leak
 
-# make signoff judges the configurations of SIGNOFF_LIST, all eight unless
+# make signoff judges the configurations of SIGNOFF_LIST, all ten unless
 # given. Every grade is rebuilt all the same, and the six released layouts
 # are held to their digests.
 SIGNOFF_LIST        ?= $(SIGNOFF_CONFIGS)
@@ -365,15 +379,14 @@ $(addprefix grade_build_,$(GRADES)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* metal metal_synth
 	$(MAKE) -j 1 GRADE=$* handoff_revb
 
-# The compact derivative has no revision B stage, since revision B is in its
-# RTL.
-grade_build_$(COMPACT):
-	$(MAKE) -j 1 GRADE=$(COMPACT) clean_layout
-	$(MAKE) -j 1 GRADE=$(COMPACT) image leak_gds
-	$(MAKE) -j 1 GRADE=$(COMPACT) handoff
+# The derivatives have no revision B stage, since revision B is in their RTL.
+$(addprefix grade_build_,$(COMPACT_FAMILY)): grade_build_%:
+	$(MAKE) -j 1 GRADE=$* clean_layout
+	$(MAKE) -j 1 GRADE=$* image leak_gds
+	$(MAKE) -j 1 GRADE=$* handoff
 
-grade_checks_$(COMPACT): signoff_config_$(COMPACT)_leak
-	$(MAKE) -j 1 GRADE=$(COMPACT) handoff-bad || touch $(SIGNOFF_FAILED)
+$(addprefix grade_checks_,$(COMPACT_FAMILY)): grade_checks_%: signoff_config_%_leak
+	$(MAKE) -j 1 GRADE=$* handoff-bad || touch $(SIGNOFF_FAILED)
 
 # Checks of the grade's hand-off and ECO: the hand-off views' bad copies,
 # revision B's LEF, the start digest, the proof of revision B's netlist and
@@ -405,6 +418,7 @@ signoff:
 	@test -z "$(SIGNOFF_UNKNOWN)" || { echo "signoff: $(SIGNOFF_UNKNOWN) is not one of $(SIGNOFF_CONFIGS)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) revb
+	$(MAKE) lp
 	$(MAKE) -j 3 $(addprefix grade_build_,$(BUILT_GRADES))
 	$(MAKE) layout_digest_check || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff_config_,$(SIGNOFF_LIST)) $(addprefix grade_checks_,$(SIGNOFF_GRADES))
