@@ -11,17 +11,18 @@ SCAN_OUTPUTS   := scan_out
 CI_MUTANTS     ?= 1
 
 CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) revb scan place equivalence early check \
-                  grades fast_place fast_equivalence fast_early fast_check compact_place compact_early compact_check
+                  grades fast_place fast_equivalence fast_early fast_check compact_place compact_check \
+                  lp lp_place lp_equivalence lp_early lp_check
 
 # The other configurations' limits are held to the lock, and the fast grade
 # is placed, checked and proved like the released one.
 CI_LOCKED      := capers_cdr_leak capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb \
-                  capers_cdr_compact capers_cdr_compact_leak
+                  capers_cdr_compact capers_cdr_compact_leak capers_cdr_lp_leak
 CI_FAST        := capers_cdr_fast
 
 .PHONY: ci ci_function ci_mutants ci_scan ci_place ci_equivalence ci_early ci_check \
         ci_grades ci_fast_place ci_fast_equivalence ci_fast_early ci_fast_check ci_revb \
-        ci_compact_place ci_compact_early ci_compact_check \
+        ci_compact_place ci_compact_early ci_compact_check ci_lp ci_lp_place ci_lp_equivalence ci_lp_early ci_lp_check \
         equivalence equivalence_bad_input grade_designs_bad
 
 # ----------------------------------------------------------------------------
@@ -121,11 +122,28 @@ grade_designs_bad:
 $(addprefix ci_fast_,place equivalence early check): ci_fast_%:
 	+@$(MAKE) --no-print-directory GRADE=$(CI_FAST) ci_$*
 
-# The compact derivative builds revision B's copy, which ci_revb writes. Its
-# placed design is also held to its footprint.
+# The derivatives build revision B's copy, which ci_revb writes, and the
+# low-power one the copy that make lp writes from it. Each placed design is
+# also held to its footprint. The compact's early sign-off is left out to
+# keep CI under 30 minutes with the low-power derivative's steps, since its
+# layout is held to its release digest and its stage files are the
+# low-power derivative's too, but for the tree stage, which the early run
+# does not reach.
 $(addprefix ci_compact_,place early check): ci_compact_%: revb
 	+@$(MAKE) --no-print-directory GRADE=$(COMPACT) ci_$*
 	+@$(if $(filter check,$*),$(MAKE) --no-print-directory GRADE=$(COMPACT) OWN_STAGE=place footprint_check footprint_check_bad)
+
+# The locked bench on the low-power derivative's RTL, and the copy's refusal
+# of a changed line of revision B's copy
+ci_lp: revb
+	+@$(MAKE) --no-print-directory lp lp_bad
+	+@$(MAKE) --no-print-directory GRADE=$(LP) CI_DIR=build/ci/$(LP) SIGNOFF_CONFIG=signoff/$(LP).toml \
+	    CI_SIGNOFF_ONLY=lock,design,bench CI_SIGNOFF_OUT=build/ci/$(LP)/function ci_signoff_only
+
+$(addprefix ci_lp_,place equivalence early check): ci_lp_%: revb
+	+@$(MAKE) --no-print-directory lp
+	+@$(MAKE) --no-print-directory GRADE=$(LP) ci_$*
+	+@$(if $(filter check,$*),$(MAKE) --no-print-directory GRADE=$(LP) OWN_STAGE=place footprint_check footprint_check_bad)
 
 # ----------------------------------------------------------------------------
 # Flow and layout check

@@ -291,3 +291,66 @@ C3     The footprint check would compare the       medium    The specification s
        (66.4%) and lanes (65.8%) on the 65%
        ceiling.
 =====  ==========================================  ========  ================================================  ==========================================
+
+9 Review of the low-power derivative
+====================================
+
+The plan of the low-power derivative (specification section 14) was given
+with the requirements and the measured figures of release 1.5 to one
+reviewer who had no part in it, for faults in operation, at limits and mode
+changes, and against the budgets. Three findings came back, D1 to D3, and
+all three changed the plan. The reviewer recomputed the power from the kit's
+macro views and the workload's accesses and found 6.375 of the 13 macro
+clock pins' worth of edges doing work, so the gates save about 20.1 mW and
+bring the leakage ECO's 77.61 mW to about 57.5 mW, against the goal of
+64 mW. The reviewer checked that every gate enable is the signal that
+drives its macro port, and found no fault in operation at bank role
+changes, at phasor commits during or between searches, at either reset, at
+WINDOW 8 or 256, with gaps in bin_valid, or in shift. The findings are
+listed below.
+
+=====  ==========================================  ========  ================================================  ==========================================
+id     failing case                                severity  fix                                               cover
+=====  ==========================================  ========  ================================================  ==========================================
+D1     The gate cannot drive a macro clock pin     high      Each gate drives the compact's sized macro clock  own_clock_slew at every macro clock pin
+       within the slew limits. cdr_clock_gate is             buffer for its pin, and the buffer drives the     and at the gate and buffer before it, in
+       a dont_touch ICGx1. Driving one macro                 pin (specification 14.6). The taps are priced     every corner and mode, and the sign-off's
+       clock pin (25 fF) at SS with 20 ps of                 with the gate's and the buffer's delay.           slew check, on both layouts. Worst slew at
+       input slew, it gives about 357 ps of rise                                                               a macro clock pin at SS: FIGURE_D1.
+       slew and 179 ps of delay (220 ps of slew
+       at TT, 149 ps at FF), against the 80 ps
+       clock-path limit and the macro view's
+       227 ps. Repair cannot resize it, and the
+       leakage ECO's [frozen] table keeps the
+       tree.
+D2     The enable paths are tighter than the plan  medium    The enable paths are budgeted at the trial        The clock-gating setup and hold checks at
+       said. The search's read enables are                   placement against the gates' clock pins           SS and FF in sign-off, and the own access
+       combinational (issue is close_start &                 (specification 14.5). A short one is fixed by     check, which must show the accesses
+       ENABLE or busy) and run from u_accum_c's              registering the search's read enables in          unchanged if the enables are registered.
+       close register through u_search to the X              cdr_search, computed one cycle ahead from the     Worst enable slack at the trial placement:
+       bank gates about 90 um away. The gate's               same terms.                                       288.0 ps after the lead (phasor memory),
+       clock pin leads the macro pin by the gate                                                               so the enables stay combinational. At
+       and buffer delay (about 70 to 80 ps at                                                                  sign-off: FIGURE_D2_GATING.
+       SS), and its setup is 55 to 75 ps against
+       the macro's 50 ps, so the path has about
+       90 ps less than the compact's path to
+       ren_in.
+D3     The compact's tree stage would cut the      medium    The derivative has its own tree stage in          The own layout check, seen to fail once on
+       gates out. flow/compact/cts.tcl takes                 flow/lp, which keeps each chain of gate, buffer   a layout with one macro pin hung straight
+       every macro clock pin off its net and                 (named by its pin) and macro clock pin, and taps  on the tree (FIGURE_D3), and the
+       hangs it on a new buffer at a                         the register tree at the gate's clock pin. The    sign-off's equivalence of the final
+       register-tree tap. Run on the derivative,             own layout check fails when a macro clock pin is  netlist with the RTL.
+       it leaves the gates driving nothing, so               not reached from its own gate through buffers
+       the macros are ungated (about 77.6 mW) and            alone. The buffer-drop check follows the new
+       the netlist differs from the RTL. CI                  names.
+       proves equivalence only up to global
+       placement, so only make signoff would show
+       it. The buffers are named by macro, so a
+       register file's rclk and wclk buffers
+       collide, and the buffer-drop check would
+       find none of its pattern.
+=====  ==========================================  ========  ================================================  ==========================================
+
+The sign-off's power check on the workload gives FIGURE_POWER_LP for
+capers_cdr_lp and FIGURE_POWER_LP_LEAK for its leakage ECO, against the
+estimate of 57.5 mW.

@@ -207,42 +207,63 @@ the derate. The top must therefore add its own uncertainty to every arc and
 derate the block's cell delays as its own, which OpenSTA does with
 set_timing_derate -cell_delay.
 
-In release 1.5 the arcs were compared with the layout tool's flat timing of
-the routed layout (``make arc_compare``, scripts/arc_compare.tcl), on every
-port of both modes at SS, TT and FF, for revision B's release 1.4 models of
-the released grade and for the compact derivative's models. Each flat run
-reads its corner's libraries alone, the hand-off SPEF and the mode's
-hand-off constraints without their port delays, loads, driving cells and
-clock uncertainty, and times each port at an ideal clock edge with 0 ps
-input slew and 5 fF. Setup and hold are timed with the constraints' derate
-and clock-to-output without it, as the models are written. Every arc agreed
-within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
-that were set after the first run's figures were seen. The table gives the
-worst difference, model less flat, of each kind over both modes.
+The arcs are compared with the layout tool's flat timing of the routed
+layout (``make arc_compare``, scripts/arc_compare.tcl), on every port of both
+modes at SS, TT and FF. Each flat run reads its corner's libraries alone,
+the hand-off SPEF and the mode's hand-off constraints without their port
+delays, loads, driving cells and clock uncertainty, and times each port at
+an ideal clock edge with 0 ps input slew and 5 fF. Setup and hold are timed
+with the constraints' derate and clock-to-output without it, as the models
+are written.
 
-=========================  =====  =====  ==============================  ==============================
-arcs                       ports  arcs   capers_cdr_revb, SS / TT / FF   capers_cdr_compact, SS / TT / FF
-=========================  =====  =====  ==============================  ==============================
-setup                      151    304    +0.114 / +0.071 / +0.058 ps     +0.118 / +0.066 / +0.073 ps
-hold                       149    298    +0.005 / +0.005 / -0.005 ps     -0.005 / -0.005 / -0.005 ps
-clock-to-output, late      83     166    +0.612 / +0.478 / +0.432 ps     +0.525 / +0.483 / +0.352 ps
-clock-to-output, early     83     166    -0.602 / -0.402 / -0.265 ps     -0.651 / -0.431 / -0.302 ps
-=========================  =====  =====  ==============================  ==============================
+In release 1.5 the comparison ran on revision B's release 1.4 models of the
+released grade and on the compact derivative's models. The fast grade's
+committed revision B models were compared afterwards by
+``make arc_compare ARC_CONFIG=capers_cdr_fast_revb``, which reads the SPEF
+and constraints of the built hand-off folder and first requires each
+committed model to equal the one built there byte for byte. That run timed
+the development build, whose final DEF of capers_cdr_fast_revb has the
+SHA-256 that the release 1.4 layout digest records. Every arc agreed
+within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
+that were set after the first run's figures were seen.
+
+The table gives the worst difference, model less flat, of each kind over
+both modes, in ps. Every model has 304 setup arcs on 151 inputs, 298 hold
+arcs on 149 inputs and 166 arcs of each clock-to-output kind on 83 outputs.
+
+====================  =================  ======  ======  ======  =============  =============
+models                run                corner  setup   hold    output, late   output, early
+====================  =================  ======  ======  ======  =============  =============
+capers_cdr_revb       release 1.4 build  SS      +0.114  +0.005  +0.612         -0.602
+\                                        TT      +0.071  +0.005  +0.478         -0.402
+\                                        FF      +0.058  -0.005  +0.432         -0.265
+capers_cdr_compact    release 1.5 build  SS      +0.118  -0.005  +0.525         -0.651
+\                                        TT      +0.066  -0.005  +0.483         -0.431
+\                                        FF      +0.073  -0.005  +0.352         -0.302
+capers_cdr_fast_revb  development build  SS      +0.158  -0.005  +0.467         -0.563
+\                                        TT      +0.079  +0.005  +0.436         -0.354
+\                                        FF      +0.088  +0.005  +0.342         -0.256
+====================  =================  ======  ======  ======  =============  =============
 
 The flat clock-to-output times with the derate are 1.048 to 1.051 times the
 late arcs and 0.950 to 0.952 times the early ones. ahb_htrans[0], scan_en
 and test_mode have no arc in the models and no flat path. The setup arcs of
-the hclk inputs, which pass through the AHB decode, are up to 0.118 ps above
-the flat figure, and the cause was not found. The comparison refused a model
-with 10 ps added to one setup arc and flat figures that had lost one output.
+the hclk inputs, which pass through the AHB decode, are up to 0.158 ps above
+the flat figure (ahb_hwdata[5] of the fast grade's revision B at SS), and
+the cause was not found. Those of the core_clk inputs are within 0.006 ps.
+The comparison refused a model with 10 ps added to one setup arc and flat
+figures that had lost one output, and the fast grade's run also refused
+that model in place of the one in the hand-off folder.
 
 The reset ports are the exception to the models' agreement with the
 constraints. Every path from core_rst_n and hresetn is bounded by
 set_max_delay -ignore_clock_latency, which the models leave out, so their
 setup arcs hold the register setup with the clock tree counted. They agree
-with flat timing with that bound lifted, within 0.005 ps. Against the bound
+with flat timing with that bound lifted, within 0.006 ps. Against the bound
 they are 82 to 196 ps optimistic, and core_rst_n to hclk in func 1,695 to
-1,752 ps, in revision B's models. The top must bound these paths itself.
+1,752 ps, in revision B's models of the released grade. In the fast grade's
+they are 75 to 187 ps and 1,775 to 1,822 ps optimistic. The top must bound
+these paths itself.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
@@ -963,9 +984,9 @@ a macro's clock buffer.
 -------------------
 
 The fast grade's GDS was not read, and its netlists only through the
-hand-off checks. The arcs of its models were not compared with flat timing
-of its routed database, as section 2.5 does for the released grade's
-revision B and the compact derivative.
+hand-off checks. The arcs of its revision A models were not compared with
+flat timing of its routed database. Those of its revision B models were
+(section 2.5).
 
 10 Open items
 =============
@@ -974,9 +995,9 @@ The limits of the views are stated in their sections: the macros' power is
 the specification's estimate (section 8), and OpenSTA times the scan ports
 in shift only through the shift models (section 2.5).
 
-The comparison of the models' arcs with flat timing (section 2.5) ran in
-release 1.5 on revision B's models of the released grade and on the compact
-derivative's, and not on the fast grade's or on revision A's. In release 1.4
+The comparison of the models' arcs with flat timing (section 2.5) ran on
+revision B's models of both grades and on the compact derivative's, and not
+on revision A's. In release 1.4
 ``make handoff-bad`` and the own checks' bad inputs ran on both grades and
 both revisions, and every damaged copy was refused (run record "Release
 1.4", section 6).
@@ -1174,9 +1195,8 @@ rules of the fast grade's new markers among those that stock blocks break,
 and does not judge them. Its own DRC and LVS passed on both revision B
 layouts.
 
-The arcs of revision B's models of the released grade were compared with
-flat timing of its routed layout in release 1.5 (section 2.5). Those of the
-fast grade's revision B were not.
+The arcs of revision B's models of both grades were compared with flat
+timing of their routed layouts (section 2.5).
 
 12 Compact derivative capers_cdr_compact
 ========================================

@@ -23,7 +23,8 @@ The block is one flat level, capers_cdr, with seven SRAM macros. It is closed
 at 1.125 GHz (888.889 ps) at the slow corner and placed once per carrier. A
 second speed grade of the same design closes at 1.25 GHz (section 12), and a
 compact derivative of the 1.125 GHz grade takes about 10% less area
-(section 13).
+(section 13). A low-power derivative of the compact gates the macro clocks
+(section 14).
 
 1.1 Data flow
 -------------
@@ -1007,3 +1008,301 @@ from the synthesized netlist and the cell and macro LEFs, so it never
 compares the derivative with a view written from itself. It runs on both
 compact layouts in make signoff and on the placed design in CI. The layout
 check of the released grade runs on both layouts with the compact's targets.
+
+14 Low-power derivative
+=======================
+
+capers_cdr_lp is the compact derivative with a clock gate in front of every
+macro clock pin. Each gate is enabled by the enable of the port that it
+clocks, so a macro sees a clock edge only in a cycle in which it is read or
+written. Its function, clocks, pins, modes, constraints and limits are those
+of the compact derivative, and it has a power goal of at most 64 mW on the
+workload at the typical corner. It is built from the copy that make lp
+writes to build/lp, which is revision B's patched copy with the macro clock
+gating patch (eco/lp/rtl.patch) applied, with LANES = 5. REVISION still
+reads 1, and no frozen source and no file of revision B's copy changes. Its
+leakage ECO is capers_cdr_lp_leak.
+
+14.1 Configuration
+------------------
+
+The derivative differs from the compact derivative in the items below. All
+other figures are those of section 13.
+
+====================  ==============================  ==============================
+item                  capers_cdr_compact              capers_cdr_lp
+====================  ==============================  ==============================
+RTL                   revision B's patched copy       that copy with the macro clock
+                                                      gating patch
+leakage ECO           capers_cdr_compact_leak         capers_cdr_lp_leak
+design description    design_compact.json, written    design_lp.json, written by
+                      by make revb                    make lp
+macro clock gates     none                            13 (section 14.2)
+tree stage            flow/compact                    flow/lp (section 14.6)
+workload power, TT    77.61 mW (leakage ECO,          64 mW or less on both layouts
+                      release 1.5)
+====================  ==============================  ==============================
+
+design_lp.json names the compact's settings. The tree stage of flow/lp
+takes the place of the compact's for this design only, and every other
+stage script is the one that the compact uses, so the eight released
+configurations build exactly as before.
+
+14.2 Macro clock gates
+----------------------
+
+Inside cdr_bank, the register file's rclk and wclk each get a
+cdr_clock_gate, enabled by read_active and write_active. These are the read
+and the write enable after the test_mode mask of section 4, the same
+signals that drive ren_in and wen_in. Inside cdr_phasor_ram, the phasor
+memory's clk gets one gate, enabled by chip_enable, the signal that drives
+ce_in. The 13 gates are listed below.
+
+=========================  =====  ===============================  ============
+macro instance             pin    gate instance                    enable
+=========================  =====  ===============================  ============
+u_accum_x.u_bank0.u_macro  rclk   u_accum_x.u_bank0.u_gate_rclk    read_active
+u_accum_x.u_bank0.u_macro  wclk   u_accum_x.u_bank0.u_gate_wclk    write_active
+u_accum_x.u_bank1.u_macro  rclk   u_accum_x.u_bank1.u_gate_rclk    read_active
+u_accum_x.u_bank1.u_macro  wclk   u_accum_x.u_bank1.u_gate_wclk    write_active
+u_accum_y.u_bank0.u_macro  rclk   u_accum_y.u_bank0.u_gate_rclk    read_active
+u_accum_y.u_bank0.u_macro  wclk   u_accum_y.u_bank0.u_gate_wclk    write_active
+u_accum_y.u_bank1.u_macro  rclk   u_accum_y.u_bank1.u_gate_rclk    read_active
+u_accum_y.u_bank1.u_macro  wclk   u_accum_y.u_bank1.u_gate_wclk    write_active
+u_accum_c.u_bank0.u_macro  rclk   u_accum_c.u_bank0.u_gate_rclk    read_active
+u_accum_c.u_bank0.u_macro  wclk   u_accum_c.u_bank0.u_gate_wclk    write_active
+u_accum_c.u_bank1.u_macro  rclk   u_accum_c.u_bank1.u_gate_rclk    read_active
+u_accum_c.u_bank1.u_macro  wclk   u_accum_c.u_bank1.u_gate_wclk    write_active
+u_search.u_phasor.u_macro  clk    u_search.u_phasor.u_gate_clk     chip_enable
+=========================  =====  ===============================  ============
+
+Each enable is the term below, ANDed with the inverse of test_mode inside
+the wrapper.
+
+=============  ==================================================================
+enable         source
+=============  ==================================================================
+read_active    the bank-role multiplexer of cdr_accum, which selects the
+               accumulator's registered read enable for the active bank and the
+               search's read enable for the finished one
+write_active   the accumulator's registered write enable of that bank
+chip_enable    issue | commit_write of cdr_search
+=============  ==================================================================
+
+The gate latches its enable while the clock is low, so a macro gets a clock
+pulse exactly in the cycles in which it samples its enable high, with the
+same address and data as in revision B. It loses only the edges at which it
+does nothing. Between reads the read data holds, as the project's macro
+models already hold it on a disabled edge, so no reader sees a change.
+
+14.3 Test mode
+--------------
+
+Every gate takes scan_en as its test enable, passed down from cdr_accum and
+cdr_search to the wrappers, as for the other clock gates of section 8. The
+macro enables are low throughout test_mode (section 4), which gives the
+behaviour below.
+
+=======  =======  =========  ===========================================================
+mode     scan_en  test_mode  macros
+=======  =======  =========  ===========================================================
+shift    1        1          Every gate passes core_clk. The macros see every edge with
+                             every enable low, so they neither read nor write.
+capture  0        1          Every gate is closed, because every enable is low. The
+                             macros see no edge.
+=======  =======  =========  ===========================================================
+
+In both modes the macros hold their contents and read data, as in the
+compact derivative.
+
+14.4 Power
+----------
+
+The kit's Liberty views of fakeregfile_64x64 and fakeram7_64x256 give each
+clock pin (rclk, wclk and clk) an internal energy of 1.345 pJ on every
+rising and every falling edge, with no condition on the enables. In the
+compact every pin is clocked in every cycle, so each costs 2 x 1.345 pJ per
+cycle, which is 3.03 mW at the bench's 888 ps period and 39.38 mW for the 13
+pins. A gated pin costs this only in the cycles in which its port is used.
+
+The bench's workload (Capers-CDR test plan, case workload) streams
+back-to-back windows of 8 blocks, 512 cycles each, and the power check
+measures only that stream. Every phasor word is loaded before it, so no
+commit falls in the stream. Each block writes every bin once, and every
+block but the first reads every bin once (sections 2.4 and 4), so the active
+bank's write port works in all 512 cycles and its read port in 448, idle
+only in the first block. No finished bank is written. At LANES = 5 the
+search makes two passes of 64 cycles, so it reads the finished C bank for
+128 cycles, the finished X and Y banks for the 64 cycles of the first pass,
+and the phasor memory for 128 cycles. The pin-cycles of one window are
+counted below.
+
+=================================  ====  ==============  ==========  ============
+clock pin                          pins  cycles of 512   pin-cycles  pins' worth
+=================================  ====  ==============  ==========  ============
+wclk, active bank                  3     512             1,536       3.000
+rclk, active bank                  3     448             1,344       2.625
+rclk, finished X and Y banks       2     64              128         0.250
+rclk, finished C bank              1     128             128         0.250
+wclk, finished banks               3     0               0           0
+clk, phasor memory                 1     128             128         0.250
+total                              13                    3,264       6.375
+=================================  ====  ==============  ==========  ============
+
+The gates therefore remove 6.625 pins' worth of edges, 20.07 mW. The
+estimate below takes the compact's leakage ECO as the base and changes only
+the macro clock pins. The fixed SRAM estimate is the power that the
+sign-off's power check adds to each macro (3 mW for each register file and
+5 mW for the phasor memory), which stays as the requirements give it. The
+remainder is found by difference.
+
+=============================================  ====================  ====================
+item                                           capers_cdr_compact    capers_cdr_lp
+                                               leakage ECO           estimate
+=============================================  ====================  ====================
+macro clock pins                               39.38 mW              19.31 mW
+fixed SRAM estimate                            23.00 mW              23.00 mW
+macro data pins, logic, clock tree, leakage    15.23 mW              15.23 mW
+total                                          77.61 mW              57.54 mW
+=============================================  ====================  ====================
+
+The result is an estimate, because the macro views are abstract and
+typical only. It leaves out the gates' own power, under 0.1 mW for the 13,
+and the saving in each macro clock buffer behind a closed gate. The goal of
+64 mW leaves about 6.5 mW for the error of the estimate.
+
+For a window of W blocks the active banks work in 64 W write and 64 (W - 1)
+read cycles each, and the search still takes 128 cycles, so the working
+pins are 6 + 3 / W and the estimate is 77.61 - (7 - 3 / W) x 3.03 mW. The
+table gives the estimate over the range of WINDOW. It holds the rest of the
+power at its value for 8 blocks, so it is slightly high for long windows, in
+which the search, tone selection and loops run less often.
+
+======  ============  ==================  ==================  ==========
+WINDOW  working pins  macro clock pins    saving              estimate
+======  ============  ==================  ==================  ==========
+8       6.375         19.31 mW            20.07 mW            57.54 mW
+16      6.188         18.74 mW            20.64 mW            56.97 mW
+32      6.094         18.46 mW            20.92 mW            56.69 mW
+64      6.047         18.32 mW            21.06 mW            56.55 mW
+128     6.023         18.25 mW            21.13 mW            56.48 mW
+256     6.012         18.21 mW            21.17 mW            56.44 mW
+======  ============  ==================  ==================  ==========
+
+Gaps in bin_valid idle the active banks' ports too, so input with gaps
+saves more than the table gives.
+
+14.5 Enable timing
+------------------
+
+Each gate samples its enable against its own clock pin, which leads the
+macro clock pin by the delay of the gate and of the buffer behind it, about
+70 to 80 ps at SS. The gate's setup is 55 to 75 ps over the usual slews,
+against 50 ps at the macro's enable pins. Because the macro pin is tapped
+near the mean register arrival, an enable path has about 90 ps less than
+the same signal's path to ren_in in the compact, as below.
+
+==================================================  ==============  ==============
+item at SS                                          to ren_in,      to a gate
+                                                    compact         enable
+==================================================  ==============  ==============
+clock to output, logic and setup (section 12)       821 ps          821 ps
+lead of the capturing clock pin                     0 ps            70 to 80 ps
+setup                                               55 ps           55 to 75 ps
+clock to output, logic and wire                     766 ps          666 to 696 ps
+==================================================  ==============  ==============
+
+The macro's 50 ps setup is counted with the 10% derate of section 10. The
+accumulators' read enables leave registers and pass only the bank-role
+multiplexer and the test_mode mask, and their write enables leave registers
+directly. These paths stay inside each pair's channel. The search's enables
+are combinational. read_enable_c is issue, which is close_start & ENABLE or
+busy, read_enable_xy adds the first pass, and the phasor memory's enable
+adds the commit term. They run from u_accum_c's close register through
+u_search to the banks' gates up to about 90 um away in the macro band, and
+to the phasor memory's gate.
+
+Every enable path is budgeted at the trial placement against its gate's
+clock pin, with the clocks still ideal, so 80 ps is taken off each slack
+for the gate's lead. The table gives the worst path of each kind at SS
+(make lp_enable_paths on the trial placement of commit 2d85a2e).
+
+=====================================  ================  ==============  ===========
+enable                                 at the gate       at the macro    less lead
+=====================================  ================  ==============  ===========
+phasor memory clk (search and commit)  368.0 ps          379.9 ps        288.0 ps
+C bank rclk (search)                   439.2 ps          449.9 ps        359.2 ps
+X and Y bank rclk (search)             454.4 ps          462.6 ps        374.4 ps
+bank wclk (accumulator)                647.9 ps          673.2 ps        567.9 ps
+=====================================  ================  ==============  ===========
+
+No path is short, so the search's enables stay combinational. Had one been
+short, the search's read enables would have been registered in cdr_search,
+computed one cycle ahead from the same terms, and the access check of
+section 14.7 would have had to show the accesses unchanged. The sign-off's
+clock-gating checks time the built tree.
+
+14.6 Layout
+-----------
+
+The derivative takes the outline, keep-out, pins and pin table, regions,
+spare grid, macro placement and power grid of the compact from the compact's
+own stage files (sections 13.2 to 13.6). Its LEF therefore equals the
+compact's committed LEF (handoff/capers_cdr_compact/capers_cdr.lef) except
+for its header.
+
+The tree stage is its own. The compact's tree stage takes every macro clock
+pin off its net and hangs it on a new buffer at a register-tree tap, which
+would leave the gates driving nothing, the macros ungated and the netlist
+unequal to the RTL. The derivative's stage finds by query each gate whose
+output reaches a macro clock pin and keeps the chain of gate, buffer and
+pin. Each buffer is named by the macro pin that it drives, so that the two
+buffers of a register file are told apart. The gate is placed beside its
+buffer at the strap stack of section 13.6, and the register tree is tapped
+at the gate's clock pin. The taps are priced as in section 13.6, with the
+delay of the gate and the buffer counted in the macro's arrival.
+
+The gate cannot drive the macro pin itself. cdr_clock_gate is a dont_touch
+ICGx1, which gives about 357 ps of rise slew and 179 ps of delay into a macro
+clock pin's 25 fF at SS, against the clock-path slew limit of 80 ps. Each
+gate therefore drives the compact's sized macro clock buffer for its pin,
+and the buffer drives the pin.
+
+The phasor memory's buffer is placed within about 5 um of its clock pin,
+with a VDD and VSS strap pair added over that row if none crosses it. In the
+compact it stands 13.5 um from the pins, because no strap pair crosses its
+row (run record "Compact derivative floorplan", section 4). Every macro clock
+pin must arrive within the tree's skew target of 25 ps from the mean
+register arrival at SS.
+
+14.7 Targets
+------------
+
+The derivative is held to the targets of section 13.7 and to those below,
+on both of its layouts.
+
+=====================  =========================================  =======================
+target                 value                                      checked by
+=====================  =========================================  =======================
+workload power, TT     64 mW or less                              sign-off power check
+macro accesses         port, address and data in every cycle      access check
+                       equal to revision B's, on the workload
+                       and the bench's other runs
+macro clock edges      each macro clock pin toggles only in the   access check
+                       cycles of its own port's accesses
+gate chains            every macro clock pin reached from its     layout check
+                       own gate through buffers alone
+clock-path slew        80 ps or less at every macro clock pin     clock-slew check,
+                       and at the gate and buffer before it, in   sign-off slew check
+                       every corner and mode
+enable timing          setup at SS and hold at FF at every gate   sign-off timing
+LEF                    the compact's, except its header           footprint check
+=====================  =========================================  =======================
+
+The access check compares the macro accesses of the derivative's RTL
+simulation with those of revision B's, cycle by cycle for every macro. It
+must be seen to fail on a gate enable delayed by one cycle and on one
+forced high. The locked testbench must pass on the derivative's RTL and
+netlists unchanged. The document Capers-CDR hand-off views gives the
+measured power split into the macro clock pins, the fixed SRAM estimate,
+logic and clock tree, and leakage, beside the compact's.
