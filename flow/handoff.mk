@@ -45,10 +45,11 @@ HANDOFF_VIEWS    := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HAN
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
                     $(HANDOFF_MODELS) $(HANDOFF_SHIFT_MODELS) $(HANDOFF_TOP)_scan_chains.rpt
-# The compact derivative also hands off its Vt mix and the SRAM power figures
-# that its IR analysis adds to the macros, since both differ from the
+# The derivatives also hand off their Vt mix and the SRAM power figures
+# that their IR analysis adds to the macros, since both differ from the
 # released grade's.
 HANDOFF_EXTRA_capers_cdr_compact := $(HANDOFF_TOP)_vt_mix.rpt $(HANDOFF_TOP)_sram_power.rpt
+HANDOFF_EXTRA_capers_cdr_lp      := $(HANDOFF_EXTRA_capers_cdr_compact)
 HANDOFF_VIEWS    += $(HANDOFF_EXTRA_$(GRADE))
 HANDOFF_LIMITS   ?= signoff/$(GRADE).limits.toml
 
