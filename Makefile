@@ -385,8 +385,12 @@ $(addprefix grade_build_,$(COMPACT_FAMILY)): grade_build_%:
 	$(MAKE) -j 1 GRADE=$* image leak_gds
 	$(MAKE) -j 1 GRADE=$* handoff
 
+# The low-power derivative's LEF must equal the compact's committed one but
+# for its header, and its macro accesses revision B's.
 $(addprefix grade_checks_,$(COMPACT_FAMILY)): grade_checks_%: signoff_config_%_leak
 	$(MAKE) -j 1 GRADE=$* handoff-bad || touch $(SIGNOFF_FAILED)
+	$(if $(filter $(LP),$*),$(MAKE) -j 1 GRADE=$* lp_lef_equal lp_lef_equal_bad || touch $(SIGNOFF_FAILED))
+	$(if $(filter $(LP),$*),$(MAKE) -j 1 access_check access_check_bad || touch $(SIGNOFF_FAILED))
 
 # Checks of the grade's hand-off and ECO: the hand-off views' bad copies,
 # revision B's LEF, the start digest, the proof of revision B's netlist and
@@ -436,5 +440,6 @@ include $(sort $(wildcard eco/*.mk))
 include flow/views.mk
 include flow/handoff.mk
 include scripts/arc_compare.mk
+include scripts/access_check.mk
 include tools/mutant_proofs.mk
 include ci.mk

@@ -1289,14 +1289,15 @@ macro accesses         port, address and data in every cycle      access check
                        equal to revision B's, on the workload
                        and the bench's other runs
 macro clock edges      each macro clock pin toggles only in the   access check
-                       cycles of its own port's accesses
+                       cycles of its own port's accesses, and in
+                       shift, where every gate passes the clock
 gate chains            every macro clock pin reached from its     layout check
                        own gate through buffers alone
 clock-path slew        80 ps or less at every macro clock pin     clock-slew check,
                        and at the gate and buffer before it, in   sign-off slew check
                        every corner and mode
 enable timing          setup at SS and hold at FF at every gate   sign-off timing
-LEF                    the compact's, except its header           footprint check
+LEF                    the compact's, except its header           LEF comparison
 =====================  =========================================  =======================
 
 The access check compares the macro accesses of the derivative's RTL

@@ -222,3 +222,17 @@ fails = "bench"
 patch = "eco/lp/faults/error_clamp_held.patch"
 needs = ["build/lp/tests/cases/*"]
 fails = "bench"
+
+# A gate enable one cycle late changes the macros' accesses and must fail the
+# bench. A gate enable held high leaves every access as it was and only adds
+# clock edges, which the bench cannot see, so it must fail the access check.
+[[fault]]
+patch = "eco/lp/faults/access_enable_delayed.patch"
+needs = ["build/revb/tests/cases/*", "build/lp/tests/cases/*"]
+fails = "bench"
+
+[[fault]]
+patch   = "eco/lp/faults/access_enable_high.patch"
+needs   = ["build/revb/tests/cases/*", "build/lp/tests/cases/*"]
+command = "make access_check"
+says    = "edges outside access cycles"
