@@ -133,10 +133,12 @@ $(addprefix ci_compact_,place early check): ci_compact_%: revb
 	+@$(MAKE) --no-print-directory GRADE=$(COMPACT) ci_$*
 	+@$(if $(filter check,$*),$(MAKE) --no-print-directory GRADE=$(COMPACT) OWN_STAGE=place footprint_check footprint_check_bad)
 
-# The locked bench on the low-power derivative's RTL, and the copy's refusal
-# of a changed line of revision B's copy
+# The locked bench and the access check on the low-power derivative's RTL,
+# and the copy's refusal of a changed line of revision B's copy. The access
+# check's bad inputs run in make signoff.
 ci_lp: revb
 	+@$(MAKE) --no-print-directory lp lp_bad
+	+@$(MAKE) --no-print-directory access_check
 	+@$(MAKE) --no-print-directory GRADE=$(LP) CI_DIR=build/ci/$(LP) SIGNOFF_CONFIG=signoff/$(LP).toml \
 	    CI_SIGNOFF_ONLY=lock,design,bench CI_SIGNOFF_OUT=build/ci/$(LP)/function ci_signoff_only
 
