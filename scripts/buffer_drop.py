@@ -2,23 +2,31 @@
 # ============================================================================
 # buffer_drop.py : IR drop at the macro clock buffers
 # ============================================================================
-"""usage: buffer_drop.py --ir SIGNOFF_OUT/ir [--supply 0.7] [--pattern clkbuf_*_u_macro]
+"""usage: buffer_drop.py --ir SIGNOFF_OUT/ir [--supply 0.7] [--pattern clkbuf_*_u_macro | --pin-names]
 
 Reads the sign-off's static voltage files of VDD and VSS and lists the drop at
-every instance that matches the pattern, with the worst of each rail. Exits 1
-when a file is missing, a line can't be parsed, or no instance matches.
+every instance that matches the pattern, with the worst of each rail. The
+compact derivative names a macro clock buffer by its macro, and --pin-names
+takes the low-power derivative's buffers instead, each named by the macro
+clock pin that it drives (clkbuf_u_accum_x_u_bank0_rclk). Exits 1 when a file
+is missing, a line can't be parsed, or no instance matches.
 """
 
 import argparse
 import csv
 import fnmatch
 import os
+import re
 import sys
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
+# The tree's own buffers end in the clock's name (clkbuf_leaf_26_core_clk),
+# so a pin's buffer is told by its wrapper and pin.
+PIN_BUFFER = re.compile(r"clkbuf_\w+_(u_bank\d+_[rw]clk|u_phasor_clk)")
 
-def read_voltages(path, pattern):
+
+def read_voltages(path, matches):
     if not os.path.isfile(path):
         sys.exit(f"buffer_drop.py: {path} is missing")
     found = {}
@@ -30,7 +38,7 @@ def read_voltages(path, pattern):
             if len(row) != len(HEADER):
                 sys.exit(f"buffer_drop.py: {path} line {number} can't be parsed")
             name = row[0].replace("\\", "")
-            if fnmatch.fnmatchcase(name, pattern):
+            if matches(name):
                 try:
                     found[name] = (float(row[3]), float(row[4]), float(row[5]))
                 except ValueError:
@@ -42,14 +50,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ir", required=True, help="the ir folder of a sign-off run")
     parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--pattern", default="clkbuf_*_u_macro")
+    names = parser.add_mutually_exclusive_group()
+    names.add_argument("--pattern", default="clkbuf_*_u_macro")
+    names.add_argument("--pin-names", action="store_true", help="buffers named by the macro clock pin they drive")
     args = parser.parse_args()
 
-    power = read_voltages(os.path.join(args.ir, "VDD.voltage.csv"), args.pattern)
-    ground = read_voltages(os.path.join(args.ir, "VSS.voltage.csv"), args.pattern)
+    if args.pin_names:
+        wanted = PIN_BUFFER.pattern
+        def matches(name):
+            return PIN_BUFFER.fullmatch(name) is not None
+    else:
+        wanted = args.pattern
+        def matches(name):
+            return fnmatch.fnmatchcase(name, args.pattern)
+
+    power = read_voltages(os.path.join(args.ir, "VDD.voltage.csv"), matches)
+    ground = read_voltages(os.path.join(args.ir, "VSS.voltage.csv"), matches)
     names = sorted(set(power) | set(ground))
     if not names or set(power) != set(ground):
-        sys.exit(f"buffer_drop.py: {len(power)} VDD and {len(ground)} VSS instances match {args.pattern}")
+        sys.exit(f"buffer_drop.py: {len(power)} VDD and {len(ground)} VSS instances match {wanted}")
 
     print(f"{'instance':<40} {'x':>8} {'y':>8} {'VDD mV':>8} {'VDD %':>7} {'VSS mV':>8} {'VSS %':>7}")
     worst = [0.0, 0.0]

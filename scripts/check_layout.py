@@ -5,10 +5,13 @@
 
     openroad -python -exit scripts/check_layout.py --def PLACED.def --plan PLAN.tcl
         --sync SYNC_LIST --lefs "TECH.lef CELLS.lef ..." [--settings flow/settings.tcl ...]
-        [--targets released|compact] [--spares 3_SPARES.txt] [--spares-used USED.txt] [--report FILE]
+        [--targets released|compact] [--macro-gates] [--spares 3_SPARES.txt] [--spares-used USED.txt]
+        [--report FILE]
 
 Each --settings file is read over the ones before it, and --targets compact
-holds the layout to the compact derivative's targets. Exits 1 when any
+holds the layout to the compact derivative's targets. --macro-gates holds
+every macro clock pin to its own clock gate, as the low-power derivative
+gates them. Exits 1 when any
 target is missed, or when the layout or a file cannot be read.
 """
 
@@ -63,6 +66,13 @@ SPARE_STATUSES     = ("FIRM", "FIXED")
 SPARE_PLACE_SLACK  = 0.0005    # um, the stage's listing has three decimals
 SPARE_PREFIX       = "spare_"
 SPARE_NAME         = re.compile(r"^(spare_([a-z_]+?)_(\d{2}))_(\w+)$")
+
+# Macro clock gates of the low-power derivative: the gate of each macro clock
+# pin, beside the macro in its wrapper, by pin name
+MACRO_GATES        = {"rclk": "u_gate_rclk", "wclk": "u_gate_wclk", "clk": "u_gate_clk"}
+MACRO_GATE_CELL    = "u_icg"
+GATE_PREFIX        = "ICG"
+CLOCK_BUFFER_PREFIXES = ("BUF", "HB")
 
 # ----------------------------------------------------------------------------
 # Targets of the compact derivative
@@ -222,6 +232,55 @@ def clock_port(iterm):
     return None
 
 
+def macro_gate_faults(macros):
+    """Each macro clock pin must be driven from the gate named for it in the
+    macro's wrapper, through buffers alone. Returns the faults, and the count
+    of pins with the fewest and most buffers on a chain."""
+    faults = []
+    lengths = []
+    for macro in macros:
+        wrapper = macro.getName().rpartition(".")[0]
+        # The kit's macro views give their clock pins no CLOCK use, so the
+        # pins are known by name.
+        for iterm in macro.getITerms():
+            gate = MACRO_GATES.get(iterm.getMTerm().getName())
+            if gate is None:
+                continue
+            pin = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+            wanted = f"{wrapper}.{gate}.{MACRO_GATE_CELL}"
+            buffers = 0
+            net = iterm.getNet()
+            driver = None
+            while net is not None and buffers <= 64:
+                if net.getBTerms():
+                    break
+                drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+                if len(drivers) != 1:
+                    break
+                driver = drivers[0].getInst()
+                if not driver.getMaster().getName().startswith(CLOCK_BUFFER_PREFIXES):
+                    break
+                buffers += 1
+                inputs = [other for other in driver.getITerms() if other.isInputSignal()]
+                net = inputs[0].getNet() if len(inputs) == 1 else None
+                driver = None
+            if net is None:
+                faults.append(f"{pin} is reached from no driver")
+            elif net.getBTerms():
+                faults.append(f"{pin} is reached from port {net.getBTerms()[0].getName()} on net "
+                              f"{net.getName()}, not from {wanted}")
+            elif driver is None:
+                faults.append(f"{pin} is on net {net.getName()}, driven by no single cell, not from {wanted}")
+            elif driver.getName() != wanted or not driver.getMaster().getName().startswith(GATE_PREFIX):
+                faults.append(f"{pin} is driven from {driver.getName()} ({driver.getMaster().getName()}) "
+                              f"on net {net.getName()}, not from {wanted}")
+            else:
+                lengths.append(buffers)
+    if not lengths and not faults:
+        faults.append("no macro clock pin")
+    return faults, (len(lengths), min(lengths, default=0), max(lengths, default=0))
+
+
 def scan_successors(net):
     """Scan flops whose SI a net reaches, through buffers, and the ports it drives."""
     flops, ports = [], []
@@ -251,6 +310,8 @@ def main():
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--settings", action="append", help="settings file, read over the ones before it")
     parser.add_argument("--targets", choices=("released", "compact"), default="released")
+    parser.add_argument("--macro-gates", action="store_true",
+                        help="every macro clock pin is driven from its own clock gate through buffers alone")
     parser.add_argument("--spares", help="the spare stage's listing of every spare and its place")
     parser.add_argument("--spares-used", help="spares that a metal-only ECO wired in, one a line")
     parser.add_argument("--report")
@@ -479,6 +540,13 @@ def main():
     if len(macros) != 2 * len(BANK_UNITS) + 1:
         macro_faults.append(f"{len(macros)} macros")
     checks.add("macro places and orients", not macro_faults, "; ".join(macro_faults) if macro_faults else f"{len(macros)} macros as planned")
+
+    if args.macro_gates:
+        gate_faults, buffered = macro_gate_faults(macros)
+        checks.add("macro clock gates", macros and not gate_faults,
+                   f"{counted(len(gate_faults), 'fault')}, such as {gate_faults[0]}" if gate_faults else
+                   f"{counted(buffered[0], 'macro clock pin')} each driven from its own gate through "
+                   f"{buffered[1]} to {buffered[2]} buffers", gate_faults)
 
     # ------------------------------------------------------------------------
     # Scan chains

@@ -26,7 +26,7 @@ footprint_check_run = $(PYTHON) scripts/footprint_check.py --def $(1) $(if $(3),
                           --settings flow/settings.tcl --released $(FOOTPRINT_REFERENCE) \
                           --pin-table $(FOOTPRINT_TABLE) --report $(2)
 
-ifeq ($(GRADE),capers_cdr_compact)
+ifneq ($(filter $(GRADE),$(COMPACT_FAMILY)),)
 own_checks: footprint_check
 own_checks_bad: footprint_check_bad
 endif

@@ -17,6 +17,8 @@ KIND is one of:
   def-keepout   DEF whose northeast blockages are shrunk to 0.2 W by 0.25 H
   def-pin       DEF with phase_valid moved one track along its edge
   def-swap      DEF with bin_data[0] and bin_data[2] swapped
+  macro-clock-tree  DEF with u_accum_x.u_bank0's rclk taken off its gate and
+                hung on the net that clocks the gate
 
 Each copy holds one fault that one of the own checks must refuse.
 """
@@ -39,6 +41,7 @@ SPARE_SHIFT   = 4             # sites
 SITE_WIDTH    = 0.054         # um
 KEEPOUT_SHARE = (0.20, 0.25)  # of W and H
 SWAPPED_PINS  = ("bin_data[0]", "bin_data[2]")
+GATED_MACRO   = "u_accum_x.u_bank0"
 
 
 def write(out, text, note):
@@ -225,6 +228,19 @@ def spare_net(source, out, lefs):
     write(out, text, f"{inst} A moved from {tie} to {target.group(2)}")
 
 
+def macro_clock_tree(source, out, lefs):
+    text = open(source).read()
+    macro, gate = f"{GATED_MACRO}.u_macro", f"{GATED_MACRO}.u_gate_rclk.u_icg"
+    text, old = drop_connection(text, macro, "rclk")
+    nets = def_nets(text)
+    clock = re.search(r"\n\s*- (\S+)((?:(?!\n\s*- ).)*?)\( " + re.escape(gate) + r" CLK \)", nets.group(1), re.S)
+    if not clock:
+        sys.exit(f"make_bad_inputs: {gate} CLK is on no net")
+    at = nets.start(1) + clock.start(2)
+    text = text[:at] + f" ( {macro} rclk )" + text[at:]
+    write(out, text, f"{macro} rclk moved from {old} to {clock.group(1)}, the net of {gate} CLK")
+
+
 # ----------------------------------------------------------------------------
 # Block abstract
 # ----------------------------------------------------------------------------
@@ -337,7 +353,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=("scan-enable", "reset-loop", "weak-clock", "slvt", "spef-net", "lef-pin",
                                          "spare-moved", "spare-untied", "spare-net", "def-keepout", "def-pin",
-                                         "def-swap"))
+                                         "def-swap", "macro-clock-tree"))
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--lefs", default="")
@@ -346,7 +362,7 @@ def main():
      "weak-clock": weak_clock, "slvt": slvt, "spef-net": spef_net,
      "lef-pin": lef_pin, "spare-moved": spare_moved, "spare-untied": spare_untied,
      "spare-net": spare_net, "def-keepout": def_keepout, "def-pin": def_pin,
-     "def-swap": def_swap}[args.kind](args.source, args.out, args.lefs)
+     "def-swap": def_swap, "macro-clock-tree": macro_clock_tree}[args.kind](args.source, args.out, args.lefs)
 
 
 if __name__ == "__main__":

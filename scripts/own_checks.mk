@@ -61,7 +61,7 @@ own_checks: own_layout own_vt_mix own_scan_shift own_reset_x own_parasitics own_
 # The released grade's LEF is held to the committed one by the sign-off's
 # [[rebuilt]] check, and the compact derivative's footprint by its own check
 # in scripts/footprint.mk, so the LEF is compared here for the other grades only.
-ifeq ($(filter $(GRADE),capers_cdr capers_cdr_compact),)
+ifeq ($(filter $(GRADE),capers_cdr $(COMPACT_FAMILY)),)
 own_checks: own_footprint
 endif
 
@@ -226,12 +226,14 @@ own_vt_mix:
 
 # The floorplan, scan and spare check of the layout under check. The spares
 # of every stage are held to the spare stage's listing of the base layout.
-# The compact derivative is held to its own targets, with its settings read
-# over the released ones.
+# The compact derivatives are held to their own targets, with their settings
+# read over the released ones, and the low-power derivative's macro clock
+# pins each to its own gate.
 # $(1) DEF, $(2) plan, $(3) synchronizer list, $(4) spare listing, $(5) report,
 # $(6) the ECO's list of used spares or nothing
-ifeq ($(GRADE),capers_cdr_compact)
-LAYOUT_CHECK_TARGETS ?= --targets compact --settings flow/settings.tcl --settings flow/compact/settings.tcl
+ifneq ($(filter $(GRADE),$(COMPACT_FAMILY)),)
+LAYOUT_CHECK_TARGETS ?= --targets compact --settings flow/settings.tcl --settings flow/compact/settings.tcl \
+                        $(if $(filter $(GRADE),$(LP)),--macro-gates)
 endif
 layout_check_run = $(CHECK_RUN) --def $(1) --plan $(2) --sync $(3) --lefs "$(LAYOUT_LEFS)" --spares $(4) --report $(5) \
                        $(if $(6),--spares-used $(6)) $(LAYOUT_CHECK_TARGETS)
@@ -261,6 +263,10 @@ define layout_bad_cases
 	@$(PYTHON) scripts/make_bad_inputs.py spare-net $(1) $(5)/spare_net.def
 	$(call expect_failure,$(5)/spare_net.log,\
 	    $(call layout_check_run,$(5)/spare_net.def,$(2),$(3),$(4),$(5)/spare_net.rpt,$(6)),layout spare on a function net,^spare ties: spare_.*_nor2_0 A is on .* not spare_.*_zero)
+$(if $(filter --macro-gates,$(LAYOUT_CHECK_TARGETS)),
+	@$(PYTHON) scripts/make_bad_inputs.py macro-clock-tree $(1) $(5)/macro_clock_tree.def
+	$(call expect_failure,$(5)/macro_clock_tree.log,\
+	    $(call layout_check_run,$(5)/macro_clock_tree.def,$(2),$(3),$(4),$(5)/macro_clock_tree.rpt,$(6)),layout macro clock pin on the tree,^macro clock gates: u_accum_x.u_bank0.u_macro/rclk is .* not from u_accum_x.u_bank0.u_gate_rclk.u_icg))
 $(if $(6),
 	@{ cat $(6); echo spare_front_end_00_nand2_0; } > $(5)/spares_used.txt
 	$(call expect_failure,$(5)/spare_unused.log,\
@@ -348,22 +354,26 @@ spares_picture_bad:
 # ----------------------------------------------------------------------------
 # IR drop at the macro clock buffers
 # ----------------------------------------------------------------------------
-# The compact derivative places its macro clock buffers at strap stacks, so
+# The compact derivatives place their macro clock buffers at strap stacks, so
 # their drop is listed from the sign-off run's voltage files of both rails.
-# The list must refuse voltage files that have lost the buffers.
+# The compact names each buffer by its macro, the low-power derivative by the
+# pin that it drives. The list must refuse voltage files that have lost the
+# buffers.
 .PHONY: own_buffer_drop own_buffer_drop_bad
 
-buffer_drop_run = $(PYTHON) scripts/buffer_drop.py --ir $(1)
+BUFFER_DROP_NAMES := $(if $(filter $(GRADE),$(LP)),--pin-names)
+BUFFER_DROP_LINES := $(if $(filter $(GRADE),$(LP)),clkbuf_.*_(u_bank[0-9]+_[rw]clk|u_phasor_clk)\b,clkbuf_.*_u_macro)
+buffer_drop_run    = $(PYTHON) scripts/buffer_drop.py --ir $(1) $(BUFFER_DROP_NAMES)
 
 own_buffer_drop:
 	$(call run_logged,$(OWN_OUT)/buffer_drop.rpt,$(call buffer_drop_run,$(OWN_SIGNOFF)/ir),.)
 
 own_buffer_drop_bad:
 	@mkdir -p $(BAD_DIR)/ir
-	@for rail in VDD VSS; do grep -v 'clkbuf_.*_u_macro' $(OWN_SIGNOFF)/ir/$$rail.voltage.csv > $(BAD_DIR)/ir/$$rail.voltage.csv; done
+	@for rail in VDD VSS; do grep -v -E '$(BUFFER_DROP_LINES)' $(OWN_SIGNOFF)/ir/$$rail.voltage.csv > $(BAD_DIR)/ir/$$rail.voltage.csv; done
 	$(call expect_failure,$(BAD_DIR)/buffer_drop.log,$(call buffer_drop_run,$(BAD_DIR)/ir),buffer drop,0 VDD and 0 VSS instances match)
 
-ifeq ($(GRADE),capers_cdr_compact)
+ifneq ($(filter $(GRADE),$(COMPACT_FAMILY)),)
 ifneq ($(OWN_STAGE),place)
 own_checks: own_buffer_drop
 own_checks_bad: own_buffer_drop_bad
