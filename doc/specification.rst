@@ -1268,12 +1268,21 @@ clock pin's 25 fF at SS, against the clock-path slew limit of 80 ps. Each
 gate therefore drives the compact's sized macro clock buffer for its pin,
 and the buffer drives the pin.
 
-The phasor memory's buffer is placed within about 5 um of its clock pin,
-with a VDD and VSS strap pair added over that row if none crosses it. In the
-compact it stands 13.5 um from the pins, because no strap pair crosses its
-row (run record "Compact derivative floorplan", section 4). Every macro clock
-pin must arrive within the tree's skew target of 25 ps from the mean
-register arrival at SS.
+The tree stage places each buffer at the nearest strap pair that crosses a
+row within 8 um of its pin, rather than only the pin's own row, which may
+lie inside a macro halo. The compact searched the phasor memory's own row,
+where the straps stop short of the pin, and left its buffer 13.5 um from the
+pins (run record "Compact derivative floorplan", section 4). Searched this
+way, a strap pair crosses the row below the macro band beside the phasor
+memory's pin edge, so the grid needs no added pair and the buffer stands
+within about 5 um of its pin.
+
+Every macro clock pin must arrive within the tree's skew target of 25 ps
+from the mean register arrival at SS, and the stage fails beyond it. A gate
+adds its own delay and the buffer's to the macro's arrival, so a gate far
+from every leaf that arrives early enough is clocked by a feed buffer of its
+own, tapped one level higher in the tree. The phasor memory's gate is the
+one that needs it. The chain is then feed buffer, gate, buffer and pin.
 
 14.7 Targets
 ------------

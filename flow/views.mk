@@ -28,7 +28,9 @@ views-commit: views
 # Bad inputs
 # ----------------------------------------------------------------------------
 # The pictures must refuse a DEF that has lost the phasor macro and guides
-# that leave the die.
+# that leave the die. In the low-power derivative they must also refuse a
+# macro clock gate that drives its pin without the pin buffer, here the
+# phasor memory's gate moved onto the buffer's output net.
 VIEWS_BAD := $(VIEWS_DIR)/bad
 
 views-bad-input:
@@ -42,3 +44,10 @@ views-bad-input:
 	$(call expect_failure,$(VIEWS_BAD)/outside.log,\
 	    $(VIEWS_RUN) --def $(VIEWS_DEF) --guides $(VIEWS_BAD)/outside.guide \
 	        --out $(VIEWS_BAD) --only congestion,views outside,lies outside the die)
+ifeq ($(GRADE),$(LP))
+	sed -e 's/( clkbuf_u_search_u_phasor_clk Y )/( u_search.u_phasor.u_gate_clk.u_icg GCLK )/' \
+	    $(VIEWS_DEF) > $(VIEWS_BAD)/no_pin_buffer.def
+	$(call expect_failure,$(VIEWS_BAD)/no_pin_buffer.log,\
+	    $(VIEWS_RUN) --def $(VIEWS_BAD)/no_pin_buffer.def --guides $(VIEWS_GUIDES) \
+	        --out $(VIEWS_BAD) --only clock_tree,views no_pin_buffer,drives u_search.u_phasor.u_macro/clk without a buffer)
+endif

@@ -64,6 +64,9 @@ NO_TRACKS_COLOUR = 0x9e9e9e
 LEVEL_COLOURS = [0x000000, 0x6a1b9a, 0x1565c0, 0x00897b, 0x7cb342, 0xf9a825, 0xef6c00, 0xc62828]
 CLOCK_COLOURS = {"core_clk": (0x1f4e9e, 0xa9c1e8), "hclk": (0xc0392b, 0xf0b0a8)}
 ROOT_LEVELS   = 2             # nets driven from these levels are drawn thick
+GATED_COLOUR  = 0xe6007e      # branches from the tap to a gated macro clock pin
+GATE_COLOUR   = 0xffd400
+INSET_BAND    = 180           # pixels below the die for the close views of the gates
 
 
 def fail(message):
@@ -141,6 +144,8 @@ def read_lefs(paths):
             elif in_obs and key == "RECT":
                 values = [float(word) for word in words[1:5]]
                 macro.obstructions.setdefault(obs_layer, []).append(values)
+            elif key == "RECT" and pin is not None and len(words) >= 5 and words[1] != "MASK":
+                pin.setdefault("rects", []).append([float(word) for word in words[1:5]])
             elif key == "END":
                 if len(words) > 1 and words[1] == macro.name:
                     macro = None
@@ -413,6 +418,112 @@ def check_inputs(design, plan):
 
 
 # ----------------------------------------------------------------------------
+# Gated macro clocks
+# ----------------------------------------------------------------------------
+class Branch:
+    def __init__(self, macro, pin, gate, buffers, feeds, tap):
+        self.macro = macro
+        self.pin = pin
+        self.gate = gate
+        self.buffers = buffers
+        self.feeds = feeds
+        self.tap = tap
+
+    def cells(self):
+        """Instances from the tap to the macro, in the order of the clock."""
+        return [self.tap] + self.feeds + [self.gate] + self.buffers + [self.macro]
+
+
+def gated_branches(design, lef_macros):
+    """Macro clock pins reached from a clock gate through buffers alone.
+
+    A buffer is a cell of one input and one output. A feed buffer drives the
+    gate's clock pin and nothing else. The tap is the driver of the net that
+    the first feed buffer, or else the gate, sits on.
+    """
+    drivers = {}
+    nets_of = {}
+    loads = {}
+    for name, (connections, use) in design.nets.items():
+        if use != "CLOCK":
+            continue
+        for inst, pin in connections:
+            if inst == "PIN":
+                if pin in CLOCK_PORTS:
+                    drivers[name] = (inst, pin)
+                continue
+            if inst not in design.components:
+                fail(f"net {name} joins {inst}, which is no component")
+            nets_of[(inst, pin)] = name
+            direction = lef_macros[design.components[inst][0]].pins.get(pin, {}).get("direction", "")
+            if direction == "OUTPUT":
+                drivers[name] = (inst, pin)
+            else:
+                loads[name] = loads.get(name, 0) + 1
+
+    def signal_pins(inst, direction):
+        pins = lef_macros[design.components[inst][0]].pins.items()
+        return [name for name, pin in pins if pin["direction"] == direction and pin["use"] in ("", "SIGNAL", "CLOCK")]
+
+    def is_buffer(inst):
+        return (inst != "PIN" and len(signal_pins(inst, "INPUT")) == 1 and len(signal_pins(inst, "OUTPUT")) == 1
+                and not is_gate(inst))
+
+    def is_gate(inst):
+        if inst == "PIN":
+            return False
+        pins = lef_macros[design.components[inst][0]].pins.values()
+        return any(pin["use"] == "CLOCK" for pin in pins)
+
+    def input_net(inst):
+        return nets_of.get((inst, signal_pins(inst, "INPUT")[0]))
+
+    branches = []
+    macro_pins = sorted((inst, pin) for inst, pin in nets_of if inst in design.macros)
+    for macro, pin in macro_pins:
+        buffers = []
+        driver = drivers.get(nets_of[(macro, pin)], ("PIN", ""))[0]
+        while is_buffer(driver):
+            buffers.insert(0, driver)
+            driver = drivers.get(input_net(driver), ("PIN", ""))[0]
+        if driver == "PIN" or not is_gate(driver):
+            continue
+        gate = driver
+        if not buffers:
+            fail(f"clock gate {unescape(gate)} drives {unescape(macro)}/{pin} without a buffer")
+
+        clock_pin = next(name for name, lef_pin in lef_macros[design.components[gate][0]].pins.items()
+                         if lef_pin["use"] == "CLOCK")
+        net = nets_of.get((gate, clock_pin))
+        if net not in drivers:
+            fail(f"the clock pin of gate {unescape(gate)} is on no driven clock net")
+        feeds = []
+        tap = drivers[net][0]
+        while is_buffer(tap) and loads.get(net) == 1:
+            feeds.insert(0, tap)
+            net = input_net(tap)
+            if net not in drivers:
+                fail(f"feed buffer {unescape(tap)} of gate {unescape(gate)} is on no driven clock net")
+            tap = drivers[net][0]
+        branches.append(Branch(macro, pin, gate, buffers, feeds, tap))
+
+    if branches:
+        print(f"views.py: {len(branches)} of {len(macro_pins)} macro clock pins behind their own clock gate, "
+              f"{sum(1 for branch in branches if branch.feeds)} of them through a feed buffer")
+    return branches, len(macro_pins)
+
+
+def macro_pin_place(design, lef_macros, macro, pin):
+    """Centre in um of the first shape of a macro pin."""
+    master, box, orient = design.components[macro]
+    rects = lef_macros[master].pins.get(pin, {}).get("rects")
+    if not rects:
+        fail(f"pin {pin} of {master} has no shape in the LEF")
+    x0, y0, x1, y1 = placed_rect(rects[0], lef_macros[master], box, orient, design.units)
+    return ((x0 + x1) / 2 / design.units, (y0 + y1) / 2 / design.units)
+
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 class Picture:
@@ -596,9 +707,10 @@ def pin_side(design, place):
     return min(distances, key=distances.get)
 
 
-def draw_placement(design, plan, lef_macros, args, path):
+def draw_placement(design, plan, lef_macros, branches, args, path):
     units = design.units
-    picture = Picture(frame_around(design, 70, 90, 260, 60), args.width)
+    bottom = 90 + (INSET_BAND if branches else 0)
+    picture = Picture(frame_around(design, 70, bottom, 260, 60), args.width)
     macro_names = set(design.macros)
 
     # Cells by unit
@@ -717,9 +829,131 @@ def draw_placement(design, plan, lef_macros, args, path):
             picture.swatch(group_layers[group], text_layer, x, y, group)
             y -= 18 * picture.pixel
 
-    title(picture, [f"{args.top}: placement by unit, floorplan regions, macros and pins",
-                    f"from {args.def_path}; taps and fillers left out"])
+    if branches:
+        draw_gated_placement(picture, design, lef_macros, branches, die)
+        title(picture, [f"{args.top}: placement by unit, floorplan regions, macros, pins and gated macro clocks",
+                        f"from {args.def_path}; taps and fillers left out"])
+    else:
+        title(picture, [f"{args.top}: placement by unit, floorplan regions, macros and pins",
+                        f"from {args.def_path}; taps and fillers left out"])
     picture.save(path)
+
+
+def draw_gated_placement(picture, design, lef_macros, branches, die):
+    """Gates, pin buffers and feed buffers over the placement, and a close view of each unit's group."""
+    units = design.units
+
+    def box_of(inst):
+        return [value / units for value in design.components[inst][1]]
+
+    def centre(inst):
+        box = box_of(inst)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def route(branch):
+        cells = branch.feeds + [branch.gate] + branch.buffers
+        return [centre(inst) for inst in cells] + [macro_pin_place(design, lef_macros, branch.macro, branch.pin)]
+
+    # Whole die: flight lines and a marker for each cell of the chain
+    lines = picture.layer(GATED_COLOUR, width=2)
+    gate_marks = picture.layer(GATE_COLOUR, 0x000000, dither=0, width=1)
+    buffer_marks = picture.layer(0x000000)
+    feed_marks = picture.layer(GATED_COLOUR, 0x000000, dither=0, width=1)
+    pin_marks = picture.layer(0xffffff, GATED_COLOUR, dither=1, width=2)
+    size = 3.0 * picture.pixel
+    for branch in branches:
+        points = route(branch)
+        picture.line(lines, points)
+        for inst in branch.feeds:
+            x, y = centre(inst)
+            picture.box(feed_marks, x - size, y - size, x + size, y + size)
+        x, y = centre(branch.gate)
+        picture.box(gate_marks, x - 1.3 * size, y - 1.3 * size, x + 1.3 * size, y + 1.3 * size)
+        for inst in branch.buffers:
+            x, y = centre(inst)
+            picture.box(buffer_marks, x - 0.8 * size, y - 0.8 * size, x + 0.8 * size, y + 0.8 * size)
+        x, y = points[-1]
+        picture.box(pin_marks, x - size, y - size, x + size, y + size)
+
+    # Close views below the die, one for each unit, with every cell at its own size
+    groups = {}
+    for branch in branches:
+        groups.setdefault(unit_of(branch.macro), []).append(branch)
+    gap = 14 * picture.pixel
+    top = die[1] - 100 * picture.pixel
+    height = (INSET_BAND - 40) * picture.pixel
+    width = (die[2] - die[0] - gap * (len(groups) - 1)) / len(groups)
+    cells = picture.layer(0xeeeeee, 0xd0d0d0, dither=0, width=1)
+    macros = picture.layer(0xf0f0f0, 0x000000, dither=0, width=1)
+    inset_lines = picture.layer(GATED_COLOUR, width=2)
+    gates = picture.layer(GATE_COLOUR, 0x000000, dither=0, width=1)
+    buffers = picture.layer(0x000000)
+    feeds = picture.layer(GATED_COLOUR, 0x000000, dither=0, width=1)
+    pins = picture.layer(0xffffff, GATED_COLOUR, dither=1, width=2)
+    frames = picture.layer(0xffffff, 0x000000, dither=1, width=1)
+    labels = picture.layer(0x000000)
+    order = sorted(groups, key=lambda unit: min(centre(branch.gate)[0] for branch in groups[unit]))
+    for number, unit in enumerate(order):
+        members = groups[unit]
+        points = [point for branch in members for point in route(branch)]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        margin = 1.5
+        window = [min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin]
+        scale = min(width / (window[2] - window[0]), height / (window[3] - window[1]))
+        middle = ((window[0] + window[2]) / 2, (window[1] + window[3]) / 2)
+        half = (width / scale / 2, height / scale / 2)
+        window = [middle[0] - half[0], middle[1] - half[1], middle[0] + half[0], middle[1] + half[1]]
+        left = die[0] + number * (width + gap)
+        bottom = top - height
+
+        def place(x, y):
+            return (left + (x - window[0]) * scale, bottom + (y - window[1]) * scale)
+
+        def clipped(box):
+            low = place(max(box[0], window[0]), max(box[1], window[1]))
+            high = place(min(box[2], window[2]), min(box[3], window[3]))
+            return low + high if low[0] < high[0] and low[1] < high[1] else None
+
+        chain = {inst for branch in members for inst in branch.feeds + [branch.gate] + branch.buffers}
+        for name, (master, box, _) in design.components.items():
+            if name in chain or lef_macros[master].cls in PHYSICAL_CLASS:
+                continue
+            shape = clipped([value / units for value in box])
+            if shape:
+                picture.box(macros if name in design.macros else cells, *shape)
+        for branch in members:
+            picture.line(inset_lines, [place(*point) for point in route(branch)])
+            # A cell smaller than 4 pixels is drawn at that size about its centre, so the feed buffer shows.
+            least = 2 * picture.pixel
+            for layer, names in ((feeds, branch.feeds), (gates, [branch.gate]), (buffers, branch.buffers)):
+                for inst in names:
+                    shape = clipped(box_of(inst))
+                    if shape:
+                        x, y = (shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2
+                        half_x = max((shape[2] - shape[0]) / 2, least)
+                        half_y = max((shape[3] - shape[1]) / 2, least)
+                        picture.box(layer, x - half_x, y - half_y, x + half_x, y + half_y)
+            x, y = place(*route(branch)[-1])
+            picture.box(pins, x - 3 * picture.pixel, y - 3 * picture.pixel, x + 3 * picture.pixel, y + 3 * picture.pixel)
+        picture.box(frames, left, bottom, left + width, top)
+        picture.text(labels, f"{unit}, {window[2] - window[0]:.0f} x {window[3] - window[1]:.0f} um",
+                     left, bottom - 3 * picture.pixel, 11, 0, 0)
+
+    # Legend beside the close views
+    legend = picture.layer(0x000000)
+    x = die[2] + 24 * picture.pixel
+    y = top - 8 * picture.pixel
+    picture.text(legend, "gated macro clocks", x, y, 14, 0, 2)
+    y -= 22 * picture.pixel
+    feed_count = sum(len(branch.feeds) for branch in branches)
+    for layer, label in ((gates, f"clock gate ({len(branches)})"),
+                         (buffers, f"pin buffer ({sum(len(branch.buffers) for branch in branches)})"),
+                         (feeds, f"feed buffer ({feed_count})"),
+                         (pins, "macro clock pin"),
+                         (inset_lines, "feed or gate to pin")):
+        picture.swatch(layer, legend, x, y, label)
+        y -= 18 * picture.pixel
 
 
 # ----------------------------------------------------------------------------
@@ -1151,7 +1385,7 @@ def clock_tree(design, lef_macros):
     return levels, edges, sinks
 
 
-def draw_clock_tree(design, plan, lef_macros, args, path):
+def draw_clock_tree(design, plan, lef_macros, branches, macro_pin_count, args, path):
     levels, edges, sinks = clock_tree(design, lef_macros)
     units = design.units
 
@@ -1172,7 +1406,16 @@ def draw_clock_tree(design, plan, lef_macros, args, path):
     trunk_lines = {port: picture.layer(CLOCK_COLOURS[port][0], width=1) for port in CLOCK_PORTS}
     root_lines = {port: picture.layer(CLOCK_COLOURS[port][0], width=3) for port in CLOCK_PORTS}
     dot = 1.6 * picture.pixel
+
+    # A gated macro branch is drawn over the tree cells, from its tap to the pin.
+    branch_edges = set()
+    for branch in branches:
+        cells = [None if branch.tap == "PIN" else branch.tap] + branch.cells()[1:]
+        branch_edges.update(zip(cells, cells[1:]))
+    gated_macros = {branch.macro for branch in branches}
     for port, level, driver, inst in edges:
+        if (driver, inst) in branch_edges:
+            continue
         if driver is None:
             start = tuple(value / units for value in design.pins[port])
         else:
@@ -1185,8 +1428,18 @@ def draw_clock_tree(design, plan, lef_macros, args, path):
             layer = trunk_lines[port]
         picture.line(layer, [start, centre(inst)])
     for port, inst in sinks:
+        if inst in gated_macros:
+            continue
         x, y = centre(inst)
         picture.box(sink_dots[port], x - dot, y - dot, x + dot, y + dot)
+    if branches:
+        branch_lines = picture.layer(GATED_COLOUR, width=3)
+        for branch in branches:
+            points = [centre(inst) for inst in branch.cells()[:-1]]
+            if branch.tap == "PIN":
+                points[0] = tuple(value / units for value in design.pins[branch.tap])
+            points.append(macro_pin_place(design, lef_macros, branch.macro, branch.pin))
+            picture.line(branch_lines, points)
 
     # Tree cells by level, clock gates (a clock input and a gated output) framed
     level_layers = [picture.layer(colour) for colour in LEVEL_COLOURS[:depth]]
@@ -1202,6 +1455,28 @@ def draw_clock_tree(design, plan, lef_macros, args, path):
         if any(pin["use"] == "CLOCK" for pin in pins):
             picture.box(gates, x - size * 1.6, y - size * 1.6, x + size * 1.6, y + size * 1.6)
             gate_count += 1
+
+    # Gated macro branches: tap and gate framed, buffers filled, the pin a dot
+    if branches:
+        tap_marks = picture.layer(0xffffff, GATED_COLOUR, dither=1, width=2)
+        gate_marks = picture.layer(GATE_COLOUR, 0x000000, dither=0, width=1)
+        buffer_marks = picture.layer(0x000000)
+        feed_marks = picture.layer(GATED_COLOUR, 0x000000, dither=0, width=1)
+        pin_marks = picture.layer(0xffffff, GATED_COLOUR, dither=1, width=2)
+        for branch in branches:
+            if branch.tap != "PIN":
+                x, y = centre(branch.tap)
+                picture.box(tap_marks, x - size * 1.6, y - size * 1.6, x + size * 1.6, y + size * 1.6)
+            x, y = centre(branch.gate)
+            picture.box(gate_marks, x - size * 1.3, y - size * 1.3, x + size * 1.3, y + size * 1.3)
+            for inst in branch.buffers:
+                x, y = centre(inst)
+                picture.box(buffer_marks, x - size * 0.7, y - size * 0.7, x + size * 0.7, y + size * 0.7)
+            for inst in branch.feeds:
+                x, y = centre(inst)
+                picture.box(feed_marks, x - size, y - size, x + size, y + size)
+            x, y = macro_pin_place(design, lef_macros, branch.macro, branch.pin)
+            picture.box(pin_marks, x - dot * 2, y - dot * 2, x + dot * 2, y + dot * 2)
     # Port names point away from each other, since the clock pins sit close together.
     ports = picture.layer(0x000000)
     for number, port in enumerate(sorted(CLOCK_PORTS, key=lambda name: design.pins[name][0])):
@@ -1237,8 +1512,27 @@ def draw_clock_tree(design, plan, lef_macros, args, path):
         picture.text(legend, line, x, y, 12, 0, 1)
         y -= 16 * picture.pixel
 
+    if not branches:
+        title(picture, [f"{args.top}: clock tree, cells by level and flight lines from driver to load",
+                        f"from {args.def_path}; sinks are register and macro clock pins"])
+        picture.save(path)
+        return
+
+    y -= 14 * picture.pixel
+    picture.text(legend, "gated macro clocks", x, y, 14, 0, 2)
+    y -= 22 * picture.pixel
+    taps = {branch.tap for branch in branches if branch.tap != "PIN"}
+    for layer, label in ((branch_lines, f"tap to pin ({len(branches)} of {macro_pin_count})"),
+                         (tap_marks, f"tap ({len(taps)})"),
+                         (gate_marks, f"macro clock gate ({len(branches)})"),
+                         (buffer_marks, f"pin buffer ({sum(len(branch.buffers) for branch in branches)})"),
+                         (feed_marks, f"feed buffer ({sum(len(branch.feeds) for branch in branches)})"),
+                         (pin_marks, "macro clock pin")):
+        picture.swatch(layer, legend, x, y, label)
+        y -= 18 * picture.pixel
     title(picture, [f"{args.top}: clock tree, cells by level and flight lines from driver to load",
-                    f"from {args.def_path}; sinks are register and macro clock pins"])
+                    f"from {args.def_path}; sinks are register and macro clock pins, "
+                    f"gated macro clock branches in magenta"])
     picture.save(path)
 
 
@@ -1272,14 +1566,17 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     paths = {view: os.path.join(args.out, f"{view}.png") for view in VIEWS}
+    branches = []
+    if "placement" in args.only or "clock_tree" in args.only:
+        branches, macro_pin_count = gated_branches(design, lef_macros)
     if "placement" in args.only:
-        draw_placement(design, plan, lef_macros, args, paths["placement"])
+        draw_placement(design, plan, lef_macros, branches, args, paths["placement"])
     if "routed" in args.only or "routed_zoom" in args.only:
         draw_routed(design, plan, args, paths)
     if "congestion" in args.only:
         draw_congestion(design, plan, lef_layers, lef_macros, settings, args, paths["congestion"])
     if "clock_tree" in args.only:
-        draw_clock_tree(design, plan, lef_macros, args, paths["clock_tree"])
+        draw_clock_tree(design, plan, lef_macros, branches, macro_pin_count, args, paths["clock_tree"])
 
 
 if __name__ == "__main__":

@@ -207,20 +207,21 @@ fails = "bench"
 # Each point of revision B reverted in the copy, and the clamp of e without
 # its stage valid, must fail the patched bench. The copies of a project this
 # large leave out built files of over 1 MB unless a fault needs them, and
-# wrap_sat.stim is one.
+# wrap_sat.stim is one. The patched bench reads revision B's cases from
+# build/revb, which make lp copies unchanged.
 [[fault]]
 patch = "eco/lp/faults/revision_read_zero.patch"
-needs = ["build/lp/tests/cases/*"]
+needs = ["build/revb/tests/cases/*", "build/lp/tests/cases/*"]
 fails = "bench"
 
 [[fault]]
 patch = "eco/lp/faults/error_clamp_no_event.patch"
-needs = ["build/lp/tests/cases/*"]
+needs = ["build/revb/tests/cases/*", "build/lp/tests/cases/*"]
 fails = "bench"
 
 [[fault]]
 patch = "eco/lp/faults/error_clamp_held.patch"
-needs = ["build/lp/tests/cases/*"]
+needs = ["build/revb/tests/cases/*", "build/lp/tests/cases/*"]
 fails = "bench"
 
 # A gate enable one cycle late changes the macros' accesses and must fail the
