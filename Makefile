@@ -317,7 +317,7 @@ CONFIG_GRADE_$(LP)_leak      := $(LP)
 CONFIG_STAGE_$(LP)_leak      := leak
 
 # make signoff judges the configurations of SIGNOFF_LIST, all ten unless
-# given. Every grade is rebuilt all the same, and the six released layouts
+# given. Every grade is rebuilt all the same, and the eight released layouts
 # are held to their digests.
 SIGNOFF_LIST        ?= $(SIGNOFF_CONFIGS)
 SIGNOFF_UNKNOWN     := $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_LIST))
@@ -434,6 +434,7 @@ signoff:
 include scripts/own_checks.mk
 include scripts/footprint.mk
 include scripts/layout_digest.mk
+include scripts/fence_trials.mk
 include scripts/worst_paths.mk
 include scripts/vt.mk
 include $(sort $(wildcard eco/*.mk))

@@ -83,8 +83,52 @@ phase_y, -73 to -94 ps). The phase words do not need their registers near
 the east pins: unguided, phase_x[0] keeps 218 ps with its register about
 100 um west of its pin. The region table of the specification was therefore
 rewritten from the data flow that the placer found, with the boxes kept, and
-no unit is guided. The fence trials were run from scripts outside the flow
-and are not in the repository.
+no unit is guided. The trials above were run from scripts outside the
+flow, and section 3.1 repeats them with the project's own make target.
+
+3.1 Repeated trials
+~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=capers_cdr_compact fence_trials`` (scripts/fence_trials.mk)
+repeats the trials outside CI and ``make signoff``. It copies the compact's
+3_spares.odb, floorplan plan and synchronizer list into a folder of its
+own. Each trial and seed then runs the fenced global placement of
+scripts/fence_trials.tcl, the flow's scan and detailed placement stages,
+and scripts/fence_measure.tcl. A fence is an exclusive region of OpenDB
+holding one group. Its box is the plan's tone-and-loops box (y 0 to
+0.27 H) reaching west to the trial's share of W, snapped inward to the site
+and row grid, so that it ends at y = 27.000 um. The loops-only trial fences
+the cones of u_timing_loop and u_pol_loop (2,923 cells, 423.7 um2) in the
+planned box from 0.78 W. The measure fails when a member lies outside its
+box or another movable cell inside it, and ``make fence_trials_bad`` shows
+it refusing a copy of one run with one member moved out. HPWL is taken over the pin centres
+of every signal and clock net, which is the figure that detailed placement
+reports after mirroring. Setup is at SS and hold at SS and FF, with ideal
+clocks and placement parasitics.
+
+The run used the release 1.5 build's spares database of the compact, with
+THREADS = 4 and two runs side by side. Its 20 runs took 434 s. The table
+gives the means over seeds 1 to 4 from its report fence_trials.rpt.
+
+====================================  =====  ================  ===================  ======  =============  =============
+trial                                 cells  wire (HPWL) um    setup WNS ps         TNS ps  hold SS ps     hold FF ps
+====================================  =====  ================  ===================  ======  =============  =============
+unguided                              0      233,839           -21.4 (-43 to +2)    -48     -9.4 to -10.0  -10.2 to -11.1
+named registers, x 0.60 to 1.00 W     1,715  295,946 (+26.6%)  -28.5 (-39 to -15)   -288    -8.6 to -9.8   -10.2 to -11.1
+cones, x 0.60 to 1.00 W               8,666  249,531 (+6.7%)   -67.2 (-136 to -34)  -461    -8.6 to -9.2   -9.7 to -10.7
+cones, x 0.45 to 1.00 W               8,666  244,956 (+4.8%)   -54.1 (-85 to -23)   -425    -9.1 to -10.2  -10.2 to -11.3
+loops only, planned box               2,923  248,005 (+6.1%)   -76.1 (-87 to -63)   -526    -8.9 to -10.1  -10.7 to -11.2
+====================================  =====  ================  ===================  ======  =============  =============
+
+The unguided row equals the first row of the table above in every figure,
+since it is the flow's own placement, and that table's hold column is
+therefore at SS. The fenced rows keep that table's wire lengths within
+0.5% and its order, but not its setup. The cones fences come out 28 to
+40 ps worse in mean setup than listed there, the named registers 4.5 ps
+worse and the loops only 5.6 ps better. The scripts of the first trials were
+not kept, so the difference cannot be traced. In both runs every fence
+lengthens the wires and none improves on the unguided mean setup, so the
+region table stands as it is.
 
 4 Clock tree
 ------------
