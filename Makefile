@@ -300,7 +300,9 @@ SIGNOFF_PARALLEL    ?= 2
 SIGNOFF_FAILED      ?= build/signoff.failed
 SIGNOFF_STAGES      := final leak revb
 SIGNOFF_CONFIGS     := $(foreach grade,$(GRADES),$(grade) $(grade)_leak $(grade)_revb) $(COMPACT) $(COMPACT)_leak $(LP) $(LP)_leak
-BUILT_GRADES        := $(GRADES) $(COMPACT) $(LP)
+# The derivatives have no metal-only stage and build in about half the time
+# of a grade, so the low-power one starts first and the compact follows it.
+BUILT_GRADES        := $(LP) $(GRADES) $(COMPACT)
 
 # Grade and own-check stage of each configuration
 $(foreach grade,$(GRADES),\
