@@ -21,13 +21,17 @@ WORST_SIGNOFF  ?= $(SIGNOFF_OUT)
 WORST_RECORD   ?= runs/worst_paths.rst
 WORST_RUN       = $(PYTHON) scripts/worst_paths.py
 
+# The low-power derivative gates each macro clock pin, and its records add
+# the enable paths of those gates.
+WORST_GATE_ENABLES ?= $(if $(filter $(GRADE),$(LP)),--gate-enables)
+
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
 worst-paths:
 	$(WORST_RUN) collect --signoff $(WORST_SIGNOFF) --layout $(WORST_LAYOUT) \
 	    --config $(SIGNOFF_CONFIG) --work $(WORST_WORK) \
-	    --layout-variable WORST_LAYOUT --signoff-variable WORST_SIGNOFF
+	    --layout-variable WORST_LAYOUT --signoff-variable WORST_SIGNOFF $(WORST_GATE_ENABLES)
 	$(WORST_RUN) time --work $(WORST_WORK) --jobs $(THREADS)
 	$(WORST_RUN) write --work $(WORST_WORK) --record $(WORST_RECORD)
 
@@ -37,8 +41,11 @@ worst-paths:
 # Each case is a copy of the finished work folder with one input spoiled: the
 # slow corner's parasitics emptied, the same cut in half, and the sign-off's
 # setup report cut ahead of its first slack. A last case gives collect a
-# layout outside the checkout with no make variable to name it by.
+# layout outside the checkout with no make variable to name it by. Where the
+# enables of the macro clock gates are timed, one gate's enable is also cut
+# by a false path, so that the slow corner finds no path to it.
 WORST_BAD_DIR  := $(WORST_DIR)/bad
+WORST_CUT_GATE := u_accum_x.u_bank0.u_gate_rclk.u_icg
 
 # Runs a step on a bad input: $(1) log, $(2) command, $(3) case, $(4) the
 # message by which it must refuse, $(5) the target's name if not
@@ -58,6 +65,17 @@ define worst_bad_copy
 	@mkdir -p $(1)/parasitics
 	@cp $(WORST_WORK)/manifest.json $(1)/
 	@ln -s $(abspath $(WORST_WORK))/final.v $(abspath $(WORST_WORK))/liberty $(1)/
+endef
+
+# One gate's enable cut by a false path, timed at the slow corner alone
+define worst_bad_enable
+$(call worst_bad_copy,$(WORST_BAD_DIR)/cut_enable)
+	@ln -s $(abspath $(WORST_WORK))/parasitics/SS.spef $(WORST_BAD_DIR)/cut_enable/parasitics/
+	@echo 'set_false_path -to [get_pins $(WORST_CUT_GATE)/ENA]' > $(WORST_BAD_DIR)/cut_enable/cut_enable.sdc
+	@sed -i 's#"constraints/capers_cdr_func.sdc"#&, "$(abspath $(WORST_BAD_DIR))/cut_enable/cut_enable.sdc"#' \
+	    $(WORST_BAD_DIR)/cut_enable/manifest.json
+$(call worst_refuses,$(WORST_BAD_DIR)/cut_enable.log,\
+	    $(WORST_RUN) time --work $(WORST_BAD_DIR)/cut_enable --only func_SS,gate enable cut,no setup path at SS ends at $(WORST_CUT_GATE)/ENA)
 endef
 
 worst-paths-bad:
@@ -82,6 +100,7 @@ worst-paths-bad:
 	$(call worst_refuses,$(WORST_BAD_DIR)/outside.log,\
 	    $(WORST_RUN) collect --signoff $(WORST_SIGNOFF) --layout $(abspath ..) \
 	        --config $(SIGNOFF_CONFIG) --work $(WORST_BAD_DIR)/outside,layout outside the checkout,lies outside the checkout)
+	$(if $(WORST_GATE_ENABLES),$(worst_bad_enable))
 
 # ----------------------------------------------------------------------------
 # Probe at another period

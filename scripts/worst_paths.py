@@ -4,7 +4,7 @@
 # ============================================================================
 """usage:
     worst_paths.py collect --signoff DIR --layout DIR --config TOML --work DIR [--period PS]
-                           [--layout-variable NAME] [--signoff-variable NAME]
+                           [--layout-variable NAME] [--signoff-variable NAME] [--gate-enables]
     worst_paths.py time --work DIR [--jobs N] [--only SESSION ...]
     worst_paths.py write --work DIR --record FILE
     worst_paths.py probe --work DIR --record FILE
@@ -17,6 +17,8 @@ those reports and the sign-off's setup report and writes the run record.
 With --period, collect sets up a probe of the layout at another core_clk
 period: time then lists every failing endpoint of func and tries SLVT on the
 failing paths at SS, and probe writes that record instead of write.
+With --gate-enables, func is also timed to the enable of each gate that
+drives a macro clock pin, and write adds those paths to the record.
 The records name the layout and sign-off folders relative to the checkout,
 from which the steps are run, and a folder outside it by the make variable
 given for it, so that their commands can be pasted into another checkout.
@@ -306,6 +308,8 @@ def collect(args):
     }
     if args.period is not None:
         manifest["probe"] = probe_inputs(args, report, work)
+    if args.gate_enables:
+        manifest["gate_enables"] = True
     with open(os.path.join(work, "manifest.json"), "w") as output:
         json.dump(manifest, output, indent=1)
     print(f"worst_paths: collected {args.layout} ({instances} instances, final.def {def_hash[:12]}) "
@@ -429,6 +433,8 @@ def run_wave(args, manifest, jobs):
                 check = probe["checks"].get(name)
                 if check:
                     env["PATHS_CHECK_END"] = check["end"]
+            if manifest.get("gate_enables") and session["mode"] == "func":
+                env["PATHS_GATE_ENABLES"] = "1"
             env.update(extra)
             log = open(os.path.join(args.work, name + ".log"), "w")
             process = subprocess.Popen([args.sta, "-no_splash", "-exit", TCL_SCRIPT],
@@ -662,6 +668,9 @@ def parse_session(path):
             continue
         if probe_line(sections, words):
             continue
+        if words[:1] == ["gate_clock"]:
+            gate_clock_line(sections, words, path)
+            continue
         if words[:1] == ["end"]:
             break
         if words[:2] == ["section", "worst"]:
@@ -673,6 +682,9 @@ def parse_session(path):
         elif words[:2] == ["section", "port"] and len(words) == 5:
             key = ("port", words[2], words[3])
             sections[key] = parse_paths(body, f"{path}, {words[2]} {words[3]}s")
+        elif words[:2] == ["section", "enable"] and len(words) == 3:
+            key = ("enable", words[2])
+            sections[key] = parse_paths(body, f"{path}, enable of the gate of {words[2]}")
         else:
             fail(f"{path}: unknown section {head}")
         loads[key] = []
@@ -716,6 +728,16 @@ def probe_line(sections, words):
     except ValueError:
         fail(f"a marker line that does not parse: {' '.join(words)}")
     return True
+
+
+def gate_clock_line(sections, words, where):
+    """A macro clock pin, its gate and the clock arrivals at both, in ps"""
+    try:
+        if len(words) != 5:
+            raise ValueError
+        sections.setdefault(("gate_clock",), {})[words[1]] = (words[2], float(words[3]), float(words[4]))
+    except ValueError:
+        fail(f"{where}: a gate clock line that does not parse: {' '.join(words)}")
 
 
 def signoff_worst(path, side="max"):
@@ -873,7 +895,10 @@ def write(args):
     lines += section(4, "Ports against their budgets")
     lines += port_text(manifest, reports)
 
-    lines += section(5, "Worst setup path")
+    if manifest.get("gate_enables"):
+        lines += section(5, "Macro clock gate enables")
+        lines += gate_text(reports)
+    lines += section(6 if manifest.get("gate_enables") else 5, "Worst setup path")
     lines += paragraph("The worst setup path of func at SS is given below as the sign-off's timing report "
                        "gives it (times in ns).")
     lines += ["::", ""]
@@ -885,6 +910,69 @@ def write(args):
         output.write("\n".join(lines))
     print(f"worst_paths: {args.record} written; worst setup {setup[0].slack:+.1f} ps (func, SS), "
           f"worst hold {hold[0].slack:+.1f} ps (func, FF)")
+
+
+GATE_SESSIONS = (("func_SS", "setup"), ("func_FF", "hold"))
+
+
+def gate_enables(reports):
+    """For each macro clock pin, by check: its gate, the worst path to the
+    gate's ENA, and the clock arrivals at the gate and the pin. The
+    capturing clock of the path must arrive at the gate as the session's own
+    line says, or the arrivals were not taken as the check takes them."""
+    found = {}
+    for session, check in GATE_SESSIONS:
+        sections = reports[session]
+        clocks = sections.get(("gate_clock",))
+        if not clocks:
+            fail(f"{session}.rpt lists no macro clock gate, so the enables were not timed")
+        for pin, (gate, gate_arrival, pin_arrival) in clocks.items():
+            paths = worst(sections.get(("enable", pin), []), 1)
+            if not paths:
+                fail(f"{session}.rpt: no {check} path ends at {gate}/ENA")
+            path = paths[0]
+            if path.end_is_port or path.end != gate or path.end_pin != "ENA":
+                path.error(f"it ends at {path.end_name()}, not at {gate}/ENA")
+            if path.capture_latency is None or abs(path.capture_latency - gate_arrival) > 0.05:
+                path.error(f"its clock arrives at {gate}/CLK otherwise than the {gate_arrival:.1f} ps listed")
+            found.setdefault(pin, {})[check] = (gate, path, gate_arrival, pin_arrival)
+    for pin, checks in found.items():
+        if len(checks) != len(GATE_SESSIONS):
+            fail(f"{pin} has a gate in only one of {' and '.join(name for name, _ in GATE_SESSIONS)}")
+        if checks["setup"][0] != checks["hold"][0]:
+            fail(f"{pin} is gated by {checks['setup'][0]} at SS and by {checks['hold'][0]} at FF")
+    return dict(sorted(found.items(), key=lambda item: item[1]["setup"][0]))
+
+
+def gate_text(reports):
+    found = gate_enables(reports)
+    lines = paragraph(
+        f"Each of the {len(found)} macro clock pins is driven by its own clock gate through buffers, "
+        "and the gate's enable (ENA) is checked against its clock pin (CLK). The tables give the worst "
+        "path that ends at each enable in func, for setup at SS and for hold at FF. The clock columns "
+        "are the rising clock arrivals at the gate's CLK pin and at the macro pin, both taken as the "
+        "check takes the capturing clock (early at SS, late at FF). The lead is the macro pin's "
+        "arrival less the gate's. Times are in ps.")
+    for check, corner in (("setup", "SS"), ("hold", "FF")):
+        lines += paragraph(f"The {check} paths at {corner} are listed below.")
+        rows = []
+        for pin, checks in found.items():
+            gate, path, gate_arrival, pin_arrival = checks[check]
+            rows.append((gate.removesuffix(".u_icg"), pin, short(path.start), f"{path.slack:+.1f}",
+                         f"{gate_arrival:.1f}", f"{pin_arrival:.1f}", f"{pin_arrival - gate_arrival:.1f}"))
+        lines += table(("gate", "macro pin", "start", "slack", "gate clock", "macro clock", "lead"), rows)
+        lines += [""]
+
+    setup = min(found.values(), key=lambda checks: checks["setup"][1].slack)["setup"]
+    hold = min(found.values(), key=lambda checks: checks["hold"][1].slack)["hold"]
+    leads = {check: [checks[check][3] - checks[check][2] for checks in found.values()] for check in ("setup", "hold")}
+    lines += paragraph(
+        f"The worst enable setup slack is {setup[1].slack:+.1f} ps, at {setup[0].removesuffix('.u_icg')} "
+        f"from {short(setup[1].start)}, and the worst enable hold slack is {hold[1].slack:+.1f} ps, at "
+        f"{hold[0].removesuffix('.u_icg')} from {short(hold[1].start)}. The gates' clock pins lead "
+        f"their macro pins by {min(leads['setup']):.1f} to {max(leads['setup']):.1f} ps at SS and by "
+        f"{min(leads['hold']):.1f} to {max(leads['hold']):.1f} ps at FF.")
+    return lines
 
 
 def paragraph(text):
@@ -1487,6 +1575,7 @@ def main():
     step.add_argument("--period", type=float)
     step.add_argument("--layout-variable")
     step.add_argument("--signoff-variable")
+    step.add_argument("--gate-enables", action="store_true")
     step = steps.add_parser("time")
     step.add_argument("--work", required=True)
     step.add_argument("--jobs", type=int, default=4)

@@ -147,6 +147,98 @@ foreach group $::env(PATHS_PORT_GROUPS) {
 }
 
 # ----------------------------------------------------------------------------
+# Macro clock gate enables
+# ----------------------------------------------------------------------------
+# Set by worst_paths.py for a layout whose macro clock pins each have their
+# own gate. The pin is traced back through buffers to the gate, and the
+# worst path to the gate's ENA is listed behind a line that gives the rising
+# clock arrival at the gate's CLK and at the macro pin. Both arrivals are
+# taken as the check takes its capturing clock, early for setup and late for
+# hold.
+if {[info exists ::env(PATHS_GATE_ENABLES)]} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set capture [expr {$side eq "max" ? "min" : "max"}]
+
+    proc driving_gate {pin} {
+        while 1 {
+            set driver {}
+            foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+                if {[get_property $candidate direction] eq "output"} {
+                    set driver $candidate
+                }
+            }
+            if {$driver eq {}} {
+                return {}
+            }
+            if {[get_property $driver lib_pin_name] eq "GCLK"} {
+                return [$driver instance]
+            }
+            if {![get_property [get_lib_cells -of_objects [$driver instance]] is_buffer]} {
+                return {}
+            }
+            set pin {}
+            foreach candidate [get_pins -of_objects [$driver instance]] {
+                if {[get_property $candidate direction] eq "input"} {
+                    set pin $candidate
+                }
+            }
+        }
+    }
+
+    proc rise_arrival {pin min_max} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+        if {$path eq "NULL"} {
+            puts "worst_paths: no clock arrives at [get_full_name $pin]"
+            exit 1
+        }
+        return [format %.4f [expr {[$path arrival] * 1e12}]]
+    }
+
+    # Macro clock pins
+    set clock_pins {}
+    foreach instance [get_cells *] {
+        if {![get_property $instance is_memory]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $instance] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        puts "worst_paths: no macro clock pin found"
+        exit 1
+    }
+
+    set gated [dict create]
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $clock_pins] {
+        set pin_name [get_full_name $pin]
+        set gate [driving_gate $pin]
+        if {$gate eq {}} {
+            puts "worst_paths: $pin_name is reached from no clock gate through buffers"
+            exit 1
+        }
+        set gate_name [get_full_name $gate]
+        if {[dict exists $gated $gate_name]} {
+            puts "worst_paths: $pin_name and [dict get $gated $gate_name] share the gate $gate_name"
+            exit 1
+        }
+        dict set gated $gate_name $pin_name
+
+        set enable [get_pins $gate_name/ENA]
+        set out [open $report a]
+        puts $out "@@ gate_clock $pin_name $gate_name [rise_arrival [get_pins $gate_name/CLK] $capture] [rise_arrival $pin $capture]"
+        close $out
+        section $report "enable $pin_name" -path_delay $side -to $enable -group_path_count 1 -endpoint_path_count 1
+        if {[llength [find_timing_paths -path_delay $side -to $enable -group_path_count 1 -endpoint_path_count 1]] == 0} {
+            puts "worst_paths: no $check path at $::env(PATHS_CORNER) ends at $gate_name/ENA"
+            exit 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Probe at another period
 # ----------------------------------------------------------------------------
 # Set by worst_paths.py for a layout timed at a core_clk period that it was
