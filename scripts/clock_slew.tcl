@@ -151,7 +151,27 @@ foreach row [lrange $rows 0 [expr {max(19, $over_count - 1)}]] {
     lassign $row slew name cell
     puts $report [format "%-60s %-26s %9.1f%s" $name $cell $slew [expr {$slew > $limit ? "  over" : ""}]]
 }
+
+# Macro clock pins
+set macro_rows {}
+foreach row $rows {
+    if {[string match fake* [lindex $row 2]]} {
+        lappend macro_rows $row
+    }
+}
+puts $report ""
+puts $report [format "macro clock pins: %d" [llength $macro_rows]]
+foreach row $macro_rows {
+    lassign $row slew name cell
+    puts $report [format "%-60s %-26s %9.1f%s" $name $cell $slew [expr {$slew > $limit ? "  over" : ""}]]
+}
 close $report
+
+if {[llength $macro_rows] > 0} {
+    set worst_macro [lindex $macro_rows 0]
+    puts [format "clock slew %-5s %s: macro clock pins worst %.1f ps at %s, %d pins" \
+        $mode $corner [lindex $worst_macro 0] [lindex $worst_macro 1] [llength $macro_rows]]
+}
 
 set worst [lindex $rows 0]
 puts [format "clock slew %-5s %s: worst %.1f ps at %s (%s), %d of %d pins over %.1f ps" \
