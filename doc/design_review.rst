@@ -316,11 +316,11 @@ D1     The gate cannot drive a macro clock pin     high      Each gate drives th
        within the slew limits. cdr_clock_gate is             buffer for its pin, and the buffer drives the     and at the gate and buffer before it, in
        a dont_touch ICGx1. Driving one macro                 pin (specification 14.6). The taps are priced     every corner and mode, and the sign-off's
        clock pin (25 fF) at SS with 20 ps of                 with the gate's and the buffer's delay.           slew check, on both layouts. Worst slew at
-       input slew, it gives about 357 ps of rise                                                               a macro clock pin at SS: FIGURE_D1.
-       slew and 179 ps of delay (220 ps of slew
-       at TT, 149 ps at FF), against the 80 ps
-       clock-path limit and the macro view's
-       227 ps. Repair cannot resize it, and the
+       input slew, it gives about 357 ps of rise                                                               a macro clock pin at SS: 38.6 ps
+       slew and 179 ps of delay (220 ps of slew                                                                (u_accum_x.u_bank1.u_macro/wclk) on both
+       at TT, 149 ps at FF), against the 80 ps                                                                 layouts in the development runs, within a
+       clock-path limit and the macro view's                                                                   tree whose worst pin is a gate's clock pin
+       227 ps. Repair cannot resize it, and the                                                                at 59.3 ps.
        leakage ECO's [frozen] table keeps the
        tree.
 D2     The enable paths are tighter than the plan  medium    The enable paths are budgeted at the trial        The clock-gating setup and hold checks at
@@ -330,20 +330,21 @@ D2     The enable paths are tighter than the plan  medium    The enable paths ar
        close register through u_search to the X              cdr_search, computed one cycle ahead from the     Worst enable slack at the trial placement:
        bank gates about 90 um away. The gate's               same terms.                                       288.0 ps after the lead (phasor memory),
        clock pin leads the macro pin by the gate                                                               so the enables stay combinational. At
-       and buffer delay (about 70 to 80 ps at                                                                  sign-off: FIGURE_D2_GATING.
-       SS), and its setup is 55 to 75 ps against
-       the macro's 50 ps, so the path has about
-       90 ps less than the compact's path to
-       ren_in.
+       and buffer delay (about 70 to 80 ps at                                                                  sign-off in the development runs: setup
+       SS), and its setup is 55 to 75 ps against                                                               +191.8 ps at SS on capers_cdr_lp and +19.3
+       the macro's 50 ps, so the path has about                                                                ps on capers_cdr_lp_leak, both at the
+       90 ps less than the compact's path to                                                                   phasor memory's gate, and hold at least
+       ren_in.                                                                                                 +103.7 ps at FF on both (run record
+                                                                                                               "Low-power derivative", section 4).
 D3     The compact's tree stage would cut the      medium    The derivative has its own tree stage in          The own layout check, seen to fail once on
        gates out. flow/compact/cts.tcl takes                 flow/lp, which keeps each chain of gate, buffer   a layout with one macro pin hung straight
-       every macro clock pin off its net and                 (named by its pin) and macro clock pin, and taps  on the tree (FIGURE_D3), and the
-       hangs it on a new buffer at a                         the register tree at the gate's clock pin. The    sign-off's equivalence of the final
-       register-tree tap. Run on the derivative,             own layout check fails when a macro clock pin is  netlist with the RTL.
-       it leaves the gates driving nothing, so               not reached from its own gate through buffers
-       the macros are ungated (about 77.6 mW) and            alone. The buffer-drop check follows the new
-       the netlist differs from the RTL. CI                  names.
-       proves equivalence only up to global
+       every macro clock pin off its net and                 (named by its pin) and macro clock pin, and taps  on the tree ("macro clock gates:
+       hangs it on a new buffer at a                         the register tree at the gate's clock pin. The    u_accum_x.u_bank0.u_macro/rclk is reached
+       register-tree tap. Run on the derivative,             own layout check fails when a macro clock pin is  from port core_clk on net core_clk, not
+       it leaves the gates driving nothing, so               not reached from its own gate through buffers     from
+       the macros are ungated (about 77.6 mW) and            alone. The buffer-drop check follows the new      u_accum_x.u_bank0.u_gate_rclk.u_icg"), and
+       the netlist differs from the RTL. CI                  names.                                            the sign-off's equivalence of the final
+       proves equivalence only up to global                                                                    netlist with the RTL.
        placement, so only make signoff would show
        it. The buffers are named by macro, so a
        register file's rclk and wclk buffers
@@ -351,6 +352,6 @@ D3     The compact's tree stage would cut the      medium    The derivative has 
        find none of its pattern.
 =====  ==========================================  ========  ================================================  ==========================================
 
-The sign-off's power check on the workload gives FIGURE_POWER_LP for
-capers_cdr_lp and FIGURE_POWER_LP_LEAK for its leakage ECO, against the
-estimate of 57.5 mW.
+The sign-off's power check on the workload gives 57.47 mW for capers_cdr_lp
+and 57.10 mW for its leakage ECO in the development runs, against the
+estimate of 57.5 mW and the goal of 64 mW.

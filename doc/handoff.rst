@@ -18,8 +18,9 @@ drops into the same place. The released grade (capers_cdr) is timed at
 1.125 GHz on core_clk and the fast grade (capers_cdr_fast) at 1.25 GHz, both
 with hclk at 400 MHz. Sections 2 to 8 describe the released grade,
 section 9 gives the fast grade where it differs, section 11 gives
-revision B of both grades, and section 12 the compact derivative of the
-released grade, capers_cdr_compact.
+revision B of both grades, section 12 the compact derivative of the
+released grade, capers_cdr_compact, and section 13 its low-power derivative,
+capers_cdr_lp.
 
 Both grades are handed off from release 1.3. The views of each grade are
 built from its leakage ECO's routed database (build/capers_cdr_leak and
@@ -223,7 +224,10 @@ committed revision B models were compared afterwards by
 and constraints of the built hand-off folder and first requires each
 committed model to equal the one built there byte for byte. That run timed
 the development build, whose final DEF of capers_cdr_fast_revb has the
-SHA-256 that the release 1.4 layout digest records. Every arc agreed
+SHA-256 that the release 1.4 layout digest records. The low-power
+derivative's committed models were compared in the same way by ``make
+GRADE=capers_cdr_lp ARC_CONFIG=capers_cdr_lp arc_compare``, on its leakage
+ECO of the development build (section 13). Every arc agreed
 within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
 that were set after the first run's figures were seen.
 
@@ -243,6 +247,9 @@ capers_cdr_compact    release 1.5 build  SS      +0.118  -0.005  +0.525         
 capers_cdr_fast_revb  development build  SS      +0.158  -0.005  +0.467         -0.563
 \                                        TT      +0.079  +0.005  +0.436         -0.354
 \                                        FF      +0.088  +0.005  +0.342         -0.256
+capers_cdr_lp         development build  SS      +0.116  -0.005  +0.575         -0.677
+\                                        TT      +0.063  +0.005  +0.422         -0.428
+\                                        FF      +0.077  -0.005  +0.456         -0.287
 ====================  =================  ======  ======  ======  =============  =============
 
 The flat clock-to-output times with the derate are 1.048 to 1.051 times the
@@ -252,8 +259,9 @@ the hclk inputs, which pass through the AHB decode, are up to 0.158 ps above
 the flat figure (ahb_hwdata[5] of the fast grade's revision B at SS), and
 the cause was not found. Those of the core_clk inputs are within 0.006 ps.
 The comparison refused a model with 10 ps added to one setup arc and flat
-figures that had lost one output, and the fast grade's run also refused
-that model in place of the one in the hand-off folder.
+figures that had lost one output, and the runs of the fast grade's revision
+B and of the low-power derivative also refused that model in place of the
+one in the hand-off folder.
 
 The reset ports are the exception to the models' agreement with the
 constraints. Every path from core_rst_n and hresetn is bounded by
@@ -1324,3 +1332,290 @@ the clock tree.
           :width: 100%
      - .. image:: img/capers_cdr_compact_clock_tree.png
           :width: 100%
+
+13 Low-power derivative capers_cdr_lp
+=====================================
+
+capers_cdr_lp is the compact derivative with a clock gate in front of each
+of the 13 macro clock pins, so that a macro sees a clock edge only in a cycle
+in which its port is read or written (specification, section 14). Its
+function, footprint, pins, clocks, modes and port budgets are those of the
+compact derivative, and it is handed off from its leakage ECO,
+capers_cdr_lp_leak. Its views are built from build/capers_cdr_lp_leak by
+``make GRADE=capers_cdr_lp handoff``, and its LEF and timing models are
+committed in handoff/capers_cdr_lp.
+
+The figures of this section come from the development runs, on the
+development build of the sources of commit cf3fc32 and later commits that
+changed only pictures, documents, CI and configuration keys. The committed
+views were written from that build by ``make GRADE=capers_cdr_lp
+handoff-commit`` and equal the built ones byte for byte. Release 1.6 will
+rebuild the derivative from a clean checkout and sign it off, and its
+figures will replace these.
+
+13.1 Views
+----------
+
+The derivative hands off the views of section 12.1, under
+build/handoff/capers_cdr_lp. Every check of ``make handoff`` passed, and
+``make handoff-bad`` refused every damaged copy. The checks gave the results
+below.
+
+==========  ==============================================================
+report      result
+==========  ==============================================================
+lef         239 signal pins and VDD, VSS as placed, inside the die and
+            outside the keep-out (x 126.738 to 160.704 um, y 73.710 to
+            100.440 um), obstructions on 23 layers, none in the keep-out
+netlist     185,618 instances with physical cells and 55,339 without,
+            ports equal
+liberty     the LEF's 239 signal pins and 2 supply pins in every model,
+            clock-to-output falling from SS to TT to FF, setup and hold
+            arcs on the 16 scan_in pins of every shift model
+sdc_func    OpenSTA reads the written file back with every port within
+            0.01 ps. The layout tool constrains the same ports, with slacks
+            up to 9.761 ps from those on the mode's files.
+sdc_shift   The same, with slacks up to 22.708 ps in the layout tool.
+==========  ==============================================================
+
+The LEF equals the compact's committed LEF (handoff/capers_cdr_compact)
+byte for byte, header included. ``make lp_lef_equal`` holds it to that file
+and refused a copy with one pin moved by 1 nm. The SRAM power report gives
+the estimates of section 8 (23.0 mW in all), and the Vt mix report gives
+SLVT 3.5%, LVT 14.1% and RVT 82.4% of 55,308 cells.
+
+13.2 Sign-off runs
+------------------
+
+The development run of capers_cdr_lp passed 29 checks and that of its
+leakage ECO 30, its frozen check included, and each failed two. The rebuilt
+check found no committed LEF, because the views were committed after the
+runs had started, and the record check found no row of runs/signoff.csv for
+either configuration. The release run will judge both. The table gives the report
+figures beside those of the compact derivative in release 1.5 (section 12.2).
+
+=====================  ===============  ===============  ===============  ===============
+figure                 capers_cdr       capers_cdr       capers_cdr_lp    capers_cdr_lp
+                       _compact         _compact_leak                     _leak
+=====================  ===============  ===============  ===============  ===============
+run                    release 1.5      release 1.5      development      development
+setup, func, SS        +45.2 ps         +9.6 ps          +71.2 ps         +9.9 ps
+hold, func, FF         +7.4 ps          +7.4 ps          +9.4 ps          +9.4 ps
+gate enable setup, SS  no gates         no gates         +191.8 ps        +19.3 ps
+gate enable hold, FF   no gates         no gates         +103.7 ps        +103.7 ps
+workload power, TT     77.77 mW         77.61 mW         57.47 mW         57.10 mW
+leakage, TT            0.981 mW         0.955 mW         1.021 mW         0.950 mW
+static drop, VDD       0.84% (5.84 mV)  0.83% (5.83 mV)  0.73% (5.14 mV)  0.73% (5.12 mV)
+static drop, VSS       0.90% (6.33 mV)  0.90% (6.32 mV)  0.88% (6.18 mV)  0.88% (6.17 mV)
+port skew, core_clk    4.1 ps           4.1 ps           10.3 ps          10.3 ps
+clock skew             38.7 ps          38.7 ps          31.7 ps          31.7 ps
+cells                  55,094           55,094           55,308           55,308
+verdict                SIGNOFF PASS     SIGNOFF PASS     FAIL, rebuilt    FAIL, rebuilt
+                                                         and record       and record
+=====================  ===============  ===============  ===============  ===============
+
+The gate enable rows are the clock-gating checks at the enables of the 13
+gates, against each gate's own clock pin, from the worst-path tables of the
+leakage ECO (run record "Worst timing paths of the sign-off run of
+capers_cdr_lp_leak", section 5) and the same tables taken on the base
+layout. Every enable meets setup at SS and hold at FF. The least setup
+slack is that of the phasor memory's gate in both layouts. On the base
+layout it comes from the ENABLE bit of the core's applied set
+(u_cdc.closed_control[0]). After the leakage ECO it comes from the core
+reset synchronizer (u_core_rst_sync.sync), on a path through the
+synchronizer's test bypass multiplexer and three buffers that the ECO made
+RVT. Every other enable keeps over +190 ps of setup on the ECO's layout.
+The gates' clock pins lead their macro clock pins by 66.5 to 72.1 ps at SS
+and by 40.0 to 43.7 ps at FF.
+
+The macro clock branches compare with the compact's as below, on the base
+layouts. Offsets are from the mean register arrival at SS in the flow's
+final report (final_arrivals.rpt), which lists one clock pin of each macro,
+and the slews come from the own clock-slew check in every mode and corner.
+
+=====================================  =========================  =========================
+figure                                 capers_cdr_compact         capers_cdr_lp
+=====================================  =========================  =========================
+chain at each macro clock pin          tree, buffer, pin          tree, gate, buffer, pin
+macro clock buffers                    6 BUFx12f, one for both    13 BUFx8, one for each
+                                       pins of a register file,   pin
+                                       and a BUFx8 for the
+                                       phasor memory
+phasor memory's buffer to its pin      13.5 um                    5.3 um
+phasor memory's gate                   none                       fed by its own buffer,
+                                                                  tapped one level higher
+macro clock pins from the mean         -38.9 to +18.7 ps          -0.7 to +8.5 ps
+worst clock-path slew, SS              65.0 ps                    59.3 ps, at the CLK pin of
+                                                                  u_accum_c.u_bank1.u_gate_wclk
+macro clock pin slew                   not listed                 35.8 to 38.6 ps at SS, worst
+                                                                  27.2 ps at TT, 21.4 ps at FF
+=====================================  =========================  =========================
+
+The drop at each macro clock buffer, from the own list
+(scripts/buffer_drop.py) on the leakage ECO's voltage files, is given below
+against the compact's buffer for the same macro (section 12.2).
+
+===========================  ==================  ==================  ==================
+macro                        compact, VDD/VSS    rclk or clk buffer  wclk buffer
+===========================  ==================  ==================  ==================
+u_accum_c.u_bank0            1.90 / 2.05 mV      1.66 / 1.78 mV      1.72 / 1.60 mV
+u_accum_c.u_bank1            1.51 / 1.79 mV      1.40 / 1.19 mV      1.29 / 0.94 mV
+u_accum_x.u_bank0            3.44 / 3.40 mV      1.61 / 2.08 mV      1.70 / 2.08 mV
+u_accum_x.u_bank1            3.62 / 4.01 mV      1.71 / 1.95 mV      1.96 / 1.78 mV
+u_accum_y.u_bank0            3.14 / 4.46 mV      1.87 / 3.50 mV      1.72 / 3.43 mV
+u_accum_y.u_bank1            2.03 / 2.95 mV      1.54 / 2.35 mV      1.61 / 2.31 mV
+u_search.u_phasor            1.02 / 1.25 mV      0.32 / 0.32 mV      none
+worst                        3.62 / 4.46 mV      1.87 / 3.50 mV      1.96 / 3.43 mV
+===========================  ==================  ==================  ==================
+
+The buffers are named by the pin that they drive
+(clkbuf_u_accum_c_u_bank0_rclk, clkbuf_u_search_u_phasor_clk). The base
+layout's list is within 0.04 mV of the ECO's.
+
+13.3 Power
+----------
+
+The sign-off's power check on the workload gives 57.47 mW for capers_cdr_lp
+and 57.10 mW for its leakage ECO at TT, against the goal of 64 mW and the
+specification's estimate of 57.54 mW. The table splits the ECO's figure by
+component beside the compact's release 1.5 run (scripts/power_split.py,
+``make power_split
+POWER_SPLIT_COMPACT=/var/cache/capers_rel15/signoff/capers_cdr_compact_leak``
+on the development run of capers_cdr_lp_leak).
+
+====================================  ====================  ====================
+component                             capers_cdr_compact    capers_cdr_lp
+                                      leakage ECO,          leakage ECO,
+                                      release 1.5           development
+====================================  ====================  ====================
+macro clock pins                      39.38 mW              18.75 mW
+fixed SRAM estimate                   23.00 mW              23.00 mW
+clock tree, with the clock gates      3.18 mW               3.14 mW
+logic and macro data pins             11.09 mW              11.26 mW
+leakage                               0.96 mW               0.95 mW
+total                                 77.61 mW              57.10 mW
+====================================  ====================  ====================
+
+The gates save 20.51 mW on the leakage ECO. On the base layouts the split
+gives 18.75 mW of macro clock pins in 57.47 mW against 39.38 mW in 77.77 mW,
+a saving of 20.30 mW. These figures are estimates, because the macro views
+are abstract and typical only and the fixed SRAM figure is that of the
+requirements.
+
+The access check (test plan, section 8) counts the clock edges of each
+macro clock pin over whole windows of the workload. Each bank changes role
+at every window close, so its figure is the mean of the two roles. The
+counts equal the specification's estimate (section 14.4) pin for pin, as
+below.
+
+==============================  ================  =================  ==============
+clock pin                       edges per window  estimate           of 512 cycles
+                                (access check)    (specification)
+==============================  ================  =================  ==============
+rclk of the X and Y banks       256               (448 + 64) / 2     0.500
+wclk of every bank              256               (512 + 0) / 2      0.500
+rclk of the C banks             288               (448 + 128) / 2    0.563
+clk of the phasor memory        128               128                0.250
+all 13 pins                     3,264             3,264              6.375 pins
+==============================  ================  =================  ==============
+
+The power check counts activity from 4,527 to 9,211 ns of the workload
+(5,275 cycles, 10.3 windows), and its macro clock pins come to 6.19 pins'
+worth at 3.03 mW each, against the 6.375 that the access check counts over
+whole windows. The difference was not traced further.
+
+Only WINDOW = 8 was run. For a window of W blocks the working pins are
+6 + 3 / W (specification, section 14.4), so the figures below are estimates
+computed from the edges per window and the kit's 2 x 1.345 pJ per pin and
+cycle at 888 ps, with the rest of the power held at the measured 57.10 mW.
+They were not run.
+
+======  ============  ================  ==================  =====================
+WINDOW  working pins  macro clock pins  workload power, TT  saving on the compact
+======  ============  ================  ==================  =====================
+8       6.375         19.31 mW          57.10 mW            20.51 mW
+16      6.188         18.74 mW          56.53 mW            21.08 mW
+32      6.094         18.46 mW          56.25 mW            21.36 mW
+64      6.047         18.32 mW          56.11 mW            21.50 mW
+128     6.023         18.25 mW          56.04 mW            21.57 mW
+256     6.012         18.21 mW          56.00 mW            21.61 mW
+======  ============  ================  ==================  =====================
+
+The estimate is slightly high for long windows, in which the search, tone
+selection and loops run less often, and input with gaps in bin_valid saves
+more than it gives.
+
+13.4 Own checks
+---------------
+
+Every own check of the compact derivative and the access check ran on the
+development build of the derivative and passed, and each refused its bad
+inputs. The table gives their results.
+
+==================  ==============================================================
+check               result on capers_cdr_lp and capers_cdr_lp_leak
+==================  ==============================================================
+layout              41 checks with the compact's targets, regions 64.3% to 70.5%
+                    with spares, 46 spare groups in their regions. Every one of
+                    the 13 macro clock pins is driven from its own gate through
+                    one buffer.
+clock slew          59.3 ps worst at SS, 0 of 10,332 pins over 80 ps in any
+                    mode or corner, macro clock pins 38.6 ps worst at SS
+                    (u_accum_x.u_bank1.u_macro/wclk)
+Vt mix              SLVT 14.3% on the base, SLVT 3.5% and RVT 82.4% after the ECO
+scan shift          16 chains, 8,375 flops, each shifts after exactly its length
+four-state run      no control output unknown after reset, on either bus
+parasitics          60,340 nets of the flow's and the hand-off SPEF equal to the
+                    sign-off's at SS, TT and FF
+footprint           outline as derived, keep-out, pin names, edges, order and
+                    offsets, on the DEF of both layouts and on the hand-off LEF
+buffer drop         1.96 / 3.50 mV worst at the 13 macro clock buffers
+access check        1,179,656 accesses equal to revision B's over 12 bench runs,
+                    every macro clock edge in a cycle of its own port's access
+                    or of shift
+==================  ==============================================================
+
+The layout check refused a layout with u_accum_x.u_bank0's rclk hung on its
+gate's clock net, with the line "macro clock gates:
+u_accum_x.u_bank0.u_macro/rclk is reached from port core_clk on net core_clk,
+not from u_accum_x.u_bank0.u_gate_rclk.u_icg". The buffer-drop list refused
+a layout with no buffer of its pattern. The footprint check refused a
+keep-out of 0.2 W by 0.25 H, a pin one track off its table place and two
+pins swapped.
+
+13.5 Pictures
+-------------
+
+The pictures below are drawn by ``make GRADE=capers_cdr_lp views`` from the
+development build's final DEF: the placement by unit with the regions and
+close views of the gated branches, the routed layout, the congestion of the
+first global route and the clock tree with the gated branches. The same
+target draws the densest 12 x 7.5 um of the lanes region
+(img/capers_cdr_lp_routed_zoom.png).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - placement by unit and regions
+     - routed
+   * - .. image:: img/capers_cdr_lp_placement.png
+          :width: 100%
+     - .. image:: img/capers_cdr_lp_routed.png
+          :width: 100%
+   * - global-route congestion
+     - clock tree
+   * - .. image:: img/capers_cdr_lp_congestion.png
+          :width: 100%
+     - .. image:: img/capers_cdr_lp_clock_tree.png
+          :width: 100%
+
+13.6 Not run
+------------
+
+The figures are those of the development runs, whose rebuilt and record
+checks failed for the reasons of section 13.2. Power was measured at
+WINDOW = 8 only. The phasor memory's gate keeps only +19.3 ps of enable
+setup at SS on the leakage ECO, against +191.8 ps on the base layout, and
+nothing in the ECO holds that margin (run record "Low-power derivative",
+section 6).

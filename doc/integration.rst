@@ -176,3 +176,55 @@ pin            edge    layer  released x um       compact x um
 scan_in[15]    south   M5     161.100             158.652
 scan_out[15]   south   M7     164.752             159.696
 =============  ======  =====  ==================  ==================
+
+8 Low-power derivative
+======================
+
+capers_cdr_lp is the compact derivative with each macro clock pin gated by
+its own port's enable, which takes about a quarter off the block's power on
+the workload. It drops into the compact's place unchanged. Its LEF
+equals the compact's committed LEF byte for byte, so the outline, keep-out,
+239 signal pins, supply pins and obstructions are those of section 7.1. Its
+function is that of the compact, so REVISION at 0x064 reads 1 and a clamp of
+e sets LOOP_SAT, as in section 6.1. Its clocks, resets, software sequence,
+constraints, port budgets, test modes and spare cells are those of the
+compact. Its views are in build/handoff/capers_cdr_lp after ``make
+GRADE=capers_cdr_lp handoff``, and its LEF and timing models are committed in
+handoff/capers_cdr_lp. The hand-off datasheet, section 13, gives its
+figures, which come from development runs until release 1.6.
+
+8.1 Changes at the top
+----------------------
+
+Nothing changes at the pins. The table compares the derivative with the
+compact in the items that the top sees, two of which stay the same.
+
+=================================  ============================  ============================
+item                               capers_cdr_compact            capers_cdr_lp
+=================================  ============================  ============================
+workload power at TT, leakage ECO  77.61 mW (release 1.5)        57.10 mW (development run)
+macro clock edges in operation     every core_clk cycle          only the cycles in which
+                                                                 the macro's port is read
+                                                                 or written
+macro clock edges in scan shift    every edge, every macro       every edge, every macro
+                                   enable low                    enable low
+macro clock edges in capture       every edge, every macro       none
+                                   enable low
+SRAM power for the IR analysis     23 mW                         23 mW
+=================================  ============================  ============================
+
+The power figures are estimates, because the macro views are abstract and
+typical only. They are those of WINDOW = 8, and longer windows save slightly
+more (hand-off datasheet, section 13.3). The SRAM powers given for the drop
+analysis stay the requirements' estimates in both derivatives.
+
+In scan shift every gate passes core_clk, so the macros see every edge as in
+the compact, with every enable low, and neither read nor write. In capture
+every gate is closed, because every enable is low in test mode. In both
+modes the macros keep their contents and their read data.
+
+The timing models have the compact's pins and arcs, and their values differ.
+At SS the worst phase_* clock-to-output is 523.6 ps against 480.4 ps in the
+compact's models, and the worst bin_* setup is +3.6 ps against -1.4 ps. The
+top must time the derivative with its own models, read as in the hand-off
+datasheet, section 2.5.

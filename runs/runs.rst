@@ -80,6 +80,11 @@ compact, dev sign-off    compact_floorplan         sign-off        +45.2      0 
 compact ECO, dev         compact_floorplan         sign-off        +9.6       0       +7.4       0         0 (S)    11,158
 rel. 1.5, compact        release_1_5               sign-off PASS   +45.2      0       +7.4       0         0 (S)    11,158
 rel. 1.5, compact ECO    release_1_5               sign-off PASS   +9.6       0       +7.4       0         0 (S)    11,158
+compact, fences rerun    compact_floorplan         6_dpl           -28/-76    n/r     n/r        n/a       n/a      n/r
+lp, trial placement      low_power_derivative      6_dpl           -26.7      -51.0   -9.8       n/a       n/a      10,853
+lp, gated tree           low_power_derivative      GDS             +67.9 (F)  0       +9.3 (F)   0         0 (R)    11,320
+lp, dev sign-off         low_power_derivative      sign-off        +71.2      0       +9.4       0         0 (S)    11,259
+lp ECO, dev              low_power_derivative      sign-off        +9.9       0       +9.4       0         0 (S)    11,259
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -104,4 +109,10 @@ untouched nets on each grade and was not carried further. The compact rows
 are the compact derivative in its 16,141.1 um2 outline. Its fence trials
 give the mean setup of each fence over four seeds, and its development
 sign-off runs failed only the record check, which had no rows for the new
-configurations yet.
+configurations yet. The first fences row is the trials from scripts outside
+the flow, and the rerun row the same trials repeated by ``make
+fence_trials`` (run record "Compact derivative floorplan", section 3.1),
+whose TNS and hold are listed there. The lp rows are the low-power
+derivative in the compact's outline. Its development sign-off runs failed
+only the rebuilt check, since its hand-off views were committed after the
+runs started, and the record check.
