@@ -132,6 +132,44 @@ capers_cdr_leak,setup_slack_ns,0.009829
 capers_cdr_leak,synth_cells,49098
 capers_cdr_leak,timed_endpoints,35153
 capers_cdr_leak,wire_length_um,277832
+capers_cdr_lp,bench_block_cycles,64
+capers_cdr_lp,bench_loop_latency_cycles,155
+capers_cdr_lp,bench_search_passes,2
+capers_cdr_lp,bench_stream_end_ns,9211
+capers_cdr_lp,bench_stream_start_ns,4527
+capers_cdr_lp,cell_area_um2,8298
+capers_cdr_lp,core_area_um2,16141.1
+capers_cdr_lp,die_area_um2,16141.1
+capers_cdr_lp,excepted_endpoints,6564
+capers_cdr_lp,exceptions,19
+capers_cdr_lp,hold_slack_ns,0.009371
+capers_cdr_lp,loop_latency_over_passes,27
+capers_cdr_lp,max_delays_ns,13.3889
+capers_cdr_lp,period_ns,0.888889
+capers_cdr_lp,power_mw,57.466
+capers_cdr_lp,setup_slack_ns,0.071154
+capers_cdr_lp,synth_cells,48848
+capers_cdr_lp,timed_endpoints,34383
+capers_cdr_lp,wire_length_um,274288
+capers_cdr_lp_leak,bench_block_cycles,64
+capers_cdr_lp_leak,bench_loop_latency_cycles,155
+capers_cdr_lp_leak,bench_search_passes,2
+capers_cdr_lp_leak,bench_stream_end_ns,9211
+capers_cdr_lp_leak,bench_stream_start_ns,4527
+capers_cdr_lp_leak,cell_area_um2,8298
+capers_cdr_lp_leak,core_area_um2,16141.1
+capers_cdr_lp_leak,die_area_um2,16141.1
+capers_cdr_lp_leak,excepted_endpoints,6564
+capers_cdr_lp_leak,exceptions,19
+capers_cdr_lp_leak,hold_slack_ns,0.009371
+capers_cdr_lp_leak,loop_latency_over_passes,27
+capers_cdr_lp_leak,max_delays_ns,13.3889
+capers_cdr_lp_leak,period_ns,0.888889
+capers_cdr_lp_leak,power_mw,57.1003
+capers_cdr_lp_leak,setup_slack_ns,0.009909
+capers_cdr_lp_leak,synth_cells,48848
+capers_cdr_lp_leak,timed_endpoints,34383
+capers_cdr_lp_leak,wire_length_um,274288
 capers_cdr_revb,bench_block_cycles,64
 capers_cdr_revb,bench_loop_latency_cycles,155
 capers_cdr_revb,bench_search_passes,2
