@@ -1349,9 +1349,11 @@ The figures of this section come from the development runs, on the
 development build of the sources of commit cf3fc32 and later commits that
 changed only pictures, documents, CI and configuration keys. The committed
 views were written from that build by ``make GRADE=capers_cdr_lp
-handoff-commit`` and equal the built ones byte for byte. Release 1.6 will
-rebuild the derivative from a clean checkout and sign it off, and its
-figures will replace these.
+handoff-commit`` and equal the built ones byte for byte. The release 1.6
+run (run record "Release 1.6", commit f7e902b) rebuilt the derivative from
+a clean checkout into final DEFs equal to the development build's byte for
+byte, gave SIGNOFF PASS on both configurations with the same figures, and
+its rebuilt check held the committed views equal to the views it built.
 
 13.1 Views
 ----------
@@ -1391,14 +1393,18 @@ The development run of capers_cdr_lp passed 29 checks and that of its
 leakage ECO 30, its frozen check included, and each failed two. The rebuilt
 check found no committed LEF, because the views were committed after the
 runs had started, and the record check found no row of runs/signoff.csv for
-either configuration. The release run will judge both. The table gives the report
-figures beside those of the compact derivative in release 1.5 (section 12.2).
+either configuration. The release 1.6 run, on layouts equal to these byte
+for byte, gave SIGNOFF PASS on both with the same figures, and ``signoff
+run --release`` passed on both (run record "Release 1.6"). The table gives
+the report figures beside those of the compact derivative in release 1.5
+(section 12.2).
 
 =====================  ===============  ===============  ===============  ===============
 figure                 capers_cdr       capers_cdr       capers_cdr_lp    capers_cdr_lp
                        _compact         _compact_leak                     _leak
 =====================  ===============  ===============  ===============  ===============
-run                    release 1.5      release 1.5      development      development
+run                    release 1.5      release 1.5      development,     development,
+                                                         release 1.6      release 1.6
 setup, func, SS        +45.2 ps         +9.6 ps          +71.2 ps         +9.9 ps
 hold, func, FF         +7.4 ps          +7.4 ps          +9.4 ps          +9.4 ps
 gate enable setup, SS  no gates         no gates         +191.8 ps        +19.3 ps
@@ -1410,8 +1416,8 @@ static drop, VSS       0.90% (6.33 mV)  0.90% (6.32 mV)  0.88% (6.18 mV)  0.88% 
 port skew, core_clk    4.1 ps           4.1 ps           10.3 ps          10.3 ps
 clock skew             38.7 ps          38.7 ps          31.7 ps          31.7 ps
 cells                  55,094           55,094           55,308           55,308
-verdict                SIGNOFF PASS     SIGNOFF PASS     FAIL, rebuilt    FAIL, rebuilt
-                                                         and record       and record
+verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+                                                         (release 1.6)    (release 1.6)
 =====================  ===============  ===============  ===============  ===============
 
 The gate enable rows are the clock-gating checks at the enables of the 13

@@ -85,6 +85,8 @@ lp, trial placement      low_power_derivative      6_dpl           -26.7      -5
 lp, gated tree           low_power_derivative      GDS             +67.9 (F)  0       +9.3 (F)   0         0 (R)    11,320
 lp, dev sign-off         low_power_derivative      sign-off        +71.2      0       +9.4       0         0 (S)    11,259
 lp ECO, dev              low_power_derivative      sign-off        +9.9       0       +9.4       0         0 (S)    11,259
+rel. 1.6, lp             release_1_6               sign-off PASS   +71.2      0       +9.4       0         0 (S)    11,259
+rel. 1.6, lp ECO         release_1_6               sign-off PASS   +9.9       0       +9.4       0         0 (S)    11,259
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
