@@ -144,7 +144,11 @@ steps, 1,708 s, beside the release build's grade builds. The derivative's
 steps took 85 s (bench, copy refusal and access check), 87 s (placement),
 47 s (equivalence), 253 s (early sign-off) and 46 s (layout and footprint
 checks). The compact's early sign-off left CI to keep it within its 30
-minutes.
+minutes. Alone on a clean clone of 00ae1db, whose commits after f7e902b
+change documents, run records and the own clock-slew check's report, CI
+passed in 2,133 s, over its 30 minutes. Every step took longer than in the
+first run, the unchanged function checks and mutants by 40% and 38%, so
+the machine ran slower; the cause was not found.
 
 6 Not run
 ---------
