@@ -139,8 +139,9 @@ module cdr_ahb_regs
   // ==========================================================================
 
   // A post is refused if the core is in reset when its address phase is
-  // sampled, and else waits while one is in flight. A core reset during the
-  // wait clears the crossing, so the post then completes and is dropped.
+  // sampled, and else waits while one is in flight. It is refused as well if
+  // the core is in reset when the wait ends: a core reset clears the
+  // crossing, which ends the wait, and the post would be dropped.
   phase_t apply_phase;
   phase_t commit_phase;
 
@@ -151,8 +152,8 @@ module cdr_ahb_regs
     phase_next = PHASE_IDLE;
     case (phase_q)
       PHASE_WINDOW: phase_next = window_in_range ? PHASE_ACCESS : PHASE_ERROR;
-      PHASE_APPLY:  phase_next = apply_wait  ? PHASE_APPLY  : PHASE_ACCESS;
-      PHASE_COMMIT: phase_next = commit_wait ? PHASE_COMMIT : PHASE_ACCESS;
+      PHASE_APPLY:  phase_next = apply_wait  ? PHASE_APPLY  : apply_phase;
+      PHASE_COMMIT: phase_next = commit_wait ? PHASE_COMMIT : commit_phase;
       PHASE_ERROR:  phase_next = PHASE_ERROR_END;
       default: begin
         if (!decode) begin

@@ -312,6 +312,7 @@ module cdr_cdc
   logic              snap_in_flight;
   logic              snap_due_q;
   logic              snap_send;
+  logic              loops_pending_q;
   logic              clk_snap;
   cdr_snapshot_t     snap_q;
 
@@ -325,16 +326,27 @@ module cdr_cdc
 
   // Nothing is sent in reset, so the snapshot register never takes the event
   // of a pair sampled at the reset's first edge.
+  // From a window's completion until its loops finish, WINDOWS and APPLIED
+  // already count the window while h*, W*, theta, D and A still hold the
+  // previous window's results or are being updated. Nothing is sent then, so
+  // an event waits for the snapshot of the loops. Every completed window
+  // reaches loop_done, searched or not, before the next one completes.
   assign snap_in_flight = snap_request_q ^ snap_ack_sync;
-  assign snap_send      = rst_n & ~snap_in_flight & (snap_due_q | (|events_q));
+  assign snap_send      = rst_n & ~snap_in_flight & ~loops_pending_q & (snap_due_q | (|events_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events_q       <= '0;
-      snap_due_q     <= 1'b0;
-      snap_request_q <= 1'b0;
+      events_q        <= '0;
+      snap_due_q      <= 1'b0;
+      snap_request_q  <= 1'b0;
+      loops_pending_q <= 1'b0;
     end else begin
       events_q <= (snap_send ? '0 : events_q) | event_pulse;
+      if (window_done) begin
+        loops_pending_q <= 1'b1;
+      end else if (loop_done) begin
+        loops_pending_q <= 1'b0;
+      end
       if (loop_done) begin
         snap_due_q <= 1'b1;
       end else if (snap_send) begin
@@ -345,6 +357,22 @@ module cdr_cdc
       end
     end
   end
+
+  // reset_applied is set by the first reset and keeps the check off before
+  // it, since a register without reset is X until then in a four-state
+  // simulation; synthesis drops it because only the check reads it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  // The loops of a window finish before the next one completes, so the hold
+  // on sends ends at every window's loop_done.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) window_done |-> !loops_pending_q)
+    else $error("window completed before the loops of the previous one finished");
 
   cdr_clock_gate u_gate_snap (
     .clk         (clk),
