@@ -1,5 +1,5 @@
 # ============================================================================
-# capers_cdr_shift.sdc : scan shift mode constraints
+# capers_cdr_shift.sdc : scan test mode constraints, shift and capture
 # ============================================================================
 # Times are in ps and loads in fF. The file is read again once the clock
 # tree is built, with ::clock_tree_built set to 1.
@@ -19,12 +19,14 @@ source [file join $sdc_dir clocks.sdc]
 # Mode
 # ----------------------------------------------------------------------------
 
-# While the chains shift every scan flop takes SI and every clock gate is
-# held open.
-set_case_analysis 1 [get_ports scan_en]
+# The scan test mode at the shift clocks. scan_en is not held: high, every
+# scan flop takes SI and every clock gate is held open; low, for the capture
+# edge, the flops take D and the gates follow their enables. Its paths to the
+# SE pins and to the clock gates' test enables are timed against both clocks
+# below.
 
-# While the chains shift the reset synchronizers are bypassed to the ports
-# and the macro enables are held low.
+# In scan test the reset synchronizers are bypassed to the ports and the
+# macro enables are held low.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -41,6 +43,14 @@ source [file join $sdc_dir bin_input.sdc]
 source [file join $sdc_dir phase_output.sdc]
 source [file join $sdc_dir ahb.sdc]
 source [file join $sdc_dir scan.sdc]
+
+# The tester lowers scan_en between the last shift edge and the capture edge
+# and raises it after capture, and takes the scan ports' share of the cycle,
+# a fifth of the period, against each clock whose registers it reaches.
+foreach clock {core_clk hclk} {
+    set_input_delay {*}$scan_edge($clock) -add_delay -max $scan_budget($clock) [get_ports scan_en]
+    set_input_delay {*}$scan_edge($clock) -add_delay -min 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Resets and crossings

@@ -26,7 +26,7 @@ HANDOFF_LOAD_FF  := 5
 HANDOFF_SDC_TOLERANCE_PS := 0.01
 
 # Inputs that the shift models must time against a clock
-HANDOFF_SHIFT_CHECKED := scan_in*
+HANDOFF_SHIFT_CHECKED := scan_in* scan_en
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -232,8 +232,8 @@ $(HANDOFF_WORK)/liberty.rpt: $(HANDOFF_MODELS) $(HANDOFF_TOP).lef flow/handoff_l
 	$(call run_logged,$(HANDOFF_WORK)/logs/liberty.log,\
 	    $(call handoff_liberty_check,$(HANDOFF_MODELS),$(HANDOFF_WORK)/liberty.pins,$@),^liberty|^$(HANDOFF_DIR))
 
-# The shift models must also give every scan input a setup and a hold arc,
-# which the top times against its shift clock.
+# The shift models must also give every scan input and scan_en a setup and a
+# hold arc, which the top times against its shift clocks.
 $(HANDOFF_WORK)/liberty_shift.rpt: $(HANDOFF_SHIFT_MODELS) $(HANDOFF_TOP).lef flow/handoff_liberty.tcl flow/handoff_check.py
 	$(call run_logged,$(HANDOFF_WORK)/logs/liberty_shift.log,\
 	    $(call handoff_liberty_check,$(HANDOFF_SHIFT_MODELS),$(HANDOFF_WORK)/liberty_shift.pins,$@,$(HANDOFF_SHIFT_CHECKED)),\
