@@ -102,7 +102,7 @@ foreach chain $chains {
 # from a net a level or two above, and its buffer sized, whichever brings the
 # macro pin nearest the mean arrival of the registers without moving the
 # port registers below the tap. A tap delays every register below its net,
-# the gates tapped before it included, so the taps are chosen a second time
+# the gates tapped before it included, so the taps are chosen twice more
 # with all of them in place.
 #
 # A gate whose pin still misses the skew target gets a feed buffer ahead of
@@ -112,7 +112,7 @@ foreach chain $chains {
 set ports   [port_registers core_clk]
 set results {}
 set feeds   {}
-foreach pass {1 2} {
+foreach pass {1 2 3} {
     foreach chain $chains {
         lassign $chain iterm gate
         set clock_net [dict get $gates [$gate getName]]
