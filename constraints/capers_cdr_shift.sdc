@@ -46,11 +46,13 @@ source [file join $sdc_dir scan.sdc]
 
 # The tester lowers scan_en between the last shift edge and the capture edge
 # and raises it after capture, and takes the scan ports' share of the cycle,
-# a fifth of the period, against each clock whose registers it reaches.
-foreach clock {core_clk hclk} {
-    set_input_delay {*}$scan_edge($clock) -add_delay -max $scan_budget($clock) [get_ports scan_en]
-    set_input_delay {*}$scan_edge($clock) -add_delay -min 0 [get_ports scan_en]
-}
+# a fifth of the period. Both clocks run in phase at the shift period, so one
+# budget at core_clk's mean arrival times the hclk registers too. The hclk
+# registers sit about 120 ps earlier on their shorter tree, and a second budget
+# at their own mean would be checked against the core_clk registers as well,
+# which the tester's single scan_en edge does not see.
+set_input_delay {*}$scan_edge(core_clk) -max $scan_budget(core_clk) [get_ports scan_en]
+set_input_delay {*}$scan_edge(core_clk) -min 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets and crossings

@@ -76,6 +76,21 @@ proc repair_enable_tree {port} {
     set_wire_rc -clock -layer $cts_wire_layer
 }
 
+# Only the shift mode times scan_en, to the SE pins and the clock gates' test
+# enables, and its tree is shorter than the clock's latency spread. Hold is
+# repaired once more with the shift mode's constraints, in which every other
+# path has the functional delays or a 10 ns period, and the functional ones
+# are then read again.
+proc repair_shift_hold {parasitics margin} {
+    global cts_wire_layer
+    read_checked_sdc $::env(SDC_SHIFT)
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics $parasitics
+    repair_timing -hold -hold_margin $margin
+    read_constraints
+    set_wire_rc -clock -layer $cts_wire_layer
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

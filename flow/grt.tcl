@@ -33,6 +33,7 @@ repair_timing -setup -setup_margin $grt_setup_margin
 repair_enable_tree scan_en
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $repair_hold_margin
+repair_shift_hold -global_routing $repair_hold_margin
 repair_clock_slew $repair_clock_slew_aim [concat $cts_buffers $cts_root_buffer] \
     $repair_clock_slew_rounds -global_routing
 detailed_placement

@@ -273,6 +273,30 @@ while {1} {
     incr level
 }
 
+# The port drives one buffer at its pin, since scan_en switches in the shift
+# mode and every switching port is buffered.
+set port_loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend port_loads $iterm
+    }
+}
+set buffer [odb::dbInst_create $block $buffer_master scan_enable_port]
+set net    [odb::dbNet_create $block scan_enable_port]
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+[$buffer findITerm A] connect $enable_net
+[$buffer findITerm Y] connect $net
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core    [$block getCoreArea]
+set pin_x   [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set pin_y   [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+$buffer setLocation $pin_x $pin_y
+$buffer setPlacementStatus PLACED
+puts "scan: scan_en port buffer drives [llength $port_loads] loads"
+
 # ----------------------------------------------------------------------------
 # Checks and views
 # ----------------------------------------------------------------------------
