@@ -108,7 +108,8 @@ STATUS         0        CORE_RESET   the core is in reset, as seen on hclk
 STATUS         1        APPLY_BUSY   a configuration set is in flight
 STATUS         2        COMMIT_BUSY  a phasor commit is in flight
 STATUS         3        SNAPSHOT     a snapshot has arrived since hresetn
-ERRORS         0        FRAMING      a window was discarded by a framing error
+ERRORS         0        FRAMING      a framing error (specification 3.1), set by every pair of
+                                     either case, each dropped pair included
 ERRORS         1        ACC_SAT      a bin accumulator saturated
 ERRORS         2        SEARCH_SAT   a search product or sum saturated
 ERRORS         3        LOOP_SAT     I, u or the polarization step saturated, or e in revision B
@@ -131,13 +132,17 @@ hypothesis h (0 to 7), with the real part in bits 9:0 and the imaginary part
 in bits 25:16. Other bits are ignored on write and read 0. A write to
 h = 0 to 6 goes into staging slot h, whatever k. A write to h = 7 commits
 bin k (specification section 6.3). A read returns staging slot h, whatever
-k, and slot 7 reads the last word written to h = 7.
+k, and slot 7 reads the last word written to h = 7. Slot 7 is a staging slot
+like slots 0 to 6. hresetn clears it, a core reset keeps it, and a write that
+ends with ERROR changes no slot.
 
 3 Responses and wait states
 ===========================
 
 Every transfer ends with OKAY, without a wait state, except in the cases
-below. An ERROR takes two cycles, as AHB-Lite requires.
+below. An ERROR takes two cycles, as AHB-Lite requires. In every cycle without
+a data phase of this slave, apart from the held transfers of specification
+7.2, ahb_hreadyout is high and ahb_hresp low.
 
 ==============================================  ==================================================
 transfer                                        response
@@ -146,11 +151,16 @@ size other than word, or address not aligned    ERROR, nothing written
 write to WINDOW                                 one wait state, in which the whole word is
                                                 checked; a value outside 8 to 256 gets ERROR
                                                 and is not written
-write to APPLY while a set is in flight         wait states until the acknowledge, then as below
-write to APPLY                                  ERROR while the core is in reset (7.2 of the
-                                                specification), else OKAY
-write to h = 7 while a commit is in flight      wait states until the acknowledge, then as below
-write to h = 7                                  ERROR while the core is in reset, else OKAY
+write to APPLY while a set is in flight         wait states until the acknowledge arrives or a
+                                                core reset clears the crossing, then as below
+write to APPLY                                  ERROR, nothing written, if the core is in reset
+                                                (specification 7.2) when the address phase is
+                                                sampled or when the wait ends, else OKAY
+write to h = 7 while a commit is in flight      wait states until the acknowledge arrives or a
+                                                core reset clears the crossing, then as below
+write to h = 7                                  ERROR, nothing written, if the core is in reset
+                                                when the address phase is sampled or when the
+                                                wait ends, else OKAY
 address phase at R0 or R0 + 1 of hresetn        wait states until the slave leaves reset
                                                 (specification 7.2)
 ==============================================  ==================================================
@@ -166,11 +176,16 @@ requests                                            outcome
 ==================================================  ============================================================
 phasor commit and a search                          The search has priority. The commit is written after the
                                                     search ends, and a search uses the words committed before it
-                                                    started.
+                                                    started. The search starts 9 core cycles after the window's
+                                                    last pair at the port, counted as the loop latency
+                                                    (specification 3.4), and uses every word that the core wrote
+                                                    in an earlier cycle. Where the commit reaches the core within
+                                                    the crossing's latency (specification 7.3) of that start,
+                                                    the order is free.
 configuration set and a window start                A set held in the core's pending copy for two core cycles
                                                     applies at that window start, else at the next one. Where
-                                                    the set reaches the core within the crossing's latency of a
-                                                    window start, the order is free.
+                                                    the set reaches the core within the crossing's latency
+                                                    (specification 7.3) of a window start, the order is free.
 two APPLY writes                                    The second waits for the first's acknowledge. If both reach
                                                     the core before a window start, the second applies.
 register write and a set in flight                  The register changes. The set in flight does not.
@@ -179,13 +194,23 @@ ANGLE write and the polarization loop               None. ANGLE reaches the loop
                                                     ANGLE_LOAD set or POL_EN clear.
 ERRORS clear and an arriving event, same cycle      The event wins, and the bit stays set.
 register read and an arriving snapshot, same cycle  The read returns the value before the snapshot.
-snapshot fields read in two transfers               The order is free. Software that needs W* whole reads
-                                                    WINDOWS before and after.
+snapshot fields read in two transfers               A snapshot can arrive between the reads, so the order is
+                                                    free. Every snapshot reports the window that its WINDOWS
+                                                    counts (specification 6.4). Software that needs W* whole
+                                                    reads WINDOWS before and after, and where both reads agree,
+                                                    the two halves belong to that window.
 core event and snapshot request, same cycle         The event stays in the core's copy for the next snapshot.
+core event and a window's loops                     An event raised from the window's completion up to its
+                                                    snapshot goes with that snapshot, so ERRORS can show it up
+                                                    to the loop latency later. Any other event is sent in the
+                                                    next cycle, or after the acknowledge of a snapshot in flight
+                                                    (specification 6.4 and 7.3).
 hresetn and a set, commit or snapshot in flight     The transfer completes. A snapshot arriving while the slave
                                                     is in reset is acknowledged and its fields and events are
                                                     lost.
-core_rst_n and a set or commit in flight            The transfer is dropped and both handshakes are cleared.
+core_rst_n and a set or commit in flight            The set is dropped, and so is the commit unless the core
+                                                    has written its word to the phasor memory. Both handshakes
+                                                    are cleared (specification 7.2).
 core_rst_n and a snapshot in flight                 The order is free. The snapshot, with its events, may
                                                     arrive on hclk or be lost.
 core_rst_n and a STATUS read                        The core clears its acknowledges about two hclk cycles before

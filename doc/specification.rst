@@ -434,19 +434,34 @@ phasor window returns the staged slot h.
 6.4 Status snapshot
 -------------------
 
-When the loops of a completed window finish (or at its completion, if its set
-has no ENABLE), the core sends a snapshot: h*, W*, theta, D, A, WINDOWS,
-APPLIED and the events. WINDOWS and APPLIED are the values taken at the last
-window completion, so a set applied at the following window start does not
-show in this window's snapshot. The other fields are those current when the
-snapshot is sent. It also sends one when its event copy holds an event
-and no snapshot is in flight. A snapshot that falls due while another is in
-flight is sent after the acknowledge, with the values current then. The
-snapshot register is held from the request until the acknowledge. The events move from the core's event copy into the
-snapshot register in the cycle that the request is sent, and the copy is
-cleared in that cycle, except for an event that arrives in it. Nothing is
-cleared on the acknowledge. On hclk the snapshot fields are copied into their
-registers together, and the events are ORed into ERRORS.
+The core sends a status snapshot of h*, W*, theta, D, A, WINDOWS, APPLIED and
+the events. A snapshot is sent in one core cycle, at whose closing edge the
+snapshot register is loaded and the request toggles. The register is held
+from the request until the acknowledge.
+
+Each completed window sends one snapshot when its loops finish. Counted as
+the loop latency (3.4) from the window's last pair at the port, this is the
+cycle in which phase_valid is high, at most 64 P + 28 cycles, or 16 cycles
+if the window's set has no ENABLE. From the cycle after the window's
+completion until that cycle, no snapshot is sent. Outside that span the core
+also sends one in the cycle after an event is raised. A snapshot that falls
+due while another is in flight is sent in the cycle after the acknowledge
+arrives, with the values current then.
+
+A snapshot therefore reports the window that its WINDOWS counts. h*, W*,
+theta and D are that window's loop results, or those of the last searched
+window if it was not searched. APPLIED is the value taken at that window's
+completion, so a set applied at the following window start does not show. A
+is the value current when the snapshot is sent, which after an angle load
+(5.3) at the following window start is the loaded angle.
+
+The events move from the core's event copy into the snapshot register in the
+cycle of the send, and the copy is cleared in that cycle, except for an event
+that arrives in it. An event raised from the cycle of a window's completion
+up to the cycle before that window's snapshot waits in the copy and goes with
+that snapshot, so it can wait up to the loop latency. Nothing is cleared on
+the acknowledge. On hclk the snapshot fields are copied into their registers
+together, and the events are ORed into ERRORS, with the latency given in 7.3.
 
 7 Clocks, resets and crossings
 ==============================
@@ -482,23 +497,32 @@ core_rst_n        The core registers take their reset values at E0 + 2. phase_va
 core_rst_n, seen  The crossing registers on hclk are cleared at E0 + 2 of hclk. An
 on hclk           APPLY or hypothesis 7 write whose address phase is sampled from
                   E0 + 2 up to R0 + 1 gets ERROR, and STATUS.CORE_RESET is set over
-                  the same span. An APPLY or commit accepted before E0 + 2 is
-                  dropped by the core.
+                  the same span. A write that waits for a set or commit in flight
+                  ends its wait at the edge after BUSY falls (7.3), which is E0 + 3
+                  at the latest, since the crossing is cleared at E0 + 2. If the
+                  wait ends at an edge from E0 + 2 up to R0 + 1, the write ends
+                  with a two-cycle ERROR and writes nothing. If it ends outside
+                  that span, the write ends with OKAY and posts. An APPLY or
+                  hypothesis 7 write whose data phase ends with OKAY at or before
+                  E0 + 2 has posted its set or commit. The core reset drops such a
+                  set if it is still in flight or pending, and such a commit unless
+                  the core wrote it to the phasor memory by E0 + 1 of core_clk.
 hresetn           The slave, the register file, the staging buffer, the snapshot
                   copies and ERRORS take their reset values at E0 + 2.
-                  ahb_hreadyout is high from the cycle after E0 + 2. Set, commit
-                  and snapshot transfers in flight complete. An address phase
-                  sampled at R0 or R0 + 1 is held in wait states and served
-                  from R0 + 2. One sampled while the port is low, which
-                  AHB-Lite does not allow, ends with OKAY after at most two
-                  wait states and has no effect. The first address phase
-                  served without a wait state is the one sampled at R0 + 2. While the slave is in
-                  reset, it holds a transfer only if the address phase was
-                  sampled at that edge or at the edge before. A held transfer
-                  with its address phase at R0 or R0 + 1 is served, and a held
-                  state cannot keep itself, whatever the power-up state and
-                  however ahb_hready is wired. A held transfer's data phase
-                  ends at R0 + 3.
+                  ahb_hreadyout is high from the cycle after E0 + 2, except while
+                  a transfer is held. Set, commit and snapshot transfers in flight
+                  complete. An address phase sampled at R0 or R0 + 1 is held in
+                  wait states and served from R0 + 2. One sampled while the port
+                  is low, which AHB-Lite does not allow, ends with OKAY after at
+                  most two wait states and has no effect. The first address phase
+                  served without a wait state is the one sampled at R0 + 2. While
+                  the slave is in reset, it holds a transfer only if the address
+                  phase was sampled at that edge or at the edge before. A held
+                  transfer with its address phase at R0 or R0 + 1 is served as if
+                  its address phase were sampled at R0 + 2, with its own wait
+                  states and response, so one without a wait state ends at R0 + 3.
+                  A held state cannot keep itself, whatever the power-up state and
+                  however ahb_hready is wired.
 ================  ==================================================================
 
 The core keeps running with its last applied set while hresetn is asserted.
@@ -531,13 +555,38 @@ reset by core_rst_n (synchronized into each domain) and never by hresetn. A
 reset of hclk alone therefore lets a transfer in flight complete and cannot
 make a toggle differ from its partner.
 
-====================  ============  ============================================
-crossing              direction     data
-====================  ============  ============================================
-configuration set     hclk to core  set register (6.2)
-phasor commit         hclk to core  commit register, 160 bits and the bin (6.3)
-status snapshot       core to hclk  snapshot register (6.4)
-====================  ============  ============================================
+The crossings and their latencies are listed below. A latency is counted in
+edges, first of the sending clock up to the edge that toggles the request or
+acknowledge, then of the receiving clock from that toggle. The higher figure
+of a range applies where the first synchronizer stage resolves late. Because
+the clocks are asynchronous, n edges of the receiving clock take more than
+n - 1 and at most n of its cycles.
+
+====================  ============  ============================================  ============================
+crossing              direction     data                                          latency
+====================  ============  ============================================  ============================
+configuration set     hclk to core  set register (6.2)                            1 hclk, then 3 to 4 core_clk
+set acknowledge       core to hclk  none                                          2 to 3 hclk
+phasor commit         hclk to core  commit register, 160 bits and the bin (6.3)   1 hclk, then 2 to 3 core_clk
+commit acknowledge    core to hclk  none                                          2 to 3 hclk
+status snapshot       core to hclk  snapshot register (6.4)                       3 to 4 hclk
+snapshot acknowledge  hclk to core  none                                          2 to 3 core_clk
+====================  ============  ============================================  ============================
+
+The set and the commit are counted from the hclk edge that ends the write's
+data phase. The set ends at the edge that loads the core's pending copy, where
+the core also toggles its acknowledge. The commit ends at the edge after which
+the core sees the commit request. The core writes the phasor word at the next
+edge, or after the search if one runs (section 4), and toggles its acknowledge
+one edge after the write. Both acknowledges are counted from the core's
+toggle to the edge at which BUSY falls (APPLY.BUSY, STATUS.APPLY_BUSY or
+STATUS.COMMIT_BUSY). A read whose address phase is sampled at the next hclk
+edge returns 0, and a write waiting on the crossing ends its wait there. The
+snapshot is counted from the edge at which the core sends it (6.4) to the edge
+that loads its fields, STATUS.SNAPSHOT and ERRORS. A read sampled at the next
+hclk edge returns the new values. The snapshot acknowledge toggles at that
+same edge, and the core can send again in the cycle after it sees the
+acknowledge.
 
 8 Test and clock gating
 =======================
