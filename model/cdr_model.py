@@ -294,6 +294,7 @@ class Timing:
     pair_offset:    int      # core cycles from the port to the framing step
     search_offset:  int      # core cycles from the last pair to the first read
     loop_extra:     int      # core cycles from the last read to phase_valid
+    idle_loops:     int      # core cycles from the last pair to the loops' end, no search
     hreset_blocks:  bool     # HR holds the control stream until release
 
 
@@ -301,18 +302,18 @@ def hclk_phase(timing, hclk):
     return timing.hclk_phase * hclk / HCLK_RATIO
 
 
-NOMINAL = Timing('nominal', 1.0, 2, 3, 3, 3, 1, 8, 20, True)
+NOMINAL = Timing('nominal', 1.0, 2, 3, 3, 3, 1, 8, 20, 16, True)
 
 CORNERS = [
     NOMINAL,
-    Timing('fast',            0.0,    1, 2, 2, 2, 0, 4, 12, False),
-    Timing('slow',            2.75,   3, 6, 4, 4, 4, 10, 32, True),
-    Timing('fast_bench',      1.875,  1, 6, 4, 4, 4, 10, 32, False),
-    Timing('slow_bench',      0.5,    3, 2, 2, 2, 0, 4, 12, True),
-    Timing('mixed_a',         2.3125, 3, 4, 2, 4, 2, 6, 26, False),
-    Timing('mixed_b',         0.25,   2, 5, 4, 2, 3, 9, 16, True),
-    Timing('mixed_c',         1.5,    3, 2, 3, 3, 0, 7, 30, True),
-    Timing('mixed_d',         2.0625, 1, 3, 2, 4, 4, 5, 22, False),
+    Timing('fast',            0.0,    1, 2, 2, 2, 0, 4, 12, 8, False),
+    Timing('slow',            2.75,   3, 6, 4, 4, 4, 10, 32, 24, True),
+    Timing('fast_bench',      1.875,  1, 6, 4, 4, 4, 10, 32, 24, False),
+    Timing('slow_bench',      0.5,    3, 2, 2, 2, 0, 4, 12, 8, True),
+    Timing('mixed_a',         2.3125, 3, 4, 2, 4, 2, 6, 26, 19, False),
+    Timing('mixed_b',         0.25,   2, 5, 4, 2, 3, 9, 16, 12, True),
+    Timing('mixed_c',         1.5,    3, 2, 3, 3, 0, 7, 30, 22, True),
+    Timing('mixed_d',         2.0625, 1, 3, 2, 4, 4, 5, 22, 10, False),
 ]
 
 
@@ -446,18 +447,22 @@ class Simulator:
         self.last_load = -1
         self.snapshot_in_flight = False
         self.snapshot_wanted = False
+        self.loops_pending = False
         self.search_start = -1
         self.search_end = -1
 
+    # From a window's completion until its loops end, WINDOWS and APPLIED
+    # already count the window and the loop results do not, so an event then
+    # waits for the snapshot that the loops send.
     def raise_event(self, time, bit):
         self.events |= bit
-        if not self.snapshot_in_flight:
+        if not self.snapshot_in_flight and not self.loops_pending:
             self.at(time + 1, PRIO_SEND, self.event_snapshot, self.core_epoch)
 
     def event_snapshot(self, time, epoch):
         if epoch != self.core_epoch:
             return
-        if not self.snapshot_in_flight and self.events:
+        if not self.snapshot_in_flight and not self.loops_pending and self.events:
             self.send_snapshot(time)
 
     # ------------------------------------------------------------------------
@@ -544,8 +549,10 @@ class Simulator:
         self.armed = self.angle
         port_time = self.pairs[index].time
         self.out.windows.append(('complete', port_time, self.windows, index))
+        self.loops_pending = True
         if not window_set.control & ENABLE:
-            self.request_snapshot(time)
+            self.at(port_time + self.timing.idle_loops, PRIO_LOOP, self.finish_idle,
+                    self.core_epoch)
             return
         self.out.completing.add(index)
         start = port_time + self.timing.search_offset
@@ -567,9 +574,16 @@ class Simulator:
         self.search_end = end
         self.search_words = list(self.memory)
 
+    def finish_idle(self, time, epoch):
+        if epoch != self.core_epoch:
+            return
+        self.loops_pending = False
+        self.request_snapshot(time)
+
     def finish_loops(self, time, epoch, banks, completed):
         if epoch != self.core_epoch:
             return
+        self.loops_pending = False
         window_set = self.last_set
         result = search(banks[0], banks[1], banks[2], self.search_words)
         if result.flag:
@@ -652,7 +666,7 @@ class Simulator:
         if epoch != self.core_epoch:
             return
         self.snapshot_in_flight = False
-        if self.snapshot_wanted or self.events:
+        if not self.loops_pending and (self.snapshot_wanted or self.events):
             self.send_snapshot(time)
 
     # ------------------------------------------------------------------------
@@ -1014,6 +1028,18 @@ def self_test():
               timing.hclk_phase)
     slow = CORNERS[2]
     check('slow phase at 25/8', round(hclk_phase(slow, 25 / 8) * 45 / (25 / 8), 9), 44.0)
+
+    # a framing error during the loops goes with the loops' snapshot
+    last = 64 * 64 - 1
+    stream = [Pair(t, int(t % 64 == 0), 0) for t in range(last + 1)]
+    stream.append(Pair(last + 1, 0, 0))
+    for timing in CORNERS:
+        simulator = Simulator(stream, [], 5, timing)
+        out = simulator.run()
+        check(f'{timing.name} sends after a stray pair', out.sends,
+              [last + timing.idle_loops])
+        check(f'{timing.name} snapshot after a stray pair',
+              (simulator.errors, simulator.snapshot[ADDR_WINDOWS]), (EV_FRAMING, 1))
 
     if failures:
         for line in failures:

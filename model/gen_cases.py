@@ -562,7 +562,7 @@ def case_apply(lanes):
 
 def case_framing(lanes):
     case = start_case('framing', lanes,
-                      'short, long and long last blocks, ERRORS clear and events',
+                      'short, long and long last blocks, ERRORS clear, events during the loops',
                       ramp_phasors())
     case.configure(control=m.ENABLE | m.TIMING_EN, window=8, gain=(3, 8),
                    angle=0)
@@ -636,8 +636,56 @@ def case_framing(lanes):
     t = case.blocks(t, 8, signal)
     case.r(m.ADDR_ERRORS, t=case.last_pair() + latency + 80)
     case.snapshot_reads(0)
+    snapshot_loops(case, case.last_pair() + latency + 200)
     case.end(case.last_pair() + latency + 400)
     return case
+
+
+def loop_reads(case, t):
+    for address in (m.ADDR_WINDOWS, m.ADDR_TONE_POWER_LO, m.ADDR_PHASE,
+                    m.ADDR_TONE, m.ADDR_APPLIED, m.ADDR_ERRORS,
+                    m.ADDR_TONE_POWER_HI, m.ADDR_WINDOWS):
+        case.r(address, t=t)
+        t = 0
+
+
+def snapshot_loops(case, t):
+    """Framing errors between a window's completion and the end of its loops.
+
+    No snapshot is sent in that interval, so reads inside it return the
+    previous window's fields whole, WINDOWS and APPLIED included, and the
+    event goes with the snapshot of the loops."""
+    latency = m.loop_latency(case.lanes)
+    quiet = latency + 80
+    deltas = [0x0180 * (h + 1) for h in range(8)]
+
+    case.w(m.ADDR_ERRORS, 0xF, t=t)
+    case.r(m.ADDR_ERRORS)
+    case.configure(control=m.ENABLE | m.TIMING_EN | m.DGD_EN, gain=(6, 11),
+                   delta=deltas)
+    first = case.settle() + 60
+
+    # The set applied at the second window's start moves APPLIED with it.
+    t = case.blocks(first, 8, Signal(910, alpha=0x0500, slope=1))
+    case.w(m.ADDR_TIMING_GAIN, 5 | (10 << 8), t=first + 100)
+    case.w(m.ADDR_APPLY, 1)
+    case.busy_wait()
+
+    # the long last block found in the cycle after the completion
+    t = case.blocks(t, 8, Signal(911, alpha=0x0600, slope=2))
+    last = case.last_pair()
+    case.pair(t, 0, Signal(912).pair(0))
+    loop_reads(case, last + 30)
+    case.snapshot_reads(last + quiet)
+    case.w(m.ADDR_ERRORS, 0xF)
+    case.r(m.ADDR_ERRORS)
+
+    # a stray pair in the middle of the search
+    case.blocks(last + 300, 8, Signal(913, alpha=0x0400, slope=-1))
+    last = case.last_pair()
+    case.pair(last + 40, 0, Signal(914).pair(3))
+    loop_reads(case, last + 60)
+    case.snapshot_reads(last + quiet)
 
 
 def full_scale(seed, slope=0, alpha=0x4000):

@@ -157,3 +157,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/release_min_late.patch"
 fails = "bench"
+
+# A snapshot sent between a window's completion and the end of its loops must
+# fail the framing case, which reads the snapshot in that interval.
+[[fault]]
+patch = "tests/faults/snapshot_during_loops.patch"
+fails = "bench"

@@ -182,7 +182,8 @@ to_ns   = "stream_end_ns"
 # Revision A's faults, planted in the frozen sources and carried into the
 # copy by make revb. A core that leaves reset one cycle early or late, or a
 # minimum core reset released one core cycle early or late by the bench,
-# must fail the patched bench too.
+# must fail the patched bench too, and so must a snapshot sent during a
+# window's loops.
 [[fault]]
 patch = "tests/faults/core_reset_early.patch"
 build = "make revb"
@@ -200,6 +201,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/release_min_late.patch"
+build = "make revb"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/snapshot_during_loops.patch"
 build = "make revb"
 fails = "bench"
 

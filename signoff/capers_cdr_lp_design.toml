@@ -183,7 +183,8 @@ to_ns   = "stream_end_ns"
 # Revision A's faults, planted in the frozen sources and carried into the
 # copies by make revb and make lp. A core that leaves reset one cycle early or late, or a
 # minimum core reset released one core cycle early or late by the bench,
-# must fail the patched bench too.
+# must fail the patched bench too, and so must a snapshot sent during a
+# window's loops.
 [[fault]]
 patch = "tests/faults/core_reset_early.patch"
 build = "make revb lp"
@@ -201,6 +202,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/release_min_late.patch"
+build = "make revb lp"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/snapshot_during_loops.patch"
 build = "make revb lp"
 fails = "bench"
 
