@@ -132,15 +132,17 @@ timing models               Read back by OpenSTA, each mode's three models apart
                             signal pins with their directions and the supply pins VDD and VSS.
                             Every output has a clock arc, and its clock-to-output falls from the
                             slow model to the typical one and from there to the fast one. In the
-                            shift models every scan_in pin also has a setup and a hold arc.
+                            shift models every scan_in pin and scan_en also have a setup and a
+                            hold arc.
 ==========================  ==========================================================================
 
 ``make handoff-bad`` gives the extraction the placed DEF and the LEF writer a
 plan without a keep-out, and damages a copy of each view (an obstruction in
 the keep-out, a pin moved off the die, an output delay left out, a model pin
 left out, the slow model given as the fast one, a model cut off, the setup
-and hold arcs of scan_in[0] left out of the fast shift model, a filler in
-the netlist). It fails unless each script and check refuses its input.
+and hold arcs of scan_in[0] left out of the fast shift model, the setup arcs
+of scan_en left out of the same model, a filler in the netlist). It fails
+unless each script and check refuses its input.
 
 2.3 Corners and parasitics
 --------------------------
@@ -180,11 +182,10 @@ count from the mean clock arrival at the block's registers (section 3), which
 the written file fixes as a register clock pin given with -reference_pin on
 each port delay.
 
-The files are written by OpenSTA, not by the layout tool. In shift mode the
-layout tool took a register behind a clock gate as the reference, and
-OpenSTA, where a clock gate's test enable held at 1 passes no rising edge,
-then left every port unconstrained. The layout tool reads the OpenSTA files
-with the same ports constrained. Its slacks on them differ from those it
+The files are written by OpenSTA, not by the layout tool, because the
+sign-off reads the constraints in OpenSTA and the two timers choose the
+reference registers apart. The layout tool reads the OpenSTA files with the
+same ports constrained. Its slacks on them differ from those it
 gives on the mode's files by up to 7.1 ps in func and 23.6 ps in shift,
 because on the mode's files it takes a reference register of its own
 choice.
@@ -253,8 +254,12 @@ capers_cdr_lp         development build  SS      +0.116  -0.005  +0.575         
 ====================  =================  ======  ======  ======  =============  =============
 
 The flat clock-to-output times with the derate are 1.048 to 1.051 times the
-late arcs and 0.950 to 0.952 times the early ones. ahb_htrans[0], scan_en
-and test_mode have no arc in the models and no flat path. The setup arcs of
+late arcs and 0.950 to 0.952 times the early ones. In these models
+ahb_htrans[0], scan_en and test_mode have no arc and no flat path, because
+they were written while the shift constraints held scan_en at 1. Shift
+models written from the present constraints give scan_en arcs to both
+clocks, and the comparison holds them to flat timing as it does every other
+input's. The setup arcs of
 the hclk inputs, which pass through the AHB decode, are up to 0.158 ps above
 the flat figure (ahb_hwdata[5] of the fast grade's revision B at SS), and
 the cause was not found. Those of the core_clk inputs are within 0.006 ps.
@@ -277,8 +282,9 @@ Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
 -through or -to, which in these constraints all end at registers inside the
 block, and the max-delay bound of the reset ports, which the top must give
-(below). scan_en and test_mode are held by case
-analysis in both modes, so they have pin loads and no arcs.
+(below). test_mode is held by case analysis in both modes and scan_en in
+func, so there they have pin loads and no arcs. In shift scan_en is timed
+(section 3), and the shift models give it setup and hold arcs.
 
 The figures in this section are read at an ideal clock edge, with inputs
 switching in 0 ps and outputs loaded with the 5 fF of the specification.
@@ -315,11 +321,13 @@ The shift models hold the same kinds of arcs as the functional ones. Each
 scan_in pin has a setup and a hold arc to the clock of its chain (hclk for
 chains 5 and 12, core_clk for the others), and each scan_out pin a
 clock-to-output arc from it. No arc runs from scan_in to scan_out, since
-every chain holds flops. The functional ports keep their arcs, as the shift
-constraints keep their budgets. With test_mode at 1 the resets bypass their
-synchronizers and reach the registers' synchronous resets, so core_rst_n and
-hresetn get setup arcs of several hundred ps where the functional models
-give -43 to -85 ps. The clock trees are those of the functional models.
+every chain holds flops. scan_en has a setup and a hold arc to core_clk and
+another pair to hclk, each over the SE pins and clock gate test enables of
+that clock's registers. The functional ports
+keep their arcs, as the shift constraints keep their budgets. With
+test_mode at 1 the resets bypass their synchronizers and reach the
+registers' synchronous resets, so core_rst_n and hresetn get setup arcs of
+several hundred ps where the functional models give -43 to -85 ps. The clock trees are those of the functional models.
 
 The shift models give the figures below. Setup and hold count from the
 clock port's edge, and a negative setup lets the data arrive after it.
@@ -347,13 +355,12 @@ at scan_in. The top must hold each scan_in bit for the arc's figure after
 the clock edge at the block's clock port, plus its own hold uncertainty,
 which is up to 133.7 ps at SS and 91.8 ps at FF.
 
-The layout tool passes the clock through a clock gate whose test enable is
-held at 1, so the models hold the arcs of the gated registers. OpenSTA
-passes no rising edge through such a gate, and on the hand-off netlist in
-shift it times only scan_in[0] and scan_in[5] and leaves the other 30 scan
-ports untimed (sdc_shift.reference in HANDOFF_DIR/work gives them an
-infinite slack). The models are Liberty cells with no gate inside, so a top
-timed in OpenSTA sees their arcs as written.
+scan_en is free in shift, so no clock gate's test enable is held, and
+OpenSTA passes the clock through every gate as the layout tool does. On the
+development build of the released grade, OpenSTA times every scan port of
+the hand-off netlist in shift (sdc_shift.reference in HANDOFF_DIR/work).
+The models are Liberty cells with no gate inside, so a top sees their arcs
+as written in either timer.
 
 2.5.3 Use at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -362,15 +369,13 @@ The top times each mode in sessions of its own, one corner a session, with
 the block's model of that mode and corner in place of its netlist. Setup is
 judged at SS and hold at FF, with the top's own drivers on the block's
 inputs and its own loads on the outputs. In shift the top's constraints run
-core_clk and hclk at 10 ns and hold scan_en and test_mode at 1, as
-capers_cdr_shift.sdc does. The top then times the scan ports against its
-tester's or its own chains' timing, and the functional ports against the
-functional budgets.
+core_clk and hclk at 10 ns in phase, hold test_mode at 1 and leave scan_en
+free, as capers_cdr_shift.sdc does. The top then times the scan ports,
+scan_en among them, against its tester's or its own chains' timing, and the
+functional ports against the functional budgets.
 
 Shift can also be timed flat, with the netlist (capers_cdr.v), the SPEF and
-capers_cdr_shift.sdc, in a timer that passes the clock through a gate whose
-test enable is held at 1, such as the layout tool or the sign-off command.
-In OpenSTA all but two scan ports are then untimed, as above.
+capers_cdr_shift.sdc, in OpenSTA, the layout tool or the sign-off command.
 
 3 Pins and budgets
 ==================
@@ -394,7 +399,8 @@ hwrite, hwdata, hready
 ahb_hreadyout, hresp, hrdata         34     south  M5, M7  90.0-101.9    1.0 ns output delay on hclk
 hresetn                              1      south  M5      74.7          asynchronous, one hclk period
 hclk, core_clk                       2      south  M7, M5  81.5, 88.3    clocks
-test_mode, scan_en                   2      south  M5, M7  103.6, 107.0  static in each mode
+test_mode                            1      south  M5      103.6         static in each mode
+scan_en                              1      south  M7      107.0         held at 0, timed in shift
 scan_in, scan_out                    32     south  M5, M7  3.4-164.8     a fifth of the chain's clock period
 ===================================  =====  =====  ======  ============  =======================================
 
@@ -405,6 +411,18 @@ In shift mode the functional ports keep their functional budgets, and the
 scan ports get 2.0 ns. The resets are bounded to one period of their clock
 with the clock latency ignored, and have no hold check, because they are
 synchronized inside the block.
+
+scan_en is held at 0 in func. In shift it has one budget on core_clk, a
+maximum input delay of 2.0 ns (a fifth of the 10 ns period) and a minimum
+of 0 ps, counted from core_clk's mean arrival. Both clocks run in phase at
+10 ns in shift, so the same budget times the hclk registers too, and the
+tester's single scan_en edge is checked against the registers of both
+clocks. No second budget is given from hclk's own mean arrival, which lies
+73 ps earlier at SS on the shorter tree, because the timer would also check
+that budget against the core_clk registers. Through its buffer tree
+scan_en reaches the SE pin of every scan flop on the chains and the test
+enable (SE) of every clock gate, 74 gates on core_clk and 24 on hclk, and
+no other pin.
 
 Port delays count from the mean arrival of the clock at the block's
 registers, not from the clock port. The sign-off holds the clock arrival at
@@ -452,13 +470,21 @@ reset is asserted.
 
 The block has two modes, set at the test ports as below.
 
-=====  =======  =========  =========================================  ==========================
-mode   scan_en  test_mode  clocks                                     constraints
-=====  =======  =========  =========================================  ==========================
-func   0        0          core_clk 1.125 GHz, hclk 400 MHz           capers_cdr_func.sdc
-shift  1        1          both at 100 MHz, reset synchronizers       capers_cdr_shift.sdc
-                           bypassed, macro enables low
-=====  =======  =========  =========================================  ==========================
+=====  ============  =========  =========================================  ==========================
+mode   scan_en       test_mode  clocks                                     constraints
+=====  ============  =========  =========================================  ==========================
+func   0             0          core_clk 1.125 GHz, hclk 400 MHz           capers_cdr_func.sdc
+shift  1, and 0 for  1          both at 100 MHz, reset synchronizers       capers_cdr_shift.sdc
+       capture                  bypassed, macro enables low
+=====  ============  =========  =========================================  ==========================
+
+The shift mode covers the capture cycle too. The tester lowers scan_en
+between the last shift edge and the capture edge and raises it after
+capture, so scan_en is not held in this mode. Its paths to the SE pins and
+to the clock gates' test enables are timed against both clocks with the
+budget of section 3. While scan_en is 1 every scan flop takes SI and every
+clock gate is open, and while it is 0 the flops take D and the gates follow
+their enables.
 
 4.4 Scan chains
 ---------------
@@ -999,9 +1025,8 @@ flat timing of its routed database. Those of its revision B models were
 10 Open items
 =============
 
-The limits of the views are stated in their sections: the macros' power is
-the specification's estimate (section 8), and OpenSTA times the scan ports
-in shift only through the shift models (section 2.5).
+The limits of the views are stated in their sections, and the macros' power
+is the specification's estimate (section 8).
 
 The comparison of the models' arcs with flat timing (section 2.5) ran on
 revision B's models of both grades and on the compact derivative's, and not

@@ -40,9 +40,22 @@ snapshot is refreshed once a window, and ERRORS is cleared by writing ones.
 
 The block has one supply, VDD and VSS, on M8 and M9 straps. The SRAM powers
 used for the drop analysis are estimates: 3 mW for each fakeregfile_64x64
-and 5 mW for the fakeram7_64x256. In test mode every macro enable is low, the
-reset synchronizers are bypassed and the 16 scan chains shift at 100 MHz
-with scan_en and test_mode at 1.
+and 5 mW for the fakeram7_64x256. In test mode (test_mode at 1) every macro
+enable is low, the reset synchronizers are bypassed and the 16 scan chains
+shift at 100 MHz with scan_en at 1. The tester lowers scan_en between the
+last shift edge and the capture edge and raises it after capture, with
+core_clk and hclk running in phase at 10 ns.
+
+scan_en reaches the SE pin of every scan flop and the test enable of every
+clock gate, on both clocks, so it is a timed input in shift and not a
+static one. Its budget is a maximum input delay of 2.0 ns and a minimum of
+0 ps on core_clk, from core_clk's mean arrival at the block's registers,
+and the same edge must meet the hold of the hclk registers too (hand-off
+datasheet, section 3). The top must time scan_en in its shift mode and not
+hold it by case analysis there. Shift models built from the present
+constraints give scan_en a setup and a hold arc to each clock, and the
+committed ones do not yet (hand-off datasheet, section 10). In the
+functional mode scan_en must be 0.
 
 5 Spare cells
 =============

@@ -594,8 +594,13 @@ acknowledge.
 Every functional flop is a scan flop. The chains are stitched by location,
 at most about 600 flops each and each in one clock domain, with the
 synchronizer flops off the chains. There are 16 chains, on scan_in[15:0] and
-scan_out[15:0]. In shift mode scan_en and test_mode are 1, both clocks run at
-100 MHz and the reset synchronizers are bypassed.
+scan_out[15:0]. In scan test, test_mode is 1, both clocks run in phase at
+100 MHz and the reset synchronizers are bypassed. scan_en is 1 while the
+chains shift. The tester lowers it between the last shift edge and the
+capture edge and raises it again after capture, so scan_en is timed in the
+shift mode from its port to the SE pin of every scan flop and to the test
+enable of every clock gate, against the registers of both clocks (hand-off
+datasheet, section 3).
 
 Clock gates (cdr_clock_gate, test enable from scan_en) sit on each pipeline
 stage's data registers, enabled by that stage's valid, on the search lanes,
@@ -1153,7 +1158,7 @@ macro enables are low throughout test_mode (section 4), which gives the
 behaviour below.
 
 =======  =======  =========  ===========================================================
-mode     scan_en  test_mode  macros
+state    scan_en  test_mode  macros
 =======  =======  =========  ===========================================================
 shift    1        1          Every gate passes core_clk. The macros see every edge with
                              every enable low, so they neither read nor write.
@@ -1161,8 +1166,11 @@ capture  0        1          Every gate is closed, because every enable is low. 
                              macros see no edge.
 =======  =======  =========  ===========================================================
 
-In both modes the macros hold their contents and read data, as in the
-compact derivative.
+In both states the macros hold their contents and read data, as in the
+compact derivative. Both states lie in the one shift mode of the
+constraints, in which scan_en is not held, so its paths to these gates' test
+enables are timed against core_clk, as are its paths to the other gates and
+the scan flops (section 8).
 
 14.4 Power
 ----------

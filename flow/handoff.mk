@@ -160,12 +160,11 @@ $(HANDOFF_TOP)_%.spef: $(HANDOFF_SPEF)
 # ----------------------------------------------------------------------------
 # Constraints of each mode as one file
 # ----------------------------------------------------------------------------
-# OpenSTA writes the files, as the sign-off reads the constraints there. The
-# layout tool took a register behind a clock gate as the shift mode's port
-# reference, which OpenSTA leaves unclocked, and every port read back
-# unconstrained. Each timer then reads the mode's files and the written file
-# apart. OpenSTA must give the same port slacks. The layout tool, whose own
-# choice of reference moves them by tens of ps, must constrain the same ports.
+# OpenSTA writes the files, as the sign-off reads the constraints there and
+# the layout tool picks other reference registers. Each timer then reads the
+# mode's files and the written file apart. OpenSTA must give the same port
+# slacks. The layout tool, whose own choice of reference moves them by tens
+# of ps, must constrain the same ports.
 $(HANDOFF_TOP)_%.sdc $(HANDOFF_WORK)/sdc_%.reference: constraints/$(DESIGN_TOP)_%.sdc $(SDC_FILES) \
         $(HANDOFF_TOP).v $(HANDOFF_SPEF) flow/handoff_sdc.tcl
 	$(call run_logged,$(HANDOFF_WORK)/logs/sdc_$*.log,\
@@ -293,6 +292,10 @@ handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/sdc_func.reference
 	$(call expect_failure,$(HANDOFF_BAD)/liberty_scan.log,\
 	    $(call handoff_liberty_check,$(HANDOFF_TOP)_shift_ss.lib $(HANDOFF_TOP)_shift_tt.lib $(HANDOFF_BAD)/scan_shift_ff.lib,$(HANDOFF_BAD)/scan.pins,,$(HANDOFF_SHIFT_CHECKED)),Liberty shift arcs,\
 	    input scan_in\[0\] has no setup arc)
+	@$(PYTHON) flow/handoff_bad.py liberty-enable $(HANDOFF_TOP)_shift_ff.lib $(HANDOFF_BAD)/enable_shift_ff.lib
+	$(call expect_failure,$(HANDOFF_BAD)/liberty_enable.log,\
+	    $(call handoff_liberty_check,$(HANDOFF_TOP)_shift_ss.lib $(HANDOFF_TOP)_shift_tt.lib $(HANDOFF_BAD)/enable_shift_ff.lib,$(HANDOFF_BAD)/enable.pins,,$(HANDOFF_SHIFT_CHECKED)),Liberty scan_en arcs,\
+	    input scan_en has no setup arc)
 	@$(PYTHON) flow/handoff_bad.py netlist-filler $(HANDOFF_TOP).v $(HANDOFF_BAD)/filler.v
 	$(call expect_failure,$(HANDOFF_BAD)/filler.log,\
 	    $(call handoff_netlist_check,$(HANDOFF_BAD)/filler.v),netlist,is a physical cell)

@@ -11,6 +11,7 @@ FAULT is one of:
   liberty-slow    the model under another library name, to stand in as faster
   liberty-cut     the model cut off at the line nearest halfway
   liberty-scan    the setup and hold arcs of scan_in[0] left out of the model
+  liberty-enable  the setup arcs of scan_en left out of the model
   sdc-output      the output delays of phase_x[3] left out
   netlist-filler  a filler cell added to the netlist without physical cells
 
@@ -54,13 +55,13 @@ def drop_liberty_pin(text, pin):
     return text[:text.rindex("\n", 0, start) + 1] + text[index:].lstrip(" ").lstrip("\n")
 
 
-def drop_constraint_arcs(text, pin):
+def drop_constraint_arcs(text, pin, checks="setup|hold"):
     start = text.index(f'pin("{pin}")')
     end = group_end(text, start)
     body = text[start:end]
     for match in reversed(list(re.finditer(r"\n\s*timing\(\)", body))):
         stop = group_end(body, match.start())
-        if re.search(r"timing_type : (setup|hold)_", body[match.start():stop]):
+        if re.search(rf"timing_type : ({checks})_", body[match.start():stop]):
             body = body[:match.start()] + body[stop:]
     return text[:start] + body + text[end:]
 
@@ -88,7 +89,7 @@ def add_filler(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["lef-keepout", "lef-pin", "liberty-pin", "liberty-slow", "liberty-cut",
-                                          "liberty-scan", "sdc-output", "netlist-filler"])
+                                          "liberty-scan", "liberty-enable", "sdc-output", "netlist-filler"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--plan")
@@ -102,6 +103,7 @@ def main():
         "liberty-slow":   lambda: rename_library(text),
         "liberty-cut":    lambda: cut_half(text),
         "liberty-scan":   lambda: drop_constraint_arcs(text, "scan_in[0]"),
+        "liberty-enable": lambda: drop_constraint_arcs(text, "scan_en", "setup"),
         "sdc-output":     lambda: drop_output_delay(text, "phase_x[3]"),
         "netlist-filler": lambda: add_filler(text),
     }[args.fault]()
