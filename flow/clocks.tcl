@@ -454,8 +454,8 @@ proc report_clock_arrivals {file} {
 # ----------------------------------------------------------------------------
 # Buffer tree of an enable port
 # ----------------------------------------------------------------------------
-# The enable is held by case analysis in the functional mode, the one that
-# the layout stages time, so their timing never looks at its slew. The tree of buffers and inverters is walked here instead, with the
+# The enable is held by case analysis in the functional mode, whose timing
+# never looks at its slew. The tree of buffers and inverters is walked here instead, with the
 # case analysis lifted, and a net that drives more loads than the limit stops
 # the stage. Call it last, since the session's timing changes.
 proc report_enable_tree {file port limit} {

@@ -62,10 +62,9 @@ proc check_unconstrained_after_tree {} {
     puts "timing: no unconstrained endpoint, unread inputs set aside: [join $unread {, }]"
 }
 
-# The enable is held by case analysis in the functional mode, the one that
-# the layout stages time, so timing repair takes its tree for a constant net
-# and may strip buffers from it, while the pins still see a real edge when
-# scan starts and stops. The limits of its nets
+# The enable is held by case analysis in the functional mode, so timing
+# repair there takes its tree for a constant net and may strip buffers from
+# it, while the pins still see a real edge when scan starts and stops. The limits of its nets
 # are repaired with the case analysis lifted, and the constraints are then
 # read again.
 proc repair_enable_tree {port} {
