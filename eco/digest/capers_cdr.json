@@ -2,134 +2,134 @@
  "design": "capers_cdr_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 250195,
+  "count": 249777,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "1a8fc681d1c8683e2dc7bd2a44a07ae1e3637586f24b928145dbe5ff77a7c40c",
+  "sha256": "6b1af9521c5fa9c255d3d1ca298c86c631a980a0d4cc5c2903a1b540b35c162b",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "262fcf953fb2080d8bdf557cc57da78386f4369add5cc9cb2616c2a8ec9ae2cd",
-   "0,1": "67415aac3f0c60a596e940e46a495228afd016556c07b0efa7b865364f814bfa",
-   "0,2": "7de6024c9debddaf9d9ef14e1120a27985e817fb7eb75f21d6fb2d5cc692ca34",
-   "0,3": "36719c39ad947f78c86e9e5970e26fcd464d1c0e2edec1945463b8659220f4f3",
-   "0,4": "cb94733d7401a78e66d867102b87c742182f8c8fc216ff405d90cd394a207aa3",
-   "1,0": "53ff84fd37e4cc829d063ac812b7cdeb8bf43741a1f7e131be21a447b2caa53a",
-   "1,1": "0d2511cd83f9d06b6a7a2ad961f224aef74aff8cf05bdb085903141b25a01a59",
-   "1,2": "5cd8c1e34ffacd1c79bb19b7ae0ed6ba1b339040edfd816bdfa14da8b03113dc",
-   "1,3": "b3b75212379c53ada07b5315270c7e342a21a4cffccdc5972b95c01b54962f15",
-   "1,4": "0fe93f8a6beb75f18c94d86211dadca528c96352fe466b3f62424d9004c8de4a",
-   "2,0": "5c5bde6d15f18c06ecf1d6e551fb26212ad0bc51daefc34dea5852245d5d215b",
-   "2,1": "d34fccec414a885774b4679472021e1207c17adc10b70bbaf2bce2cc9b90e198",
-   "2,2": "7840a3d933da31565abea1b67576ec581c86f51c385564a9497ff28d6fc580f7",
-   "2,3": "ac3bb2b12606492a0cf499a0bde27e2583973fa59c7be5cf96143f2d6cc6b74c",
-   "2,4": "b1f019e87434a7c088dbdb1692b06ac276750ac233cda53586dc179f06bee5cf",
-   "3,0": "e2ac78e0bf822d50fbafb5ff743e411ce32b05e8ac6ca462ae55405465435378",
-   "3,1": "37defb5b0673915d637f75145f3f7e9929e5a26e53e801a7db40369d9d0244e9",
-   "3,2": "bf980de0e59980be39276d2465030f4b4ed09c5ada8ca49c0a2241f9b29c61b5",
-   "3,3": "12a7a7c56086184a050fff06c4da158c711b494cbdc2bec737048029775ab4e6",
-   "3,4": "f3bec7a91e8ecc9f0aba428418667f11397f66dc3f246501d17d5c43b71f84bd",
-   "4,0": "9919db91180bcd41bb49621c22ab51be0e0848a265c4c751d5e3927888900491",
-   "4,1": "fc1ddbcfc41c8ff80d68d5649ef1837b31c2daf2212b1330b91f4bf048e912aa",
-   "4,2": "910e53d4e5e0e91730ecd6786f4510f4ed8c2b8c78bfcdf78d8a03b8e83cbde7",
-   "4,3": "720fd24ea3365b5927412ac96a83b62bbfc0c2c2d2f3123d05abd88d26e45938",
-   "4,4": "04d38be63d622cb43ffe0395766e945a8861fcc1e97b950fc59461d8c146579a",
-   "5,0": "45bb0ee698e737d45881dc81e8bf6da406e020b1aea119e02a12c8a480d1f684",
-   "5,1": "3f2627a953b2972b1fcc54c448dec313b4fe1ecaf4ab57ebd97f0eddde45e58a",
-   "5,2": "db386e028737d8699858107f3d98e7015de6709484262a00170c7d08c60527e7",
-   "5,3": "1b1d6db165d385daafaed73d12ca5462fe6f67e7ac5265e497b8a552aa6937c4",
-   "5,4": "9dbf64fb73224e630ccf3827a405292503374c83f3fcfd733c8dc9781715a0c5",
-   "6,0": "2601acf2c93a16a0d4dcc24905653c1d9bb9f7af9825c8cd77c54e8c4e89461d",
-   "6,1": "6db1ed211f77c14383c84e41ab1aec2347035d0397856b2ae145560f59a3264e",
-   "6,2": "a57d8d2608049ab1db532e6bc162a4e83bff5998f4dd21c3417882eb1f900956",
-   "6,3": "ef3c043f3df5fab886abdf0d7d901dce705d2fe7d3c4be7ac0547c3ae806f6f6",
-   "7,0": "c59c6cc0f75fb5389e8e39349ae0f5d12267467ec406c518976cd3271304bdcf",
-   "7,1": "40d333073d158c6e07b40537df46e25337e0b4ac18039b1626b82d60c57447a9"
+   "0,0": "9b74506bc2f8ce3775d0b9ce1cffaef529e3e77549b01ee1761a30712b738895",
+   "0,1": "ec2eeb9f2ab07690e18f633ce284df880f8380ca14e26f456a72545bc017ff80",
+   "0,2": "91a2b73fdd62bb9889d387004a0723df66d0b2be36894cac94dc7abc3e5d0987",
+   "0,3": "8820b18b47d4ba841a28d9dc2acd5770c9c94fc7520234d34e2876b5e56228bc",
+   "0,4": "55eb4afe53ce1de45b85c58cde98bf9cc021a7a007b1d8d0f0142b49f06db4a0",
+   "1,0": "aa2b5d371feb830a1f5a3effe95190c3dc7cdf3c0c960dd5dcb658110e6fd2a6",
+   "1,1": "67dad967b9dddca92f5093e7b45d270271423ab5eddd99dfd93322f13ee46034",
+   "1,2": "b43282eca6d0abb55b40278240fea4a553bfe3c040df09a946a0ef365c5f95fc",
+   "1,3": "ee193488f92a46ad4c2edbba55dbb6e297eee667bd99efb9cd5b1328eb2784e0",
+   "1,4": "9693c05665ff6ebe80090d10132f9d1a3c6c89167657b213942fd15a389759da",
+   "2,0": "1395636718ca58a59afe3c85741f4de85c52002b4b9cb25b3fd597c686d91bdc",
+   "2,1": "fdfbeac3ba933b7bfe7924cea3ad10fb0733b5aff05f2e15ec09a92fc504c029",
+   "2,2": "7d2d8d6c4efc9800bc70e50f93c065d8178530e081212a062e07fb948ea1296c",
+   "2,3": "b9726224e41bd8a6996ef09898de12818be09e038f8862762caa502f711ac8e3",
+   "2,4": "8f1a98cdf8a2155f8eb881810e16415f44d4deb390524d4120e88cd194512953",
+   "3,0": "5ceb68039769d2493b25c63655f0f4606197465b9e82ee0f6fa5c3abfbc074e4",
+   "3,1": "542edf1d250f05275a981a887b870698022d80c4152e727be2babefdc984b311",
+   "3,2": "3ea34aae99637b3bed328a6e6c9d5a4d9b2533bc659e77dbd246679ff65112e1",
+   "3,3": "e86f3b633c898fbade3d71294b64c8cda054c279b651effa7dd26f8eed87e41f",
+   "3,4": "85d7e637059a7c478cbbbbfcfdc8c8902efb39775269929aa25e5fb8e5306bf1",
+   "4,0": "e4d47cb5cba4345efde51cd2a019622624fa3ca190e4cc1cca0fbbcf3f3be679",
+   "4,1": "5293bc0b1c5701e94572def3b1404501715c75c07bcd0caffb68ee4d74ea6b7a",
+   "4,2": "46af2add8ced17ffe19e4e8cf0b744a13ba1815c0aef4927fab94e7bbe63d626",
+   "4,3": "72350d4e9dc748015d264f9cb2bd8d014908b0257f6cd6b9815fb8b92214acf5",
+   "4,4": "a575ba1c416670fc62b05d98803c7e12eceae57e573fefb5a4252bcd40b6f14d",
+   "5,0": "e484d389dd3c386b9ec26e4355a9bda34757dd450856042e657422857b264611",
+   "5,1": "1a1e32a4ebf16db8f5fb7886d5407b5b63bfab6c59601b5dd8bdf4aa74f8213d",
+   "5,2": "a26d5e31be79098ec0cf9cabb927036f2239ae15874d3a83bd17c9d36516d700",
+   "5,3": "ad24d94b2e1e7b4bba82c2dec51db4efe2043db8b421eab5e4bf2ad29316fb7e",
+   "5,4": "e0246b6c496d54d0fd2a99acb7901f346b1267db83bc3382ad5d37b170a26e50",
+   "6,0": "29f2941ccf5c2d3dc434cd7048014c64e758a0e5cd14ad09cab4dbf30118afa5",
+   "6,1": "8a7797d5464410b9c58fb0179c4df95b8b9cc3e11731648466e183709499a6a5",
+   "6,2": "c06ad31e5c61965fd77bab1323c2db4c538628c9a5a43abe0a27b935b873650c",
+   "6,3": "a744947f8a7a5755176ab7679ab7fd0515602df64f1e7adca8cf42957f4a4123",
+   "7,0": "b145ddd02cd5fcfda8a5540644a3e2a62b1eec1aaf0a82bc8b19f864cd6a4dac",
+   "7,1": "d4788f7324c08accdd8a7acb1faa88710a442642b0a07c04c7d1cd086cacb353"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "d7b4dc9a3c5ef4acd1c95cabcd874586",
+   "digest": "50e1b0c15adc838594a41315430a9d53",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 250188
+   "shapes": 249770
   },
   "10/0": {
    "base": true,
-   "digest": "a8e14f822c746941fa6b36f69f49abe1",
+   "digest": "60d35bc7a07b4e15dedb906ddc36818c",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 828301
+   "shapes": 827614
   },
   "100/0": {
    "base": true,
-   "digest": "6c404253ed83035e7bc510b845a60dc2",
+   "digest": "d0bd1666789211e35acb715bdb90b7c5",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 250188
+   "shapes": 249770
   },
   "11/0": {
    "base": true,
-   "digest": "3737383b2124932e060cdeef02a40ca4",
+   "digest": "61f04aba005fa37bf2741aaeec0a6b72",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 205705
+   "shapes": 207163
   },
   "12/0": {
    "base": true,
-   "digest": "6bde5a404232cc2fdd27b791270daaa4",
+   "digest": "ab834b45c8be3b5a68b8a18518007cdf",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 250642
+   "shapes": 250408
   },
   "13/0": {
    "base": true,
-   "digest": "9ee28f2a8b3d223c6e4097bba4969c43",
+   "digest": "c5e8f392238d4ac36dfdbba97f46271f",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 250642
+   "shapes": 250408
   },
   "16/0": {
    "base": true,
-   "digest": "e78a29191be5acfb750b861f62c1ae8d",
+   "digest": "bb4cfb33110c3db619a81bef7a9ef174",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 857264
+   "shapes": 859191
   },
   "17/0": {
    "base": true,
-   "digest": "43b209a84deb53a9297a1f1c7645d611",
+   "digest": "957d6518ca898d032f7ed854021bb8a0",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 845426
+   "shapes": 848777
   },
   "18/0": {
    "base": true,
-   "digest": "6123b41522966cad1d39e8d44169b73b",
+   "digest": "0305203fd20579596126db519a79e5f9",
    "method": "placed",
    "name": "V0",
-   "shapes": 2525937
+   "shapes": 2527232
   },
   "19/0": {
    "base": true,
-   "digest": "be8c03990cca632bc1cd0d6317ed0365b6375447295d52c24a0416f340acf54d",
+   "digest": "d9278e1750b3ff490a4eb458ed394aa721d2824ff2117248c2c9cd273e2e71a5",
    "method": "merged",
    "name": "M1",
-   "polygons": 491784
+   "polygons": 493110
   },
   "2/0": {
    "base": true,
-   "digest": "0bb31a6e4dca4936bc2c63889beada69",
+   "digest": "b4d97cfdd8bf3d4c9dba0a97b46a6b8b",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2506420
+   "shapes": 2504080
   },
   "235/0": {
    "base": true,
@@ -147,10 +147,10 @@
   },
   "7/0": {
    "base": true,
-   "digest": "a9b19b624f67b1852ea1c2d64cfaccf2",
+   "digest": "694ba580c766e64e86d3c699a5b5533a",
    "method": "placed",
    "name": "GATE",
-   "shapes": 951191
+   "shapes": 951541
   },
   "75/0": {
    "base": true,
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "bd2fefe6fd0fb98c62ef57cc31b5f6ec",
+   "digest": "dae2222b4e2f8dd2e89bfd57c299ab84",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 875331
+   "shapes": 878501
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "21de19f2b9fd0f0aef8c56eb46a207e6",
+   "digest": "44d84fe2e5330806f632034d3fc6bbbd",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 19456
+   "shapes": 10263
   },
   "98/0": {
    "base": true,
-   "digest": "1fc83e0d591b09baca4747d34bdbe78d",
+   "digest": "f8b1a673b00fa23c3bacc26442ae35a7",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 43297
+   "shapes": 52601
   }
  },
  "routing_layers": [

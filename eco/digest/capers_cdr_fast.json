@@ -2,134 +2,134 @@
  "design": "capers_cdr_fast_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 245406,
+  "count": 240616,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "63d8fa86198391b6b8ecabd1f2b555d5a6ccd61ed2ff380c4f1888794996f69d",
+  "sha256": "5082d3f6f7654dd2fe8ba75f83e53ea5ebcffe7bce1cbf0bad88b16704fdc006",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "a84d5d2c3b564b62ba3f13d322211cd652fa4164029b50d364a3d70db7c3fcbc",
-   "0,1": "fa7f4d58f55e00e36d69bc601f3e3a79321a6477e281dbb24a4520327a60b2d3",
-   "0,2": "77e130d505d0b3e5750ff901d188233aef1b1cfbd446b05446d2b5ed62b709f3",
-   "0,3": "3cc87dab85e346f73540bf47cce571befe07203b735a1b5de9474db594414658",
-   "0,4": "63449dcc95441ea66bca6febad3329409168778fa815c384ba3f316914deb9d9",
-   "1,0": "63f212d7938cb916397e6b08e8106942afb91d8968fcb3bdf0a2c47191021e4b",
-   "1,1": "e069694fbdf61984583431226c073e697f520e31657cb63abeff93be7f1eb26a",
-   "1,2": "18c2f081aef53e9fb945a06c28ba92c86d5cdbab5b165b4aff33880ced768418",
-   "1,3": "0358a29ce5e91d0c6e571606693584024a25f29a313afe3f69555f839d2ac34f",
-   "1,4": "bf1b187e3b0af5e0bd1f5478c8273706f1c615b1146862c49390a980b9011615",
-   "2,0": "ca18e89a5f32cff826bcc2698bad83b0915a2c7d2b147be7fb1c0fd0a4b79407",
-   "2,1": "5cad4916ab48bae7575eb006ecd5348caaf723b6990d359700ea254611068a8a",
-   "2,2": "f760bbc12d739eb80b95d29fda7a1fb385cab77cb4768af2d4b6695e5ec9f8fa",
-   "2,3": "b6dbf7e9196b4bd3dca8f0606d52be73625895c217e8aa0e17f7cec536c20fa1",
-   "2,4": "e9be20d9fbbefbf212e8336a4820dbe45687378e94743a4a3eead30803cadb99",
-   "3,0": "275437706c77e1240ebaed8fac21aede7b6dae778ef88bdc9a7b23ab11fb5b3b",
-   "3,1": "6cea55597c972426c7a65e46c4f509254f505db3687d13b2e2aa38e933735dac",
-   "3,2": "4a4bd5b65a06c6cf75b9ebfddf50785a6b43575eb08e44a99ebcb6f392ba45a5",
-   "3,3": "5064851b459218ea8cbd6bc26848f3fc7ecfdefe41df9811dde89d6355aaf0dc",
-   "3,4": "bc67a2a0e0b3ec3560d4983b317a329a83246c8ac28cf5f6bd7c25170d4a4142",
-   "4,0": "0dbf55e89b1b3bae76b0a117173054af0b17bec01d77e9c8503cbce2ac4416e3",
-   "4,1": "648effdabfe46de4393b87fd34975c584e89c068e162e56736a9b6e25cb89834",
-   "4,2": "cd175229a8a31862727e04e7eed31b07bd9b240f35d298deb52c74ac47254a18",
-   "4,3": "af5b4728c846e7a8392a8a53acee6c3af5ab68a8880d1cdea415dc10c9b3b663",
-   "4,4": "cb5d143f50e0227ad2a46f610a5786c2bb64cb0b4103e4a004c09237d60ce0ef",
-   "5,0": "083c86f33f1dc5fb244fee4a29e3cf1c140f61e8238ba3a4ee767c327d3b932e",
-   "5,1": "8b0bce8786947b9c4ea10cb2678b0f7c161e24602fa6a4cf5acd648ff9c977ce",
-   "5,2": "6c69de43be9f4ebeea8b9a633bbcbdf0434410be503f1a64becb71bb4886d9ab",
-   "5,3": "806bb9372d4dc9b91b4c98b40a394732ec22bf4379abe689a30ce2628950dbec",
-   "5,4": "a0e96b8d4b67282649f38f321fc3e37c10ccc19ba79d1a74eaacf83f19e3b6b3",
-   "6,0": "2075338bf992adb427eea71ea595b34e9cfd0f101226bfa9d4c256d8d42bd29b",
-   "6,1": "55a7f539d8c23a839bf56cc71246b07f203c9f1826ea48b0b92e02e56edec043",
-   "6,2": "59eb2023b151d8baa594a2eb21108db4baf0d9f2943d77c78d2413e10a261058",
-   "6,3": "35a7d3cfbe3424c845b0e1af7e37d47504feaea30ca9950e754bcf39a6f70e86",
-   "7,0": "1f1b072b0c0a0a4b30ba75f0d4a7167e11bb0d369e793e90a964db3cf930efd4",
-   "7,1": "e64e59eed91b7e27cc65c10d524ad6fd8fd22f8ab89d2d586be8a1631733b842"
+   "0,0": "e8f907fc97bed3d222ffa800459cc8e9bf00fa728c4db822e29b69cde135e679",
+   "0,1": "41ab3cec2689db07c4b509bbd90a2b82734474fa816933d449510784ca0df0fb",
+   "0,2": "cf161731e9747a8c0dc225f332b1412b10e23f06a5650e2b23f47a7e461f2678",
+   "0,3": "a45d9ab19087c7ed34f7a7d9b78d1da11d8a56d43121715f98804c7732496fdd",
+   "0,4": "6e9e191e593a4a2f27d939fabcc27075181f324b28bd38fdb0e1ec314201eb16",
+   "1,0": "11a345c84341c18f1e8b46cc0bef47cc9f0151fa21581110d52adba7cc65c1d3",
+   "1,1": "2c7d3f5794a4199975eea2cc17ae230c4d1503558f2b308d167d58940cb4b822",
+   "1,2": "f4563de2dc3db2e96344e980b37f5cef65bd4d75ea08965659e7456015d6d418",
+   "1,3": "9912b2c74609eccc5df55361cba75dba92fed13c13deaa8d3ba9fcad07963db5",
+   "1,4": "613a495c348677ba98a18726b2663f926346619c09e4c0384007e32fca48034a",
+   "2,0": "30d31eda13cdcd5747ada3ca4355faded3d0137c9091ed75826cae1b24da9c47",
+   "2,1": "8f5237440dbbce308ff88beed44b993377199216bbbe703206d38ef0e7f4d1fe",
+   "2,2": "47ed5ad5a6531d2fe9b6ee3624847cd5eeefe43b5b99f14679328f82eb0952b4",
+   "2,3": "fd5e659b558705d548eb4992550dd9ef17e324cde398e65a4f83034af5c134a8",
+   "2,4": "52859641aad5b0bfaa38d7ae0ea3a2459a1e5d2b06af76daeac109628323da45",
+   "3,0": "08f4be419e30042264aa1203b5c2023f491d77bb94617afb66d363dfa05c7d05",
+   "3,1": "73d20a183511a044fac349df8d89b5b175d0afed1902181a7d1f9ff020786431",
+   "3,2": "4ce5fdbd2fcd373fdf99aec5f39c3266ffb682fb334977f82f98040a4b004700",
+   "3,3": "3972bd149352ec73ae04c752f7c46fcd231abb032158a964bc87d1661e38dc99",
+   "3,4": "d3b5224bd0518d5a309ce8262601e76a273918e1c70bb69a7c4d2a5c705a1cf7",
+   "4,0": "b9cda734052571ce5fce7aff15ede9fbaba3317ab089bebb128de325a25bb43a",
+   "4,1": "f3206aaa38b1ea1d436b74f853f1b62a03d103b76bfbd4d97e477b66c7619704",
+   "4,2": "16708da7eecfc18bf7b901eb9858ffa1c5c069a7b1cb836522e62b08abaa6bd2",
+   "4,3": "380f4802ab7f69bef5d2d1baa14c25a3d5edb73fa2fa4db2b6b755370ea95d49",
+   "4,4": "0caba55f6c70362816b121fa81497bd5576b0b0f296937f2b1a442fc5d4c557d",
+   "5,0": "da66170fc9c9566b620423221b91d93f6f4cae8009fb5fd7cf2f24e9f00b986d",
+   "5,1": "cdde4aff5c5f4458cf03f0c44e97be1f91e15aa1ee7a0b5dcb2a7328f2dfc9cd",
+   "5,2": "be2e4a34cff0c512b26e5032c2d3d46f875d463b18cfb4a368960e3a7f7b6602",
+   "5,3": "655349915d8e09b3a984113f7204ef72738d31e44ad34e8c782ed9bfd12898af",
+   "5,4": "ef79cfc64d6d34906d0eb3fc459b548bd7649378a94747a42f94f5602714084e",
+   "6,0": "c3ddbf939d2d28029a978fefbf013977592aa4b3b302b6574228dd77ffbe5b8d",
+   "6,1": "80b7ec8a9fcca1526f8302aa0404981cdfe8f5509cc28d566203d85db5badd0d",
+   "6,2": "8c49142cace3cc5e5fea83a6570bd6d625b46bd89caa241f090fbdbd3f2a0b9d",
+   "6,3": "c8e6b64f5931c4db574809057a7cf3341777053a8c7d48b5ec8a37de4ae4f83b",
+   "7,0": "5e0a2e3a2ad4163bdd6d5d3218def16643233f53e9191b1af0329cc152e2faef",
+   "7,1": "870252d92da075ff9905e05057e15aa5056100d3a07ab520a0da57023083b6e3"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "1caf8ed94d90c1dde0c7e1503ef57fed",
+   "digest": "5a1ef0df077a2b11a3a0146de931a1c1",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 245399
+   "shapes": 240609
   },
   "10/0": {
    "base": true,
-   "digest": "926f8b371e0ea732ae33909a904934a6",
+   "digest": "5e4e57ba4b9e9236fd7a15c92e961199",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 818087
+   "shapes": 806295
   },
   "100/0": {
    "base": true,
-   "digest": "6a5c65b7c54108dc538f84c98e8a131e",
+   "digest": "af161ee4e928a38ec0ed3e02789d1b8d",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 245399
+   "shapes": 240609
   },
   "11/0": {
    "base": true,
-   "digest": "3623d1d97763ba3a49283408d8b24255",
+   "digest": "542c5b79f502f0841a5bab584300379a",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 214435
+   "shapes": 220339
   },
   "12/0": {
    "base": true,
-   "digest": "e33fc1510974e011fdfa477d06a08199",
+   "digest": "d58d4551545ed1487a72e0a366cc76ab",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 245936
+   "shapes": 241549
   },
   "13/0": {
    "base": true,
-   "digest": "3dea7a0d30b8724acd216ef7b711f66a",
+   "digest": "93ba0b3afe8c874fdc42e83df3172bae",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 245936
+   "shapes": 241549
   },
   "16/0": {
    "base": true,
-   "digest": "e1ab854af3e720f8c8b6affe0033e5a6",
+   "digest": "56fb8626609e946c5269276a4473b76c",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 852769
+   "shapes": 850303
   },
   "17/0": {
    "base": true,
-   "digest": "c93bfaa92d703e2feed6c8eb82c6edcc",
+   "digest": "56f9ed90d5f8273f415b933108265a0b",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 867023
+   "shapes": 887710
   },
   "18/0": {
    "base": true,
-   "digest": "351fd6bf43193ff70c12284a575db3d3",
+   "digest": "9e4ed7e2f24f085511a03f26037ddd62",
    "method": "placed",
    "name": "V0",
-   "shapes": 2522362
+   "shapes": 2532499
   },
   "19/0": {
    "base": true,
-   "digest": "3b78180f15844cd4dcb21eb3b5e34f516cdb64d8386f04c82b7211c77db0c229",
+   "digest": "9f190ff5c2ff26c2a598d188915ac3ec1bbab0cf1d9d0c7f0d78a0973ea9caf9",
    "method": "merged",
    "name": "M1",
-   "polygons": 496912
+   "polygons": 501533
   },
   "2/0": {
    "base": true,
-   "digest": "79f36e1b39b98f9dc4124146bdd3d14b",
+   "digest": "d216835abccf8a7884d8af7a570e19db",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2459360
+   "shapes": 2415490
   },
   "235/0": {
    "base": true,
@@ -147,10 +147,10 @@
   },
   "7/0": {
    "base": true,
-   "digest": "12ec3774b59205c10da0dc67d5a3221d",
+   "digest": "932c681985bbbd4eca4a4ecd1bda8eac",
    "method": "placed",
    "name": "GATE",
-   "shapes": 951610
+   "shapes": 953150
   },
   "75/0": {
    "base": true,
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "2afba973d41718bb4f739c850814a88d",
+   "digest": "9436216283bf123652e2da30567d8570",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 897547
+   "shapes": 918751
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "48198346b59f34088980ae4044698170",
+   "digest": "25cbf47dae6edc6a5090e3e60810b4bc",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 20384
+   "shapes": 15117
   },
   "98/0": {
    "base": true,
-   "digest": "c9d8884f0af5c1038fba93e3ee93d4de",
+   "digest": "2a9dc1c01a9422c789b87806635487d2",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 58771
+   "shapes": 64091
   }
  },
  "routing_layers": [
