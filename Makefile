@@ -319,8 +319,8 @@ CONFIG_GRADE_$(LP)_leak      := $(LP)
 CONFIG_STAGE_$(LP)_leak      := leak
 
 # make signoff judges the configurations of SIGNOFF_LIST, all ten unless
-# given. Every grade is rebuilt all the same, and the eight released layouts
-# are held to their digests.
+# given. Every grade is rebuilt all the same, and the ten layouts are held to
+# the digests of the release.
 SIGNOFF_LIST        ?= $(SIGNOFF_CONFIGS)
 SIGNOFF_UNKNOWN     := $(filter-out $(SIGNOFF_CONFIGS),$(SIGNOFF_LIST))
 SIGNOFF_GRADES      := $(sort $(foreach config,$(SIGNOFF_LIST),$(CONFIG_GRADE_$(config))))

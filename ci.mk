@@ -126,9 +126,8 @@ $(addprefix ci_fast_,place equivalence early check): ci_fast_%:
 # low-power one the copy that make lp writes from it. Each placed design is
 # also held to its footprint. The compact's early sign-off is left out to
 # keep CI under 30 minutes with the low-power derivative's steps, since its
-# layout is held to its release digest and its stage files are the
-# low-power derivative's too, but for the tree stage, which the early run
-# does not reach.
+# stage files are the low-power derivative's too, but for the tree stage,
+# which the early run does not reach.
 $(addprefix ci_compact_,place early check): ci_compact_%: revb
 	+@$(MAKE) --no-print-directory GRADE=$(COMPACT) ci_$*
 	+@$(if $(filter check,$*),$(MAKE) --no-print-directory GRADE=$(COMPACT) OWN_STAGE=place footprint_check footprint_check_bad)

@@ -8,10 +8,10 @@
 # Released layouts
 # ----------------------------------------------------------------------------
 # Each layout is held to the digest of the release that handed it off.
-LAYOUT_DIGEST_RELEASES    := 1.4 1.5
-LAYOUT_DIGEST_CONFIGS_1.4 := capers_cdr capers_cdr_leak capers_cdr_revb \
-                             capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb
-LAYOUT_DIGEST_CONFIGS_1.5 := capers_cdr_compact capers_cdr_compact_leak
+LAYOUT_DIGEST_RELEASES    := 1.7
+LAYOUT_DIGEST_CONFIGS_1.7 := capers_cdr capers_cdr_leak capers_cdr_revb \
+                             capers_cdr_fast capers_cdr_fast_leak capers_cdr_fast_revb \
+                             capers_cdr_compact capers_cdr_compact_leak capers_cdr_lp capers_cdr_lp_leak
 LAYOUT_DIGEST_CONFIGS     := $(foreach release,$(LAYOUT_DIGEST_RELEASES),$(LAYOUT_DIGEST_CONFIGS_$(release)))
 
 layout_digest_dir          = digest/release_$(subst .,_,$(1))
@@ -32,7 +32,7 @@ layout_files               = --def $(1)/$(2)/final.def --gds $(1)/$(2)/final.gds
 # Written once from a release build and committed. LAYOUT_DIGEST_RELEASE
 # picks the set, and LAYOUT_COMMIT is the commit that LAYOUT_DIR was built
 # from:
-#   make layout_digest_write LAYOUT_DIGEST_RELEASE=1.5 LAYOUT_DIR=/var/cache/capers_rel15 LAYOUT_COMMIT=eb46c16
+#   make layout_digest_write LAYOUT_DIGEST_RELEASE=1.7 LAYOUT_DIR=build LAYOUT_COMMIT=999f563
 LAYOUT_DIGEST_RELEASE     ?=
 
 layout_digest_write:
