@@ -444,5 +444,6 @@ include flow/views.mk
 include flow/handoff.mk
 include scripts/arc_compare.mk
 include scripts/access_check.mk
+include scripts/post_reset.mk
 include tools/mutant_proofs.mk
 include ci.mk

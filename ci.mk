@@ -10,7 +10,7 @@ SCAN_OUTPUTS   := scan_out
 # CI_MUTANTS=1 adds the mutant run after the bench.
 CI_MUTANTS     ?= 1
 
-CI_STEPS       := cases function $(if $(filter 1,$(CI_MUTANTS)),mutants) revb scan place equivalence early check \
+CI_STEPS       := cases post_reset function $(if $(filter 1,$(CI_MUTANTS)),mutants) revb scan place equivalence early check \
                   grades fast_place fast_equivalence fast_early fast_check compact_place compact_check \
                   lp lp_place lp_equivalence lp_early lp_check
 
@@ -56,6 +56,13 @@ ci:
 .PHONY: ci_cases
 
 ci_cases: cases_check cases_check_bad
+
+# ----------------------------------------------------------------------------
+# Posted writes ended by a core reset
+# ----------------------------------------------------------------------------
+.PHONY: ci_post_reset
+
+ci_post_reset: post_reset_check post_reset_check_bad
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
