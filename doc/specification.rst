@@ -1338,8 +1338,9 @@ Every macro clock pin must arrive within the tree's skew target of 25 ps
 from the mean register arrival at SS, and the stage fails beyond it. A gate
 adds its own delay and the buffer's to the macro's arrival, so a gate far
 from every leaf that arrives early enough is clocked by a feed buffer of its
-own, tapped one level higher in the tree. The phasor memory's gate is the
-one that needs it. The chain is then feed buffer, gate, buffer and pin.
+own, tapped one level higher in the tree. The chain is then feed buffer,
+gate, buffer and pin. The stage adds one only where a gate's pin misses the
+target without it.
 
 14.7 Targets
 ------------

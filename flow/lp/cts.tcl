@@ -106,9 +106,7 @@ foreach chain $chains {
 # with all of them in place.
 #
 # A gate whose pin still misses the skew target gets a feed buffer ahead of
-# its clock pin, tapped a level higher. The phasor memory's gate needs one,
-# since no ungated leaf lies within 45 um of it and the early nets that reach
-# it load their drivers past the slew aim.
+# its clock pin, tapped a level higher.
 set ports   [port_registers core_clk]
 set results {}
 set feeds   {}
