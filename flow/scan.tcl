@@ -253,7 +253,7 @@ while {1} {
     foreach group [split_loads $loads $scan_enable_fanout] {
         set name "scan_enable_l${level}_$group_index"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_out"]
         set sum_x 0
         set sum_y 0
         foreach load $group {
@@ -282,7 +282,7 @@ foreach iterm [$enable_net getITerms] {
     }
 }
 set buffer [odb::dbInst_create $block $buffer_master scan_enable_port]
-set net    [odb::dbNet_create $block scan_enable_port]
+set net    [odb::dbNet_create $block scan_enable_port_out]
 foreach iterm $port_loads {
     $iterm disconnect
     $iterm connect $net
