@@ -79,13 +79,15 @@ proc repair_enable_tree {port} {
 # enables, and its tree is shorter than the clock's latency spread. Hold is
 # repaired once more with the shift mode's constraints, in which every other
 # path has the functional delays or a 10 ns period, and the functional ones
-# are then read again.
+# are then read again. Only the ends that miss the margin are repaired: the
+# functional repair has already padded the rest, and padding them again took
+# the fast grade's lanes region to its density limit.
 proc repair_shift_hold {parasitics margin} {
     global cts_wire_layer
     read_checked_sdc $::env(SDC_SHIFT)
     unset_case_analysis [get_ports scan_en]
     estimate_parasitics $parasitics
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -hold_missed_only
     read_constraints
     set_wire_rc -clock -layer $cts_wire_layer
 }
