@@ -2,134 +2,134 @@
  "design": "capers_cdr_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 249777,
+  "count": 250707,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "6b1af9521c5fa9c255d3d1ca298c86c631a980a0d4cc5c2903a1b540b35c162b",
+  "sha256": "9dee2dd1ac7e403698a64528f2facbf9d3ea9025100361b28ce10dfea1c9e0b3",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "9b74506bc2f8ce3775d0b9ce1cffaef529e3e77549b01ee1761a30712b738895",
-   "0,1": "ec2eeb9f2ab07690e18f633ce284df880f8380ca14e26f456a72545bc017ff80",
-   "0,2": "91a2b73fdd62bb9889d387004a0723df66d0b2be36894cac94dc7abc3e5d0987",
-   "0,3": "8820b18b47d4ba841a28d9dc2acd5770c9c94fc7520234d34e2876b5e56228bc",
-   "0,4": "55eb4afe53ce1de45b85c58cde98bf9cc021a7a007b1d8d0f0142b49f06db4a0",
-   "1,0": "aa2b5d371feb830a1f5a3effe95190c3dc7cdf3c0c960dd5dcb658110e6fd2a6",
-   "1,1": "67dad967b9dddca92f5093e7b45d270271423ab5eddd99dfd93322f13ee46034",
-   "1,2": "b43282eca6d0abb55b40278240fea4a553bfe3c040df09a946a0ef365c5f95fc",
-   "1,3": "ee193488f92a46ad4c2edbba55dbb6e297eee667bd99efb9cd5b1328eb2784e0",
-   "1,4": "9693c05665ff6ebe80090d10132f9d1a3c6c89167657b213942fd15a389759da",
-   "2,0": "1395636718ca58a59afe3c85741f4de85c52002b4b9cb25b3fd597c686d91bdc",
-   "2,1": "fdfbeac3ba933b7bfe7924cea3ad10fb0733b5aff05f2e15ec09a92fc504c029",
-   "2,2": "7d2d8d6c4efc9800bc70e50f93c065d8178530e081212a062e07fb948ea1296c",
-   "2,3": "b9726224e41bd8a6996ef09898de12818be09e038f8862762caa502f711ac8e3",
-   "2,4": "8f1a98cdf8a2155f8eb881810e16415f44d4deb390524d4120e88cd194512953",
-   "3,0": "5ceb68039769d2493b25c63655f0f4606197465b9e82ee0f6fa5c3abfbc074e4",
-   "3,1": "542edf1d250f05275a981a887b870698022d80c4152e727be2babefdc984b311",
-   "3,2": "3ea34aae99637b3bed328a6e6c9d5a4d9b2533bc659e77dbd246679ff65112e1",
-   "3,3": "e86f3b633c898fbade3d71294b64c8cda054c279b651effa7dd26f8eed87e41f",
-   "3,4": "85d7e637059a7c478cbbbbfcfdc8c8902efb39775269929aa25e5fb8e5306bf1",
-   "4,0": "e4d47cb5cba4345efde51cd2a019622624fa3ca190e4cc1cca0fbbcf3f3be679",
-   "4,1": "5293bc0b1c5701e94572def3b1404501715c75c07bcd0caffb68ee4d74ea6b7a",
-   "4,2": "46af2add8ced17ffe19e4e8cf0b744a13ba1815c0aef4927fab94e7bbe63d626",
-   "4,3": "72350d4e9dc748015d264f9cb2bd8d014908b0257f6cd6b9815fb8b92214acf5",
-   "4,4": "a575ba1c416670fc62b05d98803c7e12eceae57e573fefb5a4252bcd40b6f14d",
-   "5,0": "e484d389dd3c386b9ec26e4355a9bda34757dd450856042e657422857b264611",
-   "5,1": "1a1e32a4ebf16db8f5fb7886d5407b5b63bfab6c59601b5dd8bdf4aa74f8213d",
-   "5,2": "a26d5e31be79098ec0cf9cabb927036f2239ae15874d3a83bd17c9d36516d700",
-   "5,3": "ad24d94b2e1e7b4bba82c2dec51db4efe2043db8b421eab5e4bf2ad29316fb7e",
-   "5,4": "e0246b6c496d54d0fd2a99acb7901f346b1267db83bc3382ad5d37b170a26e50",
-   "6,0": "29f2941ccf5c2d3dc434cd7048014c64e758a0e5cd14ad09cab4dbf30118afa5",
-   "6,1": "8a7797d5464410b9c58fb0179c4df95b8b9cc3e11731648466e183709499a6a5",
-   "6,2": "c06ad31e5c61965fd77bab1323c2db4c538628c9a5a43abe0a27b935b873650c",
-   "6,3": "a744947f8a7a5755176ab7679ab7fd0515602df64f1e7adca8cf42957f4a4123",
-   "7,0": "b145ddd02cd5fcfda8a5540644a3e2a62b1eec1aaf0a82bc8b19f864cd6a4dac",
-   "7,1": "d4788f7324c08accdd8a7acb1faa88710a442642b0a07c04c7d1cd086cacb353"
+   "0,0": "69a7ed5e18e02b42be4b7549edb385cceb8bd4af02c0f4ec9c8d123ace4bd480",
+   "0,1": "0d457fee03b01c78d35ebc40f0ee44283eb9db6aedbcb4b5b3cc3376d72210bd",
+   "0,2": "8a266300b7eb0dedc739fb269d25deacb807a40334bbd3d225df80023db81ae8",
+   "0,3": "e344a8cb3d42694521195f1ec424c7f637a0b87e8f18e33a1a82228f9c68293c",
+   "0,4": "3db1622c7b7c6fafb277152816c8409f77ecedd8cd91d378ad2381bc5e6e9eb4",
+   "1,0": "7d0d4da40641127d53d8bb16735b984680d704f439e9c0408f7e6778d4638509",
+   "1,1": "9679ce34e7e4652911d0fbf1367a1c099232322c2b26be0dbb809ef5a71f7e0c",
+   "1,2": "db7af138bb1b4e990199c12744c2755476a069133c847eb95f64515b4f8a95b7",
+   "1,3": "31d89aa5b7ecdf15c8a9c161943e10957a74e482a6c2344162982c26c03c7969",
+   "1,4": "94964ca98105312d8dfc0dbaa365f2b84a9c9008d90d18bd1753f02f5a924e0a",
+   "2,0": "6bfc945047eceec6cc0133047082cb2cba70db9f580b735d8aebbf45ab95c36a",
+   "2,1": "21076aaa0f248ff64746ff1bf2c40d876dd9c846029e4da87cef2ca12b9dab37",
+   "2,2": "144020ad7deeaf6530f89ad290899123d1b5747a7d3be96adcf0be852595fd4f",
+   "2,3": "7671171a69d449a860bb6baa026dfa273b59dd12b6d93a792c86c5d02aa0dd75",
+   "2,4": "33bb941410b10b1726f93cd3cac2f4795f9fac9be662fd0d50979a3482e628cb",
+   "3,0": "1962b403333d3fca6ef6f6da259909f172b3601af122d8dec4d2bb2311937be9",
+   "3,1": "2dff3d2b4934fe6dd2a6b8be5c76fcb50dd2871f3a6a752933bb5130b271ea80",
+   "3,2": "0f314452036b239a936fb73ac6d5ca1fec8acf0f6d49c615e2f21c034fd0a06e",
+   "3,3": "2310476d21a57fcf2625f0ddb99fa1030c5c23a66e5047ce5e3246fc90d9724e",
+   "3,4": "785e292fb2c68fbeecd5c1278eff4b1b4102324f1de3a9b67608c859f0046dc0",
+   "4,0": "f4b0ea4041086909232bf1238fe6c5f012b38c3ba972b9eb49adedcad55dc444",
+   "4,1": "f18cd7649bd02082eeef9d3d07979a1efca83c7b9c80779489b9220163ca1f71",
+   "4,2": "167280fdf4c5d89c2df83ec112c6c2273b2e6075c91d183a952e77a0a63bad91",
+   "4,3": "06a335cfb175af1c636ab1294f01767b59949adfe527bcc2138fd0154739744e",
+   "4,4": "0a71c6d2aef4baee4722b8233357d34cf5e4c25ed48e3fe1c76b239439571241",
+   "5,0": "535185097f96d4e6c7d5c2beaba7af8f99c8c3495f2aa5db13c0e6ebc66f423f",
+   "5,1": "5b031c660473823ff332d993c3834e9463d61ff6ec37de6296274f5a9eb5bed7",
+   "5,2": "9c465201cb1dd40180c5aa65c21c154bfc00e6bb2ccbcda0a9960d71519b4044",
+   "5,3": "401f76fda0dbd034f25ed4f13bf3811b69bed945b251417b76f37fee5ef45f51",
+   "5,4": "29130d81b5524475e78d7db39e167dcaacb6a280e5f9953d7f3ad1a5b8ec8764",
+   "6,0": "7500483fe06ce1513dd2dae9f873cfbfc68866915c11c84b2f26849d97ff77e4",
+   "6,1": "ce46eefb41dd7989c1ea96dd3ece6356c68aad1bf7e96b08b15caed530d45909",
+   "6,2": "7363f2780f42907588a3b371c8ddab5981af80097c9ba2b05594f2d8bac9a1f3",
+   "6,3": "402316364abc9ef3ed89445c1dc18f27bf7d697f40db95a4bea61f7ed81d2a29",
+   "7,0": "8a8d14b895ca09f7300f812a91ab5185bae198074b84e6456ac6b80d9823e6a2",
+   "7,1": "b813f614132d59c093c367a09947a56fa04b5d0a3e018509c422cf78efa083cb"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "50e1b0c15adc838594a41315430a9d53",
+   "digest": "5a6e780c530020406220739e4943b7cb",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 249770
+   "shapes": 250700
   },
   "10/0": {
    "base": true,
-   "digest": "60d35bc7a07b4e15dedb906ddc36818c",
+   "digest": "96c7ec712ea390c0c5689155af5c2f28",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 827614
+   "shapes": 829981
   },
   "100/0": {
    "base": true,
-   "digest": "d0bd1666789211e35acb715bdb90b7c5",
+   "digest": "8807ef9a683398a3cd202be365cb0789",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 249770
+   "shapes": 250700
   },
   "11/0": {
    "base": true,
-   "digest": "61f04aba005fa37bf2741aaeec0a6b72",
+   "digest": "f15a0a314d911cda9f4a78582cad07c7",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 207163
+   "shapes": 206298
   },
   "12/0": {
    "base": true,
-   "digest": "ab834b45c8be3b5a68b8a18518007cdf",
+   "digest": "6b70b18f437e4dcd91df056b2940b535",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 250408
+   "shapes": 251330
   },
   "13/0": {
    "base": true,
-   "digest": "c5e8f392238d4ac36dfdbba97f46271f",
+   "digest": "c026909a26eb08f0df3132a5daaa79cf",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 250408
+   "shapes": 251330
   },
   "16/0": {
    "base": true,
-   "digest": "bb4cfb33110c3db619a81bef7a9ef174",
+   "digest": "727c54870d419664bae92713fc0f8f61",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 859191
+   "shapes": 859236
   },
   "17/0": {
    "base": true,
-   "digest": "957d6518ca898d032f7ed854021bb8a0",
+   "digest": "d94fb39cff411f51aaec51eaf1abe020",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 848777
+   "shapes": 844244
   },
   "18/0": {
    "base": true,
-   "digest": "0305203fd20579596126db519a79e5f9",
+   "digest": "130a138815f1b57c2bb408118e2126e2",
    "method": "placed",
    "name": "V0",
-   "shapes": 2527232
+   "shapes": 2521314
   },
   "19/0": {
    "base": true,
-   "digest": "d9278e1750b3ff490a4eb458ed394aa721d2824ff2117248c2c9cd273e2e71a5",
+   "digest": "67cb2e57cef6c493adac6b6b13084b0850e879c7822b3d1bc0380fd15d697e69",
    "method": "merged",
    "name": "M1",
-   "polygons": 493110
+   "polygons": 491850
   },
   "2/0": {
    "base": true,
-   "digest": "b4d97cfdd8bf3d4c9dba0a97b46a6b8b",
+   "digest": "d8e67c9fc8f60482b86dbe0595c0b2db",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2504080
+   "shapes": 2513300
   },
   "235/0": {
    "base": true,
@@ -147,10 +147,10 @@
   },
   "7/0": {
    "base": true,
-   "digest": "694ba580c766e64e86d3c699a5b5533a",
+   "digest": "db3520ce5d334053ad7e2a23ff9b624c",
    "method": "placed",
    "name": "GATE",
-   "shapes": 951541
+   "shapes": 951504
   },
   "75/0": {
    "base": true,
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "dae2222b4e2f8dd2e89bfd57c299ab84",
+   "digest": "7e63714f484806c74d7aadc3f32037a5",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 878501
+   "shapes": 873961
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "44d84fe2e5330806f632034d3fc6bbbd",
+   "digest": "4c809390f493df305b31c9d1c751233f",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 10263
+   "shapes": 10501
   },
   "98/0": {
    "base": true,
-   "digest": "f8b1a673b00fa23c3bacc26442ae35a7",
+   "digest": "dca1b56c8aa804a0d6c8e0f0984fbf3b",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 52601
+   "shapes": 53259
   }
  },
  "routing_layers": [

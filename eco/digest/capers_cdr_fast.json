@@ -2,134 +2,134 @@
  "design": "capers_cdr_fast_leak",
  "generated_by": "scripts/base_digest.py (make GRADE=NAME metal_digest), do not edit",
  "instances": {
-  "count": 240616,
+  "count": 241674,
   "die": [
    0,
    0,
    169830,
    106110
   ],
-  "sha256": "5082d3f6f7654dd2fe8ba75f83e53ea5ebcffe7bce1cbf0bad88b16704fdc006",
+  "sha256": "259f49a6abde9000129dca2da415ada464ae550e83dc9a38e81ab8a125040fc2",
   "tile_grid": [
    8,
    5
   ],
   "tiles": {
-   "0,0": "e8f907fc97bed3d222ffa800459cc8e9bf00fa728c4db822e29b69cde135e679",
-   "0,1": "41ab3cec2689db07c4b509bbd90a2b82734474fa816933d449510784ca0df0fb",
-   "0,2": "cf161731e9747a8c0dc225f332b1412b10e23f06a5650e2b23f47a7e461f2678",
-   "0,3": "a45d9ab19087c7ed34f7a7d9b78d1da11d8a56d43121715f98804c7732496fdd",
-   "0,4": "6e9e191e593a4a2f27d939fabcc27075181f324b28bd38fdb0e1ec314201eb16",
-   "1,0": "11a345c84341c18f1e8b46cc0bef47cc9f0151fa21581110d52adba7cc65c1d3",
-   "1,1": "2c7d3f5794a4199975eea2cc17ae230c4d1503558f2b308d167d58940cb4b822",
-   "1,2": "f4563de2dc3db2e96344e980b37f5cef65bd4d75ea08965659e7456015d6d418",
-   "1,3": "9912b2c74609eccc5df55361cba75dba92fed13c13deaa8d3ba9fcad07963db5",
-   "1,4": "613a495c348677ba98a18726b2663f926346619c09e4c0384007e32fca48034a",
-   "2,0": "30d31eda13cdcd5747ada3ca4355faded3d0137c9091ed75826cae1b24da9c47",
-   "2,1": "8f5237440dbbce308ff88beed44b993377199216bbbe703206d38ef0e7f4d1fe",
-   "2,2": "47ed5ad5a6531d2fe9b6ee3624847cd5eeefe43b5b99f14679328f82eb0952b4",
-   "2,3": "fd5e659b558705d548eb4992550dd9ef17e324cde398e65a4f83034af5c134a8",
-   "2,4": "52859641aad5b0bfaa38d7ae0ea3a2459a1e5d2b06af76daeac109628323da45",
-   "3,0": "08f4be419e30042264aa1203b5c2023f491d77bb94617afb66d363dfa05c7d05",
-   "3,1": "73d20a183511a044fac349df8d89b5b175d0afed1902181a7d1f9ff020786431",
-   "3,2": "4ce5fdbd2fcd373fdf99aec5f39c3266ffb682fb334977f82f98040a4b004700",
-   "3,3": "3972bd149352ec73ae04c752f7c46fcd231abb032158a964bc87d1661e38dc99",
-   "3,4": "d3b5224bd0518d5a309ce8262601e76a273918e1c70bb69a7c4d2a5c705a1cf7",
-   "4,0": "b9cda734052571ce5fce7aff15ede9fbaba3317ab089bebb128de325a25bb43a",
-   "4,1": "f3206aaa38b1ea1d436b74f853f1b62a03d103b76bfbd4d97e477b66c7619704",
-   "4,2": "16708da7eecfc18bf7b901eb9858ffa1c5c069a7b1cb836522e62b08abaa6bd2",
-   "4,3": "380f4802ab7f69bef5d2d1baa14c25a3d5edb73fa2fa4db2b6b755370ea95d49",
-   "4,4": "0caba55f6c70362816b121fa81497bd5576b0b0f296937f2b1a442fc5d4c557d",
-   "5,0": "da66170fc9c9566b620423221b91d93f6f4cae8009fb5fd7cf2f24e9f00b986d",
-   "5,1": "cdde4aff5c5f4458cf03f0c44e97be1f91e15aa1ee7a0b5dcb2a7328f2dfc9cd",
-   "5,2": "be2e4a34cff0c512b26e5032c2d3d46f875d463b18cfb4a368960e3a7f7b6602",
-   "5,3": "655349915d8e09b3a984113f7204ef72738d31e44ad34e8c782ed9bfd12898af",
-   "5,4": "ef79cfc64d6d34906d0eb3fc459b548bd7649378a94747a42f94f5602714084e",
-   "6,0": "c3ddbf939d2d28029a978fefbf013977592aa4b3b302b6574228dd77ffbe5b8d",
-   "6,1": "80b7ec8a9fcca1526f8302aa0404981cdfe8f5509cc28d566203d85db5badd0d",
-   "6,2": "8c49142cace3cc5e5fea83a6570bd6d625b46bd89caa241f090fbdbd3f2a0b9d",
-   "6,3": "c8e6b64f5931c4db574809057a7cf3341777053a8c7d48b5ec8a37de4ae4f83b",
-   "7,0": "5e0a2e3a2ad4163bdd6d5d3218def16643233f53e9191b1af0329cc152e2faef",
-   "7,1": "870252d92da075ff9905e05057e15aa5056100d3a07ab520a0da57023083b6e3"
+   "0,0": "5459f8fbc3c8d35b557d025ff0114babc4c318bc7d66fdc46b79462a3a78ed5c",
+   "0,1": "bd28e61917f4adf8442a8b699451482c1c4d485356cf2c0f242f71e223c7d525",
+   "0,2": "5fe51f3468fc6321c43292bcff069c82b89ad1c4815a98261aa6dca9a2e64961",
+   "0,3": "e20d9222e9d6b42d59914ee65c3a8bb67bde1150d02bad46b61d694e734cbd8f",
+   "0,4": "86ce944b79de8a1ee8db0f1536bfcf385229b6cf65314e56b4e2e5adb7eeed74",
+   "1,0": "e0bbaa3630f5bee11c3084e679bb77b28b5b31dc7d9fd027e0e7f5d20c811a4a",
+   "1,1": "d46e722c85d9f25428a8c1f9fa687652e4213b542691b7553d115463753361d5",
+   "1,2": "7d77b9e9c1d5e48d546de3166338578eab67b49cab5e3056993d0dc9d221732a",
+   "1,3": "f4feb29cd6ddc2bfa4a950a420031bf9da35115c769cb7adc653b6ee37c4a4e1",
+   "1,4": "55dbf3fcdaa1c6834ed0c7b2c946865340181c6028e76736d258e1559818c971",
+   "2,0": "667d883555746de44a018dbff8f228938f7889982fccc29c458116e11077cfd4",
+   "2,1": "8ff9e39c475581887e02c9f0eefad10254115bd30aaa068cb452d884de7162bb",
+   "2,2": "1b473fb71a4ac32d50c79f1b185acdf4ba9f3989292bf0456434d3d4dfa2a425",
+   "2,3": "9acbd49ecaa3e37a80fadd1054348b1bbc6082cf55209f17cf88ef1dfe0b302d",
+   "2,4": "38e8ec3a4900e2e0c06523ef2464ab4011c84be043f855b674fce265ce5e4a83",
+   "3,0": "70b220d70022584c1cdc5f36db7d375937aac592ab5bc6c75a8791f60fdaa733",
+   "3,1": "7462796ca8239d35e8f7d031a593e7598ffa8f5518583988a6f1d3c0664b891b",
+   "3,2": "75dbbb9a1b3923da6f1ffb3f703966ec59644f16f33999743245216dc9ef3935",
+   "3,3": "85436f189b2f36388406b0135456b955e91d58d6af2045e6d035e30e482a72e5",
+   "3,4": "6fb37b3a27185790bd6b4fbe7026f701d118b082edcb489c57e94489c7531dd1",
+   "4,0": "02bb253d6847d7a97314751f655a181596875cee38ecd2db5c2c19b86fb58107",
+   "4,1": "68f1c00ead3dc65a03d866d543e3331857fe74adaf759bad2304573e1167c936",
+   "4,2": "9fe11b27ef1810f9e6bb02af863fffac3a044925c8fff367da8f84f9c6a06fd9",
+   "4,3": "58eeaa6ec39e4df6fdeb9b0ce5a2b4ef4d6dff0b7d3e65b6d367f42fc0e00aa7",
+   "4,4": "a924a2edfd63746493192457faf76305cc0c05eb2381d75352be37924972fe26",
+   "5,0": "5a4c10a09f98bc3282692191e72193f72c1f60aa8b8acbc88bd5803a1058991a",
+   "5,1": "e4ec5e91b20e037ed8aeab31c193fa5bd2a1fff6cca5d038ebf49ff97b50c6bb",
+   "5,2": "5efe312532d8c3e2b9bdf3e640107c73ab3002d62220b93089ed3a8d488ea449",
+   "5,3": "b4dd2b7a6fee41cf0fa02887498c222cf1c2a687df112c40e4a105ebf6e2c32a",
+   "5,4": "24b75da64d4f7f6acd84580c223cd67e1c4c0d531636392bf3578cd58c52016c",
+   "6,0": "4a7bff9091770ea69295e2d56aa737ef136e4693546a9cfcfcc4a0836f3ef5cc",
+   "6,1": "3cfb08703662d2c14779730d67e0dc66e3a742d2fc6c9ec8250a08147b091a3b",
+   "6,2": "a6348b70b043a65b51e8931011c90a9946d2a6a8fb0e4b65c2a4c2a72f9a809f",
+   "6,3": "217b0863f8af5dbdc7d1ff61274735e1cb03372dfcd7b802e0fc40e330d30b8a",
+   "7,0": "a6e680f406937b5b97b3a54024a1d2e2599190635106697fc4b7708a27f7aba4",
+   "7,1": "8aa41860c7cdff075fd6d24c5d2363fce4d19e103d4d6e37c7681bf139e65695"
   }
  },
  "layers": {
   "1/0": {
    "base": true,
-   "digest": "5a1ef0df077a2b11a3a0146de931a1c1",
+   "digest": "0879fefa7102ed8a95cba0264d7aca89",
    "method": "placed",
    "name": "well drawing",
-   "shapes": 240609
+   "shapes": 241667
   },
   "10/0": {
    "base": true,
-   "digest": "5e4e57ba4b9e9236fd7a15c92e961199",
+   "digest": "2679b81cef46869524b2f079fe05edd2",
    "method": "placed",
    "name": "GCut drawing",
-   "shapes": 806295
+   "shapes": 808934
   },
   "100/0": {
    "base": true,
-   "digest": "af161ee4e928a38ec0ed3e02789d1b8d",
+   "digest": "18e9b5655847d493103b90e418821f42",
    "method": "placed",
    "name": "BOUNDARY",
-   "shapes": 240609
+   "shapes": 241667
   },
   "11/0": {
    "base": true,
-   "digest": "542c5b79f502f0841a5bab584300379a",
+   "digest": "639fe6b257586471832e122d10fa7196",
    "method": "placed",
    "name": "Active drawing",
-   "shapes": 220339
+   "shapes": 219269
   },
   "12/0": {
    "base": true,
-   "digest": "d58d4551545ed1487a72e0a366cc76ab",
+   "digest": "9757f38e9b6fd40a8c02cdb88db0ef39",
    "method": "placed",
    "name": "Nselect drawing",
-   "shapes": 241549
+   "shapes": 242607
   },
   "13/0": {
    "base": true,
-   "digest": "93ba0b3afe8c874fdc42e83df3172bae",
+   "digest": "63d603d35c204c5d193c93be05f54a8d",
    "method": "placed",
    "name": "Pselect drawing",
-   "shapes": 241549
+   "shapes": 242607
   },
   "16/0": {
    "base": true,
-   "digest": "56fb8626609e946c5269276a4473b76c",
+   "digest": "ec4b55a897e00a78adbea86a350cdf6b",
    "method": "placed",
    "name": "LIG drawing",
-   "shapes": 850303
+   "shapes": 850296
   },
   "17/0": {
    "base": true,
-   "digest": "56f9ed90d5f8273f415b933108265a0b",
+   "digest": "fcd0cd95c54a091ab8bb29c0ae53b958",
    "method": "placed",
    "name": "LISD drawing",
-   "shapes": 887710
+   "shapes": 882394
   },
   "18/0": {
    "base": true,
-   "digest": "9e4ed7e2f24f085511a03f26037ddd62",
+   "digest": "50b4882c25c0925e823a3b0cb780a8ab",
    "method": "placed",
    "name": "V0",
-   "shapes": 2532499
+   "shapes": 2525602
   },
   "19/0": {
    "base": true,
-   "digest": "9f190ff5c2ff26c2a598d188915ac3ec1bbab0cf1d9d0c7f0d78a0973ea9caf9",
+   "digest": "cd6f472fab50ef5632bf8bdb2384c2f1a143d7c531e19f6f56277187b7bde2dc",
    "method": "merged",
    "name": "M1",
-   "polygons": 501533
+   "polygons": 499928
   },
   "2/0": {
    "base": true,
-   "digest": "d216835abccf8a7884d8af7a570e19db",
+   "digest": "2aca1da075b1a094c581133c47e2c32e",
    "method": "placed",
    "name": "fin drawing",
-   "shapes": 2415490
+   "shapes": 2426070
   },
   "235/0": {
    "base": true,
@@ -147,7 +147,7 @@
   },
   "7/0": {
    "base": true,
-   "digest": "932c681985bbbd4eca4a4ecd1bda8eac",
+   "digest": "3ecf3587bb23985fe6369ff2c6f1f5ee",
    "method": "placed",
    "name": "GATE",
    "shapes": 953150
@@ -182,10 +182,10 @@
   },
   "88/0": {
    "base": true,
-   "digest": "9436216283bf123652e2da30567d8570",
+   "digest": "4a3e81e23d0f9131f25ed1f7d74333b1",
    "method": "placed",
    "name": "SDT drawing",
-   "shapes": 918751
+   "shapes": 913435
   },
   "90/0": {
    "base": true,
@@ -203,17 +203,17 @@
   },
   "97/0": {
    "base": true,
-   "digest": "25cbf47dae6edc6a5090e3e60810b4bc",
+   "digest": "0a0afca2ab824d07021b2168a9a6b61a",
    "method": "placed",
    "name": "SLVT drawing",
-   "shapes": 15117
+   "shapes": 15119
   },
   "98/0": {
    "base": true,
-   "digest": "2a9dc1c01a9422c789b87806635487d2",
+   "digest": "ccc3bb8d845c9840104b5c62c4160dca",
    "method": "placed",
    "name": "LVT drawing",
-   "shapes": 64091
+   "shapes": 64683
   }
  },
  "routing_layers": [
