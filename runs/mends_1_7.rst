@@ -118,8 +118,8 @@ stage ends the scan_en tree with a buffer at the port, and the repair and
 global route stages repair hold once more with the shift constraints. On the
 rebuilt layouts the same groups passed on capers_cdr_lp_leak,
 capers_cdr_revb, capers_cdr_fast_revb and capers_cdr_compact_leak, and on
-capers_cdr (``--only slack,sdc,constrained,exceptions``) scan_en's paths
-gave the figures below.
+capers_cdr (``--only slack,sdc,constrained,exceptions``, layout of commit
+999f563) scan_en's paths gave the figures below.
 
 =====================================  ===========  ===========
 scan_en, shift mode, capers_cdr        SS           FF
@@ -129,10 +129,16 @@ hold, clock gate test enables          +303.1 ps    +150.5 ps
 setup, worst (a clock gate's enable)   +6.895 ns    +7.429 ns
 =====================================  ===========  ===========
 
-The shift repair in the global route stage found no violation and padded
-645 narrow endpoints with 347 buffers (capers_cdr). The shift models now
-carry scan_en's setup and hold arcs to both clocks, and the arc comparison
-found them within 0.005 ps of flat timing.
+The shift repair in the global route stage found no violation but padded
+645 ends that met hold narrowly, with 347 buffers (capers_cdr), which the
+functional repair had already padded. With the fast grade this took the
+lanes region to 65.0% of its area with spares, and the own layout check
+failed it against its limit of under 65% in the second release 1.7 run. The
+shift repair now mends only the ends that miss its 10 ps margin
+(``-hold_missed_only``): 2 or 3 buffers at the repair stage and none at
+global route. The fast grade's lanes region came to 64.7% and capers_cdr's
+to 64.5%. The shift models carry scan_en's setup and hold arcs to both
+clocks, and the arc comparison found them within 0.005 ps of flat timing.
 
 4 Development layouts
 ---------------------
@@ -144,23 +150,27 @@ nets above it. A third pass brings it to +22.9 ps, with the port registers
 within 19.6 ps. The leakage ECO and revision B's metal-only stage ran
 unchanged on the new layouts, and revision B's start digests were written
 again from the new leakage ECO layouts. The table gives the flow's own
-figures of the development build (commit 999f563) that the release 1.7
-digests hold.
+figures of the development build of commit 3fc2f7a, whose layouts the
+release 1.7 digests hold.
 
 =========================  ==========  ==========  ==========  ==========
 layout                     setup SS    hold FF     setup FF    hold SS
 =========================  ==========  ==========  ==========  ==========
-capers_cdr                 +49.1       +8.7        +265.1      +25.3
-capers_cdr_leak            +9.6        +8.7        n/r         n/r
-capers_cdr_revb            +9.6        +8.7        +236.8      +25.2
-capers_cdr_fast            +51.0       +9.8        +210.1      +25.6
-capers_cdr_fast_leak       +9.5        +9.7        n/r         n/r
-capers_cdr_fast_revb       +9.5        +9.7        +188.2      +25.6
-capers_cdr_compact         +71.6       +9.5        +269.6      +26.7
-capers_cdr_compact_leak    +9.5        +9.5        n/r         n/r
-capers_cdr_lp              +46.6       +9.8        +260.8      +25.3
-capers_cdr_lp_leak         +9.6        +10.1       n/r         n/r
+capers_cdr                 +45.5       +9.9        +264.0      +24.8
+capers_cdr_leak            +9.5        +9.5        n/r         n/r
+capers_cdr_revb            +9.5        +9.5        +242.3      +24.5
+capers_cdr_fast            +52.3       +9.8        +209.1      +25.5
+capers_cdr_fast_leak       +9.8        +9.7        n/r         n/r
+capers_cdr_fast_revb       +9.7        +9.7        +186.8      +25.5
+capers_cdr_compact         +48.8       +9.4        +270.9      +25.6
+capers_cdr_compact_leak    +9.5        +9.4        n/r         n/r
+capers_cdr_lp              +38.3       +8.9        +260.1      +25.3
+capers_cdr_lp_leak         +9.5        +8.9        n/r         n/r
 =========================  ==========  ==========  ==========  ==========
+
+The layouts of commit 999f563, before the port buffer's net was renamed and
+before the shift repair was narrowed, gave +49.1, +51.0, +71.6 and +46.6 ps
+of setup at SS on the four base layouts.
 
 The sign-off figures of the same layouts are in the run record "Release
 1.7".

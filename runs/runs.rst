@@ -87,6 +87,10 @@ lp, dev sign-off         low_power_derivative      sign-off        +71.2      0 
 lp ECO, dev              low_power_derivative      sign-off        +9.9       0       +9.4       0         0 (S)    11,259
 rel. 1.6, lp             release_1_6               sign-off PASS   +71.2      0       +9.4       0         0 (S)    11,259
 rel. 1.6, lp ECO         release_1_6               sign-off PASS   +9.9       0       +9.4       0         0 (S)    11,259
+lp, two tap passes       mends_1_7                 7_cts failed    n/r        n/r     n/r        n/a       n/a      n/r
+lp ECO, scan_en free     mends_1_7                 slack FAIL      +9.7       0       -73.5 (H)  0         n/r      n/r
+lp ECO, shift repair     mends_1_7                 slack PASS      +9.8       0       +10.1      0         n/r      n/r
+rel. 1.7, first try      release_1_7               sign-off FAIL   n/r        n/r     n/r        0         n/r      n/r
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -118,3 +122,9 @@ whose TNS and hold are listed there. The lp rows are the low-power
 derivative in the compact's outline. Its development sign-off runs failed
 only the rebuilt check, since its hand-off views were committed after the
 runs started, and the record check.
+The release 1.7 rows are the layouts built again for the snapshot,
+post and scan_en mends. The scan_en rows are the sign-off's slack and
+electrical groups on the development build, and (H) marks the shift mode's
+hold at FF, on scan_en to an SE pin. The first release 1.7 run failed every
+check that reads the netlist, on an instance and a net of one name, and
+was stopped after its first two configurations.
