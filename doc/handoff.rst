@@ -22,44 +22,58 @@ revision B of both grades, section 12 the compact derivative of the
 released grade, capers_cdr_compact, and section 13 its low-power derivative,
 capers_cdr_lp.
 
-Both grades are handed off from release 1.3. The views of each grade are
+Both grades are handed off from release 1.7. The views of each grade are
 built from its leakage ECO's routed database (build/capers_cdr_leak and
 build/capers_cdr_fast_leak) by ``make handoff`` and
-``make GRADE=capers_cdr_fast handoff``, which the release run calls after
-rebuilding both grades from synthesis to GDS. The release run is that of
-the run record "Release 1.3", on a clean clone of commit f6381fb::
+``make GRADE=capers_cdr_fast handoff``. The release run rebuilds all ten
+layouts from synthesis to GDS, builds every hand-off and then signs off
+each configuration. It runs on a clean clone of commit 239df76::
 
-    make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=6
+    make signoff SIGNOFF_FLAGS=--record THREADS=4
 
-Every figure in this datasheet comes from that run unless it is marked as
-from an earlier release. The committed LEF and timing models (handoff/ for
-the released grade, handoff/capers_cdr_fast/ for the fast grade) are byte
-for byte the views that the run built, and the sign-off's rebuilt check
-passed 7 of 7 files in every configuration that reached it. The timing
-models were committed at d9d8478 from layouts built by the same flow. The
-LEFs are unchanged from release 1.2.1.
+Each figure in this datasheet names its run. Figures of the layouts and
+views come from the development build of commit 3fc2f7a, from which the
+release 1.7 layout digests were written. The sign-off figures and the own
+checks' results are those of the release 1.7 run, unless a section names
+the development build for an own check. The release run holds
+each of its ten rebuilt layouts to that digest (``make
+layout_digest_check``), so both runs describe the same layouts. The
+committed LEF and timing models (handoff/ for the released grade,
+handoff/capers_cdr_fast/ for the fast grade) were written by ``make
+handoff-commit``, and the development build rebuilt every one of them byte
+for byte. The LEFs are those of release 1.6, and every timing model changed
+with the layouts.
 
-Release 1.3 is revision A with spare cells in the base layers of both
+Release 1.7 is revision A with spare cells in the base layers of both
 grades (section 4.5), so that a later change of function can be made in
-metal only. It differs from release 1.2.1 in these points:
+metal only. It differs from release 1.6 in these points, each of which
+changes every layout:
 
-* The spare stage places 46 groups of 736 LVT cells before global
-  placement, with every input tied and every output left open.
-* The clock-slew repair judges the driver pins of the clock tree too, and
-  the constraints hold the spare flops' clocks low by case analysis.
-* The leakage ECO keeps the fan-in cones of 66 endpoints at base Vt with
-  at least 60 ps of setup slack at SS (section 7), and a path that fails
-  with no swap near it takes back its whole fan-in cone.
-* The phasor memory takes no write while the core is in reset (run record
-  "Phasor memory write at the end of a scan").
+* A status snapshot waits until the loops of a window have finished, so
+  that one snapshot never mixes the results of two windows (specification,
+  section 6.4).
+* An APPLY or hypothesis 7 write whose wait for a set or commit ends in a
+  core reset ends with ERROR, as one that arrives during the reset does.
+* scan_en is timed in the shift mode, with one budget at core_clk's mean
+  arrival (section 3). The scan stage ends the scan_en tree with a buffer
+  at the port, and the repair and global-route stages also repair hold in
+  the shift mode, at the scan_en ends that miss the margin.
 
-All four configurations gave SIGNOFF PASS in the release run. The recorded
-run of the released grade's leakage ECO (capers_cdr_leak) was killed when
-the machine ran out of memory, and passed when run again alone on the same
-build. The own checks ran again with the clock-slew check of commit
-8a960b1, which sets the 46 tied spare clocks aside, and passed on all four
-layouts (run record "Release 1.3"). This datasheet keeps the name "released grade"
-for capers_cdr.
+In the release run ``make layout_digest_check`` found all ten rebuilt
+layouts equal to their release 1.7 digests, so the development build's
+figures describe the release layouts. When the figures of this datasheet
+were taken the release run had signed off eight of the ten configurations,
+and every one gave SIGNOFF PASS: the base layouts of the two grades and of
+the compact derivative with 30 checks passed, and their leakage ECOs and the
+two revision B layouts with 31. The own checks behind each of these runs
+passed and refused their bad inputs. The sign-off runs of the low-power
+derivative (capers_cdr_lp and capers_cdr_lp_leak) had not finished, and
+neither had the checks of each grade's hand-off and ECO, which run last
+(``make handoff-bad``, the ECO checks of section 11.5, the low-power
+derivative's LEF and access checks). The power split of section 13.3 needs
+the derivative's run. Every figure that only these give is marked as not
+run for release 1.7. This datasheet keeps the name "released grade" for
+capers_cdr.
 
 2 Views
 =======
@@ -164,7 +178,9 @@ cut resistances of the platform's RC file, and the final stage and the
 hand-off both run it. Its SPEF equals the sign-off's parasitics of each
 corner line for line, the header aside. The own check ``own_parasitics``
 (scripts/own_checks.mk, scripts/spef_compare.py) compares the two after
-every sign-off run and fails on any other difference.
+every sign-off run and fails on any other difference. In the release 1.7
+run it found the hand-off SPEF of the released grade (60,353 nets) equal to
+the leakage ECO's parasitics at SS, TT and FF.
 
 ASAP7 has one set of extraction rules and no corner models for the wires, so
 one SPEF serves the three corners under three names. The corners differ
@@ -185,10 +201,10 @@ each port delay.
 The files are written by OpenSTA, not by the layout tool, because the
 sign-off reads the constraints in OpenSTA and the two timers choose the
 reference registers apart. The layout tool reads the OpenSTA files with the
-same ports constrained. Its slacks on them differ from those it
-gives on the mode's files by up to 7.1 ps in func and 23.6 ps in shift,
-because on the mode's files it takes a reference register of its own
-choice.
+same ports constrained. On the released grade's views of the development
+build its slacks on them differ from those it gives on the mode's files by
+up to 11.8 ps in func and in shift, because on the mode's files it takes a
+reference register of its own choice.
 
 2.5 Timing models
 -----------------
@@ -218,65 +234,85 @@ an ideal clock edge with 0 ps input slew and 5 fF. Setup and hold are timed
 with the constraints' derate and clock-to-output without it, as the models
 are written.
 
-In release 1.5 the comparison ran on revision B's release 1.4 models of the
-released grade and on the compact derivative's models. The fast grade's
-committed revision B models were compared afterwards by
-``make arc_compare ARC_CONFIG=capers_cdr_fast_revb``, which reads the SPEF
-and constraints of the built hand-off folder and first requires each
-committed model to equal the one built there byte for byte. That run timed
-the development build, whose final DEF of capers_cdr_fast_revb has the
-SHA-256 that the release 1.4 layout digest records. The low-power
-derivative's committed models were compared in the same way by ``make
-GRADE=capers_cdr_lp ARC_CONFIG=capers_cdr_lp arc_compare``, on its leakage
-ECO of the development build (section 13). Every arc agreed
-within 0.25 ps (setup and hold) and 1.0 ps (clock-to-output), tolerances
-that were set after the first run's figures were seen.
+For release 1.7 the comparison ran on the committed models of all six
+hand-offs, against the development build of 3fc2f7a. ``make arc_compare``
+compared the released grade, ``make GRADE=capers_cdr_fast arc_compare`` the
+fast grade and ``make GRADE=capers_cdr_compact arc_compare`` the compact
+derivative, each on its built hand-off folder. ``make GRADE=capers_cdr_fast
+ARC_CONFIG=capers_cdr_fast_revb arc_compare`` and ``make GRADE=capers_cdr_lp
+ARC_CONFIG=capers_cdr_lp arc_compare`` compared the fast grade's revision B
+and the low-power derivative, and the released grade's revision B was
+compared in the same way with ARC_MODELS, ARC_VIEWS and ARC_LAYOUT set to
+handoff/revb, build/handoff/capers_cdr_revb and build/capers_cdr_revb. Each
+of these four runs first requires every committed model to equal the one
+built in the hand-off folder byte for byte, and all did. The tolerances are
+0.25 ps for setup and hold and 1.0 ps for clock-to-output, set after the
+first run's figures were seen.
+
+Every arc of the two grades, in both revisions, agreed within the
+tolerances. The comparison failed on both derivatives, on the setup arcs of
+a few AHB write data inputs. In the compact's SS models of both modes the
+setup of ahb_hwdata[5] lies 0.269 ps above the flat figure. In the
+low-power derivative's models of both modes those of ahb_hwdata[1],
+ahb_hwdata[2], ahb_hwdata[5] and ahb_hwdata[7] lie up to 0.453 ps above it
+at SS, 0.410 ps at TT and 0.252 ps at FF. Every other arc of the
+derivatives agreed. The failing arcs are
+pessimistic by under 0.5 ps, so a top timed with them is not put at risk,
+but the derivatives' models do not pass the comparison, and the cause was
+not found.
 
 The table gives the worst difference, model less flat, of each kind over
-both modes, in ps. Every model has 304 setup arcs on 151 inputs, 298 hold
-arcs on 149 inputs and 166 arcs of each clock-to-output kind on 83 outputs.
+both modes, in ps. Every functional model has 304 setup arcs on 151 inputs
+and 298 hold arcs on 149 inputs. Every shift model has 308 setup arcs on 152
+inputs and 302 hold arcs on 150 inputs, the eight arcs of scan_en included.
+Every model has 166 arcs of each clock-to-output kind on 83 outputs.
 
-====================  =================  ======  ======  ======  =============  =============
-models                run                corner  setup   hold    output, late   output, early
-====================  =================  ======  ======  ======  =============  =============
-capers_cdr_revb       release 1.4 build  SS      +0.114  +0.005  +0.612         -0.602
-\                                        TT      +0.071  +0.005  +0.478         -0.402
-\                                        FF      +0.058  -0.005  +0.432         -0.265
-capers_cdr_compact    release 1.5 build  SS      +0.118  -0.005  +0.525         -0.651
-\                                        TT      +0.066  -0.005  +0.483         -0.431
-\                                        FF      +0.073  -0.005  +0.352         -0.302
-capers_cdr_fast_revb  development build  SS      +0.158  -0.005  +0.467         -0.563
-\                                        TT      +0.079  +0.005  +0.436         -0.354
-\                                        FF      +0.088  +0.005  +0.342         -0.256
-capers_cdr_lp         development build  SS      +0.116  -0.005  +0.575         -0.677
-\                                        TT      +0.063  +0.005  +0.422         -0.428
-\                                        FF      +0.077  -0.005  +0.456         -0.287
-====================  =================  ======  ======  ======  =============  =============
+====================  ======  ======  ======  =============  =============
+models                corner  setup   hold    output, late   output, early
+====================  ======  ======  ======  =============  =============
+capers_cdr            SS      +0.227  +0.005  +0.516         -0.565
+\                     TT      +0.125  +0.005  +0.488         -0.366
+\                     FF      +0.138  +0.005  +0.414         -0.266
+capers_cdr_revb       SS      +0.225  -0.005  +0.515         -0.561
+\                     TT      +0.128  -0.005  +0.489         -0.365
+\                     FF      +0.137  -0.005  +0.414         -0.268
+capers_cdr_fast       SS      +0.165  +0.005  +0.464         -0.610
+\                     TT      +0.131  -0.005  +0.545         -0.406
+\                     FF      +0.121  -0.005  +0.318         -0.272
+capers_cdr_fast_revb  SS      +0.162  +0.005  +0.461         -0.613
+\                     TT      +0.130  -0.005  +0.541         -0.401
+\                     FF      +0.123  -0.005  +0.317         -0.274
+capers_cdr_compact    SS      +0.269  -0.005  +0.536         -0.615
+\                     TT      +0.219  -0.005  +0.482         -0.389
+\                     FF      +0.192  -0.005  +0.381         -0.279
+capers_cdr_lp         SS      +0.453  -0.005  +0.848         -0.879
+\                     TT      +0.410  -0.005  +0.327         -0.553
+\                     FF      +0.252  -0.005  +0.262         -0.372
+====================  ======  ======  ======  =============  =============
 
-The flat clock-to-output times with the derate are 1.048 to 1.051 times the
-late arcs and 0.950 to 0.952 times the early ones. In these models
-ahb_htrans[0], scan_en and test_mode have no arc and no flat path, because
-they were written while the shift constraints held scan_en at 1. Shift
-models written from the present constraints give scan_en arcs to both
-clocks, and the comparison holds them to flat timing as it does every other
-input's. The setup arcs of
-the hclk inputs, which pass through the AHB decode, are up to 0.158 ps above
-the flat figure (ahb_hwdata[5] of the fast grade's revision B at SS), and
-the cause was not found. Those of the core_clk inputs are within 0.006 ps.
-The comparison refused a model with 10 ps added to one setup arc and flat
-figures that had lost one output, and the runs of the fast grade's revision
-B and of the low-power derivative also refused that model in place of the
-one in the hand-off folder.
+The flat clock-to-output times with the derate are 1.048 to 1.052 times the
+late arcs and 0.950 to 0.952 times the early ones. ahb_htrans[0] and
+test_mode have no arc and no flat path in any model, and scan_en has none
+in the functional models, where it is held at 0. In the shift models the
+eight arcs of scan_en, setup and hold to each clock, agree with flat timing
+within 0.005 ps. The setup arcs of the hclk inputs, which pass through the
+AHB decode, are up to 0.227 ps above the flat figure in the two grades
+(ahb_hwdata[22] of the released grade at SS) and up to 0.453 ps in the
+derivatives, as above. Those of the core_clk inputs are within 0.006 ps.
+``make arc_compare_bad`` on the released grade's hand-off and on the fast
+grade's revision B refused a model with 10 ps added to one setup arc, flat
+figures that had lost one output, and that model in place of the one in the
+hand-off folder.
 
 The reset ports are the exception to the models' agreement with the
 constraints. Every path from core_rst_n and hresetn is bounded by
 set_max_delay -ignore_clock_latency, which the models leave out, so their
 setup arcs hold the register setup with the clock tree counted. They agree
-with flat timing with that bound lifted, within 0.006 ps. Against the bound
-they are 82 to 196 ps optimistic, and core_rst_n to hclk in func 1,695 to
-1,752 ps, in revision B's models of the released grade. In the fast grade's
-they are 75 to 187 ps and 1,775 to 1,822 ps optimistic. The top must bound
-these paths itself.
+with flat timing with that bound lifted, within 0.01 ps. Against the bound
+the released grade's models of both revisions are 84 to 186 ps optimistic,
+and core_rst_n to hclk in func 1,696 to 1,750 ps. The fast grade's are 78 to
+178 ps and 1,787 to 1,840 ps optimistic. The top must bound these paths
+itself.
 
 Each clock-to-output arc has a second timing group, marked sdf_cond "1'b1",
 which holds its early times. The tool leaves out path exceptions with
@@ -290,11 +326,11 @@ The figures in this section are read at an ideal clock edge, with inputs
 switching in 0 ps and outputs loaded with the 5 fF of the specification.
 Clock-to-output counts from the clock port, so it holds the clock tree's
 delay. The port budgets of section 3 count from the mean register arrival
-instead. The figures come from the reports liberty.rpt and
-liberty_shift.rpt of the release 1.3 build (HANDOFF_DIR/work). The
-minimum periods and early times are read from the models' minimum_period
-groups and early timing groups at the same point, with the Liberty reader
-of flow/handoff_check.py.
+instead. The figures come from the reports liberty.rpt and liberty_shift.rpt
+of the development build (HANDOFF_DIR/work), whose models are the committed
+ones. The minimum periods and early times are read from the models'
+minimum_period groups and early timing groups at the same point, with the
+Liberty reader of flow/handoff_check.py.
 
 2.5.1 Functional models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,13 +341,13 @@ those from the clock port to the registers, early and late.
 =========================  ==============  ==============  ==============
 figure                     SS              TT              FF
 =========================  ==============  ==============  ==============
-ahb_* clock-to-output      342.0-449.1 ps  235.3-305.1 ps  174.7-222.8 ps
-phase_* clock-to-output    457.4-540.0 ps  315.7-364.7 ps  237.0-268.1 ps
-scan_out clock-to-output   352.6-543.5 ps  243.6-375.0 ps  182.4-280.1 ps
-core_clk tree, early/late  178.1/262.7 ps  132.4/191.4 ps  106.9/151.2 ps
-hclk tree, early/late      143.6/174.8 ps  104.0/125.2 ps  81.3/98.0 ps
-core_clk minimum period    879.3 ps        624.8 ps        490.7 ps
-hclk minimum period        1231.9 ps       846.9 ps        632.0 ps
+ahb_* clock-to-output      343.9-448.3 ps  237.8-304.7 ps  177.6-223.4 ps
+phase_* clock-to-output    445.7-524.8 ps  307.4-358.8 ps  230.2-265.5 ps
+scan_out clock-to-output   341.4-617.3 ps  236.6-422.8 ps  178.7-313.8 ps
+core_clk tree, early/late  182.2/237.2 ps  134.1/171.8 ps  106.6/135.5 ps
+hclk tree, early/late      141.3/170.4 ps  104.5/123.7 ps  83.5/98.4 ps
+core_clk minimum period    879.4 ps        622.0 ps        489.7 ps
+hclk minimum period        1193.1 ps       820.1 ps        609.4 ps
 =========================  ==============  ==============  ==============
 
 2.5.2 Scan shift models
@@ -327,7 +363,8 @@ that clock's registers. The functional ports
 keep their arcs, as the shift constraints keep their budgets. With
 test_mode at 1 the resets bypass their synchronizers and reach the
 registers' synchronous resets, so core_rst_n and hresetn get setup arcs of
-several hundred ps where the functional models give -43 to -85 ps. The clock trees are those of the functional models.
+several hundred ps where the functional models give -47 to -84 ps. The
+clock trees are those of the functional models.
 
 The shift models give the figures below. Setup and hold count from the
 clock port's edge, and a negative setup lets the data arrive after it.
@@ -335,25 +372,28 @@ clock port's edge, and a negative setup lets the data arrive after it.
 =============================  ==================  ==================  ==================
 figure                         SS                  TT                  FF
 =============================  ==================  ==================  ==================
-scan_in setup                  -56.6 to -9.0 ps    -52.7 to -15.9 ps   -48.1 to -20.6 ps
-scan_in hold                   87.1 to 133.7 ps    68.4 to 106.3 ps    59.5 to 91.8 ps
-scan_out clock-to-output       352.6-543.5 ps      243.6-375.0 ps      182.4-280.1 ps
-scan_out, early times          334.5-490.8 ps      232.4-339.5 ps      174.2-254.4 ps
-core_rst_n setup               629.5 ps            415.4 ps            295.9 ps
-hresetn setup                  943.2 ps            619.2 ps            438.9 ps
-core_clk minimum period        896.7 ps            624.8 ps            490.7 ps
-hclk minimum period            1205.1 ps           823.8 ps            609.9 ps
+scan_in setup                  -52.6 to 28.1 ps    -48.5 to 4.9 ps     -43.9 to -6.4 ps
+scan_in hold                   48.4 to 128.0 ps    46.2 to 100.4 ps    47.3 to 86.3 ps
+scan_en setup, core_clk/hclk   885.8/714.1 ps      583.6/480.8 ps      423.2/351.6 ps
+scan_en hold, core_clk/hclk    114.4/-35.1 ps      92.6/-19.2 ps       83.8/-6.5 ps
+scan_out clock-to-output       341.4-617.3 ps      236.6-422.8 ps      178.7-313.8 ps
+scan_out, early times          321.9-527.3 ps      223.9-371.2 ps      169.1-281.6 ps
+core_rst_n setup               494.6 ps            321.7 ps            225.3 ps
+hresetn setup                  829.2 ps            536.9 ps            375.7 ps
+core_clk minimum period        879.4 ps            622.0 ps            489.7 ps
+hclk minimum period            1193.1 ps           820.1 ps            609.4 ps
 =============================  ==================  ==================  ==================
 
 Shift runs both clocks at 10 ns, and the scan ports have 2.0 ns of input and
-output delay (section 3), so setup leaves more than 7.5 ns even at SS.
-The layout tool's timing of the shift constraints at SS
+output delay (section 3), so setup leaves more than 7.5 ns at the scan ports
+even at SS. The layout tool's timing of the shift constraints at SS
 (sdc_shift.layout_reference in HANDOFF_DIR/work) gives the scan ports setup
-slacks of 7,597 to 7,793 ps and hold slacks of 46.0 to 65.7 ps at scan_in
-and 106.3 to 237.6 ps at scan_out. The binding figure at the top is the hold
-at scan_in. The top must hold each scan_in bit for the arc's figure after
-the clock edge at the block's clock port, plus its own hold uncertainty,
-which is up to 133.7 ps at SS and 91.8 ps at FF.
+slacks of 7,520 to 7,800 ps and hold slacks of 45.9 to 84.9 ps at scan_in
+and 100.5 to 292.9 ps at scan_out, and scan_en 6,862 ps of setup and
+59.5 ps of hold. The binding figure at the top is the hold at scan_in. The
+top must hold each scan_in bit for the arc's figure after the clock edge at
+the block's clock port, plus its own hold uncertainty, which is up to
+128.0 ps at SS and 86.3 ps at FF.
 
 scan_en is free in shift, so no clock gate's test enable is held, and
 OpenSTA passes the clock through every gate as the layout tool does. On the
@@ -413,26 +453,34 @@ with the clock latency ignored, and have no hold check, because they are
 synchronized inside the block.
 
 scan_en is held at 0 in func. In shift it has one budget on core_clk, a
-maximum input delay of 2.0 ns (a fifth of the 10 ns period) and a minimum
-of 0 ps, counted from core_clk's mean arrival. Both clocks run in phase at
-10 ns in shift, so the same budget times the hclk registers too, and the
+maximum input delay of 2.0 ns (a fifth of the 10 ns period) and a minimum of
+0 ps, counted from core_clk's mean arrival. Both clocks run in phase at 10
+ns in shift, so the same budget times the hclk registers too, and the
 tester's single scan_en edge is checked against the registers of both
 clocks. No second budget is given from hclk's own mean arrival, which lies
-73 ps earlier at SS on the shorter tree, because the timer would also check
-that budget against the core_clk registers. Through its buffer tree
-scan_en reaches the SE pin of every scan flop on the chains and the test
-enable (SE) of every clock gate, 74 gates on core_clk and 24 on hclk, and
-no other pin.
+58.3 ps earlier at SS on the shorter tree in the release 1.7 run, because
+the timer would also check that budget against the core_clk registers.
+Through its buffer tree scan_en reaches the SE pin of every scan flop on the
+chains and the test enable (SE) of every clock gate, 74 gates on core_clk
+and 24 on hclk, and no other pin.
 
 Port delays count from the mean arrival of the clock at the block's
 registers, not from the clock port. The sign-off holds the clock arrival at
 every register on a port path within 5% of the clock's period of that mean
-(44.4 ps on core_clk and 125 ps on hclk in func). On the base layout at SS
-the mean is 239.1 ps on core_clk and 166.5 ps on hclk, and the port
-registers lie within 28.2 ps and 4.0 ps of it (28.1 ps and 4.0 ps on the
-ECO, which leaves the clock tree as it is). At the top, a port delay of the block's budget therefore
-starts at the clock port plus the block's mean insertion delay, which lies
-between the early and late clock tree delays of section 2.5.
+(44.4 ps on core_clk and 125 ps on hclk in func). In shift, where scan_en
+makes every scan flop a port register, it holds them within 0.5 ns, and the
+report key port_skew_ns takes the worse of the two modes. In the release 1.7
+run the mean at SS on the base layout is 228.5 ps on core_clk and 170.2 ps
+on hclk, and the port registers of func lie within 8.5 ps and 5.1 ps of it
+(8.4 ps and 5.1 ps on the ECO, which leaves the clock tree as it is), and
+those of shift within 26.0 ps on core_clk. The flow's
+final report of the development build (final_arrivals.rpt), whose timer
+reads the clock arrivals later than the sign-off's, gives a mean at SS of
+248.7 ps on core_clk and 186.0 ps on hclk on the base layout, with the port
+registers within 9.3 ps and 7.7 ps of it. At the top, a port delay of the
+block's budget therefore starts at the clock port plus the block's mean
+insertion delay, which lies between the early and late clock tree delays of
+section 2.5.
 
 4 Clocks, resets and modes
 ==========================
@@ -494,10 +542,10 @@ at most 600 flops (flow settings scan_chains and scan_max_length), each in one
 clock domain, with the synchronizer flops left off. Chain i runs from
 scan_in[i] to scan_out[i]. The scan flops (SDFH) drive only QN, so a chain
 with an odd count of inversions delivers at scan_out the complement of the
-bit shifted in at scan_in. The chains of the handed-off layout are listed below,
-from scripts/scan_chains.py on the hand-off netlist
-(capers_cdr_scan_chains.rpt), which agrees with the stitching report of the
-layout.
+bit shifted in at scan_in. The chains of the handed-off layout of the
+development build are listed below, from scripts/scan_chains.py on the
+hand-off netlist (capers_cdr_scan_chains.rpt), which agrees with the
+stitching report of the layout.
 
 =====  ========  =====  =======
 chain  clock     flops  inverts
@@ -505,22 +553,22 @@ chain  clock     flops  inverts
 0      core_clk  532    no
 1      core_clk  533    yes
 2      core_clk  533    yes
-3      core_clk  532    no
-4      core_clk  533    yes
+3      core_clk  533    yes
+4      core_clk  532    no
 5      hclk      458    no
 6      core_clk  533    yes
 7      core_clk  533    yes
-8      core_clk  532    no
+8      core_clk  533    yes
 9      core_clk  533    yes
-10     core_clk  533    yes
-11     core_clk  532    no
+10     core_clk  532    no
+11     core_clk  533    yes
 12     hclk      459    yes
 13     core_clk  533    yes
 14     core_clk  533    yes
 15     core_clk  533    yes
 =====  ========  =====  =======
 
-The 16 chains hold 8,375 flops.
+The 16 chains hold 8,376 flops.
 
 4.5 Spare cells
 ---------------
@@ -553,39 +601,41 @@ the constraints hold the spare flops' CLK pins at 0 by case analysis.
 The groups lie on a grid in each floorplan region, denser where control
 logic lives, and one group sits in each bank channel of the macro band. The
 table below gives the groups and the densities that the project's layout
-check (``make own_layout``) reported in the release 1.3 run, the same on
-each grade's base and ECO layouts. Densities count spares with the function
-cells, and the spare share is the spares' part of the region's free area.
+check (``make own_layout``) reported on the base layouts in the release 1.7
+run. The leakage ECO changes no placement. Densities count spares with the
+function cells, and the spare share is the spares' part of the region's free
+area.
 
 ==========  ========  ======  =====  ======  ==============  ===================
 region      pitch     groups  cells  share   capers_cdr      capers_cdr_fast
 ==========  ========  ======  =====  ======  ==============  ===================
-control     12 um     10      160    2.08%   53.0%           55.5%
-tone_loops  12 um     12      192    2.21%   55.1%           58.5%
-lanes       25 um     12      192    0.48%   63.8%           63.9%
-front_end   25 um     9       144    0.60%   61.9%           62.5%
-macro_band  channel   3       48     0.33%   53.6%           57.9%
+control     12 um     10      160    2.08%   52.6%           55.1%
+tone_loops  12 um     12      192    2.21%   53.1%           59.4%
+lanes       25 um     12      192    0.48%   64.5%           64.7%
+front_end   25 um     9       144    0.60%   59.7%           62.4%
+macro_band  channel   3       48     0.33%   56.8%           61.7%
 ==========  ========  ======  =====  ======  ==============  ===================
 
 The 46 groups hold 736 spares of 90.5 um2, counted apart from the function
-cells. The same check counted 54,695 function cells (8,160.7 um2) in
-capers_cdr and 57,146 (8,386.6 um2) in capers_cdr_fast, so the spares are
-1.33% and 1.27% of the cells. With spares, the cells fill 58.3% and 59.9%
+cells. The same check counted 54,676 function cells (8,146.4 um2) in
+capers_cdr and 58,141 (8,522.5 um2) in capers_cdr_fast, so the spares are
+1.33% and 1.25% of the cells. With spares, the cells fill 58.2% and 60.8%
 of the area left free of the keep-out and the macros. Every region stays
-under the specification's 65%.
+under the specification's 65%, the lanes region of the fast grade with the
+least margin.
 
-Every spare item of the check passed on all four layouts: groups by region and
+Every spare item of the check passed on both base layouts: groups by region and
 their mix against the flow settings, master and Vt, status, region, the
 place of every spare against the spare stage's listing (3_spares.txt), the
 644 open outputs, and the 92 tie nets, each driven by its own tie cell with
 every spare input on it. That includes the CLK pin of each of the 46 spare
-flops, which the first build with spares had left unconnected and the spare
-stage has tied low since commit e5fff89.
+flops, which is tied low with SI and SE.
 
 The pictures below are generated by scripts/spares_picture.py
-(``make spares_picture``) from the final DEFs of the build named in section
-9.1, which equal the release run's. They show every group framed in its
-region's colour over the function cells.
+(``make spares_picture``). They show every group framed in its region's
+colour over the function cells. They were drawn from the final DEFs of
+release 1.3 and were not drawn again for release 1.7, so the function cells
+around the groups are those of the earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -624,16 +674,17 @@ The static drop of the block is judged against the specification's 3% per
 rail, fed over the block's M9 pins. The drops of the top's grid and of the
 block add, and the top's share of the die's limit is set with this figure.
 
-The sign-off's IR check gives the drops below on the base layout, at the
-workload power of section 8. The ECO's drops are the same to 0.001%.
+The sign-off's IR check in the release 1.7 run gives the drops below on the
+base layout, at the workload power of section 8. The ECO's drops are the
+same to 0.01%.
 
 ======  ==========  ===========  ==========================================
 net     drop        of 0.7 V     worst point
 ======  ==========  ===========  ==========================================
-VDD     5.80 mV     0.83%        clock buffer of u_accum_c.u_bank1, at
+VDD     5.92 mV     0.85%        clock buffer of u_accum_c.u_bank1, at
                                  (122.5, 104.0) um
-VSS     6.38 mV     0.91%        clock buffer of u_accum_x.u_bank0, at
-                                 (35.5, 104.2) um
+VSS     6.16 mV     0.88%        clock buffer of u_accum_c.u_bank1, at
+                                 (122.5, 103.7) um
 ======  ==========  ===========  ==========================================
 
 6 Keep-out
@@ -663,35 +714,37 @@ leakage ECO's report and by the project's own check (``make own_vt_mix``).
 The specification allows at most 35% SLVT throughout and asks for at least
 30% RVT after the leakage ECO.
 
-The ECO's report (reports/leak.rpt of build/capers_cdr_leak) gives the
-mixes below over 54,695 function cells. The spares are LVT in both layouts
-and are not counted. The own check counts them with the function cells
-(55,431 cells) and gives SLVT 3.6%, LVT 13.6% and RVT 82.8% on
-build/capers_cdr_leak/final.def, which passes both limits, and SLVT 12.7%,
-LVT 24.7% and RVT 62.6% on the base layout.
+The ECO's report in the development build (reports/leak.rpt of
+build/capers_cdr_leak) gives the mixes below over 54,676 function cells.
+The spares are LVT in both layouts and are not counted. The own check
+counts them with the function cells (55,412 cells). In the release 1.7 run
+it gave SLVT 3.3%, LVT 16.0% and RVT 80.7% on
+build/capers_cdr_leak/final.def, which passes both limits, and SLVT 6.2%,
+LVT 30.4% and RVT 63.5% on the base layout.
 
 ==========  ==========  ==========  ==========
 layout      SLVT        LVT         RVT
 ==========  ==========  ==========  ==========
-ECO         3.7%        12.4%       83.9%
-base        12.9%       23.7%       63.5%
+ECO         3.3%        14.9%       81.8%
+base        6.2%        29.4%       64.3%
 ==========  ==========  ==========  ==========
 
-The ECO swapped 13,573 cells one or two Vt steps up by slack, with the clock
+The ECO swapped 10,496 cells one or two Vt steps up by slack, with the clock
 tree's cells left as they were (run record "Leakage ECO on the routed
 base"). It kept the fan-in cones of the 66 endpoints that revision B
 lengthens (u_cdc.events_q[3], u_regs.ahb_hrdata[0] and the 64 bits of
 u_timing_loop.error_ki_s2 and error_kp_s2) at their base Vt. The least
-setup slack among them after the ECO is +156.5 ps at SS, against the 60 ps
-that they must keep. In the report, the setup WNS at SS falls from
-+46.6 ps to +9.7 ps and the hold WNS at FF stays at +9.0 ps. The report
-gives the leakage below, macros included.
+setup slack among them after the ECO is +146.6 ps at SS
+(u_timing_loop.error_kp_s2[0]), against the 60 ps that they must keep. In
+the report, the setup WNS at SS falls from +45.5 ps to +9.5 ps and the hold
+WNS at FF from +9.9 ps to +9.5 ps. The report gives the leakage below, macros
+included.
 
 ==========  ==========  ==========
 corner      base        ECO
 ==========  ==========  ==========
-SS          1.510 mW    1.220 mW
-TT          0.988 mW    0.942 mW
+SS          1.330 mW    1.210 mW
+TT          0.957 mW    0.939 mW
 ==========  ==========  ==========
 
 8 Power
@@ -711,11 +764,11 @@ These figures, and the workload power that rests on them, are estimates,
 because the macros are abstract views of the kit with typical timing only
 and no layout.
 
-The sign-off's power check gives the base layout a workload power of
-77.81 mW at the typical corner, of which 63.34 mW is the macros' own views,
-and a leakage of 1.005 mW at TT. The ECO's sign-off gives 77.54 mW and
-0.948 mW of leakage at TT. The bench runs core_clk at 888 ps for this workload, against
-the 888.889 ps signed off.
+The sign-off's power check in the release 1.7 run gives the base layout a
+workload power of 77.56 mW at the typical corner, of which 63.33 mW is the
+macros' own views, and a leakage of 0.966 mW at TT. The ECO's sign-off gives
+77.43 mW and 0.945 mW of leakage at TT. The bench runs core_clk at 888 ps
+for this workload, against the 888.889 ps signed off.
 
 9 Speed grade capers_cdr_fast
 =============================
@@ -725,29 +778,26 @@ The fast grade is the same frozen RTL, with LANES = 5, closed at core_clk
 uncertainties and modes, and every port budget but that of the scan ports in
 func. Its hand-off is the same set of views as in section 2.1, built and
 checked by the same rules, and the top uses its models as in section 2.5.3.
-Every figure of this section comes from the fast grade's build of section 1
-(build/handoff/capers_cdr_fast) or from the runs named with it.
+Every figure of this section comes from the development build
+(build/handoff/capers_cdr_fast) or from the release 1.7 run, as named with
+it.
 
 9.1 Footprint and checks
 ------------------------
 
-The fast grade's LEF differs from the released one (handoff/capers_cdr.lef)
-only in its first comment line, which names the routed database. The
-project's footprint check compares the two in outline, pins and
-obstructions::
+The fast grade's LEF equals the released one (handoff/capers_cdr.lef) byte
+for byte, in both revisions. The project's footprint check compares the two
+in outline, pins and obstructions::
 
     python3 scripts/lef_footprint.py --lef build/handoff/capers_cdr_fast/capers_cdr.lef \
         --reference handoff/capers_cdr.lef --macro capers_cdr
 
-In the release 1.2.1 run it printed "PASS,
-build/handoff/capers_cdr_fast/capers_cdr.lef has the outline, 241 pins and
-keep-out on 23 layers of handoff/capers_cdr.lef". In the release 1.3 run the
-own checks stopped at the clock-slew check (section 10) before this one, so
-it did not run. The two LEFs that the run built differ only in that comment
-line, and each equals its committed copy byte for byte, both compared with
-diff and cmp after the run. The check was last seen to fail on a copy with
-phase_valid moved by one M4 track in release 1.2. The items below are
-therefore the same in both grades.
+In the release 1.7 run, as an own check of the fast grade's base layout, it
+printed "PASS, build/handoff/capers_cdr_fast/capers_cdr.lef has the outline,
+241 pins and keep-out on 23 layers of handoff/capers_cdr.lef", and it refused
+a copy with phase_valid moved by one M4 track. The two committed LEFs are
+equal byte for byte, and the development build rebuilt both of them byte for
+byte. The items below are therefore the same in both grades.
 
 ======================  ================================================  =======
 item                    value in both grades                              section
@@ -767,23 +817,25 @@ corners                 SS, TT and FF as in section 2.3                   2.3
 
 The routed layouts of the two grades are shown below as ``make views`` and
 ``make GRADE=capers_cdr_fast views`` draw them from the base layouts, which
-the leakage ECO changes only in cell Vt. The pictures were drawn at commit
-f6381fb from a build of the same sources, whose final.def files equal those
-of the release 1.3 run byte for byte.
+the leakage ECO changes only in cell Vt. The pictures were drawn from the
+development build of commit 999f563, before the shift-mode hold repair was
+narrowed to the ends that miss, so they hold a few hundred more hold
+buffers than the release 1.7 layouts and were not drawn again.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - capers_cdr, release 1.3
-     - capers_cdr_fast, release 1.3
+   * - capers_cdr, release 1.7
+     - capers_cdr_fast, release 1.7
    * - .. image:: img/capers_cdr_routed.png
           :width: 100%
      - .. image:: img/capers_cdr_fast_routed.png
           :width: 100%
 
-Every check of ``make GRADE=capers_cdr_fast handoff`` passed. Its reports
-(build/handoff/capers_cdr_fast/work) give the results below.
+Every check of ``make GRADE=capers_cdr_fast handoff`` passed on the
+development build. Its reports (build/handoff/capers_cdr_fast/work) give the
+results below.
 
 ==========  ==============================================================
 report      result
@@ -791,28 +843,30 @@ report      result
 lef         239 signal pins and VDD, VSS as placed, inside the die and
             outside the keep-out, obstructions on 23 layers, none in the
             keep-out
-netlist     245,430 instances with physical cells and 57,913 without,
+netlist     241,698 instances with physical cells and 58,908 without,
             ports equal
 liberty     the LEF's 239 signal pins and 2 supply pins in every model,
             clock-to-output falling from SS to TT to FF, setup and hold
-            arcs on the 16 scan_in pins of every shift model
+            arcs on the 16 scan_in pins and on scan_en in every shift
+            model
 sdc_func    OpenSTA reads the written file back with every port within
             0.01 ps. The layout tool constrains the same ports, with slacks
-            up to 0.031 ps from those on the mode's files (7.059 ps in the
+            up to 21.528 ps from those on the mode's files (11.767 ps in the
             released grade).
-sdc_shift   The same, with slacks up to 16.010 ps from those on the mode's
-            files in the layout tool (23.638 ps in the released grade).
+sdc_shift   The same, with slacks up to 21.528 ps from those on the mode's
+            files in the layout tool (11.767 ps in the released grade).
 ==========  ==============================================================
 
-The hand-off SPEF equals the parasitics of each corner in the ECO's
-sign-off run (section 9.5) line for line, the header aside (62,396 nets).
+In the release 1.7 run the own check found the hand-off SPEF (63,062 nets)
+equal to the parasitics of the ECO's sign-off run (section 9.5) at SS, TT
+and FF.
 
 9.2 Differences
 ---------------
 
 The fast grade differs from the released one in the items below. Its
 written constraints differ from the released ones only in the core_clk
-period and the bounds set to it, the scan ports' budgets and clocks, and the
+period and the bounds set to it, the scan ports' budgets in func, and the
 registers given as the reference for the mean clock arrival.
 
 =========================  ============================  ============================
@@ -823,12 +877,11 @@ core_rst_n bound, func     888.889 ps                    800 ps
 core_clk crossing bounds   888.889 ps                    800 ps
 scan budget, func          177.8 ps on the core_clk      160 ps on the core_clk
                            chains                        chains
-hclk chains                5 and 12                      6 and 12
 macro power for IR         3 mW per fakeregfile_64x64,   3.34 mW per
                            5 mW for fakeram7_64x256      fakeregfile_64x64, 5.56 mW
                                                          for fakeram7_64x256
 macro power for IR, total  18 + 5 = 23 mW                20.04 + 5.56 = 25.60 mW
-placed cells               54,695 and 736 spares         57,146 and 736 spares
+placed cells               54,676 and 736 spares         58,141 and 736 spares
 design description         design.json                   design_fast.json
 sign-off configurations    signoff/capers_cdr.toml,      signoff/capers_cdr_fast.toml,
                            signoff/capers_cdr_leak.toml  signoff/capers_cdr_fast_leak.toml
@@ -837,28 +890,19 @@ sign-off configurations    signoff/capers_cdr.toml,      signoff/capers_cdr_fast
 The macro power estimates are those of section 8 scaled with the clock, and
 they stay estimates for the same reason.
 
-The chains are stitched by location, so their order differs, and chains 5
-and 6 change places. The table below gives those two chains. Every other
-chain has the clock, length and inversion of section 4.4, and the 16 chains
-still hold 8,375 flops (capers_cdr_scan_chains.rpt of the fast build).
-
-=====  ===============================  ===============================
-chain  capers_cdr (released)            capers_cdr_fast
-=====  ===============================  ===============================
-5      hclk, 458 flops, no inversion    core_clk, 533 flops, inverts
-6      core_clk, 533 flops, inverts     hclk, 458 flops, no inversion
-=====  ===============================  ===============================
-
-In every model of the fast grade scan_in[6] and scan_out[6] therefore have
-their arcs on hclk, and scan_in[5] and scan_out[5] on core_clk. The top's
-test patterns must follow the fast grade's own chain report.
+The chains are stitched by location, so the flops of a chain and their
+order differ between the grades. Every chain of the fast grade has the
+clock, length and inversion of section 4.4, and the 16 chains hold 8,376
+flops (capers_cdr_scan_chains.rpt of the fast grade's development build).
+The top's test patterns must follow the fast grade's own chain report.
 
 9.3 Timing models
 -----------------
 
 The fast grade's models are read as in section 2.5, at an ideal clock edge,
 with inputs switching in 0 ps and outputs loaded with 5 fF. The figures come
-from liberty.rpt and liberty_shift.rpt of the fast build, and the minimum
+from liberty.rpt and liberty_shift.rpt of the fast grade's development
+build, and the minimum
 periods and early times from the models' own groups at the same point. The
 released grade's figures are those of section 2.5. Each figure is the worst
 pin of its group, which is the largest clock-to-output, setup or hold and
@@ -869,40 +913,40 @@ The functional models compare as below, in ps.
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-phase_* clock-to-output        released  540.0     364.7     268.1
-\                              fast      454.6     316.1     237.8
-ahb_* clock-to-output          released  449.1     305.1     222.8
-\                              fast      424.3     289.9     213.1
-scan_out clock-to-output       released  543.5     375.0     280.1
-\                              fast      419.0     292.4     220.2
-bin_* setup                    released  -3.1      -17.5     -24.6
-\                              fast      19.1      2.9       -10.5
-bin_* hold                     released  127.8     102.0     86.6
-\                              fast      113.8     93.0      81.1
-ahb_* setup                    released  546.4     354.9     251.1
-\                              fast      541.7     348.6     250.5
-core_clk tree, early           released  178.1     132.4     106.9
-\                              fast      160.7     122.4     100.9
-core_clk tree, late            released  262.7     191.4     151.2
-\                              fast      241.2     178.1     143.0
-hclk tree, early               released  143.6     104.0     81.3
-\                              fast      123.6     90.9      72.7
-hclk tree, late                released  174.8     125.2     98.0
-\                              fast      149.2     109.0     87.2
-core_clk minimum period        released  879.3     624.8     490.7
-\                              fast      790.3     567.1     450.6
-hclk minimum period            released  1231.9    846.9     632.0
-\                              fast      1245.9    851.3     636.6
+phase_* clock-to-output        released  524.8     358.8     265.5
+\                              fast      459.2     317.4     238.4
+ahb_* clock-to-output          released  448.3     304.7     223.4
+\                              fast      437.4     299.9     222.5
+scan_out clock-to-output       released  617.3     422.8     313.8
+\                              fast      529.9     372.0     283.2
+bin_* setup                    released  5.9       -4.8      -15.0
+\                              fast      19.4      2.9       -11.0
+bin_* hold                     released  128.3     103.3     86.5
+\                              fast      125.1     101.3     85.5
+ahb_* setup                    released  609.7     399.9     283.8
+\                              fast      601.2     392.7     279.2
+core_clk tree, early           released  182.2     134.1     106.6
+\                              fast      177.0     131.7     106.2
+core_clk tree, late            released  237.2     171.8     135.5
+\                              fast      251.3     180.4     141.4
+hclk tree, early               released  141.3     104.5     83.5
+\                              fast      144.5     106.8     85.2
+hclk tree, late                released  170.4     123.7     98.4
+\                              fast      169.5     125.7     101.7
+core_clk minimum period        released  879.4     622.0     489.7
+\                              fast      790.2     562.7     440.2
+hclk minimum period            released  1193.1    820.1     609.4
+\                              fast      1261.3    869.1     646.8
 =============================  ========  ========  ========  ========
 
-The worst phase_* output is phase_x[13] in the released grade and
-phase_y[10] in the fast grade (phase_x[9] at TT and FF), and the worst
-bin_* setup is that of bin_valid in both. At 800 ps the phase_* budget
-leaves 89 ps less after the 445 ps output delay, and the worst phase_*
-clock-to-output at SS is 85.4 ps shorter in the fast grade. The worst bin_*
-setup at SS grows by 22.2 ps. In the functional models the resets' setup
-arcs at SS are -62.8 ps (core_rst_n) and -70.4 ps (hresetn), against
--53.6 ps and -85.4 ps in the released grade.
+The worst phase_* output is phase_x[5] in the released grade and
+phase_y[12] in the fast grade (phase_x[12] at FF), and the worst bin_*
+setup is that of bin_valid in both. At 800 ps the phase_* budget leaves
+89 ps less after the 445 ps output delay, and the worst phase_*
+clock-to-output at SS is 65.6 ps shorter in the fast grade. The worst bin_*
+setup at SS grows by 13.5 ps. In the functional models the resets' setup
+arcs at SS are -90.2 ps (core_rst_n) and -79.6 ps (hresetn), against
+-59.3 ps and -84.4 ps in the released grade.
 
 The shift models compare as below, in ps. Their clock trees and
 clock-to-output arcs are those of the functional models.
@@ -910,72 +954,78 @@ clock-to-output arcs are those of the functional models.
 =============================  ========  ========  ========  ========
 figure                         grade     SS        TT        FF
 =============================  ========  ========  ========  ========
-scan_in setup                  released  -9.0      -15.9     -20.6
-\                              fast      9.8       -2.3      -10.2
-scan_in hold                   released  133.7     106.3     91.8
-\                              fast      134.6     104.8     89.2
-scan_out early time            released  334.5     232.4     174.2
-\                              fast      294.5     203.3     151.6
-core_rst_n setup               released  629.5     415.4     295.9
-\                              fast      562.5     359.7     249.2
-hresetn setup                  released  943.2     619.2     438.9
-\                              fast      989.4     646.1     460.4
-core_clk minimum period        released  896.7     624.8     490.7
-\                              fast      790.3     567.1     450.6
-hclk minimum period            released  1205.1    823.8     609.9
-\                              fast      1191.3    815.2     610.0
+scan_in setup                  released  28.1      4.9       -6.4
+\                              fast      10.2      -7.5      -15.6
+scan_in hold                   released  128.0     100.4     86.3
+\                              fast      127.0     99.0      84.0
+scan_en setup                  released  885.8     583.6     423.2
+\                              fast      899.6     606.9     443.1
+scan_en hold                   released  114.4     92.6      83.8
+\                              fast      129.4     103.1     84.6
+scan_out early time            released  321.9     223.9     169.1
+\                              fast      330.5     231.1     173.6
+core_rst_n setup               released  494.6     321.7     225.3
+\                              fast      524.3     336.1     237.2
+hresetn setup                  released  829.2     536.9     375.7
+\                              fast      987.8     642.2     452.8
+core_clk minimum period        released  879.4     622.0     489.7
+\                              fast      790.2     562.7     440.2
+hclk minimum period            released  1193.1    820.1     609.4
+\                              fast      1229.0    846.7     631.3
 =============================  ========  ========  ========  ========
 
 The hold at scan_in stays the binding figure at the top in shift. The top
-must hold each scan_in bit for up to 134.6 ps at SS and 89.2 ps at FF after
+must hold each scan_in bit for up to 127.0 ps at SS and 84.0 ps at FF after
 the clock edge at the block's clock port, plus its own hold uncertainty.
 The layout tool's timing of the shift constraints at SS
-(sdc_shift.layout_reference of the fast build) gives the scan ports setup
-slacks of 7,703 to 7,807 ps and hold slacks of 36.3 to 82.4 ps at scan_in
-and 97.9 to 155.7 ps at scan_out. OpenSTA on the fast grade's netlist in
-shift (sdc_shift.reference) times scan_in[0] and leaves the other 31 scan
-ports untimed, where the released grade times scan_in[0] and scan_in[5].
+(sdc_shift.layout_reference of the fast grade's development build) gives
+the scan ports setup slacks of 7,603 to 7,798 ps and hold slacks of 48.4 to
+75.1 ps at scan_in and 92.2 to 227.5 ps at scan_out, and scan_en 6,797 ps
+of setup and 46.0 ps of hold. OpenSTA on the fast grade's netlist in shift
+(sdc_shift.reference) times every scan port, as it does in the released
+grade.
 
 9.4 Vt mix and leakage
 ----------------------
 
-The fast grade's leakage ECO report (reports/leak.rpt of
-build/capers_cdr_fast_leak) gives the figures below over 57,146 function
-cells. The ECO swapped 11,883 cells by slack, and the macros' leakage is
-unchanged. It kept the cones of the same 66 endpoints as in the released
-grade (section 7), the least of them at +135.8 ps at SS.
+The fast grade's leakage ECO report in the development build
+(reports/leak.rpt of build/capers_cdr_fast_leak) gives the figures below
+over 58,141 function cells. The ECO swapped 12,760 cells by slack, and the
+macros' leakage is unchanged. It kept the cones of the same 66 endpoints as
+in the released grade (section 7), the least of them at +107.1 ps at SS
+(u_timing_loop.error_ki_s2[7]).
 
 =========================  ==============  ==============
 figure                     base            ECO
 =========================  ==============  ==============
-SLVT / LVT / RVT           11.4 / 33.2 /   6.6 / 20.1 /
-                           55.4 %          73.2 %
-leakage SS                 1.500 mW        1.340 mW
-leakage TT                 0.984 mW        0.960 mW
-setup WNS, SS              +41.9 ps        +9.7 ps
-hold WNS, FF               +10.0 ps        +10.0 ps
+SLVT / LVT / RVT           8.4 / 36.0 /    4.7 / 19.9 /
+                           55.6 %          75.4 %
+leakage SS                 1.470 mW        1.310 mW
+leakage TT                 0.977 mW        0.955 mW
+setup WNS, SS              +52.3 ps        +9.8 ps
+hold WNS, FF               +9.8 ps         +9.7 ps
 =========================  ==============  ==============
 
 A failing path whose port point names the top cell has no instance to swap,
-so the ECO skips that point (commit 796b5f9). The fast grade's ECO met one
-in release 1.2.1, at the output phase_y[7].
+so the ECO skips that point.
 
 The project's own Vt-mix check counts the spares with the function cells
-and gives SLVT 6.6%, LVT 21.1% and RVT 72.3% over 57,882 cells of
-build/capers_cdr_fast_leak/final.def, which passes both limits of section 7
-(11.3%, 34.0% and 54.7% on the base layout). After the ECO the fast grade leaks
-0.120 mW more at SS than the released grade (1.340 against 1.220 mW), with
-2,451 more function cells.
+and gives SLVT 4.6%, LVT 20.9% and RVT 74.5% over 58,877 cells of
+build/capers_cdr_fast_leak/final.def in the release 1.7 run, which passes
+both limits of section 7 (8.3%, 36.8% and 54.9% on the base layout). After
+the ECO the fast grade leaks 0.100 mW more at SS than the released grade
+(1.310 against 1.210 mW), with 3,465 more function cells.
 
 9.5 Sign-off runs, power and IR drop
 ------------------------------------
 
 The fast grade's base (capers_cdr_fast, 30 checks passed) and ECO
-(capers_cdr_fast_leak, 31 passed) gave SIGNOFF PASS in the release 1.3
-run. The bench, coverage, mutants and gate-level runs passed at 800 ps, as
-did every layout, equivalence, timing, power, drop, DRC, LVS and rebuilt
-check, and the ECO's frozen check, which found no change in logic,
-placement, clock tree, pins, outline or any layer.
+(capers_cdr_fast_leak, 31 passed) gave SIGNOFF PASS at 800 ps in the
+release 1.7 run of commit 239df76. The bench, coverage, mutants and
+gate-level runs passed at 800 ps, as did every layout, equivalence, timing,
+power, drop, DRC, LVS and rebuilt check. The ECO's frozen check counted
+12,760 cells resized and found no change in logic, placement, clock tree,
+pins, outline or any layer.
 
 The IR analysis adds the macro power of section 9.2 to each macro's own
 workload power, as in section 8, so these figures are estimates for the
@@ -985,42 +1035,40 @@ power check reads and passes against the 0.8 ns signed off.
 
 The table gives the report keys power_mw, macro_power_mw, leakage_power_mw
 and ir_drop_pct, the drop of each rail and the slack items of the two runs,
-beside those of the released grade's base layout in the same run (sections
-3, 5 and 8).
+beside those of the released grade's base layout (sections 3, 5 and 8).
+Port registers is the largest offset of a port register's clock arrival
+from the mean at SS in func, against 44.4 ps in the released grade and
+40 ps in the fast one (section 3).
 
 =========================  ===============  ===============  ===============
 figure                     released, base   fast, base       fast, ECO
 =========================  ===============  ===============  ===============
-workload power, TT         77.81 mW         86.24 mW         86.05 mW
-of it the macros' views    63.34 mW         70.27 mW         70.27 mW
-leakage, TT                1.005 mW         0.999 mW         0.970 mW
-static drop, VDD           0.83% (5.80 mV)  1.01% (7.04 mV)  1.01% (7.04 mV)
-static drop, VSS           0.91% (6.38 mV)  1.13% (7.92 mV)  1.13% (7.91 mV)
-setup, func, SS            +49.1 ps         +42.1 ps         +9.8 ps
-output setup, func, SS     +133.6 ps        +116.4 ps        +45.6 ps
-hold, func, FF             +8.9 ps          +9.0 ps          +9.0 ps
-port registers, core_clk   28.2 ps          12.0 ps          12.0 ps
+workload power, TT         77.56 mW         86.68 mW         86.50 mW
+of it the macros' views    63.33 mW         70.27 mW         70.27 mW
+leakage, TT                0.966 mW         0.990 mW         0.963 mW
+static drop, VDD           0.85% (5.92 mV)  0.99% (6.93 mV)  0.99% (6.93 mV)
+static drop, VSS           0.88% (6.16 mV)  1.09% (7.65 mV)  1.09% (7.63 mV)
+setup, func, SS            +47.5 ps         +52.4 ps         +9.8 ps
+output setup, func, SS     +130.6 ps        +123.6 ps        +46.0 ps
+hold, func, FF             +9.9 ps          +9.8 ps          +9.7 ps
+port registers, core_clk   8.5 ps           19.6 ps          19.6 ps
 verdict                    SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =========================  ===============  ===============  ===============
 
-Port registers gives the largest offset of a port register's clock arrival
-from the mean at SS, against 44.4 ps in the released grade and 40 ps in the
-fast one (section 3). The workload lasts 4,220 ns at 800 ps against
-4,684 ns at 888.9 ps, and its energy on the base layouts is about the same
-(363.9 nJ against 364.5 nJ), so the power rises about as the clock does.
-The worst points of both fast runs are two inverters (INVx1) west of
-u_accum_x.u_bank0, _065566_ at (35.4, 104.5) um on VDD and _066257_ at
-(35.4, 104.8) um on VSS. Both rails stay under the specification's 3%. The
-fast grade's VSS drop was 0.97% in release 1.2.1, with its worst point at
-a macro's clock buffer.
+The workload lasts 4,220 ns at 800 ps against 4,684 ns at 888.9 ps, and its
+energy on the base layouts is about the same (365.8 nJ against 363.3 nJ),
+so the power rises about as the clock does. The worst point of both rails in
+both fast runs is the clock buffer of u_accum_x.u_bank0, at (35.5, 104.0) um
+on VDD and (35.5, 104.2) um on VSS. Both rails stay under the
+specification's 3%.
 
 9.6 Not run or read
 -------------------
 
 The fast grade's GDS was not read, and its netlists only through the
-hand-off checks. The arcs of its revision A models were not compared with
-flat timing of its routed database. Those of its revision B models were
-(section 2.5).
+hand-off checks. The arcs of its models of both revisions were compared with
+flat timing of the development build's layouts (section 2.5), not of the
+release run's, which the digests hold equal to them.
 
 10 Open items
 =============
@@ -1028,18 +1076,23 @@ flat timing of its routed database. Those of its revision B models were
 The limits of the views are stated in their sections, and the macros' power
 is the specification's estimate (section 8).
 
-The comparison of the models' arcs with flat timing (section 2.5) ran on
-revision B's models of both grades and on the compact derivative's, and not
-on revision A's. In release 1.4
-``make handoff-bad`` and the own checks' bad inputs ran on both grades and
-both revisions, and every damaged copy was refused (run record "Release
-1.4", section 6).
+The comparison of the models' arcs with flat timing (section 2.5) fails on
+both derivatives, whose setup arcs of a few AHB write data inputs lie up to
+0.453 ps above flat timing, over the 0.25 ps tolerance. The cause was not
+found. The comparison passed on both grades in both revisions. It ran on
+the development build and is not part of the release run.
+
+The sign-off runs and own checks of the low-power derivative, ``make
+handoff-bad``, the checks of revision B's ECO that run last (section 11.5)
+and the derivative's LEF, access and power split checks had not finished in
+the release 1.7 run when these figures were taken (section 1). Every
+sign-off run and own check that had finished passed.
 
 11 Revision B
 =============
 
 Revision B is a metal-only respin of both grades. It keeps the base layers
-of each grade's release 1.3 leakage ECO layout and changes the function in
+of each grade's release 1.7 leakage ECO layout and changes the function in
 two points, which the table below gives. The behaviour is specified in
 the Capers-CDR specification, section 2.7, and the Capers-CDR interface,
 section 2.
@@ -1055,20 +1108,20 @@ clamp of e    sets no event                sets ERRORS.LOOP_SAT when enabled_s3 
 ``make metal`` builds each grade's revision B layout (build/GRADE_revb) from
 its leakage ECO layout (build/GRADE_leak), and ``make handoff_revb`` its
 views (build/handoff/GRADE_revb). The stage first holds the start's base
-layers and instances to the committed digest of the release 1.3 layout, and
-the result to the same digest. It then wires free spares of section 4.5 into
-the two points and routes only the nets that it touches, keeping the wire of
-every net that only gains pins. Every figure of this section comes from the
-release 1.4 sign-off run, on a clean clone of commit 9882fde::
-
-    make signoff SIGNOFF_FLAGS=--record THREADS=4
+layers and instances to the committed start digest (eco/digest), which was
+written again from the development build's leakage ECO layouts for release
+1.7, and the result to the same digest. It then wires free spares of
+section 4.5 into the two points and routes only the nets that it touches,
+keeping the wire of every net that only gains pins. The figures of the ECO
+itself come from the development build of 3fc2f7a, and those of the
+sign-off runs and checks from the release 1.7 run (section 1).
 
 11.1 Spares and joins
 ---------------------
 
-The ECO report (reports/metal.rpt of build/GRADE_revb) gives the spares
-below. Each gate takes the nearest free spare of its kind, and no cell is
-added, removed, moved or resized.
+The ECO report (reports/metal.rpt of build/GRADE_revb) of the development
+build gives the spares below. Each gate takes the nearest free spare of its
+kind, and no cell is added, removed, moved or resized.
 
 =================  ====================================  ====================================
 item               capers_cdr                            capers_cdr_fast
@@ -1077,22 +1130,23 @@ clamp of e         7 spares: XOR2, XNOR2, INV, NAND2     the same 7 spares
                    of spare_lanes_04, NOR2, INV, AOI22
                    of spare_lanes_00
 clamp join         OA211 B pin ahead of events_q[3]      OA211 B pin ahead of events_q[3]
-REVISION decode    5 spares: 2 NAND2, NOR2 of            7 spares: INV, NAND2, NOR2 of
-                   spare_control_06, NOR2, INV of        spare_control_05, NAND2 of
-                   spare_control_07                      spare_control_06 and of
-                                                         spare_lanes_01, INV, NAND2 of
-                                                         spare_control_07
+REVISION decode    6 spares: INV, NAND2, NOR2 of         6 spares: NAND2 of
+                   spare_control_05, NAND2, NOR2, INV    spare_control_06, NOR2, NAND2 of
+                   of spare_control_06                   spare_control_07, NAND2, INV,
+                                                         NAND2 of spare_lanes_01
 REVISION join      AO32 B2 pin ahead of                  D pin of ahb_hrdata[0], as one more
                    ahb_hrdata[0]                         load product
-spares used        12 of 736                             14 of 736
-nets rerouted      29                                    35
-longest new net    22.2 um, the saturation term, mostly  47.1 um, the decode's last AND, on
-                   on M5                                 M2 to M7
+spares used        13 of 736                             13 of 736
+nets rerouted      31 (section 11.4)                     33 (section 11.4)
+longest new net    22.1 um, the saturation term, mostly  23.4 um, a decode AND of the
+                   on M5                                 address, on M2 to M6
 =================  ====================================  ====================================
 
 The pictures below are generated by scripts/eco_picture.py (``make
-eco_picture``) from the revision B layouts of the release 1.4 sign-off run,
-classed against the leakage ECO layouts of the same run. They show the
+eco_picture``) from the revision B layouts of the development build of
+commit 999f563, classed against the leakage ECO layouts of the same build,
+before the shift-mode hold repair was narrowed, and were not drawn again
+for the release 1.7 layouts. They show the
 spares used, the new nets, the existing nets that gained pins and the join
 points, and the zoomed view names the longer new nets.
 
@@ -1123,12 +1177,14 @@ so its merged shapes are unchanged.
 ================  ==============  ==============  =====
 grade             metal           cut             masks
 ================  ==============  ==============  =====
-capers_cdr        M2 to M5        V1 to V4        8
+capers_cdr        M2 to M6        V1 to V5        10
 capers_cdr_fast   M2 to M7        V1 to V6        12
 ================  ==============  ==============  =====
 
-In the fast grade M7 and V6 carry the decode's last AND alone, and M6 and
-V5 four nets.
+In the released grade M6 and V5 carry two nets, a decode AND
+(revb_revision_and_1_0) and the existing decode term of address bits 6 and
+7, which gains pins. In the fast grade M7 and V6 carry the saturation term
+(revb_clamp_saturated) alone, and M6 and V5 six nets.
 
 11.3 Views
 ----------
@@ -1157,11 +1213,11 @@ capers_cdr_masks.rpt        mask list of section 11.2
 ==========================  ==============================================================
 
 The scan chains and the clock tree are those of revision A. In the release
-1.4 sign-off run the own scan shift check of each revision B layout traced
-every chain with the flops of the leakage ECO layout in the same order, and
-the frozen check found no change in the clock tree, the pins, the outline
-or the base layers. The integration notes, section 6, compare the timing
-models of the two revisions.
+1.7 run the own scan shift check of each revision B layout traced every
+chain with the flops of the leakage ECO layout in the same order, and the
+frozen check found no change in the clock tree, the pins, the outline or the
+base layers. The integration notes, section 6, compare the timing models of
+the two revisions.
 
 11.4 Sign-off runs
 ------------------
@@ -1170,66 +1226,67 @@ Each revision B configuration (signoff/capers_cdr_revb.toml and
 signoff/capers_cdr_fast_revb.toml) signs off the layout under the limits of
 its grade, with revision B's RTL, bench and cases, and adds the frozen check
 against the grade's leakage ECO layout. Both gave SIGNOFF PASS with 31
-checks passed in the release 1.4 sign-off run. The table below gives their
-report figures beside those of the leakage ECO configurations of the same
-run. The rows are the report keys setup_slack_func_SS_ns,
-hold_slack_func_FF_ns, power_mw (the workload at TT), the drop of each rail
-from the IR check, port_skew_ns (the largest offset of a port register's
-clock arrival from the mean at SS, section 3), clock_skew_ns, placed_cells
-(function cells and the 736 spares) and nets_rerouted of the frozen check.
+checks passed in the release 1.7 run of commit 239df76. The table gives the
+report keys
+setup_slack_func_SS_ns, hold_slack_func_FF_ns, power_mw (the workload at
+TT), the drop of each rail from the IR check, the port skew item of func at
+SS on core_clk (the largest offset of a port register's clock arrival from
+the mean, section 3), clock_skew_ns, placed_cells (function cells and the
+736 spares) and nets_rerouted of the frozen check, beside those of the
+leakage ECO configurations.
 
 =====================  ===============  ===============  ===============  ===============
 figure                 capers_cdr       capers_cdr       capers_cdr_fast  capers_cdr_fast
                        leakage ECO      revision B       leakage ECO      revision B
 =====================  ===============  ===============  ===============  ===============
-setup, func, SS        +9.8 ps          +9.8 ps          +9.8 ps          +9.8 ps
-hold, func, FF         +8.9 ps          +8.9 ps          +9.0 ps          +8.8 ps
-workload power, TT     77.54 mW         77.54 mW         86.05 mW         86.05 mW
-static drop, VDD       0.83% (5.80 mV)  0.83% (5.80 mV)  1.01% (7.04 mV)  1.01% (7.04 mV)
-static drop, VSS       0.91% (6.38 mV)  0.91% (6.38 mV)  1.13% (7.91 mV)  1.13% (7.91 mV)
-port skew, core_clk    28.1 ps          28.1 ps          12.0 ps          12.0 ps
-clock skew             54.0 ps          53.9 ps          47.1 ps          47.2 ps
-cells                  55,431           55,431           57,882           57,882
-nets rerouted          0                29               0                35
+setup, func, SS        +9.5 ps          +9.5 ps          +9.8 ps          +9.8 ps
+hold, func, FF         +9.5 ps          +9.5 ps          +9.7 ps          +9.7 ps
+workload power, TT     77.43 mW         77.43 mW         86.50 mW         86.50 mW
+static drop, VDD       0.85% (5.92 mV)  0.85% (5.92 mV)  0.99% (6.93 mV)  0.99% (6.93 mV)
+static drop, VSS       0.88% (6.16 mV)  0.88% (6.16 mV)  1.09% (7.63 mV)  1.09% (7.63 mV)
+port skew, core_clk    8.4 ps           8.4 ps           19.6 ps          19.6 ps
+clock skew             33.7 ps          33.7 ps          43.9 ps          43.9 ps
+cells                  55,412           55,412           58,877           58,877
+nets rerouted          0                31               0                33
 verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =====================  ===============  ===============  ===============  ===============
 
 11.5 Checks of the ECO
 ----------------------
 
-Besides the sign-off command, ``make signoff`` made the checks below on
-each grade's revision B layout in the release 1.4 run. Every one passed,
-and so did each check's refusal of its bad input (a netlist without the
-change, a start with one cell moved, a LEF with one pin moved by 1 nm,
-damaged copies of the views and layer digests, and a planted M3 spacing
-fault).
+Besides the sign-off command, ``make signoff`` makes the checks below on
+each grade's revision B layout, and each check must refuse its bad input (a
+netlist without the change, a start with one cell moved, a LEF with one pin
+moved by 1 nm, damaged copies of the views and layer digests, and a planted
+M3 spacing fault). They run after all the sign-off runs and had not
+finished in the release 1.7 run when these figures were taken (section 1).
+The table gives what the release run showed in its metal stage, the
+sign-off's rebuilt check and the own scan shift check, and marks the rest
+as not run.
 
 ==================================  ===============================  ===============================
 check                               capers_cdr                       capers_cdr_fast
 ==================================  ===============================  ===============================
-equivalence with revision B's RTL   equal                            equal
-leakage ECO netlist against it      refused as different             refused as different
+equivalence with revision B's RTL   not run                          not run
+leakage ECO netlist against it      not run                          not run
 base digest, start and result       equal to the committed one,      equal to the committed one,
-                                    250,195 instances and 23 base    245,406 instances and 23 base
+                                    250,707 instances and 23 base    241,674 instances and 23 base
                                     layers                           layers
 LEF against revision A              equal byte for byte              equal byte for byte
+                                    (rebuilt check)                  (rebuilt check)
 timing models, built and committed  equal, 6 of 6                    equal, 6 of 6
-scan chains against the start       same flops in the same order     same flops in the same order
-                                    in all 16 chains                 in all 16 chains
-DRC around the changed nets         no new marker, 1,821 stock       11 new markers of stock rules
-                                    markers in start and result      (4 of M4.S.5, 7 of V5.M6.AUX.2),
-                                                                     none of a judged rule
+scan chains against the start       16 chains, 8,376 flops, each in  16 chains, 8,376 flops, each in
+                                    the start's order                the start's order
+DRC around the changed nets         not run                          not run
 ==================================  ===============================  ===============================
 
-The start is the leakage ECO layout of the same grade. The ECO DRC
-(``make metal_drc``) runs the flow's ASAP7 deck flat over the changed nets'
-boxes plus 3 um, on the start and on the result. The sign-off counts the two
-rules of the fast grade's new markers among those that stock blocks break,
-and does not judge them. Its own DRC and LVS passed on both revision B
-layouts.
+The start is the leakage ECO layout of the same grade. The ECO DRC (``make
+metal_drc``) runs the flow's ASAP7 deck flat over the changed nets' boxes
+plus 3 um, on the start and on the result. The sign-off's own DRC and LVS of
+both revision B layouts passed in the release 1.7 run.
 
 The arcs of revision B's models of both grades were compared with flat
-timing of their routed layouts (section 2.5).
+timing of their routed layouts in the development build (section 2.5).
 
 12 Compact derivative capers_cdr_compact
 ========================================
@@ -1239,11 +1296,12 @@ RTL, in an outline of 160.704 x 100.440 um (16,141.1 um2) instead of
 169.830 x 106.110 um (specification, section 13). It is handed off from its
 leakage ECO, capers_cdr_compact_leak. Its views are built from
 build/capers_cdr_compact_leak by ``make GRADE=capers_cdr_compact handoff``,
-which the release 1.5 run (run record "Release 1.5", commit eb46c16) called
-after rebuilding the derivative from synthesis to GDS. Its LEF and timing
-models are committed in handoff/capers_cdr_compact, and the sign-off's
-rebuilt check holds them equal to the built ones. The figures of this
-section come from that run.
+which the release run calls after rebuilding the derivative from
+synthesis to GDS. Its LEF and timing models are committed in
+handoff/capers_cdr_compact, and the sign-off's rebuilt check holds them
+equal to the built ones. As in section 1, the figures of the layout and
+views come from the development build of 3fc2f7a and those of the sign-off
+runs and own checks from the release 1.7 run.
 
 12.1 Views
 ----------
@@ -1263,83 +1321,100 @@ capers_cdr_shift.sdc
 capers_cdr_ss/tt/ff.spef    parasitics at SS, TT and FF
 capers_cdr_ss/tt/ff.lib,    timing models of func and shift, as in section 2.5
 capers_cdr_shift_*.lib
-capers_cdr_scan_chains.rpt  the 16 chains, 8,375 flops
+capers_cdr_scan_chains.rpt  the 16 chains, 8,376 flops
 capers_cdr_vt_mix.rpt       Vt mix of the handed-off layout
 capers_cdr_sram_power.rpt   the SRAM power that the IR analysis adds to each macro
 ==========================  ==============================================================
 
 The SRAM power figures are the estimates of section 8: 3.0 mW for each of
 the six register files and 5.0 mW for the phasor memory, 23.0 mW in all.
-Every check of ``make handoff`` passed, and ``make handoff-bad`` refused
-every damaged copy. The LEF's keep-out is x 126.738 to 160.704 um and y
-73.710 to 100.440 um, the released size. The integration notes, section 7,
-list what differs at the top, and section 2.5 compares the timing models
-with flat timing.
+The Vt mix report gives SLVT 3.3%, LVT 16.2% and RVT 80.5% of 55,019 cells.
+Every check of ``make handoff`` passed on the development build and in the
+release 1.7 run, and ``make handoff-bad`` had not run in the release run
+(section 1). The LEF's keep-out is
+x 126.738 to 160.704 um and y 73.710 to 100.440 um, the released size.
+
+The chains are stitched by location. In the compact, chain 5 is a core_clk
+chain of 533 flops that inverts and chain 6 the hclk chain of 458 flops
+without inversion, the other way round from the released grade. The hclk
+chains are therefore 6 and 12, and the compact's models give scan_in[6] and
+scan_out[6] their arcs on hclk. Every other chain has the clock, length and
+inversion of section 4.4. The integration notes, section 7, list what
+differs at the top, and section 2.5 compares the timing models with flat
+timing.
 
 12.2 Sign-off runs
 ------------------
 
-Both configurations gave SIGNOFF PASS in the recorded release run, and
-``signoff run --release`` passed on both. The table gives their report
-figures beside those of the released grade's leakage ECO and revision B in
-the release 1.4 run (section 11.4).
+Both configurations gave SIGNOFF PASS in the release 1.7 run of commit
+239df76, capers_cdr_compact with 30 checks passed and capers_cdr_compact_leak
+with 31, its frozen check included. ``signoff run --release`` was not run.
+The table gives their report figures beside those of the released grade's
+leakage ECO and revision B (section 11.4).
 
 =====================  ===============  ===============  ===============  ===============
 figure                 capers_cdr       capers_cdr       capers_cdr       capers_cdr
                        leakage ECO      revision B       _compact         _compact_leak
 =====================  ===============  ===============  ===============  ===============
-setup, func, SS        +9.8 ps          +9.8 ps          +45.2 ps         +9.6 ps
-hold, func, FF         +8.9 ps          +8.9 ps          +7.4 ps          +7.4 ps
-workload power, TT     77.54 mW         77.54 mW         77.77 mW         77.61 mW
-leakage, TT            0.948 mW         0.948 mW         0.981 mW         0.955 mW
-static drop, VDD       0.83% (5.80 mV)  0.83% (5.80 mV)  0.84% (5.84 mV)  0.83% (5.83 mV)
-static drop, VSS       0.91% (6.38 mV)  0.91% (6.38 mV)  0.90% (6.33 mV)  0.90% (6.32 mV)
-port skew, core_clk    28.1 ps          28.1 ps          4.1 ps           4.1 ps
-clock skew             54.0 ps          53.9 ps          38.7 ps          38.7 ps
-cells                  55,431           55,431           55,094           55,094
+setup, func, SS        +9.5 ps          +9.5 ps          +48.8 ps         +9.6 ps
+hold, func, FF         +9.5 ps          +9.5 ps          +9.8 ps          +9.8 ps
+workload power, TT     77.43 mW         77.43 mW         77.93 mW         77.78 mW
+leakage, TT            0.945 mW         0.945 mW         0.971 mW         0.948 mW
+static drop, VDD       0.85% (5.92 mV)  0.85% (5.92 mV)  0.99% (6.95 mV)  0.99% (6.94 mV)
+static drop, VSS       0.88% (6.16 mV)  0.88% (6.16 mV)  0.90% (6.31 mV)  0.90% (6.30 mV)
+port skew, core_clk    8.4 ps           8.4 ps           10.0 ps          10.1 ps
+clock skew             33.7 ps          33.7 ps          37.8 ps          37.8 ps
+cells                  55,412           55,412           55,019           55,019
 verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =====================  ===============  ===============  ===============  ===============
 
-The worst points of the drop are no longer the macro clock buffers, which
-stand at strap stacks. The table gives the drop at each of them in the
-compact leakage ECO's run (own list, scripts/buffer_drop.py, from the
-sign-off's voltage files) against the same buffers of the released grade's
-revision B in release 1.4.
+The worst point of VDD is an AND3x1 (_061670_ at (48.2, 88.8) um) and that
+of VSS a clock leaf buffer (clkbuf_leaf_3__009110_ at (67.6, 89.6) um),
+not a macro clock buffer, because the compact places those at strap stacks.
+The table gives the drop at each of them, from the own list
+(scripts/buffer_drop.py) on the voltage files of each sign-off run.
 
 ================================  ==================  ==================
-macro clock buffer                released, VDD/VSS   compact, VDD/VSS
+macro clock buffer                base, VDD/VSS       ECO, VDD/VSS
 ================================  ==================  ==================
-clkbuf_u_accum_c_u_bank0_u_macro  3.82 / 3.45 mV      1.90 / 2.05 mV
-clkbuf_u_accum_c_u_bank1_u_macro  5.80 / 6.05 mV      1.51 / 1.79 mV
-clkbuf_u_accum_x_u_bank0_u_macro  4.89 / 6.38 mV      3.44 / 3.40 mV
-clkbuf_u_accum_x_u_bank1_u_macro  3.80 / 4.31 mV      3.62 / 4.01 mV
-clkbuf_u_accum_y_u_bank0_u_macro  2.81 / 2.25 mV      3.14 / 4.46 mV
-clkbuf_u_accum_y_u_bank1_u_macro  2.39 / 2.45 mV      2.03 / 2.95 mV
-clkbuf_u_search_u_phasor_u_macro  1.05 / 0.85 mV      1.02 / 1.25 mV
-worst                             5.80 / 6.38 mV      3.62 / 4.46 mV
+clkbuf_u_accum_c_u_bank0_u_macro  4.33 / 4.18 mV      4.31 / 4.16 mV
+clkbuf_u_accum_c_u_bank1_u_macro  3.96 / 4.34 mV      3.96 / 4.33 mV
+clkbuf_u_accum_x_u_bank0_u_macro  3.47 / 3.28 mV      3.46 / 3.27 mV
+clkbuf_u_accum_x_u_bank1_u_macro  3.66 / 3.93 mV      3.65 / 3.92 mV
+clkbuf_u_accum_y_u_bank0_u_macro  3.19 / 4.52 mV      3.19 / 4.52 mV
+clkbuf_u_accum_y_u_bank1_u_macro  2.76 / 3.41 mV      2.75 / 3.40 mV
+clkbuf_u_search_u_phasor_u_macro  1.17 / 1.42 mV      1.17 / 1.42 mV
+worst                             4.33 / 4.52 mV      4.31 / 4.52 mV
 ================================  ==================  ==================
+
+In the released grade the worst point of both rails is the clock buffer of
+u_accum_c.u_bank1, at 5.92 and 6.16 mV (section 5).
 
 12.3 Own checks
 ---------------
 
-Every own check of the released grade ran on both compact layouts and
-passed, and each refused its bad input: the scan shift through all 16
-chains, the four-state run, clock slew (65.0 ps worst at SS, 0 of 10,222
-pins over 80 ps in any mode or corner), the Vt mix (SLVT 9.4% on the base,
-4.9% and RVT 76.8% after the ECO), the layout check with the compact's
-targets (regions 63.3% to 69.4% with spares, 46 spare groups in their
-regions) and the footprint check (outline as derived, keep-out, pin names,
-edges, order and offsets). The footprint check refused a keep-out of 0.2 W
+The own checks of the released grade and the compact's footprint check run
+on both compact layouts behind their sign-off runs. In the release 1.7 run
+every one of them passed on both layouts and refused its bad input: the
+scan shift through all 16 chains, the four-state run, clock slew (65.2 ps
+worst at SS, 0 of 10,265 pins over 80 ps in any mode or corner), the Vt mix
+(SLVT 6.6% on the base, SLVT 3.3% and RVT 80.5% after the ECO), the
+parasitics (60,057 nets, the hand-off SPEF included), the layout check with
+the compact's targets (all 40 checks, regions of 62.8% to 69.7% with
+spares, 46 spare groups in their regions), the buffer drop list above and
+the footprint check (outline as derived, keep-out, pin names, edges, order
+and offsets, all 9 checks). The footprint check refused a keep-out of 0.2 W
 by 0.25 H, a pin one track off its table place and two pins swapped.
 
 12.4 Pictures
 -------------
 
-The pictures below are drawn by ``make GRADE=capers_cdr_compact views``
-from the development build, whose final DEFs equal those
-of the release 1.5 run byte for byte: the placement by unit with the
-regions, the routed layout, the congestion of the first global route and
-the clock tree.
+The pictures below are drawn by ``make GRADE=capers_cdr_compact views`` from
+the development build of commit 999f563, before the shift-mode hold repair
+was narrowed, and were not drawn again for the release 1.7 layouts: the
+placement
+by unit with the regions, the routed layout, the congestion of the first
+global route and the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -1370,23 +1445,21 @@ capers_cdr_lp_leak. Its views are built from build/capers_cdr_lp_leak by
 ``make GRADE=capers_cdr_lp handoff``, and its LEF and timing models are
 committed in handoff/capers_cdr_lp.
 
-The figures of this section come from the development runs, on the
-development build of the sources of commit cf3fc32 and later commits that
-changed only pictures, documents, CI and configuration keys. The committed
-views were written from that build by ``make GRADE=capers_cdr_lp
-handoff-commit`` and equal the built ones byte for byte. The release 1.6
-run (run record "Release 1.6", commit f7e902b) rebuilt the derivative from
-a clean checkout into final DEFs equal to the development build's byte for
-byte, gave SIGNOFF PASS on both configurations with the same figures, and
-its rebuilt check held the committed views equal to the views it built.
+As in section 1, the figures of the layout and views come from the
+development build of 3fc2f7a and those of the sign-off runs and own checks
+from the release 1.7 run. The committed views were written from the
+development build by ``make GRADE=capers_cdr_lp handoff-commit``. The tree
+stage chooses the taps of the macro clock branches in three passes, the
+last with every tap in place, so that each macro clock pin ends within the
+stage's 25 ps of the mean register arrival.
 
 13.1 Views
 ----------
 
 The derivative hands off the views of section 12.1, under
-build/handoff/capers_cdr_lp. Every check of ``make handoff`` passed, and
-``make handoff-bad`` refused every damaged copy. The checks gave the results
-below.
+build/handoff/capers_cdr_lp. Every check of ``make handoff`` passed on the
+development build, with the results below, and in the release 1.7 run.
+``make handoff-bad`` had not run in the release run (section 1).
 
 ==========  ==============================================================
 report      result
@@ -1394,231 +1467,158 @@ report      result
 lef         239 signal pins and VDD, VSS as placed, inside the die and
             outside the keep-out (x 126.738 to 160.704 um, y 73.710 to
             100.440 um), obstructions on 23 layers, none in the keep-out
-netlist     185,618 instances with physical cells and 55,339 without,
+netlist     188,208 instances with physical cells and 55,303 without,
             ports equal
 liberty     the LEF's 239 signal pins and 2 supply pins in every model,
             clock-to-output falling from SS to TT to FF, setup and hold
-            arcs on the 16 scan_in pins of every shift model
+            arcs on the 16 scan_in pins and on scan_en in every shift
+            model
 sdc_func    OpenSTA reads the written file back with every port within
             0.01 ps. The layout tool constrains the same ports, with slacks
-            up to 9.761 ps from those on the mode's files.
-sdc_shift   The same, with slacks up to 22.708 ps in the layout tool.
+            up to 10.108 ps from those on the mode's files.
+sdc_shift   The same, with slacks up to 9.278 ps in the layout tool.
 ==========  ==============================================================
 
-The LEF equals the compact's committed LEF (handoff/capers_cdr_compact)
-byte for byte, header included. ``make lp_lef_equal`` holds it to that file
-and refused a copy with one pin moved by 1 nm. The SRAM power report gives
+The LEF equals the compact's committed LEF (handoff/capers_cdr_compact) byte
+for byte, header included. ``make lp_lef_equal`` holds it to that file, and
+had not run in the release 1.7 run (section 1). The SRAM power report gives
 the estimates of section 8 (23.0 mW in all), and the Vt mix report gives
-SLVT 3.5%, LVT 14.1% and RVT 82.4% of 55,308 cells.
+SLVT 3.7%, LVT 17.5% and RVT 78.8% of 55,271 cells. The 16 chains hold 8,376 flops, with the
+clocks, lengths and inversions of section 4.4.
 
 13.2 Sign-off runs
 ------------------
 
-The development run of capers_cdr_lp passed 29 checks and that of its
-leakage ECO 30, its frozen check included, and each failed two. The rebuilt
-check found no committed LEF, because the views were committed after the
-runs had started, and the record check found no row of runs/signoff.csv for
-either configuration. The release 1.6 run, on layouts equal to these byte
-for byte, gave SIGNOFF PASS on both with the same figures, and ``signoff
-run --release`` passed on both (run record "Release 1.6"). The table gives
-the report figures beside those of the compact derivative in release 1.5
-(section 12.2).
+The sign-off runs of capers_cdr_lp and capers_cdr_lp_leak had not finished
+in the release 1.7 run when these figures were taken (section 1), and
+``signoff run --release`` was not run. The table gives the compact
+derivative's figures from the same run (section 12.2) and marks the
+derivative's as not run.
 
 =====================  ===============  ===============  ===============  ===============
 figure                 capers_cdr       capers_cdr       capers_cdr_lp    capers_cdr_lp
                        _compact         _compact_leak                     _leak
 =====================  ===============  ===============  ===============  ===============
-run                    release 1.5      release 1.5      development,     development,
-                                                         release 1.6      release 1.6
-setup, func, SS        +45.2 ps         +9.6 ps          +71.2 ps         +9.9 ps
-hold, func, FF         +7.4 ps          +7.4 ps          +9.4 ps          +9.4 ps
-gate enable setup, SS  no gates         no gates         +191.8 ps        +19.3 ps
-gate enable hold, FF   no gates         no gates         +103.7 ps        +103.7 ps
-workload power, TT     77.77 mW         77.61 mW         57.47 mW         57.10 mW
-leakage, TT            0.981 mW         0.955 mW         1.021 mW         0.950 mW
-static drop, VDD       0.84% (5.84 mV)  0.83% (5.83 mV)  0.73% (5.14 mV)  0.73% (5.12 mV)
-static drop, VSS       0.90% (6.33 mV)  0.90% (6.32 mV)  0.88% (6.18 mV)  0.88% (6.17 mV)
-port skew, core_clk    4.1 ps           4.1 ps           10.3 ps          10.3 ps
-clock skew             38.7 ps          38.7 ps          31.7 ps          31.7 ps
-cells                  55,094           55,094           55,308           55,308
-verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
-                                                         (release 1.6)    (release 1.6)
+setup, func, SS        +48.8 ps         +9.6 ps          not run          not run
+hold, func, FF         +9.8 ps          +9.8 ps          not run          not run
+workload power, TT     77.93 mW         77.78 mW         not run          not run
+leakage, TT            0.971 mW         0.948 mW         not run          not run
+static drop, VDD       0.99% (6.95 mV)  0.99% (6.94 mV)  not run          not run
+static drop, VSS       0.90% (6.31 mV)  0.90% (6.30 mV)  not run          not run
+port skew, core_clk    10.0 ps          10.1 ps          not run          not run
+clock skew             37.8 ps          37.8 ps          not run          not run
+cells                  55,019           55,019           not run          not run
+verdict                SIGNOFF PASS     SIGNOFF PASS     not run          not run
 =====================  ===============  ===============  ===============  ===============
 
-The gate enable rows are the clock-gating checks at the enables of the 13
-gates, against each gate's own clock pin, from the worst-path tables of the
-leakage ECO (run record "Worst timing paths of the sign-off run of
-capers_cdr_lp_leak", section 5) and the same tables taken on the base
-layout. Every enable meets setup at SS and hold at FF. The least setup
-slack is that of the phasor memory's gate in both layouts. On the base
-layout it comes from the ENABLE bit of the core's applied set
-(u_cdc.closed_control[0]). After the leakage ECO it comes from the core
-reset synchronizer (u_core_rst_sync.sync), on a path through the
-synchronizer's test bypass multiplexer and three buffers that the ECO made
-RVT. Every other enable keeps over +190 ps of setup on the ECO's layout.
-The gates' clock pins lead their macro clock pins by 66.5 to 72.1 ps at SS
-and by 40.0 to 43.7 ps at FF.
+The clock-gating checks at the enables of the 13 gates, against each
+gate's own clock pin, are given by the worst-path tables of a sign-off run
+(``make worst-paths``), which were not made for release 1.7. The leakage
+ECO's report of the development build gives a setup WNS at SS of +9.5 ps
+and a hold WNS at FF of +8.9 ps over every endpoint, the enables included.
 
 The macro clock branches compare with the compact's as below, on the base
-layouts. Offsets are from the mean register arrival at SS in the flow's
-final report (final_arrivals.rpt), which lists one clock pin of each macro,
-and the slews come from the own clock-slew check in every mode and corner.
+layouts of the development build. The offsets from the mean register
+arrival at SS come from the flow's final report (final_arrivals.rpt), which
+lists one clock pin of each macro, and the worst clock-path slew at SS from
+the flow's final slew report. The macro clock pin slews come from the own
+clock-slew check, which reads every mode and corner. In the release 1.7 run
+it passed on the compact's base layout and had not run on the derivative's
+when these figures were taken.
 
 =====================================  =========================  =========================
 figure                                 capers_cdr_compact         capers_cdr_lp
 =====================================  =========================  =========================
 chain at each macro clock pin          tree, buffer, pin          tree, gate, buffer, pin
-macro clock buffers                    6 BUFx12f, one for both    13 BUFx8, one for each
-                                       pins of a register file,   pin
-                                       and a BUFx8 for the
+macro clock buffers                    6 BUFx12f, one for both    8 BUFx8 and 5 BUFx12f,
+                                       pins of a register file,   one for each pin
+                                       and a BUFx6f for the
                                        phasor memory
-phasor memory's buffer to its pin      13.5 um                    5.3 um
-phasor memory's gate                   none                       fed by its own buffer,
-                                                                  tapped one level higher
-macro clock pins from the mean         -38.9 to +18.7 ps          -0.7 to +8.5 ps
-worst clock-path slew, SS              65.0 ps                    59.3 ps, at the CLK pin of
-                                                                  u_accum_c.u_bank1.u_gate_wclk
-macro clock pin slew                   not listed                 35.8 to 38.6 ps at SS, worst
-                                                                  27.2 ps at TT, 21.4 ps at FF
+phasor memory's buffer to its pin      13.5 um                    4.6 um
+phasor memory's gate                   none                       tapped on a leaf of the
+                                                                  tree, with no feed buffer
+macro clock pins from the mean         -4.7 to +9.6 ps            -13.7 to +4.7 ps
+worst clock-path slew, SS              65.3 ps, at the buffer of  65.2 ps, at the CLK pin of
+                                       u_accum_x.u_bank0          u_accum_y.u_bank1.u_gate_rclk
+macro clock pin slew                   52.6 ps worst at SS,       not run
+                                       38.9 ps at TT, 32.0 ps at
+                                       FF
 =====================================  =========================  =========================
 
 The drop at each macro clock buffer, from the own list
-(scripts/buffer_drop.py) on the leakage ECO's voltage files, is given below
-against the compact's buffer for the same macro (section 12.2).
-
-===========================  ==================  ==================  ==================
-macro                        compact, VDD/VSS    rclk or clk buffer  wclk buffer
-===========================  ==================  ==================  ==================
-u_accum_c.u_bank0            1.90 / 2.05 mV      1.66 / 1.78 mV      1.72 / 1.60 mV
-u_accum_c.u_bank1            1.51 / 1.79 mV      1.40 / 1.19 mV      1.29 / 0.94 mV
-u_accum_x.u_bank0            3.44 / 3.40 mV      1.61 / 2.08 mV      1.70 / 2.08 mV
-u_accum_x.u_bank1            3.62 / 4.01 mV      1.71 / 1.95 mV      1.96 / 1.78 mV
-u_accum_y.u_bank0            3.14 / 4.46 mV      1.87 / 3.50 mV      1.72 / 3.43 mV
-u_accum_y.u_bank1            2.03 / 2.95 mV      1.54 / 2.35 mV      1.61 / 2.31 mV
-u_search.u_phasor            1.02 / 1.25 mV      0.32 / 0.32 mV      none
-worst                        3.62 / 4.46 mV      1.87 / 3.50 mV      1.96 / 3.43 mV
-===========================  ==================  ==================  ==================
-
-The buffers are named by the pin that they drive
-(clkbuf_u_accum_c_u_bank0_rclk, clkbuf_u_search_u_phasor_clk). The base
-layout's list is within 0.04 mV of the ECO's.
+(scripts/buffer_drop.py) on the leakage ECO's voltage files, had not run in
+the release 1.7 run. The buffers are named by the pin that they drive
+(clkbuf_u_accum_c_u_bank0_rclk, clkbuf_u_search_u_phasor_clk).
 
 13.3 Power
 ----------
 
-The sign-off's power check on the workload gives 57.47 mW for capers_cdr_lp
-and 57.10 mW for its leakage ECO at TT, against the goal of 64 mW and the
-specification's estimate of 57.54 mW. The table splits the ECO's figure by
-component beside the compact's release 1.5 run (scripts/power_split.py,
-``make power_split
-POWER_SPLIT_COMPACT=/var/cache/capers_rel15/signoff/capers_cdr_compact_leak``
-on the development run of capers_cdr_lp_leak).
-
-====================================  ====================  ====================
-component                             capers_cdr_compact    capers_cdr_lp
-                                      leakage ECO,          leakage ECO,
-                                      release 1.5           development
-====================================  ====================  ====================
-macro clock pins                      39.38 mW              18.75 mW
-fixed SRAM estimate                   23.00 mW              23.00 mW
-clock tree, with the clock gates      3.18 mW               3.14 mW
-logic and macro data pins             11.09 mW              11.26 mW
-leakage                               0.96 mW               0.95 mW
-total                                 77.61 mW              57.10 mW
-====================================  ====================  ====================
-
-The gates save 20.51 mW on the leakage ECO. On the base layouts the split
-gives 18.75 mW of macro clock pins in 57.47 mW against 39.38 mW in 77.77 mW,
-a saving of 20.30 mW. These figures are estimates, because the macro views
-are abstract and typical only and the fixed SRAM figure is that of the
-requirements.
+The sign-off's power check on the workload is judged against the goal of
+64 mW and the specification's estimate of 57.54 mW, and the split by
+component (scripts/power_split.py, ``make power_split``) compares the
+derivative's leakage ECO with the compact's. Both need the derivative's
+sign-off runs, which had not finished in the release 1.7 run when these
+figures were taken (section 1), so neither is given. In the same run the
+compact's leakage ECO gives 77.78 mW (section 12.2). The figures rest on
+macro views that are abstract and typical only and on the fixed SRAM figure
+of the requirements, so they are estimates.
 
 The access check (test plan, section 8) counts the clock edges of each
 macro clock pin over whole windows of the workload. Each bank changes role
 at every window close, so its figure is the mean of the two roles. The
-counts equal the specification's estimate (section 14.4) pin for pin, as
-below.
+specification's estimate (section 14.4) gives the counts below. The access
+check runs after the derivative's sign-off runs and had not run in the
+release 1.7 run.
 
-==============================  ================  =================  ==============
-clock pin                       edges per window  estimate           of 512 cycles
-                                (access check)    (specification)
-==============================  ================  =================  ==============
-rclk of the X and Y banks       256               (448 + 64) / 2     0.500
-wclk of every bank              256               (512 + 0) / 2      0.500
-rclk of the C banks             288               (448 + 128) / 2    0.563
-clk of the phasor memory        128               128                0.250
-all 13 pins                     3,264             3,264              6.375 pins
-==============================  ================  =================  ==============
+==============================  =================  ==============
+clock pin                       estimate           of 512 cycles
+                                (specification)
+==============================  =================  ==============
+rclk of the X and Y banks       (448 + 64) / 2     0.500
+wclk of every bank              (512 + 0) / 2      0.500
+rclk of the C banks             (448 + 128) / 2    0.563
+clk of the phasor memory        128                0.250
+all 13 pins                     3,264              6.375 pins
+==============================  =================  ==============
 
-The power check counts activity from 4,527 to 9,211 ns of the workload
-(5,275 cycles, 10.3 windows), and its macro clock pins come to 6.19 pins'
-worth at 3.03 mW each, against the 6.375 that the access check counts over
-whole windows. The difference was not traced further.
-
-Only WINDOW = 8 was run. For a window of W blocks the working pins are
-6 + 3 / W (specification, section 14.4), so the figures below are estimates
-computed from the edges per window and the kit's 2 x 1.345 pJ per pin and
-cycle at 888 ps, with the rest of the power held at the measured 57.10 mW.
-They were not run.
-
-======  ============  ================  ==================  =====================
-WINDOW  working pins  macro clock pins  workload power, TT  saving on the compact
-======  ============  ================  ==================  =====================
-8       6.375         19.31 mW          57.10 mW            20.51 mW
-16      6.188         18.74 mW          56.53 mW            21.08 mW
-32      6.094         18.46 mW          56.25 mW            21.36 mW
-64      6.047         18.32 mW          56.11 mW            21.50 mW
-128     6.023         18.25 mW          56.04 mW            21.57 mW
-256     6.012         18.21 mW          56.00 mW            21.61 mW
-======  ============  ================  ==================  =====================
-
-The estimate is slightly high for long windows, in which the search, tone
-selection and loops run less often, and input with gaps in bin_valid saves
-more than it gives.
+For a window of W blocks the working pins are 6 + 3 / W (specification,
+section 14.4), so a longer window saves slightly more. The saving for each
+window length is estimated from the derivative's measured power, which the
+release 1.7 run had not yet given.
 
 13.4 Own checks
 ---------------
 
-Every own check of the compact derivative and the access check ran on the
-development build of the derivative and passed, and each refused its bad
-inputs. The table gives their results.
+The own checks of the compact derivative and the access check run behind
+the sign-off runs and had not run in the release 1.7 run when these figures
+were taken (section 1). On the development
+build the layout check with the compact's targets passed all 41 checks on
+the base layout, with regions of 63.2% to 69.9% with spares and 46 spare
+groups in their regions, including the check that every one of the 13
+macro clock pins is driven from its own gate through one buffer. The
+table gives the state of each check.
 
 ==================  ==============================================================
 check               result on capers_cdr_lp and capers_cdr_lp_leak
 ==================  ==============================================================
-layout              41 checks with the compact's targets, regions 64.3% to 70.5%
-                    with spares, 46 spare groups in their regions. Every one of
-                    the 13 macro clock pins is driven from its own gate through
-                    one buffer.
-clock slew          59.3 ps worst at SS, 0 of 10,332 pins over 80 ps in any
-                    mode or corner, macro clock pins 38.6 ps worst at SS
-                    (u_accum_x.u_bank1.u_macro/wclk)
-Vt mix              SLVT 14.3% on the base, SLVT 3.5% and RVT 82.4% after the ECO
-scan shift          16 chains, 8,375 flops, each shifts after exactly its length
-four-state run      no control output unknown after reset, on either bus
-parasitics          60,340 nets of the flow's and the hand-off SPEF equal to the
-                    sign-off's at SS, TT and FF
-footprint           outline as derived, keep-out, pin names, edges, order and
-                    offsets, on the DEF of both layouts and on the hand-off LEF
-buffer drop         1.96 / 3.50 mV worst at the 13 macro clock buffers
-access check        1,179,656 accesses equal to revision B's over 12 bench runs,
-                    every macro clock edge in a cycle of its own port's access
-                    or of shift
+layout              41 of 41 on the base layout of the development build
+clock slew          not run
+Vt mix              not run (the hand-off's report, section 13.1, gives the ECO's)
+scan shift          not run
+four-state run      not run
+parasitics          not run
+footprint           not run
+buffer drop         not run
+access check        not run
 ==================  ==============================================================
-
-The layout check refused a layout with u_accum_x.u_bank0's rclk hung on its
-gate's clock net, with the line "macro clock gates:
-u_accum_x.u_bank0.u_macro/rclk is reached from port core_clk on net core_clk,
-not from u_accum_x.u_bank0.u_gate_rclk.u_icg". The buffer-drop list refused
-a layout with no buffer of its pattern. The footprint check refused a
-keep-out of 0.2 W by 0.25 H, a pin one track off its table place and two
-pins swapped.
 
 13.5 Pictures
 -------------
 
 The pictures below are drawn by ``make GRADE=capers_cdr_lp views`` from the
-development build's final DEF: the placement by unit with the regions and
+final DEF of the development build of commit 999f563, before the
+shift-mode hold repair was narrowed, and were not drawn again for the
+release 1.7 layout: the placement by unit with the regions and
 close views of the gated branches, the routed layout, the congestion of the
 first global route and the clock tree with the gated branches. The same
 target draws the densest 12 x 7.5 um of the lanes region
@@ -1644,9 +1644,8 @@ target draws the densest 12 x 7.5 um of the lanes region
 13.6 Not run
 ------------
 
-The figures are those of the development runs, whose rebuilt and record
-checks failed for the reasons of section 13.2. Power was measured at
-WINDOW = 8 only. The phasor memory's gate keeps only +19.3 ps of enable
-setup at SS on the leakage ECO, against +191.8 ps on the base layout, and
-nothing in the ECO holds that margin (run record "Low-power derivative",
-section 6).
+The release 1.7 run had not given the derivative's sign-off figures, its
+own checks, its LEF and access checks or the power split when these figures
+were taken (section 1), and the enable tables of the 13 gates were not made.
+The layout check ran on the development build only. The workload measures
+power at WINDOW = 8 only.

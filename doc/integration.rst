@@ -52,10 +52,9 @@ static one. Its budget is a maximum input delay of 2.0 ns and a minimum of
 0 ps on core_clk, from core_clk's mean arrival at the block's registers,
 and the same edge must meet the hold of the hclk registers too (hand-off
 datasheet, section 3). The top must time scan_en in its shift mode and not
-hold it by case analysis there. Shift models built from the present
-constraints give scan_en a setup and a hold arc to each clock, and the
-committed ones do not yet (hand-off datasheet, section 10). In the
-functional mode scan_en must be 0.
+hold it by case analysis there. The committed shift models give scan_en a
+setup and a hold arc to each clock (hand-off datasheet, section 2.5.2). In
+the functional mode scan_en must be 0.
 
 5 Spare cells
 =============
@@ -110,33 +109,33 @@ directions and arcs of revision A's, in every mode and corner, and differ
 only in their values. Revision B's models are committed in handoff/revb and
 handoff/capers_cdr_fast/revb, beside revision A's.
 
-The committed models of the two revisions, which the release 1.4 sign-off
-run built again byte for byte, were compared table by table at every index
-point of either table. The table below gives the largest difference,
-revision B less revision A, among the arcs of each kind over the six models
-of each grade. The setup arcs that grow are those of the AHB address bits,
-which load the REVISION decode, and of ahb_hwdata[0], whose path reaches
-the read value of bit 0 through the new gates.
+The committed models of the two revisions of release 1.7, which the
+development build of commit 3fc2f7a rebuilt byte for byte, were compared
+table by table at every index point of either table. The table below gives
+the largest difference, revision B less revision A, among the arcs of each
+kind over the six models of each grade. The setup arcs that grow most are
+those of the AHB address bits, which load the REVISION decode, and of
+ahb_hwdata[0], whose path reaches the read value of bit 0 through the new
+gates. In the fast grade the setup of ahb_hwrite also grows by up to 4.0 ps.
 
 =====================================  =========================  =========================
 arcs                                   capers_cdr                 capers_cdr_fast
 =====================================  =========================  =========================
-ahb_haddr and ahb_hwdata setup         +43.1 ps, ahb_hwdata[0]    +69.8 ps, ahb_haddr[5]
+ahb_haddr and ahb_hwdata setup         +42.0 ps, ahb_hwdata[0]    +55.1 ps, ahb_hwdata[0]
                                        at SS                      at SS
-core_rst_n and hresetn setup           +0.1 ps                    +46.2 ps, hresetn in
-                                                                  shift at SS
-hclk minimum period                    +5.8 ps                    +4.7 ps
-clock-to-output                        -0.1 ps                    +1.6 ps
-hold                                   under 0.1 ps               -0.5 ps
-clock tree delays                      under 0.1 ps               +0.15 ps
+core_rst_n and hresetn setup           +0.2 ps                    +0.2 ps
+hclk minimum period                    +0.1 ps                    +0.1 ps
+clock-to-output                        +0.9 ps                    +0.2 ps
+hold                                   -0.3 ps                    -0.4 ps
+clock tree delays                      under 0.1 ps               under 0.1 ps
 =====================================  =========================  =========================
 
 Read as in the hand-off datasheet, section 2.5, at an ideal clock edge with
-0 ps input slews, the setup of ahb_hwdata[0] at SS grows from 424.8 to
-467.8 ps and that of ahb_haddr[5] in the fast grade from 452.0 to 521.8 ps.
-The worst ahb_* setup of the functional models at SS grows from 546.4 ps
-(ahb_haddr[4]) to 558.6 ps (ahb_haddr[5]) in the released grade and stays
-at 541.7 ps (ahb_hsize[1]) in the fast grade. The top must time each
+0 ps input slews, the setup of ahb_hwdata[0] at SS grows from 395.8 to
+432.5 ps and that of ahb_haddr[5] in the fast grade from 534.9 to 559.7 ps.
+The worst ahb_* setup of the functional models at SS grows from 609.7 ps
+to 620.9 ps (ahb_haddr[4]) in the released grade and from 601.2 to
+601.4 ps (ahb_haddr[11]) in the fast grade. The top must time each
 revision with its own models.
 
 7 Compact derivative
@@ -204,7 +203,7 @@ constraints, port budgets, test modes and spare cells are those of the
 compact. Its views are in build/handoff/capers_cdr_lp after ``make
 GRADE=capers_cdr_lp handoff``, and its LEF and timing models are committed in
 handoff/capers_cdr_lp. The hand-off datasheet, section 13, gives its
-figures, which come from development runs until release 1.6.
+figures.
 
 8.1 Changes at the top
 ----------------------
@@ -215,7 +214,7 @@ compact in the items that the top sees, two of which stay the same.
 =================================  ============================  ============================
 item                               capers_cdr_compact            capers_cdr_lp
 =================================  ============================  ============================
-workload power at TT, leakage ECO  77.61 mW (release 1.5)        57.10 mW (development run)
+workload power at TT, leakage ECO  77.78 mW, release 1.7 run     not run for release 1.7
 macro clock edges in operation     every core_clk cycle          only the cycles in which
                                                                  the macro's port is read
                                                                  or written
@@ -227,9 +226,11 @@ SRAM power for the IR analysis     23 mW                         23 mW
 =================================  ============================  ============================
 
 The power figures are estimates, because the macro views are abstract and
-typical only. They are those of WINDOW = 8, and longer windows save slightly
-more (hand-off datasheet, section 13.3). The SRAM powers given for the drop
-analysis stay the requirements' estimates in both derivatives.
+typical only. They are measured at WINDOW = 8, and longer windows save
+slightly more (hand-off datasheet, section 13.3). The release 1.7 run had
+not yet measured the low-power derivative when these notes were written.
+The SRAM powers given for the drop analysis stay the requirements'
+estimates in both derivatives.
 
 In scan shift every gate passes core_clk, so the macros see every edge as in
 the compact, with every enable low, and neither read nor write. In capture
@@ -237,7 +238,10 @@ every gate is closed, because every enable is low in test mode. In both
 modes the macros keep their contents and their read data.
 
 The timing models have the compact's pins and arcs, and their values differ.
-At SS the worst phase_* clock-to-output is 523.6 ps against 480.4 ps in the
-compact's models, and the worst bin_* setup is +3.6 ps against -1.4 ps. The
+At SS the worst phase_* clock-to-output is 554.6 ps against 536.9 ps in the
+compact's models, and the worst bin_* setup is +5.3 ps against +3.8 ps. The
 top must time the derivative with its own models, read as in the hand-off
-datasheet, section 2.5.
+datasheet, section 2.5. Neither derivative's models passed the comparison
+with flat timing in release 1.7, on the setup of a few AHB write data
+inputs, which the models give up to 0.453 ps longer than flat timing
+(hand-off datasheet, section 2.5).

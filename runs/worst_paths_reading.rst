@@ -14,7 +14,9 @@ gave SIGNOFF PASS. This record reads the tables of "Worst timing paths of
 the sign-off run of capers_cdr" and "Worst timing paths of the sign-off run
 of capers_cdr_fast" to find what sets the setup and hold figures of each
 grade. Both were made in that clone from the release run's base layouts and
-sign-off runs, once those runs had ended, with the commands below.
+sign-off runs, once those runs had ended, with the commands below. The
+records of those names in the tree now hold the tables of release 1.7
+(run record "Release 1.7"), so the figures read here are release 1.3's.
 
 .. code-block:: text
 
