@@ -91,6 +91,17 @@ lp, two tap passes       mends_1_7                 7_cts failed    n/r        n/
 lp ECO, scan_en free     mends_1_7                 slack FAIL      +9.7       0       -73.5 (H)  0         n/r      n/r
 lp ECO, shift repair     mends_1_7                 slack PASS      +9.8       0       +10.1      0         n/r      n/r
 rel. 1.7, first try      release_1_7               sign-off FAIL   n/r        n/r     n/r        0         n/r      n/r
+rel. 1.7, second try     release_1_7               own check FAIL  n/r        n/r     n/r        0         n/r      n/r
+rel. 1.7, base           release_1_7               sign-off PASS   +47.5      0       +9.9       0         0 (S)    11,197
+rel. 1.7, ECO            release_1_7               sign-off PASS   +9.5       0       +9.5       0         0 (S)    11,197
+rel. 1.7, rev B          release_1_7               sign-off PASS   +9.5       0       +9.5       0         0 (S)    11,197
+rel. 1.7, fast           release_1_7               sign-off PASS   +52.4      0       +9.8       0         0 (S)    11,574
+rel. 1.7, fast ECO       release_1_7               sign-off PASS   +9.8       0       +9.7       0         0 (S)    11,574
+rel. 1.7, fast rev B     release_1_7               sign-off PASS   +9.8       0       +9.7       0         0 (S)    11,574
+rel. 1.7, compact        release_1_7               sign-off PASS   +48.8      0       +9.8       0         0 (S)    11,171
+rel. 1.7, compact ECO    release_1_7               sign-off PASS   +9.6       0       +9.8       0         0 (S)    11,171
+rel. 1.7, lp             release_1_7               sign-off PASS   +38.9      0       +8.9       0         0 (S)    11,186
+rel. 1.7, lp ECO         release_1_7               sign-off PASS   +9.9       0       +8.9       0         0 (S)    11,186
 =======================  ========================  ==============  =========  ======  =========  ========  =======  ======
 
 The first run at the clock tree was timed before the constraints were read
@@ -127,4 +138,6 @@ post and scan_en mends. The scan_en rows are the sign-off's slack and
 electrical groups on the development build, and (H) marks the shift mode's
 hold at FF, on scan_en to an SE pin. The first release 1.7 run failed every
 check that reads the netlist, on an instance and a net of one name, and
-was stopped after its first two configurations.
+was stopped after its first two configurations. The second passed the
+sign-off on seven configurations and failed the own layout check of the
+fast grade (lanes region at 65.0%), and was stopped.
