@@ -62,18 +62,15 @@ changes every layout:
 In the release run ``make layout_digest_check`` found all ten rebuilt
 layouts equal to their release 1.7 digests, so the development build's
 figures describe the release layouts. When the figures of this datasheet
-were taken the release run had signed off eight of the ten configurations,
-and every one gave SIGNOFF PASS: the base layouts of the two grades and of
-the compact derivative with 30 checks passed, and their leakage ECOs and the
-two revision B layouts with 31. The own checks behind each of these runs
-passed and refused their bad inputs. The sign-off runs of the low-power
-derivative (capers_cdr_lp and capers_cdr_lp_leak) had not finished, and
-neither had the checks of each grade's hand-off and ECO, which run last
-(``make handoff-bad``, the ECO checks of section 11.5, the low-power
-derivative's LEF and access checks). The power split of section 13.3 needs
-the derivative's run. Every figure that only these give is marked as not
-run for release 1.7. This datasheet keeps the name "released grade" for
-capers_cdr.
+were taken the release run had signed off all ten configurations, and every
+one gave SIGNOFF PASS: the base layouts of the two grades and of both
+derivatives with 30 checks passed, and their leakage ECOs and the two
+revision B layouts with 31. The own checks behind each of these runs
+passed and refused their bad inputs. The checks of each grade's hand-off and
+ECO, which run last (``make handoff-bad`` of every hand-off, revision B's
+LEF, digest, equivalence and DRC checks, and the low-power derivative's LEF
+and access checks), passed and refused their bad inputs too. This
+datasheet keeps the name "released grade" for capers_cdr.
 
 2 Views
 =======
@@ -1082,11 +1079,8 @@ both derivatives, whose setup arcs of a few AHB write data inputs lie up to
 found. The comparison passed on both grades in both revisions. It ran on
 the development build and is not part of the release run.
 
-The sign-off runs and own checks of the low-power derivative, ``make
-handoff-bad``, the checks of revision B's ECO that run last (section 11.5)
-and the derivative's LEF, access and power split checks had not finished in
-the release 1.7 run when these figures were taken (section 1). Every
-sign-off run and own check that had finished passed.
+Every sign-off run, own check, hand-off check and ECO check of the release
+1.7 run passed (section 1).
 
 11 Revision B
 =============
@@ -1258,17 +1252,14 @@ Besides the sign-off command, ``make signoff`` makes the checks below on
 each grade's revision B layout, and each check must refuse its bad input (a
 netlist without the change, a start with one cell moved, a LEF with one pin
 moved by 1 nm, damaged copies of the views and layer digests, and a planted
-M3 spacing fault). They run after all the sign-off runs and had not
-finished in the release 1.7 run when these figures were taken (section 1).
-The table gives what the release run showed in its metal stage, the
-sign-off's rebuilt check and the own scan shift check, and marks the rest
-as not run.
+M3 spacing fault). They run after all the sign-off runs. The table gives
+what the release 1.7 run showed, and every check refused its bad input.
 
 ==================================  ===============================  ===============================
 check                               capers_cdr                       capers_cdr_fast
 ==================================  ===============================  ===============================
-equivalence with revision B's RTL   not run                          not run
-leakage ECO netlist against it      not run                          not run
+equivalence with revision B's RTL   proved, 15 s                     proved, 15 s
+leakage ECO netlist against it      refused (not equivalent)         refused (not equivalent)
 base digest, start and result       equal to the committed one,      equal to the committed one,
                                     250,707 instances and 23 base    241,674 instances and 23 base
                                     layers                           layers
@@ -1277,7 +1268,8 @@ LEF against revision A              equal byte for byte              equal byte 
 timing models, built and committed  equal, 6 of 6                    equal, 6 of 6
 scan chains against the start       16 chains, 8,376 flops, each in  16 chains, 8,376 flops, each in
                                     the start's order                the start's order
-DRC around the changed nets         not run                          not run
+DRC around the changed nets         no new marker of a judged rule,  no new marker of a judged rule,
+                                    4 new stock markers              13 new stock markers
 ==================================  ===============================  ===============================
 
 The start is the leakage ECO layout of the same grade. The ECO DRC (``make
@@ -1330,8 +1322,8 @@ The SRAM power figures are the estimates of section 8: 3.0 mW for each of
 the six register files and 5.0 mW for the phasor memory, 23.0 mW in all.
 The Vt mix report gives SLVT 3.3%, LVT 16.2% and RVT 80.5% of 55,019 cells.
 Every check of ``make handoff`` passed on the development build and in the
-release 1.7 run, and ``make handoff-bad`` had not run in the release run
-(section 1). The LEF's keep-out is
+release 1.7 run, and ``make handoff-bad`` refused every damaged copy of its
+views there. The LEF's keep-out is
 x 126.738 to 160.704 um and y 73.710 to 100.440 um, the released size.
 
 The chains are stitched by location. In the compact, chain 5 is a core_clk
@@ -1458,8 +1450,8 @@ stage's 25 ps of the mean register arrival.
 
 The derivative hands off the views of section 12.1, under
 build/handoff/capers_cdr_lp. Every check of ``make handoff`` passed on the
-development build, with the results below, and in the release 1.7 run.
-``make handoff-bad`` had not run in the release run (section 1).
+development build, with the results below, and in the release 1.7 run,
+where ``make handoff-bad`` also refused every bad copy of the views.
 
 ==========  ==============================================================
 report      result
@@ -1479,52 +1471,54 @@ sdc_func    OpenSTA reads the written file back with every port within
 sdc_shift   The same, with slacks up to 9.278 ps in the layout tool.
 ==========  ==============================================================
 
-The LEF equals the compact's committed LEF (handoff/capers_cdr_compact) byte
-for byte, header included. ``make lp_lef_equal`` holds it to that file, and
-had not run in the release 1.7 run (section 1). The SRAM power report gives
-the estimates of section 8 (23.0 mW in all), and the Vt mix report gives
-SLVT 3.7%, LVT 17.5% and RVT 78.8% of 55,271 cells. The 16 chains hold 8,376 flops, with the
-clocks, lengths and inversions of section 4.4.
+On the development build the LEF equals the compact's committed LEF
+(handoff/capers_cdr_compact) byte for byte, header included. ``make
+lp_lef_equal`` holds it to that file below the comment header, and in the
+release 1.7 run found all 2,171 lines equal and refused its bad copy. The
+SRAM power report gives the estimates of section 8 (23.0 mW in all), and the
+Vt mix report gives SLVT 3.7%, LVT 17.5% and RVT 78.8% of 55,271 cells. The
+16 chains hold 8,376 flops, with the clocks, lengths and inversions of
+section 4.4.
 
 13.2 Sign-off runs
 ------------------
 
-The sign-off runs of capers_cdr_lp and capers_cdr_lp_leak had not finished
-in the release 1.7 run when these figures were taken (section 1), and
-``signoff run --release`` was not run. The table gives the compact
-derivative's figures from the same run (section 12.2) and marks the
-derivative's as not run.
+In the release 1.7 run capers_cdr_lp gave SIGNOFF PASS with 30 checks
+passed and capers_cdr_lp_leak with 31. ``signoff run --release`` was not
+run. The table gives their figures beside the compact derivative's from the
+same run (section 12.2).
 
 =====================  ===============  ===============  ===============  ===============
 figure                 capers_cdr       capers_cdr       capers_cdr_lp    capers_cdr_lp
                        _compact         _compact_leak                     _leak
 =====================  ===============  ===============  ===============  ===============
-setup, func, SS        +48.8 ps         +9.6 ps          not run          not run
-hold, func, FF         +9.8 ps          +9.8 ps          not run          not run
-workload power, TT     77.93 mW         77.78 mW         not run          not run
-leakage, TT            0.971 mW         0.948 mW         not run          not run
-static drop, VDD       0.99% (6.95 mV)  0.99% (6.94 mV)  not run          not run
-static drop, VSS       0.90% (6.31 mV)  0.90% (6.30 mV)  not run          not run
-port skew, core_clk    10.0 ps          10.1 ps          not run          not run
-clock skew             37.8 ps          37.8 ps          not run          not run
-cells                  55,019           55,019           not run          not run
-verdict                SIGNOFF PASS     SIGNOFF PASS     not run          not run
+setup, func, SS        +48.8 ps         +9.6 ps          +38.9 ps         +9.9 ps
+hold, func, FF         +9.8 ps          +9.8 ps          +8.9 ps          +8.9 ps
+workload power, TT     77.93 mW         77.78 mW         56.92 mW         56.80 mW
+leakage, TT            0.971 mW         0.948 mW         0.967 mW         0.948 mW
+static drop, VDD       0.99% (6.95 mV)  0.99% (6.94 mV)  0.63% (4.43 mV)  0.63% (4.41 mV)
+static drop, VSS       0.90% (6.31 mV)  0.90% (6.30 mV)  0.91% (6.38 mV)  0.91% (6.37 mV)
+port skew, core_clk    10.0 ps          10.1 ps          17.0 ps          17.0 ps
+clock skew             37.8 ps          37.8 ps          24.8 ps          24.9 ps
+cells                  55,019           55,019           55,271           55,271
+verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 =====================  ===============  ===============  ===============  ===============
 
-The clock-gating checks at the enables of the 13 gates, against each
-gate's own clock pin, are given by the worst-path tables of a sign-off run
-(``make worst-paths``), which were not made for release 1.7. The leakage
-ECO's report of the development build gives a setup WNS at SS of +9.5 ps
-and a hold WNS at FF of +8.9 ps over every endpoint, the enables included.
+The leakage ECO resized 9,604 cells and moved, added or removed none. The
+clock-gating checks at the enables of the 13 gates, against each gate's own
+clock pin, are given by the worst-path tables of a sign-off run (``make
+worst-paths``), which were not made for release 1.7. The leakage ECO's
+sign-off run gives a setup WNS at SS of +9.9 ps and a hold WNS at FF of
++8.9 ps over every timed endpoint.
 
 The macro clock branches compare with the compact's as below, on the base
 layouts of the development build. The offsets from the mean register
 arrival at SS come from the flow's final report (final_arrivals.rpt), which
 lists one clock pin of each macro, and the worst clock-path slew at SS from
 the flow's final slew report. The macro clock pin slews come from the own
-clock-slew check, which reads every mode and corner. In the release 1.7 run
-it passed on the compact's base layout and had not run on the derivative's
-when these figures were taken.
+clock-slew check of the release 1.7 run on each base layout, which reads
+every mode and corner. The derivative's pins are worst on
+u_accum_y.u_bank0.u_macro/rclk in every corner.
 
 =====================================  =========================  =========================
 figure                                 capers_cdr_compact         capers_cdr_lp
@@ -1540,77 +1534,134 @@ phasor memory's gate                   none                       tapped on a le
 macro clock pins from the mean         -4.7 to +9.6 ps            -13.7 to +4.7 ps
 worst clock-path slew, SS              65.3 ps, at the buffer of  65.2 ps, at the CLK pin of
                                        u_accum_x.u_bank0          u_accum_y.u_bank1.u_gate_rclk
-macro clock pin slew                   52.6 ps worst at SS,       not run
-                                       38.9 ps at TT, 32.0 ps at
-                                       FF
+macro clock pin slew                   52.6 ps worst at SS,       38.5 ps worst at SS,
+                                       38.9 ps at TT, 32.0 ps at  27.1 ps at TT, 21.3 ps at
+                                       FF                         FF
 =====================================  =========================  =========================
 
-The drop at each macro clock buffer, from the own list
-(scripts/buffer_drop.py) on the leakage ECO's voltage files, had not run in
-the release 1.7 run. The buffers are named by the pin that they drive
-(clkbuf_u_accum_c_u_bank0_rclk, clkbuf_u_search_u_phasor_clk).
+The drop at each macro clock buffer comes from the own list
+(scripts/buffer_drop.py) on the leakage ECO's voltage files of the release
+1.7 run. It is at most 3.15 mV (0.45%) on VDD, at both buffers of
+u_accum_c.u_bank0, and 3.91 mV (0.56%) on VSS, at
+clkbuf_u_accum_y_u_bank0_rclk. The buffers are named by the pin that they
+drive (clkbuf_u_accum_c_u_bank0_rclk, clkbuf_u_search_u_phasor_clk).
 
 13.3 Power
 ----------
 
-The sign-off's power check on the workload is judged against the goal of
-64 mW and the specification's estimate of 57.54 mW, and the split by
-component (scripts/power_split.py, ``make power_split``) compares the
-derivative's leakage ECO with the compact's. Both need the derivative's
-sign-off runs, which had not finished in the release 1.7 run when these
-figures were taken (section 1), so neither is given. In the same run the
-compact's leakage ECO gives 77.78 mW (section 12.2). The figures rest on
-macro views that are abstract and typical only and on the fixed SRAM figure
-of the requirements, so they are estimates.
+In the release 1.7 run the sign-off's power check on the workload gives
+56.92 mW for capers_cdr_lp and 56.80 mW for its leakage ECO at TT, against
+the goal of 64 mW and the specification's estimate of 57.54 mW. The table
+splits the ECO's figure by component beside the compact's leakage ECO of the
+same run (scripts/power_split.py, ``make power_split`` with
+POWER_SPLIT_COMPACT and POWER_SPLIT_LP set to the two release runs). The
+split refused a run whose instance report had lost the phasor memory
+(``make power_split_bad``).
+
+====================================  ====================  ====================
+component                             capers_cdr_compact    capers_cdr_lp
+                                      leakage ECO           leakage ECO
+====================================  ====================  ====================
+macro clock pins                      39.38 mW              18.75 mW
+fixed SRAM estimate                   23.00 mW              23.00 mW
+clock tree, with the clock gates      3.25 mW               2.91 mW
+logic and macro data pins             11.20 mW              11.20 mW
+leakage                               0.95 mW               0.95 mW
+total                                 77.78 mW              56.80 mW
+====================================  ====================  ====================
+
+The gates save 20.99 mW on the leakage ECO, 27% of the compact's power. On
+the base layouts the power check gives 56.92 mW against 77.93 mW, a saving
+of 21.01 mW, and the split was not made there. These figures are estimates,
+because the macro views are abstract and typical only and the fixed SRAM
+figure is that of the requirements.
 
 The access check (test plan, section 8) counts the clock edges of each
 macro clock pin over whole windows of the workload. Each bank changes role
-at every window close, so its figure is the mean of the two roles. The
-specification's estimate (section 14.4) gives the counts below. The access
-check runs after the derivative's sign-off runs and had not run in the
-release 1.7 run.
+at every window close, so its figure is the mean of the two roles. In the
+release 1.7 run it counted 8 windows, and the counts equal the
+specification's estimate (section 14.4) pin for pin, as below.
 
-==============================  =================  ==============
-clock pin                       estimate           of 512 cycles
-                                (specification)
-==============================  =================  ==============
-rclk of the X and Y banks       (448 + 64) / 2     0.500
-wclk of every bank              (512 + 0) / 2      0.500
-rclk of the C banks             (448 + 128) / 2    0.563
-clk of the phasor memory        128                0.250
-all 13 pins                     3,264              6.375 pins
-==============================  =================  ==============
+==============================  ================  =================  ==============
+clock pin                       edges per window  estimate           of 512 cycles
+                                (access check)    (specification)
+==============================  ================  =================  ==============
+rclk of the X and Y banks       256               (448 + 64) / 2     0.500
+wclk of every bank              256               (512 + 0) / 2      0.500
+rclk of the C banks             288               (448 + 128) / 2    0.563
+clk of the phasor memory        128               128                0.250
+all 13 pins                     3,264             3,264              6.375 pins
+==============================  ================  =================  ==============
 
-For a window of W blocks the working pins are 6 + 3 / W (specification,
-section 14.4), so a longer window saves slightly more. The saving for each
-window length is estimated from the derivative's measured power, which the
-release 1.7 run had not yet given.
+The power check counts activity from 4,527 to 9,211 ns of the workload
+(5,275 cycles, 10.3 windows), and its macro clock pins come to 6.19 pins'
+worth at 3.03 mW each, against the 6.375 that the access check counts over
+whole windows.
+The difference was not traced further.
+
+Only WINDOW = 8 was run. For a window of W blocks the working pins are
+6 + 3 / W (specification, section 14.4), so a longer window saves slightly
+more. The figures below are estimates computed from the working pins and
+the kit's 2 x 1.345 pJ per pin and cycle at 888 ps, with the rest of the
+power held at the 56.80 mW that the release 1.7 run measured on the leakage
+ECO. Only the row of WINDOW = 8 rests on a run.
+
+======  ============  ================  ==================  =====================
+WINDOW  working pins  macro clock pins  workload power, TT  saving on the compact
+======  ============  ================  ==================  =====================
+8       6.375         19.31 mW          56.80 mW            20.99 mW
+16      6.188         18.74 mW          56.23 mW            21.55 mW
+32      6.094         18.46 mW          55.95 mW            21.84 mW
+64      6.047         18.32 mW          55.80 mW            21.98 mW
+128     6.023         18.25 mW          55.73 mW            22.05 mW
+256     6.012         18.21 mW          55.70 mW            22.09 mW
+======  ============  ================  ==================  =====================
+
+The estimate is slightly high for long windows, in which the search, tone
+selection and loops run less often, and input with gaps in bin_valid saves
+more than it gives.
 
 13.4 Own checks
 ---------------
 
-The own checks of the compact derivative and the access check run behind
-the sign-off runs and had not run in the release 1.7 run when these figures
-were taken (section 1). On the development
-build the layout check with the compact's targets passed all 41 checks on
-the base layout, with regions of 63.2% to 69.9% with spares and 46 spare
-groups in their regions, including the check that every one of the 13
-macro clock pins is driven from its own gate through one buffer. The
-table gives the state of each check.
+The derivative takes the own checks of the compact derivative, which run
+behind its sign-off runs, and the access check, which runs with the hand-off
+checks. In the release 1.7 run every one of them passed, with the results
+below. The checks of the layout ran on both layouts.
 
 ==================  ==============================================================
 check               result on capers_cdr_lp and capers_cdr_lp_leak
 ==================  ==============================================================
-layout              41 of 41 on the base layout of the development build
-clock slew          not run
-Vt mix              not run (the hand-off's report, section 13.1, gives the ECO's)
-scan shift          not run
-four-state run      not run
-parasitics          not run
-footprint           not run
-buffer drop         not run
-access check        not run
+layout              41 of 41 with the compact's targets, regions 63.2% to 69.9%
+                    with spares, 46 spare groups in their regions. Every one of
+                    the 13 macro clock pins is driven from its own gate through
+                    one buffer.
+clock slew          65.2 ps worst at SS (u_accum_y.u_bank1.u_gate_rclk.u_icg/CLK),
+                    0 of 10,243 pins over 80 ps, macro clock pins 38.5 ps worst
+                    at SS (u_accum_y.u_bank0.u_macro/rclk)
+Vt mix              SLVT 6.4% on the base, SLVT 3.7% and RVT 78.8% after the ECO
+scan shift          16 chains, 8,376 flops, each shifts after exactly its length
+four-state run      no control output unknown after reset, on either bus
+parasitics          60,313 nets of the flow's and the hand-off SPEF equal to the
+                    sign-off's at SS, TT and FF
+footprint           outline as derived, keep-out, pin names, edges, order and
+                    offsets, on the DEF of both layouts and on the hand-off LEF
+buffer drop         3.15 / 3.91 mV worst at the 13 macro clock buffers of the
+                    ECO, 3.17 / 3.91 mV on the base layout
+access check        1,189,448 accesses equal to revision B's over 12 bench runs,
+                    every macro clock edge in a cycle of its own port's access
+                    or of shift
 ==================  ==============================================================
+
+The checks refused their bad inputs on both layouts. The layout check
+refused a layout with u_accum_x.u_bank0's rclk hung on its gate's clock net,
+with the line "macro clock gates: u_accum_x.u_bank0.u_macro/rclk is reached
+from port core_clk on net core_clk, not from
+u_accum_x.u_bank0.u_gate_rclk.u_icg". The buffer-drop list refused a layout
+with no buffer of its pattern. The footprint check refused a keep-out of
+0.2 W by 0.25 H, a pin one track off its table place and two pins swapped.
+The access check refused an enable delayed by a cycle, an enable held high,
+a run without the simulator and a run with no access listed.
 
 13.5 Pictures
 -------------
@@ -1644,8 +1695,8 @@ target draws the densest 12 x 7.5 um of the lanes region
 13.6 Not run
 ------------
 
-The release 1.7 run had not given the derivative's sign-off figures, its
-own checks, its LEF and access checks or the power split when these figures
-were taken (section 1), and the enable tables of the 13 gates were not made.
-The layout check ran on the development build only. The workload measures
-power at WINDOW = 8 only.
+The enable tables of the 13 gates were not made for release 1.7. The
+workload measures power at WINDOW = 8 only, so the other rows of the window
+table (section 13.3) are estimates that no run has checked. The layout
+figures and pictures come from the development builds named in sections
+13 and 13.5.

@@ -214,7 +214,7 @@ compact in the items that the top sees, two of which stay the same.
 =================================  ============================  ============================
 item                               capers_cdr_compact            capers_cdr_lp
 =================================  ============================  ============================
-workload power at TT, leakage ECO  77.78 mW, release 1.7 run     not run for release 1.7
+workload power at TT, leakage ECO  77.78 mW, release 1.7 run     56.80 mW, release 1.7 run
 macro clock edges in operation     every core_clk cycle          only the cycles in which
                                                                  the macro's port is read
                                                                  or written
@@ -226,11 +226,12 @@ SRAM power for the IR analysis     23 mW                         23 mW
 =================================  ============================  ============================
 
 The power figures are estimates, because the macro views are abstract and
-typical only. They are measured at WINDOW = 8, and longer windows save
-slightly more (hand-off datasheet, section 13.3). The release 1.7 run had
-not yet measured the low-power derivative when these notes were written.
-The SRAM powers given for the drop analysis stay the requirements'
-estimates in both derivatives.
+typical only. The gates save 20.99 mW of the compact's 77.78 mW, all of it
+at the macro clock pins and in the clock tree. The figures are measured at
+WINDOW = 8, and longer windows save slightly more (hand-off datasheet,
+section 13.3). Both layouts of the derivative gave SIGNOFF PASS in the
+release 1.7 run. The SRAM powers given for the drop analysis stay the
+requirements' estimates in both derivatives.
 
 In scan shift every gate passes core_clk, so the macros see every edge as in
 the compact, with every enable low, and neither read nor write. In capture
